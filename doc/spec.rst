@@ -1,0 +1,332 @@
+Cluster refiner specification
+=============================
+
+The cluster refiner (``cluster_refiner``) takes the proto-clusters of one barrel region for
+each event, scores every pair of them with a small INT8 network, joins the pairs that score at
+or above a threshold into clusters, and sends one fixed slot of 48 cluster words per event. It is
+a flat ASAP7 block. The core runs on ``core_clk`` at 1.41 GHz (709 ps) and a 32-bit AHB-Lite
+slave runs on ``fab_clk`` at 350 MHz (2.857 ns). The two clocks are asynchronous.
+
+The number of edge engines is the top-level parameter ``NUM_ENGINES`` (2 to 4, five SRAM macros
+per engine). The figures below are given for three engines, which is the value set from the first
+synthesis (see the sizing record in the run records). Where a figure depends on the engine count
+the formula is given as well.
+
+The ports and registers are specified in the interface document (*Cluster refiner interface*).
+The floorplan is derived in *Cluster refiner floorplan*.
+
+Event flow
+----------
+
+An event passes through five stages, one event slot each, so five events are in the block at
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work in the slot
+   * - S0
+     - Node loader
+     - Takes up to 48 node words, writes them into both node memories of every engine (in the
+       half given by the event's parity), into the attribute store and into the eta table.
+   * - S1
+     - Pair sequencer, edge engines
+     - Issue every pair i < j, NUM_ENGINES pairs a cycle, from cycle ``D`` of the slot. Each
+       engine writes its accepted pairs into its edge memory of the event's parity.
+   * - S2
+     - Merge unit
+     - Reads the accepted edges round-robin over the engines, one a cycle, at most 384, into the
+       label table. The table is copied to the snapshot at the end of the slot.
+   * - S3
+     - Cluster builder
+     - Forms cluster word w in cycle w (plus its pipeline latency) from the snapshot and the
+       attribute store, into the output buffer.
+   * - S4
+     - Output
+     - Streams the 48 words of the output buffer to the pins.
+
+Slot timing
+-----------
+
+Slot length
+~~~~~~~~~~~
+
+The slot length register ``SLOT_LENGTH`` counts half cycles of ``core_clk``. Its reset value is
+846 (423 cycles, 12 bunch crossings) with three or four engines and 1,269 (634.5 cycles, 18
+crossings) with two. An even length gives slots of ``SLOT_LENGTH / 2`` cycles. An odd length gives
+slots of ``floor(SLOT_LENGTH / 2)`` (short) and ``ceil(SLOT_LENGTH / 2)`` (long) cycles in turn,
+starting with a short slot. Any four consecutive slots in an unbroken alternation therefore last
+exactly ``2 x SLOT_LENGTH`` cycles.
+
+Internal slot time
+~~~~~~~~~~~~~~~~~~
+
+The node inputs pass two input registers before the slot logic sees them, so the slot timer looks
+at ``node_sof`` two cycles after the pin and can also see the pin value of the following cycle.
+All internal slot positions below count from the internal slot start, which is two cycles after
+the slot start at the pins. Cycle numbers within a slot start at 0.
+
+Start, slot starts and sync errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core state is one of ``LOAD``, ``IDLE``, ``ARMED``, ``RUNNING`` and ``DRAINING``.
+
+* After the core reset ends, the core is in ``LOAD`` for one cycle, copies the configuration
+  (``SHIFTS``, ``THRESHOLD``, ``SLOT_LENGTH``) and goes to ``IDLE``.
+* In ``IDLE``, a RUN of 1 (as synchronized into the core) makes the core copy the configuration
+  and go to ``ARMED``.
+* In ``ARMED``, the first ``node_sof`` starts the slot counter. That cycle is the start of slot 0
+  (a short slot with an odd length) and the node_sof's event is taken. A RUN of 0 in ``ARMED``
+  returns the core to ``IDLE``.
+* In ``RUNNING``, at each slot start:
+
+  - If ``node_sof`` is 1 at the slot start, the event is taken.
+  - Otherwise, if ``SLOT_LENGTH`` is odd, the slot that has just ended was a short one, and
+    ``node_sof`` is 1 one cycle after the slot start, the slot that has just ended is lengthened
+    by one cycle and becomes a long slot, the new slot starts one cycle later and becomes a short
+    slot, and the event is taken. This swaps the order of short and long slots, so that an
+    upstream in the other phase is followed. It is a re-phase, and it is not a sync error.
+  - Otherwise the slot is an empty event (``n = 0``) and one sync error is counted.
+
+* A ``node_sof`` in any other cycle is a sync error. It is counted and ignored, and every node
+  word from that cycle up to the next slot start is dropped without being counted as a node drop.
+* The core latches every RUN of 0 that it sees while it is in ``RUNNING``. At the next slot start
+  it goes to ``DRAINING`` and takes no new event. ``node_sof`` is then ignored without a sync
+  error. The events in flight go on through their stages and are sent. After the output slot of
+  the last event has ended the core goes to ``IDLE``. A RUN of 1 during ``DRAINING`` is not seen
+  until the core is ``IDLE``, where it copies the configuration again. The core therefore never
+  runs on a configuration older than the last time it was idle.
+
+Node words
+~~~~~~~~~~
+
+A node word is taken when ``node_valid`` is 1 in a slot whose event was taken, from the slot
+start (the ``node_sof`` cycle) to the last cycle of the slot. Words are numbered in arrival order
+from 0. Words after the 48th in the slot are dropped and counted as node drops. ``node_sof`` with
+``node_valid`` of 0 starts an event with no first word. Node words outside a taken event's slot
+(in ``IDLE``, ``ARMED`` before the first ``node_sof``, ``DRAINING``, after a sync error) are
+dropped without being counted. The node count ``n`` of an event is the number of words taken
+(0 to 48).
+
+Node word format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - E_T, unsigned, 0.25 GeV steps
+   * - 15:10
+     - eta crystal index, unsigned
+   * - 21:16
+     - phi crystal index, unsigned
+   * - 24:22
+     - shape code, unsigned
+   * - 27:25
+     - time code, unsigned
+
+Pair issue
+~~~~~~~~~~
+
+The sequencer starts in cycle ``D = 4`` of S1. ``D`` covers the loader's pipeline, so that a word
+taken in the last cycle of S0 is in the node memories and the eta table when pair issue starts.
+The pairs of an event with ``n`` nodes are numbered ``p = 0 .. n(n-1)/2 - 1`` in row order:
+(0,1), (0,2) .. (0,n-1), (1,2) .. (n-2,n-1). In issue cycle ``c`` (cycle ``D + c`` of S1), engine
+``k`` receives pair ``NUM_ENGINES x c + k`` if it exists. A full event of 48 nodes has 1,128
+pairs and takes ``ceil(1128 / NUM_ENGINES)`` issue cycles (376 with three engines).
+
+Edge engines
+~~~~~~~~~~~~
+
+Each engine reads node i from node memory A, node j from node memory B and the weight set of ring
+``eta_i`` from its weight memory in the issue cycle, and writes the pair, if it is accepted, into
+its edge memory exactly ``E`` cycles after the issue cycle. ``E`` is the engine latency, the same
+in every engine and at most 12. Its value is given by the RTL package constant
+``ENGINE_LATENCY``.
+
+Features, each a signed INT8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Feature
+     - Range
+   * - 0
+     - eta_i - eta_j
+     - -63 to 63
+   * - 1
+     - phi_i - phi_j (no wrap)
+     - -63 to 63
+   * - 2
+     - min(E_T,i >> 2, 127)
+     - 0 to 127
+   * - 3
+     - min(E_T,j >> 2, 127)
+     - 0 to 127
+   * - 4
+     - time_i - time_j
+     - -7 to 7
+   * - 5
+     - min(shape_i, shape_j)
+     - 0 to 7
+
+Weight word of ring r (weight memory address r), all fields signed 8-bit: layer-1 weight
+``w1[h][f]`` at bits ``8(6h + f) + 7 : 8(6h + f)``, layer-2 weight ``w2[h]`` at bits
+``192 + 8h + 7 : 192 + 8h`` and hidden bias ``b1[h]`` at bits ``224 + 8h + 7 : 224 + 8h``, for
+h = 0 .. 3 and f = 0 .. 5.
+
+Network arithmetic, with ``round(s) = 2^(s-1)`` for s > 0 and 0 for s = 0, ``>>>`` an arithmetic
+right shift, and ``sat8`` saturation to -128 .. 127:
+
+* ``acc[h] = sum over f of w1[h][f] x feature[f] + b1[h]``, exact (every sum lies within 18 bits
+  signed, and the hardware carries 20).
+* ``hidden[h] = max(0, sat8((acc[h] + round(shift1)) >>> shift1))``.
+* ``out = sat8((sum over h of w2[h] x hidden[h] + round(shift2)) >>> shift2)``.
+* The pair is accepted when ``out >= threshold`` (signed 8-bit).
+
+``shift1`` and ``shift2`` are 4-bit fields (0 to 15). The rounding adds half up, so that
+-2.5 rounds to -2 and 2.5 to 3.
+
+Edge memories
+~~~~~~~~~~~~~
+
+Each engine has two edge memories of 256 x 32 bits. In S1 the engine writes the memory whose index
+is the event's parity, while the merge unit reads the other one for the event in S2. Each word
+holds two edges. Edge r of the engine in an event is stored in word ``r >> 1``, in bits 11:0 for
+even r and 23:12 for odd r. An edge is ``{j, i}`` with i in bits 5:0 and j in bits 11:6. Bits
+31:24 are 0. An odd edge is written with the even edge before it, so each accepted pair causes one
+write. An engine stores at most 512 edges an event. With ``ceil(1128 / NUM_ENGINES) <= 512``
+(three or four engines) no engine can exceed that. With two engines, accepted pairs after the
+512th of an engine are dropped and counted as engine edge drops.
+
+Merge unit
+~~~~~~~~~~
+
+At the start of S2 every label table entry ``L[k]`` is set to k. The edges of the event are read
+in rounds: in round r, engine 0, 1 .. NUM_ENGINES-1 in turn give their edge r, if they have one.
+The first 384 edges in this order are merged, one a cycle. The rest are dropped and counted as
+merge edge drops. For edge (a, b), with ``la = L[a]``, ``lb = L[b]`` and ``lo = min(la, lb)``,
+every entry k with ``L[k] == la`` or ``L[k] == lb`` becomes ``lo``. The next edge reads the
+updated table. At the end of S2 the table is copied to the snapshot, from which S3 reads.
+
+With this rule every entry ends as the smallest node index of its connected component, over the
+merged edges.
+
+Cluster words
+~~~~~~~~~~~~~
+
+Cluster word w (0 to 47) of an event with n nodes is 0 unless ``w < n`` and ``L[w] == w``. In that
+case the member set is every k < n with ``L[k] == w`` and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - Sum of the members' E_T, saturating at 4095
+   * - 17:12
+     - Seed eta (node w's)
+   * - 23:18
+     - Seed phi (node w's)
+   * - 31:24
+     - Member count (1 to 48)
+
+Output and latency
+~~~~~~~~~~~~~~~~~~
+
+Every taken event, and every empty event while ``RUNNING``, is sent as a slot of 48 words:
+``cluster_valid`` is 1 for 48 consecutive cycles, with ``cluster_first`` on word 0. The design
+absorbs its two input registers and its output register by reading the output buffer three cycles
+before the end of the event's S3 slot. Word 0 of an event is therefore on ``cluster_data`` exactly
+``2 x SLOT_LENGTH`` cycles after the event's ``node_sof`` at the pin (1,692 cycles at reset with
+three engines). A re-phase that lengthens one of the four slots that an event spends in S0 to S3
+delays that event by one cycle more.
+
+Minimum slot length
+~~~~~~~~~~~~~~~~~~~
+
+A slot must hold the issue and the engine latency of S1 and the merge schedule of S2. The
+smallest slot in cycles is ``max(D + ceil(1128 / NUM_ENGINES) + E + 1, M + 384 + 1)``, where M is
+the merge unit's latency from the slot start to the first table update. ``SLOT_LENGTH_MIN`` is
+twice that, so that the short slot of an odd length also holds it. A write below it gets an ERROR
+response. The RTL package gives the number (``SLOT_LENGTH_MIN``).
+
+Counters
+--------
+
+All counters are 16 bits, saturate at 65,535, and are cleared by the core reset alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - Events
+     - Events taken (an empty event is not counted)
+   * - Sync errors
+     - node_sof outside a slot start, and slot starts with no node_sof, while RUNNING
+   * - Node drops
+     - Node words after the 48th of a taken event
+   * - Engine edge drops
+     - Accepted pairs after the 512th of an engine in one event (only with two engines)
+   * - Merge edge drops
+     - Edges after the 384th of an event
+   * - Issue cycles
+     - Not a count of events: the number of issue cycles of the last event that finished S1
+
+Reset and clock domains
+-----------------------
+
+Each clock domain has its own reset pin (``core_rst_n``, ``fab_rst_n``), active low and
+asynchronous at the pin. Each is synchronized by two flip-flops into its domain, and the logic uses
+synchronous reset, since the ASAP7 scan flip-flops have no asynchronous reset. Datapath registers
+are not reset.
+
+A core reset alone loses the events in flight, stops the output at once and clears the counters.
+The configuration registers and the weight memories keep their contents. On leaving reset the
+core copies the configuration again, and if RUN is 1 it starts at the next ``node_sof``.
+
+A fab reset alone returns the registers to their reset values. RUN then reads 0 at the core, so the
+core drains with the configuration that it copied and goes to ``IDLE``. The weight memories keep
+their contents.
+
+All crossings between the two domains are in the control unit. The interface document gives the
+outcome of every access that can meet a crossing.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_loader``
+     - ``node_loader``
+     - Input registers, slot timer (``u_timer``, ``slot_timer``), word count and drops, node
+       memory write bus, attribute and eta write bus
+   * - ``u_attributes``
+     - ``attribute_store``
+     - Four buffers of 48 x (E_T, eta, phi) and two buffers of 48 eta values, in flip-flops
+   * - ``u_sequencer``
+     - ``pair_sequencer``
+     - Pair walk, NUM_ENGINES pairs a cycle, and the issue registers
+   * - ``u_engine[k]``
+     - ``edge_engine``
+     - Its five macros behind their wrappers, features, network, threshold, edge write
+   * - ``u_merge``
+     - ``merge_unit``
+     - Round-robin edge reader, drop count, label table, snapshot
+   * - ``u_builder``
+     - ``cluster_builder``
+     - Member masks, E_T sum, count, seed, output buffer and output registers
+   * - ``u_control``
+     - ``control_unit``
+     - AHB-Lite slave, registers, weight staging and handshake, counters and their snapshot,
+       every crossing
