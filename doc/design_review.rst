@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan of the cluster refiner was reviewed against the requirements before design work began,
+and every finding below was fixed in the plan. The last two rows are cases that came up later and
+were handled in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An event of 5 nodes follows one of 48. Cluster word 20 has no member but its snapshot entry
+       is still 20, so it carries the seed of the older event, or X after reset.
+     - Serious
+     - Word w is 0 unless w is below the node count and its own label is w.
+     - ``+test=small``
+   * - DR-2
+     - With the configuration sent as a toggled bundle, a fab reset left RUN at 1 in the core or
+       loaded reset values in the middle of a slot, and a core reset never reloaded it.
+     - Serious
+     - RUN crosses as a level through a synchronizer. The core copies shifts, threshold and slot
+       length only when it leaves idle on RUN, and again after its own reset.
+     - ``+test=core_reset``, ``+test=fab_reset``
+   * - DR-3
+     - Core status crossed as messages from core logic, so a weight commit during a core reset got
+       OKAY and a read-back hung.
+     - Serious
+     - Status crosses as levels through synchronizers that reset to busy. Accesses that need the
+       core get ERROR while it is not ready, and a request under way ends with ERROR.
+     - ``+test=access``, ``+test=core_reset``
+   * - DR-4
+     - With two engines the system sends events 634 and 635 cycles apart in turn. A whole-cycle
+       slot rejected every event from the third on, and a reset length of 423 cycles was too
+       short.
+     - Serious
+     - The slot length counts half cycles (846 at reset, 1,269 with two engines), odd lengths give
+       short and long slots in turn, a ``node_sof`` one cycle late swaps their order, and the
+       latency is ``2 x SLOT_LENGTH`` cycles from the event's own ``node_sof``.
+     - ``+test=sync``
+   * - DR-5
+     - Word 1 of a two-node event, arriving in the last cycle of its slot, reached the node memory
+       after pair issue had started with one node.
+     - Serious
+     - Pair issue starts four cycles after the slot start, which covers the loader's pipeline.
+     - ``+test=limits``
+   * - DR-6
+     - A legal weight set accepts exactly the 376 pairs with p mod 3 = 0, which all go to engine 0,
+       but an edge memory held only 256 edges, below the merge unit's 384.
+     - Serious
+     - Two 12-bit edges per 32-bit word, so each engine holds 512 edges.
+     - ``+test=limits``
+   * - DR-7
+     - Three weight memories, each 46.8 um tall and only mirrorable, need 140 um of height before
+       channels in horizontal lanes, against an outline of 150 to 163 um.
+     - Serious
+     - The engines are vertical columns with their weight memories at the north. Another engine
+       count comes with its own floorplan.
+     - Floorplan derivation
+   * - DR-8
+     - Cutting the engine pipeline by operation gave stage slacks of about 540, 280 and 96 ps, a
+       spread of 444 ps against the 106 ps allowed.
+     - Serious
+     - The pipeline is cut by delay. Read data feeds partial products at once, products stay in
+       carry-save form, each sum spans two stages, and no stage is a pure delay.
+     - Stage-balance check
+   * - DR-9
+     - The input and output registers put word 0 on the pins at cycle 1,693 or 1,694 instead of
+       1,692.
+     - Minor
+     - The latency is counted at the pins, and the output buffer is read early by the register
+       count.
+     - ``+test=workload``
+   * - DR-10
+     - A staging write one ``fab_clk`` cycle after a commit changed data that the core had not yet
+       taken, so one ring got parts of two words.
+     - Minor
+     - Staging writes and commits wait while a request is outstanding.
+     - ``+test=access``
+   * - DR-11
+     - With a shift of 20, the rounding constant overflowed 20 bits and a zero sum gave -1.
+     - Minor
+     - Shifts are 4-bit fields (0 to 15), which cover every sum and keep the rounding constant in
+       range.
+     - ``+test=arith``
+   * - DR-12
+     - The word that came with an ignored early ``node_sof`` was counted into the current event.
+     - Minor
+     - After a sync error, node words are dropped until the next slot start.
+     - ``+test=sync``
+   * - DR-13
+     - A transfer just after a fab reset met a slave still in reset for two cycles with
+       ``hreadyout`` at 1, and was lost.
+     - Minor
+     - A transfer in the first cycle after the reset is held in wait states until the slave has
+       left reset, and then completes.
+     - ``+test=fab_reset``
+   * - DR-14
+     - The fab domain has about 450 to 700 flip-flops against about 900 per core chain, so its chain
+       cannot be balanced with the others.
+     - Minor
+     - The 10% balance applies to the 15 core chains only.
+     - Scan target check
+   * - DR-15
+     - RUN is set to 0 and back to 1 before the core is idle. The core never stops, so it goes on
+       with the configuration that it copied before.
+     - Minor
+     - The core latches RUN = 0, drains and goes idle before it honours RUN = 1, and copies the
+       configuration when it leaves idle.
+     - ``+test=run_control``
+   * - DR-16
+     - A core reset cuts a weight commit short. The commit transfer has already ended with OKAY, so
+       no transfer is left to carry the ERROR.
+     - Serious
+     - The commit transfer is held in wait states until the core acknowledges, and gets ERROR if
+       a core reset cuts it short.
+     - ``+test=core_reset``

@@ -1,0 +1,679 @@
+Cluster refiner interface
+=========================
+
+The cluster refiner takes a stream of node words on its west edge, one event per slot, and sends
+one slot of 48 cluster words per event on its east edge. You configure it, load its weights and
+read its counters through a 32-bit AHB-Lite slave on the north edge. The node and cluster ports run
+on ``core_clk`` (1.41 GHz) and the AHB-Lite slave on ``fab_clk`` (350 MHz). The two clocks are
+asynchronous, and each has its own reset. What the block computes is given in the *Cluster refiner
+specification*. This document gives what you see at the pins and registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Side
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     - clock
+     - South
+     - Core clock, 709 ps in functional mode and 10 ns in shift mode
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - South
+     - Core reset, active low
+   * - ``fab_clk``
+     - in
+     - 1
+     - clock
+     - North
+     - Fabric clock, 2.857 ns in functional mode and 10 ns in shift mode
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - North
+     - Fabric reset, active low
+   * - ``node_sof``
+     - in
+     - 1
+     - ``core_clk``
+     - West
+     - Start of an event slot, in the cycle of the event's first word
+   * - ``node_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - West
+     - Node word valid
+   * - ``node_data``
+     - in
+     - 28
+     - ``core_clk``
+     - West
+     - Node word
+   * - ``cluster_first``
+     - out
+     - 1
+     - ``core_clk``
+     - East
+     - Word 0 of an output slot
+   * - ``cluster_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - East
+     - Cluster word valid, 48 cycles per event
+   * - ``cluster_data``
+     - out
+     - 32
+     - ``core_clk``
+     - East
+     - Cluster word
+   * - ``hsel``
+     - in
+     - 1
+     - ``fab_clk``
+     - North
+     - Slave select
+   * - ``haddr``
+     - in
+     - 12
+     - ``fab_clk``
+     - North
+     - Byte address
+   * - ``htrans``
+     - in
+     - 2
+     - ``fab_clk``
+     - North
+     - Transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - ``fab_clk``
+     - North
+     - Write when 1
+   * - ``hsize``
+     - in
+     - 3
+     - ``fab_clk``
+     - North
+     - Transfer size, which must be 2 (word)
+   * - ``hwdata``
+     - in
+     - 32
+     - ``fab_clk``
+     - North
+     - Write data
+   * - ``hready``
+     - in
+     - 1
+     - ``fab_clk``
+     - North
+     - Previous transfer on the bus has ended
+   * - ``hrdata``
+     - out
+     - 32
+     - ``fab_clk``
+     - North
+     - Read data
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``fab_clk``
+     - North
+     - Transfer done when 1, wait state when 0
+   * - ``hresp``
+     - out
+     - 1
+     - ``fab_clk``
+     - North
+     - ERROR response when 1
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - South
+     - Scan shift enable, 1 in shift mode and 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - ``core_clk`` (14:0), ``fab_clk`` (15)
+     - South
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``core_clk`` (14:0), ``fab_clk`` (15)
+     - South
+     - Scan chain outputs
+
+The south pins sit west of the 30 x 30 um keep-out at the south-east corner, and the east pins
+sit above it. The block has no pin along the keep-out. ``HBURST`` and ``HPROT`` are not ports,
+because the slave needs neither.
+
+Every node input goes straight into a register, and every cluster output and AHB-Lite output comes
+from a register. The pins are timed against these external delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+   * - ``node_*``
+     - ``core_clk``
+     - 280 ps input delay
+   * - ``cluster_*``
+     - ``core_clk``
+     - 320 ps output delay
+   * - ``h*``
+     - ``fab_clk``
+     - 1.4 ns input delay and 1.4 ns output delay
+
+Node input
+----------
+
+The node input has no back pressure. The upstream sends one event per slot, where a slot lasts
+``SLOT_LENGTH / 2`` cycles of ``core_clk`` (423 cycles at reset with three engines). With an odd
+``SLOT_LENGTH`` the slots are short and long in turn. The slot rules are given in the
+specification, section "Slot timing".
+
+Node inputs are taken only while the core is running. After you write RUN = 1, the first
+``node_sof`` that the core sees starts the slot counter, and that cycle is the start of the first
+slot. From then on, you must raise ``node_sof`` for exactly one cycle at every slot start. Its
+event's words follow with ``node_valid`` at 1, starting in the ``node_sof`` cycle or later and
+ending in the last cycle of the slot at the latest. ``node_valid`` can drop between words. The
+words of an event are numbered 0 to 47 in arrival order, and the upstream sends them sorted by
+falling E_T, which the block does not check. The node word format is given in the specification,
+section "Node words".
+
+The block handles departures from this pattern as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Outcome
+   * - More than 48 words in a slot
+     - Words after the 48th are dropped and counted as node drops.
+   * - ``node_sof`` with ``node_valid`` at 0
+     - The event starts with no word in that cycle.
+   * - No ``node_sof`` at a slot start
+     - An empty event is sent (48 zero words) and a sync error is counted.
+   * - ``node_sof`` one cycle after a slot start, odd ``SLOT_LENGTH``, after a short slot
+     - The event is taken and the order of short and long slots is swapped. No error is counted.
+   * - ``node_sof`` in any other cycle
+     - A sync error is counted. That ``node_sof`` and every word up to the next slot start are
+       dropped without a node drop.
+   * - Words while the core is idle, before the first ``node_sof`` after RUN = 1, or while the
+       core drains
+     - Dropped, and nothing is counted.
+
+Cluster output
+--------------
+
+Every taken event, and every empty event while the core is running, leaves as one output slot.
+``cluster_valid`` is 1 for 48 consecutive cycles, ``cluster_first`` is 1 with word 0, and
+``cluster_data`` carries word w in the w-th cycle of the slot. ``cluster_first`` and
+``cluster_valid`` are 0 between slots, and ``cluster_data`` carries meaning only while
+``cluster_valid`` is 1. The output has no back pressure. The word format is given in the
+specification, section "Cluster words".
+
+Word 0 of an event is on the pins exactly ``2 x SLOT_LENGTH`` cycles after the cycle in which its
+``node_sof`` was 1 at the pins (1,692 cycles at reset with three engines, 2,538 with two). For an
+empty event the same count runs from the slot start at which ``node_sof`` was missing. A re-phase
+that lengthens one of the four slots that the event spends in S0 to S3 adds one cycle. In steady
+operation, word 0 of an event therefore leaves in the cycle in which the ``node_sof`` of the event
+four slots later arrives.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``haddr[11:0]`` and takes a transfer when ``hsel`` and ``hready`` are 1 and
+``htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get OKAY with no wait state and change
+nothing. SEQ transfers are handled as single word transfers, so incrementing word bursts work.
+Every register is 32 bits wide. Bits that a register does not list read 0 and are ignored on a
+write.
+
+The slave accepts only word accesses. A transfer gets the ERROR response, and changes nothing, when
+any of these holds:
+
+* ``hsize`` is not 2, or ``haddr[1:0]`` is not 0.
+* The address is not in the register map.
+* It writes a read-only register or reads a write-only register.
+* It writes a guarded register while the guard is closed (see `Guarded registers`_).
+* It writes ``SLOT_LENGTH`` with a value below ``SLOT_LENGTH_MIN``.
+* It writes ``WEIGHT_READ`` with an engine number of ``NUM_ENGINES`` or more.
+* It issues a request to the core that the core cannot complete (see `Requests to the core`_).
+
+The ERROR response takes two cycles, as AHB-Lite requires. ``hreadyout`` is 0 and ``hresp`` is 1
+in the first, and both are 1 in the second. A transfer whose address phase comes in the second
+cycle is taken as usual, so the master may but need not cancel it.
+
+Most transfers complete with OKAY and no wait state. Wait states (``hreadyout`` 0, ``hresp`` 0)
+come only from a request to the core, from an access to the weight staging registers while a
+request is outstanding, and from the end of a fab reset. ``hrdata`` is valid in the last cycle of
+an OKAY read. A read that follows a write to the same register returns the written value.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset value
+   * - 0x000
+     - ``CONTROL``
+     - read and write
+     - 0x0000_0000
+   * - 0x004
+     - ``STATUS``
+     - read only
+     - 0x0000_0000
+   * - 0x008
+     - ``SHIFTS``
+     - read and guarded write
+     - 0x0000_0000
+   * - 0x00C
+     - ``THRESHOLD``
+     - read and guarded write
+     - 0x0000_0000
+   * - 0x010
+     - ``SLOT_LENGTH``
+     - read and guarded write
+     - 0x0000_034E (846), or 0x0000_04F5 (1,269) with two engines
+   * - 0x014
+     - ``WEIGHT_COMMIT``
+     - guarded write only
+     - none
+   * - 0x018
+     - ``WEIGHT_READ``
+     - guarded write only
+     - none
+   * - 0x01C
+     - ``COUNTER_SNAPSHOT``
+     - write only
+     - none
+   * - 0x020
+     - ``EVENTS``
+     - read only
+     - 0x0000_0000
+   * - 0x024
+     - ``SYNC_ERRORS``
+     - read only
+     - 0x0000_0000
+   * - 0x028
+     - ``NODE_DROPS``
+     - read only
+     - 0x0000_0000
+   * - 0x02C
+     - ``ENGINE_EDGE_DROPS``
+     - read only
+     - 0x0000_0000
+   * - 0x030
+     - ``MERGE_EDGE_DROPS``
+     - read only
+     - 0x0000_0000
+   * - 0x034
+     - ``ISSUE_CYCLES``
+     - read only
+     - 0x0000_0000
+   * - 0x038
+     - ``BUILD``
+     - read only
+     - constant
+   * - 0x100 + 4k (k = 0 to 7)
+     - ``WEIGHT_DATA[k]``
+     - read and write
+     - 0x0000_0000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - ``CONTROL``
+     - 0
+     - ``RUN``
+     - 0
+     - 1 runs the core and 0 stops it. Always writable.
+   * - ``STATUS``
+     - 0
+     - ``READY``
+     - 0
+     - The core is out of reset and has loaded its configuration.
+   * - ``STATUS``
+     - 1
+     - ``RUNNING``
+     - 0
+     - The core is armed, running or draining.
+   * - ``STATUS``
+     - 2
+     - ``IDLE``
+     - 0
+     - The core is idle.
+   * - ``STATUS``
+     - 3
+     - ``BUSY``
+     - 0
+     - A request to the core is outstanding.
+   * - ``SHIFTS``
+     - 3:0
+     - ``shift1``
+     - 0
+     - Layer-1 right shift, 0 to 15
+   * - ``SHIFTS``
+     - 7:4
+     - ``shift2``
+     - 0
+     - Layer-2 right shift, 0 to 15
+   * - ``THRESHOLD``
+     - 7:0
+     - ``threshold``
+     - 0
+     - Acceptance threshold, signed 8-bit
+   * - ``SLOT_LENGTH``
+     - 10:0
+     - ``slot_length``
+     - 846, or 1,269 with two engines
+     - Slot length in half cycles of ``core_clk``, at least ``SLOT_LENGTH_MIN``
+   * - ``WEIGHT_COMMIT``
+     - 5:0
+     - ``ring``
+     - none
+     - Ring whose weight word is written from the staging word into every engine
+   * - ``WEIGHT_READ``
+     - 5:0
+     - ``ring``
+     - none
+     - Ring to read back
+   * - ``WEIGHT_READ``
+     - 9:8
+     - ``engine``
+     - none
+     - Engine to read back, below ``NUM_ENGINES``
+   * - ``COUNTER_SNAPSHOT``
+     - 31:0
+     - none
+     - none
+     - Any value takes a counter snapshot.
+   * - ``EVENTS`` to ``ISSUE_CYCLES``
+     - 15:0
+     - ``count``
+     - 0
+     - Counter value at the last snapshot
+   * - ``BUILD``
+     - 2:0
+     - ``engines``
+     - ``NUM_ENGINES``
+     - Number of edge engines
+   * - ``BUILD``
+     - 26:16
+     - ``slot_length_min``
+     - ``SLOT_LENGTH_MIN``
+     - Smallest ``SLOT_LENGTH`` that a write accepts
+   * - ``WEIGHT_DATA[k]``
+     - 31:0
+     - ``data``
+     - 0
+     - Bits 32k + 31 to 32k of the 256-bit staging word
+
+``STATUS`` reads 0 (the core seen as busy) for two ``fab_clk`` cycles after the slave leaves reset,
+and then follows the core. ``READY``, ``RUNNING`` and ``IDLE`` cross from the core as levels
+through two-flop synchronizers, so they lag the core by two to three ``fab_clk`` cycles.
+
+The six counters are defined in the specification, section "Counters". They are 16 bits wide and
+saturate. The counter registers hold the values of the last snapshot. A core reset clears the
+counters in the core but not these registers, which keep their values until the next snapshot.
+
+``SLOT_LENGTH_MIN`` is derived in the specification, section "Minimum slot length". Read it from
+``BUILD``.
+
+The weight memories have no reset value. You must load all 64 rings before you first set RUN. The
+layout of a weight word is given in the specification, section "Edge engines". In the staging
+registers, layer-1 weight ``w1[h][f]`` is byte ``(6h + f) mod 4`` of ``WEIGHT_DATA[(6h + f) / 4]``,
+and ``w2[h]`` and ``b1[h]`` are byte h of ``WEIGHT_DATA[6]`` and ``WEIGHT_DATA[7]``.
+
+Guarded registers
+~~~~~~~~~~~~~~~~~
+
+Writes to ``SHIFTS``, ``THRESHOLD``, ``SLOT_LENGTH``, ``WEIGHT_COMMIT`` and ``WEIGHT_READ`` are
+guarded. The guard is open only while all of these hold:
+
+* ``RUN`` reads 0.
+* ``STATUS`` shows ``READY`` 1 and ``IDLE`` 1.
+* The core has seen every RUN = 1 that you have written.
+
+A guarded write while the guard is closed gets ERROR and changes nothing, so you can repeat it.
+Reads of ``SHIFTS``, ``THRESHOLD`` and ``SLOT_LENGTH`` are always allowed. The core copies
+``SHIFTS``, ``THRESHOLD`` and ``SLOT_LENGTH`` when it leaves reset and whenever it leaves idle on
+RUN = 1. Because the guard is closed from the RUN = 1 write on, the core never sees these
+registers change while it runs.
+
+Operation
+---------
+
+Starting and stopping
+~~~~~~~~~~~~~~~~~~~~~
+
+After reset, wait until ``STATUS`` reads ``READY`` 1 and ``IDLE`` 1. Load the weights, write
+``SHIFTS``, ``THRESHOLD`` and, if needed, ``SLOT_LENGTH``, and then write 1 to ``CONTROL``. The
+core copies the configuration, shows ``RUNNING``, and starts at the first ``node_sof`` that it sees.
+
+To stop, write 0 to ``CONTROL``. The core takes no new event from the next slot start, and the
+events in flight go on and are sent. When the last of them has left, the core goes idle. Wait until
+``STATUS`` reads ``RUNNING`` 0 and ``IDLE`` 1 before you write a guarded register.
+
+Requests to the core
+~~~~~~~~~~~~~~~~~~~~
+
+A weight commit, a weight read-back and a counter snapshot are each a request from the fab side to
+the core, carried by a four-phase request and acknowledge over held data. You see one request as
+one write transfer:
+
+1. The write that issues the request is held in wait states while the core does the work.
+2. When the fab side sees the acknowledge, the transfer completes with OKAY. A read-back or
+   snapshot has then copied its data into the fab registers.
+3. ``BUSY`` stays 1 until the core has dropped its acknowledge. Until then, every access to
+   ``WEIGHT_DATA``, ``WEIGHT_COMMIT``, ``WEIGHT_READ`` or ``COUNTER_SNAPSHOT`` is held in wait
+   states, and then goes on as usual.
+
+If the fab side sees ``READY`` at 0 while a request transfer waits, the transfer ends with ERROR.
+The number of wait states depends on the phase of the two clocks and is a few ``fab_clk`` cycles.
+Other registers are not held while ``BUSY`` is 1.
+
+Loading weights
+~~~~~~~~~~~~~~~
+
+You load the weights one ring at a time, and each ring goes into every engine at once. With the
+guard open, for each ring r from 0 to 63:
+
+1. Write the ring's 256-bit word into ``WEIGHT_DATA[0]`` to ``WEIGHT_DATA[7]`` (eight writes, in
+   any order).
+2. Write r to ``WEIGHT_COMMIT``. When the transfer completes with OKAY, ring r holds the word in
+   every engine.
+
+You can write the next ring's staging word at once. These writes wait while ``BUSY`` is 1, so they
+never change the word of a commit under way.
+
+Reading weights back
+~~~~~~~~~~~~~~~~~~~~
+
+You read a ring back from one engine at a time. With the guard open, write ``(engine << 8) | r``
+to ``WEIGHT_READ``. When the transfer completes with OKAY, the staging word holds ring r of that
+engine, and you read it from ``WEIGHT_DATA[0]`` to ``WEIGHT_DATA[7]``. A read-back overwrites the
+staging word.
+
+Reading counters
+~~~~~~~~~~~~~~~~
+
+Write any value to ``COUNTER_SNAPSHOT``. When the transfer completes with OKAY, read the counter
+registers from 0x020 to 0x034. The core copies all six counters in one ``core_clk`` cycle, so the
+values agree with each other. A snapshot is allowed while the core runs, and it gets ERROR when
+``READY`` is 0.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each is synchronized by two flip-flops
+into its own domain. The logic inside uses synchronous reset, so the clock of a domain must run
+while its reset is low. Hold each reset low for at least two ``fab_clk`` cycles (5.7 ns), so that
+the other domain sees it. A reset of one domain leaves the other domain running.
+
+Core reset
+~~~~~~~~~~
+
+A core reset alone does the following:
+
+* ``cluster_valid`` and ``cluster_first`` fall to 0 within three ``core_clk`` cycles after
+  ``core_rst_n`` falls, even in the middle of an output slot. The events in flight are lost.
+* Node inputs are ignored and count nothing until the core runs again.
+* The counters in the core are cleared. The counter registers keep the last snapshot.
+* ``STATUS`` shows ``READY`` 0, ``RUNNING`` 0 and ``IDLE`` 0 within four ``fab_clk`` cycles.
+* Every access that needs the core gets ERROR, as listed in `Where requests meet`_.
+* The configuration registers, the staging word and the weight memories keep their contents.
+
+When ``core_rst_n`` rises, the core copies the configuration, goes idle and shows ``READY`` 1 and
+``IDLE`` 1. If RUN is 1, it copies the configuration again, arms, and starts a new slot count at
+the next ``node_sof``.
+
+Fab reset
+~~~~~~~~~
+
+A fab reset alone does the following:
+
+* Every register returns to its reset value, so RUN is 0 and the staging word is 0.
+* A transfer under way is abandoned. While the slave is in reset, ``hreadyout`` is 1 and ``hresp``
+  is 0, and it takes no transfer. AHB-Lite requires the master to drive IDLE in this time.
+* The core sees RUN = 0. If it was running, it drains with the configuration that it copied, sends
+  the events in flight and goes idle. If it was armed, it goes idle.
+* The weight memories keep their contents, and the node and cluster ports go on as above.
+* After the reset, a new request to the core waits until the core has dropped the acknowledge of a
+  request that the reset cut short.
+
+Where requests meet
+-------------------
+
+The table gives the outcome of every case in which two requests meet on one address or resource.
+"Needs the core" means a guarded write, a weight commit, a weight read-back or a counter snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Weight commit or read-back while RUN is 1, while the core is not idle, or before the core
+       has seen a RUN = 1 written earlier
+     - ERROR. The weight memories and the staging word are unchanged.
+   * - ``SHIFTS``, ``THRESHOLD`` or ``SLOT_LENGTH`` written in the same cases
+     - ERROR. The register is unchanged.
+   * - Counter snapshot while the core is running
+     - Allowed. The six values are taken in one ``core_clk`` cycle, between the start and the end
+       of the snapshot transfer, so they agree with each other.
+   * - Staging write or read, commit, read-back or snapshot while ``BUSY`` is 1
+     - Wait states until ``BUSY`` is 0, then the access goes on as usual.
+   * - Staging write directly after a commit
+     - The write waits until the commit has ended, so the commit uses the old staging word.
+   * - Staging write directly before a commit
+     - The commit uses the new staging word.
+   * - Access that needs the core while ``READY`` reads 0 (core in reset or loading)
+     - ERROR, and nothing changes.
+   * - Access that needs the core after ``core_rst_n`` falls but before ``READY`` reads 0
+     - A write to ``SHIFTS``, ``THRESHOLD`` or ``SLOT_LENGTH`` takes effect, and the core copies
+       the new value when it leaves reset. A commit, read-back or snapshot gets ERROR once
+       ``READY`` reads 0.
+   * - Access that does not need the core while the core is in reset
+     - Completes as usual. ``CONTROL`` can be written, and RUN is then seen by the core when it
+       leaves reset.
+   * - Weight commit caught by a core reset
+     - The commit transfer itself gets ERROR. The ring holds its old word or the staged word in
+       every engine, so you must commit it again.
+   * - Weight read-back caught by a core reset
+     - ERROR. The staging word is unchanged.
+   * - Counter snapshot caught by a core reset
+     - ERROR. The counter registers are unchanged.
+   * - Commit, read-back or snapshot caught by a fab reset
+     - The transfer is abandoned. A committed ring holds its old word or the staged word, and no
+       other ring changes.
+   * - Transfer whose address phase comes in the first cycle after ``fab_rst_n`` rises
+     - Taken, held in wait states until the slave leaves reset, and then completed as a transfer
+       that sees every register at its reset value. It completes normally if it does not need the
+       core, and gets ERROR if it does, because ``STATUS`` still reads 0.
+   * - Transfer in the first cycle after ``core_rst_n`` rises
+     - Completes as usual if it does not need the core. If it needs the core it gets ERROR,
+       because ``READY`` still reads 0.
+   * - ``node_sof`` in the first cycle after ``core_rst_n`` rises
+     - Ignored with its words, and nothing is counted.
+   * - ``node_sof`` in the first cycle after ``fab_rst_n`` rises
+     - The core stops taking events at the first slot start after it has seen RUN at 0. A
+       ``node_sof`` before that slot start is taken, and one at it or later is ignored. Near that
+       point the order is free, and the ``EVENTS`` counter shows which happened.
+   * - RUN = 1 while the core is idle
+     - The core copies the configuration, arms, and takes the first ``node_sof`` that it sees. A
+       ``node_sof`` near the RUN = 1 write is either the first event or ignored, so the order is
+       free.
+   * - RUN = 0 while the core is armed
+     - The core goes idle without taking an event.
+   * - RUN = 0 while the core is running
+     - The core latches it and takes no new event from the next slot start. It drains, sends every
+       event already taken, and goes idle. A ``node_sof`` at a slot start near the write is either
+       the last event or ignored, so the order is free.
+   * - RUN = 0 and then RUN = 1 before the core is idle
+     - The core latches the RUN = 0, drains and goes idle. It then sees RUN = 1, copies the
+       configuration, arms and starts a new slot count at the next ``node_sof``.
+   * - RUN = 1 while the core is draining
+     - Ignored until the core is idle, where it is honoured as above.
+   * - RUN = 1 while the core is running
+     - No change.
+   * - Fab reset while the core is running
+     - Same as RUN = 0 while the core is running.
+   * - Core reset while an output slot streams
+     - The slot is cut off within three ``core_clk`` cycles and is not sent again.
+   * - Read directly after a write to the same register
+     - Returns the written value.
+
+Scan
+----
+
+The block has 16 scan chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14
+hold ``core_clk`` flip-flops and are balanced within 10% of each other. Chain 15 holds the
+``fab_clk`` flip-flops and is shorter. No chain crosses a clock domain. The chains are stitched in
+synthesis, and until then ``scan_out`` is tied to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``core_clk``
+     - ``fab_clk``
+   * - ``func``
+     - 0
+     - 709 ps
+     - 2.857 ns
+   * - ``shift``
+     - 1
+     - 10 ns, from the tester
+     - 10 ns, from the tester
+
+In shift mode every flip-flop of a chain shifts on the rising edge of its clock, and ``scan_out[k]``
+changes after that edge. Every clock gate has its SE pin on ``scan_en``, so every gated clock runs
+while you shift. Keep ``scan_en`` at 0 in functional mode, where ``scan_in`` is ignored.
