@@ -1,0 +1,10 @@
+# Tool calls of the flow steps
+
+# Synthesis: $(call synthesize,OUT_DIR,LOG)
+synthesize = gatesyn tools/synthesis.tcl $(1) $(FLOW_THREADS) $(NUM_ENGINES) 2>&1 | tee $(2)
+
+# Layout steps, each an OpenROAD Tcl script: $(call layout,SCRIPT,LOG)
+layout = laypnr -exit $(1) 2>&1 | tee $(2)
+
+# Tool versions for the stage stamps
+tool_versions := $(shell gatesyn --version; laypnr --version)
