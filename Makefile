@@ -1,0 +1,57 @@
+# Cluster refiner build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_THREADS ?= 8
+NUM_ENGINES ?= 3
+FLOW_OUT := build/flow
+FLOW_NETLIST := $(FLOW_OUT)/synth/cluster_refiner.v
+export FLOW_THREADS FLOW_OUT FLOW_NETLIST
+
+RTL := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/libraries.tcl $(CONSTRAINTS)
+
+.PHONY: synth floorplan place FORCE
+
+synth: $(FLOW_NETLIST)
+floorplan: $(FLOW_OUT)/floorplan/cluster_refiner.odb
+place: $(FLOW_OUT)/place/cluster_refiner.odb
+
+# Stage inputs and settings
+synth_inputs := $(RTL) $(CONSTRAINTS) tools/synthesis.tcl
+synth_settings := NUM_ENGINES=$(NUM_ENGINES)
+floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/scan_swap.tcl flow/pdn.tcl
+place_inputs := $(FLOW_OUT)/floorplan/cluster_refiner.odb $(FLOW_COMMON) flow/place.tcl flow/report_timing.tcl
+
+# Stamp each stage by the content of its inputs, so that it is redone only when one of them changes.
+# The stamp keeps its date while the content stays the same.
+$(FLOW_OUT)/stamps/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $($*_inputs); echo "$($*_settings) $(tool_versions)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
+
+$(FLOW_OUT)/stamps/floorplan.sha256: $(FLOW_NETLIST)
+$(FLOW_OUT)/stamps/place.sha256: $(FLOW_OUT)/floorplan/cluster_refiner.odb
+
+# Synthesis
+$(FLOW_NETLIST): $(FLOW_OUT)/stamps/synth.sha256
+	@mkdir -p $(dir $@)
+	$(call synthesize,$(FLOW_OUT)/synth,$(FLOW_OUT)/synth/synth.log)
+
+# Floorplan: outline, keep-out, macros, taps, pins, scan flops and power grid
+$(FLOW_OUT)/floorplan/cluster_refiner.odb: $(FLOW_OUT)/stamps/floorplan.sha256
+	@mkdir -p $(dir $@)
+	$(call layout,flow/floorplan.tcl,$(FLOW_OUT)/floorplan/floorplan.log)
+
+# Placement and timing at the slow corner
+$(FLOW_OUT)/place/cluster_refiner.odb: $(FLOW_OUT)/stamps/place.sha256
+	@mkdir -p $(dir $@)
+	$(call layout,flow/place.tcl,$(FLOW_OUT)/place/place.log)
+
+FORCE:
