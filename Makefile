@@ -41,7 +41,7 @@ $(FLOW_OUT)/stamps/place.sha256: $(FLOW_OUT)/floorplan/cluster_refiner.odb
 
 # Synthesis
 $(FLOW_NETLIST): $(FLOW_OUT)/stamps/synth.sha256
-	@mkdir -p $(dir $@)
+	@mkdir -p $(FLOW_OUT)/synth
 	$(call synthesize,$(FLOW_OUT)/synth,$(FLOW_OUT)/synth/synth.log)
 
 # Floorplan: outline, keep-out, macros, taps, pins, scan flops and power grid
