@@ -18,6 +18,8 @@ file mkdir $out $reports
 global_placement -timing_driven -density 0.72
 puts "place: global placement done"
 
+source flow/scan_stitch.tcl
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
