@@ -1,0 +1,297 @@
+// Edge merge unit
+module merge_unit
+  import refiner_pkg::*;
+#(
+  parameter int NUM_ENGINES = 3
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         scan_en,
+  input  logic                         slot_start,
+  input  logic [4:0]                   stage_valid,
+  input  logic [NUM_ENGINES-1:0][9:0]  edge_count,
+  output logic [NUM_ENGINES-1:0]       edge_read,
+  output logic [NUM_ENGINES-1:0][7:0]  edge_read_address,
+  input  logic [NUM_ENGINES-1:0][31:0] edge_read_data,
+  output logic [10:0]                  edge_drops,
+  output logic                         edge_drops_valid,
+  output logic [47:0][5:0]             labels
+);
+
+  localparam int ENGINE_BITS = (NUM_ENGINES > 2) ? 2 : 1;
+
+  // slot start delays
+  logic start_delayed;
+  logic drops_due;
+
+  // round-robin schedule
+  logic                   schedule_valid;
+  logic [ENGINE_BITS-1:0] schedule_engine;
+  logic [8:0]             schedule_round;
+  logic [9:0]             round_ahead;
+  logic [8:0]             schedule_total;
+  logic [NUM_ENGINES-1:0] active_now;
+  logic [NUM_ENGINES-1:0] active_next;
+
+  logic                   start_found;
+  logic [ENGINE_BITS-1:0] start_engine;
+  logic [NUM_ENGINES-1:0] start_now;
+  logic [NUM_ENGINES-1:0] start_next;
+  logic                   later_found;
+  logic [ENGINE_BITS-1:0] later_engine;
+  logic                   wrap_found;
+  logic [ENGINE_BITS-1:0] wrap_engine;
+  logic [NUM_ENGINES-1:0] ahead_active;
+
+  logic                   next_valid;
+  logic [ENGINE_BITS-1:0] next_engine;
+  logic [8:0]             next_round;
+  logic [9:0]             next_ahead;
+  logic [8:0]             next_total;
+  logic [NUM_ENGINES-1:0] next_now;
+  logic [NUM_ENGINES-1:0] next_next;
+  logic [7:0]             next_word;
+
+  // edge words
+  logic [NUM_ENGINES-1:0]       word_load;
+  logic [NUM_ENGINES-1:0][23:0] edge_word;
+
+  // edge select
+  logic                   select_valid;
+  logic [ENGINE_BITS-1:0] select_engine;
+  logic                   select_odd;
+  logic [23:0]            select_word;
+  logic [11:0]            select_edge;
+
+  // label table
+  logic [47:0]      node_a_hot;
+  logic [47:0]      node_b_hot;
+  logic [5:0]       label_a;
+  logic [5:0]       label_b;
+  logic [5:0]       label_low;
+  logic [47:0][5:0] label_table;
+  logic [47:0][5:0] snapshot;
+  logic             snapshot_clock;
+
+  // edge drops
+  logic [11:0] edge_sum;
+  logic [11:0] edge_total;
+
+  // Delay the slot start to the cycles in which the edge counts are valid
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_delayed <= 1'b0;
+      drops_due <= 1'b0;
+      edge_drops_valid <= 1'b0;
+    end else begin
+      start_delayed <= slot_start;
+      drops_due <= start_delayed && stage_valid[2];
+      edge_drops_valid <= drops_due;
+    end
+  end
+
+  // Find the first engine of round 0
+  always_comb begin
+    start_found = 1'b0;
+    start_engine = '0;
+    for (int k = NUM_ENGINES - 1; k >= 0; k--) begin
+      start_now[k] = (edge_count[k] != 10'd0);
+      start_next[k] = (edge_count[k][9:1] != 9'd0);
+      if (start_now[k]) begin
+        start_found = 1'b1;
+        start_engine = ENGINE_BITS'(k);
+      end
+    end
+  end
+
+  // Find the next engine of this round and the first of the next
+  always_comb begin
+    later_found = 1'b0;
+    later_engine = '0;
+    wrap_found = 1'b0;
+    wrap_engine = '0;
+    for (int k = NUM_ENGINES - 1; k >= 0; k--) begin
+      ahead_active[k] = (edge_count[k] > round_ahead);
+      if (active_now[k] && (ENGINE_BITS'(k) > schedule_engine)) begin
+        later_found = 1'b1;
+        later_engine = ENGINE_BITS'(k);
+      end
+      if (active_next[k]) begin
+        wrap_found = 1'b1;
+        wrap_engine = ENGINE_BITS'(k);
+      end
+    end
+  end
+
+  // Step the schedule one edge a cycle, up to the merge limit
+  always_comb begin
+    next_valid = 1'b0;
+    next_engine = schedule_engine;
+    next_round = schedule_round;
+    next_ahead = round_ahead;
+    next_total = schedule_total + 9'd1;
+    next_now = active_now;
+    next_next = active_next;
+    if (start_delayed && stage_valid[2]) begin
+      next_valid = start_found;
+      next_engine = start_engine;
+      next_round = 9'd0;
+      next_ahead = 10'd2;
+      next_total = 9'd1;
+      next_now = start_now;
+      next_next = start_next;
+    end else if (schedule_valid && (schedule_total != 9'(MERGE_LIMIT))) begin
+      if (later_found) begin
+        next_valid = 1'b1;
+        next_engine = later_engine;
+      end else begin
+        next_valid = wrap_found;
+        next_engine = wrap_engine;
+        next_round = schedule_round + 9'd1;
+        next_ahead = round_ahead + 10'd1;
+        next_now = active_next;
+        next_next = ahead_active;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      schedule_valid <= 1'b0;
+    end else begin
+      schedule_valid <= next_valid && !slot_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    schedule_engine <= next_engine;
+    schedule_round <= next_round;
+    round_ahead <= next_ahead;
+    schedule_total <= next_total;
+    active_now <= next_now;
+    active_next <= next_next;
+  end
+
+  // Read word 0 of every engine after the slot start, and word m + 1 when edge 2m + 1 is scheduled
+  assign next_word = next_round[8:1] + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      edge_read <= '0;
+      word_load <= '0;
+    end else begin
+      for (int k = 0; k < NUM_ENGINES; k++) begin
+        edge_read[k] <= slot_start || (next_valid && (next_engine == ENGINE_BITS'(k)) && next_round[0]);
+      end
+      word_load <= edge_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      if (slot_start) begin
+        edge_read_address[k] <= 8'd0;
+      end else if (next_valid && (next_engine == ENGINE_BITS'(k)) && next_round[0]) begin
+        edge_read_address[k] <= next_word;
+      end
+    end
+  end
+
+  // Register the macro output before use
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      if (word_load[k]) begin
+        edge_word[k] <= edge_read_data[k][23:0];
+      end
+    end
+  end
+
+  // Select the scheduled edge one cycle after the schedule
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= schedule_valid && !slot_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_engine <= schedule_engine;
+    select_odd <= schedule_round[0];
+  end
+
+  always_comb begin
+    select_word = edge_word[0];
+    for (int k = 1; k < NUM_ENGINES; k++) begin
+      if (select_engine == ENGINE_BITS'(k)) begin
+        select_word = edge_word[k];
+      end
+    end
+  end
+
+  assign select_edge = select_odd ? select_word[23:12] : select_word[11:0];
+
+  // Decode both nodes ahead of the table loop
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < MAX_NODES; k++) begin
+      node_a_hot[k] <= select_valid && !slot_start && (select_edge[5:0] == 6'(k));
+      node_b_hot[k] <= select_valid && !slot_start && (select_edge[11:6] == 6'(k));
+    end
+  end
+
+  // Read both labels
+  // An empty cycle selects no entry, so both labels read 0 and the write below changes nothing.
+  always_comb begin
+    label_a = '0;
+    label_b = '0;
+    for (int k = 0; k < MAX_NODES; k++) begin
+      label_a = label_a | (label_table[k] & {6{node_a_hot[k]}});
+      label_b = label_b | (label_table[k] & {6{node_b_hot[k]}});
+    end
+  end
+
+  assign label_low = (label_a < label_b) ? label_a : label_b;
+
+  // Relabel both sets, or restart the table at the slot start
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < MAX_NODES; k++) begin
+      if (slot_start) begin
+        label_table[k] <= 6'(k);
+      end else if ((label_table[k] == label_a) || (label_table[k] == label_b)) begin
+        label_table[k] <= label_low;
+      end
+    end
+  end
+
+  // Copy the table to the snapshot at the slot start
+  clock_gate u_snapshot_gate (
+    .clock       (clk),
+    .enable      (slot_start),
+    .scan_enable (scan_en),
+    .gated_clock (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    snapshot <= label_table;
+  end
+
+  assign labels = snapshot;
+
+  // Count the edges beyond the merge limit
+  always_comb begin
+    edge_sum = '0;
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      edge_sum = edge_sum + 12'(edge_count[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_delayed) begin
+      edge_total <= edge_sum;
+    end
+    if (drops_due) begin
+      edge_drops <= (edge_total > 12'(MERGE_LIMIT)) ? 11'(edge_total - 12'(MERGE_LIMIT)) : 11'd0;
+    end
+  end
+
+endmodule
