@@ -1,7 +1,7 @@
 # Macro placement by engine column
 
 # Column sizes as derived in the floorplan document
-set west_band 6.048
+set west_band 4.32
 set column_width 50.544
 set macro_halo 2.0
 set back_gap 1.08
