@@ -1,0 +1,95 @@
+// Attribute store
+module attribute_store
+  import refiner_pkg::*;
+(
+  input  logic               clk,
+  input  logic               scan_en,
+  input  logic [1:0]         slot_index,
+  input  logic               attribute_write,
+  input  logic [1:0]         attribute_buffer,
+  input  logic [5:0]         attribute_index,
+  input  logic [21:0]        attribute_word,
+  output logic [47:0][5:0]   eta_table,
+  output logic [47:0][21:0]  attributes_s3
+);
+
+  // bus register
+  logic        write_held;
+  logic [1:0]  buffer_held;
+  logic [5:0]  index_held;
+  logic [21:0] word_held;
+
+  // Register the bus beside the buffers, so that the long wire from the loader and the wide
+  // fanout of word and index each get a cycle of their own.
+  always_ff @(posedge clk) begin
+    write_held <= attribute_write;
+    buffer_held <= attribute_buffer;
+    index_held <= attribute_index;
+    word_held <= attribute_word;
+  end
+
+  // attribute buffers, one per event in flight
+  logic [3:0]               attribute_enable;
+  logic [3:0]               attribute_clock;
+  logic [3:0][47:0][21:0]   attribute_buffers;
+
+  for (genvar buffer = 0; buffer < 4; buffer++) begin : g_attribute
+    assign attribute_enable[buffer] = write_held && (buffer_held == 2'(buffer));
+
+    clock_gate u_gate (
+      .clock       (clk),
+      .enable      (attribute_enable[buffer]),
+      .scan_enable (scan_en),
+      .gated_clock (attribute_clock[buffer])
+    );
+
+    logic [47:0][21:0] entries;
+
+    for (genvar entry = 0; entry < MAX_NODES; entry++) begin : g_entry
+      always_ff @(posedge attribute_clock[buffer]) begin
+        if (index_held == 6'(entry)) begin
+          entries[entry] <= word_held;
+        end
+      end
+    end
+
+    assign attribute_buffers[buffer] = entries;
+  end
+
+  // eta buffers, one per parity
+  logic [1:0]             eta_enable;
+  logic [1:0]             eta_clock;
+  logic [1:0][47:0][5:0]  eta_buffers;
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_eta
+    assign eta_enable[parity] = write_held && (buffer_held[0] == 1'(parity));
+
+    clock_gate u_gate (
+      .clock       (clk),
+      .enable      (eta_enable[parity]),
+      .scan_enable (scan_en),
+      .gated_clock (eta_clock[parity])
+    );
+
+    logic [47:0][5:0] entries;
+
+    for (genvar entry = 0; entry < MAX_NODES; entry++) begin : g_entry
+      always_ff @(posedge eta_clock[parity]) begin
+        if (index_held == 6'(entry)) begin
+          entries[entry] <= word_held[ETA_LSB +: 6];
+        end
+      end
+    end
+
+    assign eta_buffers[parity] = entries;
+  end
+
+  // read the S1 and S3 events
+  assign eta_table = eta_buffers[~slot_index[0]];
+  assign attributes_s3 = attribute_buffers[slot_index + 2'd1];
+
+  // check that no write reaches the buffers that the sequencer and the builder read
+  assert property (@(posedge clk) write_held |-> (buffer_held != slot_index + 2'd1));
+  assert property (@(posedge clk) (write_held && (buffer_held[0] != slot_index[0])) |-> (slot_index != $past(slot_index, 2)));
+
+endmodule
