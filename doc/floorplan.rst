@@ -36,14 +36,14 @@ Every flop is later swapped for its scan twin, which adds 0.0729 um2 per flop (D
 against SDFHx1 0.3645 um2), or 825.5 um2 in all. The standard cells therefore take 8,249.9 um2
 before placement.
 
-===================== ============== ======= ==========================
-Macro                 Size (um)      Count   Area (um2)
-===================== ============== ======= ==========================
-``fakeram7_64x256``   33.25 x 46.80  3       4,668.3
-``fakeregfile_128x64`` 8.36 x 33.60  6       1,685.4
-``fakeram7_256x32``   8.36 x 42.00   6       2,106.7
-Total                                15      8,460.4
-===================== ============== ======= ==========================
+======================== ============== ======= ==========
+Macro                    Size (um)      Count   Area (um2)
+======================== ============== ======= ==========
+``fakeram7_64x256``      33.25 x 46.80  3       4,668.3
+``fakeregfile_128x64``   8.36 x 33.60   6       1,685.4
+``fakeram7_256x32``      8.36 x 42.00   6       2,106.7
+Total                                   15      8,460.4
+======================== ============== ======= ==========
 
 Outline
 -------
@@ -99,15 +99,15 @@ halos. Each engine needs 963 um2 of cells with its scan flops, against 2,077 um2
 middle band and 690 um2 beside the weight memory. The rest of the column takes part of the
 attribute store.
 
-============= =============== =============================================
-Column        x (um)          Contents
-============= =============== =============================================
-West band     2.16 to 6.48    Node loader, pair sequencer
-Engine 0      6.48 to 57.02   Engine 0 datapath and macros
-Engine 1      57.02 to 107.57 Engine 1 datapath and macros, AHB slave north
+============= ================ =============================================
+Column        x (um)           Contents
+============= ================ =============================================
+West band     2.16 to 6.48     Node loader, pair sequencer
+Engine 0      6.48 to 57.02    Engine 0 datapath and macros
+Engine 1      57.02 to 107.57  Engine 1 datapath and macros, AHB slave north
 Engine 2      107.57 to 158.11 Engine 2 datapath and macros
-East column   158.11 to 205.2 Merge unit, builder, attribute store, outputs
-============= =============== =============================================
+East column   158.11 to 205.20 Merge unit, builder, attribute store, outputs
+============= ================ =============================================
 
 The east column is 47.1 um wide, or 5,400 um2 above the keep-out. The merge unit, the builder and
 the attribute store need 4,643 um2 with their scan flops, so the attribute store spreads west into
