@@ -188,8 +188,9 @@ package refiner_model;
     int pairs;
     int engine;
     int longest;
+    int label_i;
+    int label_j;
     int low;
-    int high;
     int et_sum;
     int count;
 
@@ -243,14 +244,11 @@ package refiner_model;
       result.labels[k] = k;
     end
     foreach (merge_edges[e]) begin
-      low = result.labels[merge_edges[e].i];
-      high = result.labels[merge_edges[e].j];
-      if (high < low) begin
-        low = result.labels[merge_edges[e].j];
-        high = result.labels[merge_edges[e].i];
-      end
+      label_i = result.labels[merge_edges[e].i];
+      label_j = result.labels[merge_edges[e].j];
+      low = (label_i < label_j) ? label_i : label_j;
       for (int k = 0; k < MAX_NODES; k++) begin
-        if (result.labels[k] == high) begin
+        if (result.labels[k] == label_i || result.labels[k] == label_j) begin
           result.labels[k] = low;
         end
       end
@@ -362,6 +360,7 @@ package refiner_model;
       return (slot_length + 1) / 2;
     endfunction
 
+    // A start during a drain waits for the end of the drain, as RUN is not seen until the core is idle.
     function void start();
       case (state)
         TRACK_IDLE: state = TRACK_ARMED;
@@ -371,6 +370,7 @@ package refiner_model;
       endcase
     endfunction
 
+    // A stop applies to the first slot start at or after the next stepped cycle.
     function void stop_at_next_slot();
       case (state)
         TRACK_ARMED: state = TRACK_IDLE;
@@ -380,7 +380,9 @@ package refiner_model;
       start_requested = 0;
     endfunction
 
-    // Move the events in flight on by one stage and project their output cycles
+    // Move the events in flight on by one stage and project their output cycles. Word 0 leaves at
+    // the nominal end of S3, so a re-phase that lengthens S3 (or S0 or S2, whose next slot is then
+    // short) keeps the output at the same cycle, and one that lengthens S1 delays it by one.
     protected function void begin_slot(longint start_cycle, bit is_short);
       expected_event remaining[$];
       longint projected;
