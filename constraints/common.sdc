@@ -1,6 +1,6 @@
 # Cluster refiner clocks and interfaces
 
-# Times in ps and loads in fF. The mode file sets core_period and fab_period first.
+# Times in ps and loads in fF. The mode file sets the periods and the scan port budgets first.
 
 # Create clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -50,17 +50,17 @@ set_input_delay {*}$fab -max 1400 $ahb_inputs
 set_output_delay {*}$fab -min 0 $ahb_outputs
 set_output_delay {*}$fab -max 1400 $ahb_outputs
 
-# Scan data, chains 0 to 14 on core_clk and chain 15 on fab_clk
+# Scan data, chains 0 to 14 on core_clk and chain 15 on fab_clk, budgets from the mode file
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_input_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core -max $scan_input_budget $core_scan_inputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_output_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core -max $scan_output_budget $core_scan_outputs
 set_input_delay {*}$fab -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$fab -max [expr {0.4 * $fab_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$fab -max $scan_input_budget [get_ports {scan_in[15]}]
 set_output_delay {*}$fab -min 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$fab -max [expr {0.4 * $fab_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$fab -max $scan_output_budget [get_ports {scan_out[15]}]
 
 # Resets, asynchronous at the pins
 
