@@ -94,10 +94,12 @@ module node_loader
   logic       word_taken;
 
   // take a word while the event has room
+  logic [5:0] count_up;
+  assign count_up = word_count + 6'd1;
   assign word_offered = second_valid && word_window;
   assign word_full = (word_count == 6'(MAX_NODES));
   assign word_taken = word_offered && !word_full;
-  assign node_count = word_count + 6'(word_taken);
+  assign node_count = word_taken ? count_up : word_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -124,9 +126,10 @@ module node_loader
     end
   end
 
-  // tag each word with its event at the time it is taken
+  // Tag each word with its event in the cycle in which it is classified. The bus loads on
+  // every valid word, taken or not, which keeps the late word decision off its enables.
   always_ff @(posedge clk) begin
-    if (word_taken) begin
+    if (second_valid) begin
       write_buffer <= slot_index;
       write_index <= word_count;
       write_word <= second_data;

@@ -23,32 +23,31 @@ module slot_timer
   output logic        sync_error
 );
 
-  typedef enum logic [2:0] {
-    LOAD,
-    IDLE,
-    ARMED,
-    RUNNING,
-    DRAINING
-  } core_state_t;
+  // core states, one flop each
+  localparam int LOAD = 0;
+  localparam int IDLE = 1;
+  localparam int ARMED = 2;
+  localparam int RUNNING = 3;
+  localparam int DRAINING = 4;
 
-  core_state_t state;
-  core_state_t state_next;
-  logic        waiting;
-  logic        waiting_next;
-  logic        short_slot;
-  logic        short_next;
-  logic        drain_request;
-  logic        event_open;
-  logic        sync_drop;
-  logic [9:0]  remaining;
-  logic [9:0]  reload;
-  logic [5:0]  nodes_s2;
-  logic        counting;
-  logic        last_cycle;
-  logic        stop;
-  logic        take;
-  logic        empty;
-  logic        stray;
+  logic [4:0] state;
+  logic [4:0] state_next;
+  logic       waiting;
+  logic       waiting_next;
+  logic       short_slot;
+  logic       short_next;
+  logic       drain_request;
+  logic       event_open;
+  logic       sync_drop;
+  logic [9:0] remaining;
+  logic [9:0] reload;
+  logic       last_cycle;
+  logic       slot_due;
+  logic       drain_due;
+  logic [5:0] nodes_s2;
+  logic       take;
+  logic       empty;
+  logic       stray;
 
   // slot lengths in cycles
   logic [9:0] short_cycles;
@@ -56,90 +55,52 @@ module slot_timer
   assign short_cycles = slot_length[10:1];
   assign odd_length = slot_length[0];
 
-  // slot position
-  assign counting = (state == RUNNING) || (state == DRAINING);
-  assign last_cycle = (remaining == 10'd0);
-  assign stop = drain_request || !run;
+  // Decide the next slot start as flat logic, because node_sof arrives from the first input
+  // register and the slot end drives every stage register of the slot.
+  logic eligible;
+  logic drained;
+  logic start_on_sof;
+  logic start_anyway;
 
-  // decide the next slot start
-  always_comb begin
-    state_next = state;
-    slot_end = 1'b0;
-    waiting_next = 1'b0;
-    short_next = !short_slot;
-    take = 1'b0;
-    empty = 1'b0;
-    stray = 1'b0;
-    case (state)
-      LOAD: begin
-        state_next = IDLE;
-      end
-      IDLE: begin
-        if (run) begin
-          state_next = ARMED;
-        end
-      end
-      ARMED: begin
-        if (!run) begin
-          state_next = IDLE;
-        end else if (sof_next) begin
-          state_next = RUNNING;
-          slot_end = 1'b1;
-          short_next = 1'b1;
-          take = 1'b1;
-        end
-      end
-      RUNNING: begin
-        if (waiting) begin
-          slot_end = 1'b1;
-          short_next = sof_next;
-          take = sof_next;
-          empty = !sof_next;
-        end else if (last_cycle) begin
-          if (stop) begin
-            state_next = DRAINING;
-            slot_end = 1'b1;
-          end else if (sof_next) begin
-            slot_end = 1'b1;
-            take = 1'b1;
-          end else if (odd_length && short_slot) begin
-            waiting_next = 1'b1;
-          end else begin
-            slot_end = 1'b1;
-            empty = 1'b1;
-          end
-        end else if (sof_next) begin
-          stray = 1'b1;
-        end
-      end
-      DRAINING: begin
-        if (last_cycle) begin
-          slot_end = 1'b1;
-          if (stage_valid[3:0] == 4'd0) begin
-            state_next = IDLE;
-          end
-        end
-      end
-      default: begin
-        state_next = LOAD;
-      end
-    endcase
-  end
+  assign eligible = odd_length && short_slot;
+  assign drained = (stage_valid[3:0] == 4'd0);
+  assign start_on_sof = state[ARMED] || (slot_due && !drain_request);
+  assign start_anyway = waiting || (slot_due && (drain_request || !eligible)) || drain_due;
+  assign slot_end = (start_on_sof && sof_next) || start_anyway;
+
+  // classify the slot start
+  assign take = sof_next && (start_on_sof || waiting);
+  assign empty = !sof_next && (waiting || (slot_due && !drain_request && !eligible));
+  assign stray = sof_next && state[RUNNING] && !last_cycle;
+  assign waiting_next = slot_due && !drain_request && eligible && !sof_next;
+
+  // A re-phased slot is short. Otherwise slots alternate, starting with a short one.
+  assign short_next = waiting ? sof_next : (state[ARMED] || !short_slot);
+
+  // Leave ARMED on RUN = 0 unless node_sof comes in the same cycle. That event is then taken
+  // and the latched RUN = 0 drains the core at the next slot start.
+  assign state_next[LOAD] = 1'b0;
+  assign state_next[IDLE] = state[LOAD] || (state[IDLE] && !run) || (state[ARMED] && !run && !sof_next) || (drain_due && drained);
+  assign state_next[ARMED] = (state[IDLE] && run) || (state[ARMED] && run && !sof_next);
+  assign state_next[RUNNING] = (state[ARMED] && sof_next) || (state[RUNNING] && !(slot_due && drain_request));
+  assign state_next[DRAINING] = (slot_due && drain_request) || (state[DRAINING] && !(drain_due && drained));
 
   // Start the slot after a wait cycle with one cycle less, so that an empty slot ends where a
-  // long one would have ended and a re-phased short slot keeps its length.
-  assign reload = (waiting || short_next || !odd_length) ? short_cycles - 10'd1 : short_cycles;
+  // long one would have ended and a re-phased short slot keeps its length. Every other new slot
+  // is short when the ending one is long, and the first slot is short.
+  assign reload = (waiting || state[ARMED] || !short_slot || !odd_length) ? short_cycles - 10'd1 : short_cycles;
 
   // configuration copy
-  assign config_load = (state == LOAD) || ((state == IDLE) && run);
+  assign config_load = state[LOAD] || (state[IDLE] && run);
 
   // words of the S0 event
   assign word_window = event_open && !sync_drop && (!waiting || sof_next);
 
-  // core state
+  // Latch RUN = 0 while running. The latch, not the live RUN, stops the next slot start, which
+  // keeps the synchronizer output off the slot start path.
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= LOAD;
+      state <= 5'd1 << LOAD;
       waiting <= 1'b0;
       drain_request <= 1'b0;
       core_idle <= 1'b0;
@@ -147,22 +108,35 @@ module slot_timer
     end else begin
       state <= state_next;
       waiting <= waiting_next;
-      drain_request <= (state_next == RUNNING) && stop;
-      core_idle <= (state_next == IDLE);
-      core_running <= (state_next == ARMED) || (state_next == RUNNING) || (state_next == DRAINING);
+      drain_request <= state_next[RUNNING] && (drain_request || !run);
+      core_idle <= state_next[IDLE];
+      core_running <= state_next[ARMED] || state_next[RUNNING] || state_next[DRAINING];
     end
   end
 
-  // slot counter
+  // Count the cycles left in the slot, with the last cycle flagged a cycle ahead. The wait
+  // cycle keeps the flag but is not due again.
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining <= 10'd0;
+      last_cycle <= 1'b1;
+      slot_due <= 1'b0;
+      drain_due <= 1'b0;
       short_slot <= 1'b1;
     end else if (slot_end) begin
       remaining <= reload;
+      last_cycle <= 1'b0;
+      slot_due <= 1'b0;
+      drain_due <= 1'b0;
       short_slot <= short_next;
     end else if (!last_cycle) begin
       remaining <= remaining - 10'd1;
+      last_cycle <= (remaining == 10'd1);
+      slot_due <= state[RUNNING] && (remaining == 10'd1);
+      drain_due <= state[DRAINING] && (remaining == 10'd1);
+    end else begin
+      slot_due <= 1'b0;
+      drain_due <= 1'b0;
     end
   end
 
@@ -207,7 +181,7 @@ module slot_timer
       event_taken <= 1'b0;
       sync_error <= 1'b0;
     end else begin
-      output_start <= counting && !waiting && (remaining == 10'(OUTPUT_LEAD)) && stage_valid[3];
+      output_start <= (state[RUNNING] || state[DRAINING]) && (remaining == 10'(OUTPUT_LEAD)) && stage_valid[3];
       event_taken <= take;
       sync_error <= empty || stray;
     end
