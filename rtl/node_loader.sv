@@ -89,12 +89,12 @@ module node_loader
 
   // word count
   logic [5:0] word_count;
+  logic [5:0] count_up;
   logic       word_offered;
   logic       word_full;
   logic       word_taken;
 
   // take a word while the event has room
-  logic [5:0] count_up;
   assign count_up = word_count + 6'd1;
   assign word_offered = second_valid && word_window;
   assign word_full = (word_count == 6'(MAX_NODES));
