@@ -31,21 +31,24 @@ module edge_engine
   output logic [255:0] weight_read_data
 );
 
-  // Carry-save levels of the read and third stages, which set the balance of the stages
-  localparam int HIDDEN_LEVELS = 3;
+  // Carry-save levels ahead of the registers of the second and fourth stages, which set the
+  // balance of the stages
+  localparam int HIDDEN_LEVELS = 4;
   localparam int OUTPUT_LEVELS = 2;
 
   // local configuration copies
-  logic [3:0]  shift1_local;
-  logic [3:0]  shift2_local;
-  logic [7:0]  threshold_local;
-  logic [14:0] round_row;
-  logic [18:7] overflow_mask;
-  logic [23:0] output_constant;
-  logic        accept_all;
-  logic [23:0] output_offset;
-  logic [23:0] round2;
-  logic [23:0] threshold_scaled;
+  logic [3:0]       shift1_local;
+  logic [3:0]       shift2_local;
+  logic [7:0]       threshold_local;
+  logic [19:0]      hidden_offset;
+  logic [19:0]      hidden_constant;
+  logic [3:0][15:0] quantize_shift;
+  logic [3:0][18:7] overflow_mask;
+  logic [23:0]      output_offset;
+  logic [23:0]      output_round;
+  logic [23:0]      threshold_scaled;
+  logic [23:0]      output_constant;
+  logic             accept_all;
 
   always_ff @(posedge clk) begin
     shift1_local <= shift1;
@@ -53,37 +56,47 @@ module edge_engine
     threshold_local <= threshold;
   end
 
-  // Fold the rounding constant, the threshold and the row offsets of layer 2 into one constant,
-  // so that the pair is accepted when the layer-2 sum plus that constant is not negative. A
-  // threshold of -128 accepts every pair, as the saturated output is never below it.
-  assign round2 = (shift2_local == 4'd0) ? 24'd0 : (24'd1 << (shift2_local - 4'd1));
-  assign threshold_scaled = {{16{threshold_local[7]}}, threshold_local} << shift2_local;
-
+  // Add the layer-1 rounding constant to the row offsets
   always_ff @(posedge clk) begin
-    round_row <= (shift1_local == 4'd0) ? 15'd0 : (15'd1 << (shift1_local - 4'd1));
-    overflow_mask <= {12{1'b1}} << shift1_local;
-    output_constant <= round2 - threshold_scaled + output_offset;
+    hidden_constant <= hidden_offset + ((shift1_local == 4'd0) ? 20'd0 : (20'd1 << (shift1_local - 4'd1)));
+  end
+
+  // Give each hidden unit its own copy of the shift, one-hot
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      quantize_shift[h] <= 16'd1 << shift1_local;
+      overflow_mask[h] <= {12{1'b1}} << shift1_local;
+    end
+  end
+
+  // Fold the rounding constant, the threshold and the row offsets of layer 2 into one constant, in
+  // two register steps, so that the pair is accepted when the layer-2 sum plus that constant is not
+  // negative. A threshold of -128 accepts every pair, as the saturated output is never below it.
+  always_ff @(posedge clk) begin
+    output_round <= (shift2_local == 4'd0) ? 24'd0 : (24'd1 << (shift2_local - 4'd1));
+    threshold_scaled <= {{16{threshold_local[7]}}, threshold_local} << shift2_local;
+    output_constant <= output_round - threshold_scaled + output_offset;
     accept_all <= (threshold_local == 8'h80);
   end
 
   // pair pipeline
-  logic [4:1]      pair_valid;
-  logic [4:1]      pair_parity;
-  logic [4:1][5:0] pair_i;
-  logic [4:1][5:0] pair_j;
+  logic [5:1]      pair_valid;
+  logic [5:1]      pair_parity;
+  logic [5:1][5:0] pair_i;
+  logic [5:1][5:0] pair_j;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_valid <= '0;
     end else begin
-      pair_valid <= {pair_valid[3:1], issue_valid};
+      pair_valid <= {pair_valid[4:1], issue_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_parity <= {pair_parity[3:1], issue_parity};
-    pair_i <= {pair_i[3:1], issue_i};
-    pair_j <= {pair_j[3:1], issue_j};
+    pair_parity <= {pair_parity[4:1], issue_parity};
+    pair_i <= {pair_i[4:1], issue_i};
+    pair_j <= {pair_j[4:1], issue_j};
   end
 
   // weight memory, shared by issue and the control port
@@ -128,145 +141,121 @@ module edge_engine
     .write_data    (64'(node_word))
   );
 
-  // Stage 1: features and early layer-1 rows, straight from the memories
-  logic [6:0] eta_difference;
-  logic [6:0] phi_difference;
-  logic [6:0] energy_i;
-  logic [6:0] energy_j;
-  logic [3:0] time_difference;
-  logic [2:0] shape_minimum;
+  // Stage 1: feature digits and weight triples, straight from the memories
+  logic [15:0][4:0] read_digits;
 
   engine_features u_features (
-    .node_i          (node_data_i[NODE_BITS-1:0]),
-    .node_j          (node_data_j[NODE_BITS-1:0]),
-    .eta_difference  (eta_difference),
-    .phi_difference  (phi_difference),
-    .energy_i        (energy_i),
-    .energy_j        (energy_j),
-    .time_difference (time_difference),
-    .shape_minimum   (shape_minimum)
+    .node_i (node_data_i[NODE_BITS-1:0]),
+    .node_j (node_data_j[NODE_BITS-1:0]),
+    .digits (read_digits)
   );
 
-  logic [3:0][24:0][16:0] early_rows;
-  logic [3:0][19:0]       hidden_offset;
-  logic [3:0][3:0]        eta_one;
-  logic [3:0][3:0]        eta_two;
-  logic [3:0][3:0]        eta_negative;
-  logic [3:0][3:0]        phi_one;
-  logic [3:0][3:0]        phi_two;
-  logic [3:0][3:0]        phi_negative;
+  // Digit bits that can be 1: eta and phi {-,3,2,1}, E_T {-,4,3,2,1} with a top digit {2,1}, time
+  // {-,3,2,1} and {-,1}, shape {3,2,1} and {1}
+  localparam logic [15:0][4:0] DIGIT_LIVE = {5'b00001, 5'b00111, 5'b10001, 5'b10111, 5'b00011, 5'b11111, 5'b11111, 5'b00011, 5'b11111, 5'b11111, {6{5'b10111}}};
+
+  logic [3:0][15:0][4:0] feature_digits;
+  logic [3:0][5:0][7:0]  hidden_weights;
+  logic [3:0][5:0][9:0]  hidden_triples;
+  logic [3:0][7:0]       hidden_bias;
+
+  for (genvar h = 0; h < 4; h++) begin : g_read
+    logic [5:0][9:0] triples;
+
+    // Keep a copy of the digits at each hidden unit
+    engine_live_register #(
+      .WIDTH (80),
+      .LIVE  (DIGIT_LIVE)
+    ) u_digits (
+      .clk      (clk),
+      .data_in  (read_digits),
+      .data_out (feature_digits[h])
+    );
+
+    // Form three times each layer-1 weight
+    for (genvar f = 0; f < 6; f++) begin : g_feature
+      logic [7:0] weight;
+
+      assign weight = weight_read_data[8 * (6 * h + f) +: 8];
+      assign triples[f] = {weight[7], weight, 1'b0} + {{2{weight[7]}}, weight};
+    end
+
+    always_ff @(posedge clk) begin
+      hidden_weights[h] <= weight_read_data[48 * h +: 48];
+      hidden_triples[h] <= triples;
+      hidden_bias[h] <= weight_read_data[224 + 8 * h +: 8];
+    end
+  end
+
+  // layer-2 weights, carried to the fourth stage
+  logic [2:1][3:0][7:0] output_weights;
+
+  always_ff @(posedge clk) begin
+    output_weights <= {output_weights[1], weight_read_data[192 +: 32]};
+  end
+
+  // Stage 2: layer-1 rows and their first carry-save levels
+  logic [3:0][17:0][19:0] early_rows;
+  logic [3:0][19:0]       offsets;
 
   for (genvar h = 0; h < 4; h++) begin : g_hidden
     engine_hidden_partial #(
       .LEVELS (HIDDEN_LEVELS)
     ) u_partial (
-      .clk             (clk),
-      .energy_i        (energy_i),
-      .energy_j        (energy_j),
-      .time_difference (time_difference),
-      .shape_minimum   (shape_minimum),
-      .weight_eta      (weight_read_data[8 * (6 * h) +: 8]),
-      .weight_phi      (weight_read_data[8 * (6 * h + 1) +: 8]),
-      .weight_energy_i (weight_read_data[8 * (6 * h + 2) +: 8]),
-      .weight_energy_j (weight_read_data[8 * (6 * h + 3) +: 8]),
-      .weight_time     (weight_read_data[8 * (6 * h + 4) +: 8]),
-      .weight_shape    (weight_read_data[8 * (6 * h + 5) +: 8]),
-      .bias            (weight_read_data[224 + 8 * h +: 8]),
-      .round_row       (round_row),
-      .partial_rows    (early_rows[h]),
-      .offset          (hidden_offset[h])
-    );
-
-    // Recode the eta and phi weights for the next stage
-    engine_weight_digits u_eta_digits (
-      .weight   (weight_read_data[8 * (6 * h) +: 8]),
-      .one      (eta_one[h]),
-      .two      (eta_two[h]),
-      .negative (eta_negative[h])
-    );
-
-    engine_weight_digits u_phi_digits (
-      .weight   (weight_read_data[8 * (6 * h + 1) +: 8]),
-      .one      (phi_one[h]),
-      .two      (phi_two[h]),
-      .negative (phi_negative[h])
+      .clk          (clk),
+      .digits       (feature_digits[h]),
+      .weights      (hidden_weights[h]),
+      .triples      (hidden_triples[h]),
+      .bias         (hidden_bias[h]),
+      .constant_row (hidden_constant),
+      .partial_rows (early_rows[h]),
+      .offset       (offsets[h])
     );
   end
 
-  // stage 1 registers
-  logic [3:0][3:0] eta_one_registered;
-  logic [3:0][3:0] eta_two_registered;
-  logic [3:0][3:0] eta_negative_registered;
-  logic [3:0][3:0] phi_one_registered;
-  logic [3:0][3:0] phi_two_registered;
-  logic [3:0][3:0] phi_negative_registered;
-  logic [3:0][7:0] output_weights;
-  logic [6:0]      eta_registered;
-  logic [6:0]      phi_registered;
+  assign hidden_offset = offsets[0];
 
-  always_ff @(posedge clk) begin
-    eta_registered <= eta_difference;
-    phi_registered <= phi_difference;
-    eta_one_registered <= eta_one;
-    eta_two_registered <= eta_two;
-    eta_negative_registered <= eta_negative;
-    phi_one_registered <= phi_one;
-    phi_two_registered <= phi_two;
-    phi_negative_registered <= phi_negative;
-    for (int h = 0; h < 4; h++) begin
-      output_weights[h] <= weight_read_data[192 + 8 * h +: 8];
-    end
-  end
-
-  // Stage 2: finish the layer-1 sums
+  // Stage 3: finish the layer-1 sums
   logic [3:0][19:0] layer1_sum;
-  logic [23:0]      pair_constant;
-
-  for (genvar h = 0; h < 4; h++) begin : g_sum
-    engine_hidden_sum u_sum (
-      .partial_rows   (early_rows[h]),
-      .partial_offset (hidden_offset[h]),
-      .eta_difference (eta_registered),
-      .phi_difference (phi_registered),
-      .eta_one        (eta_one_registered[h]),
-      .eta_two        (eta_two_registered[h]),
-      .eta_negative   (eta_negative_registered[h]),
-      .phi_one        (phi_one_registered[h]),
-      .phi_two        (phi_two_registered[h]),
-      .phi_negative   (phi_negative_registered[h]),
-      .sum            (layer1_sum[h])
-    );
-  end
-
-  // Add the negative radix-4 digits of this pair's layer-2 weights to the constant row
-  always_comb begin
-    pair_constant = output_constant;
-    for (int h = 0; h < 4; h++) begin
-      pair_constant = pair_constant + 24'({output_weights[h][7], 1'b0, output_weights[h][5], 1'b0, output_weights[h][3], 1'b0, output_weights[h][1]});
-    end
-  end
-
-  // stage 2 registers
   logic [3:0][19:0] hidden_sum;
   logic [3:0][7:0]  late_weights;
-  logic [23:0]      constant_row;
+  logic [3:0][9:0]  late_triples;
 
-  always_ff @(posedge clk) begin
-    hidden_sum <= layer1_sum;
-    late_weights <= output_weights;
-    constant_row <= pair_constant;
+  for (genvar h = 0; h < 4; h++) begin : g_sum
+    engine_hidden_sum #(
+      .EARLY_LEVELS (HIDDEN_LEVELS)
+    ) u_sum (
+      .clk          (clk),
+      .partial_rows (early_rows[h]),
+      .sum          (layer1_sum[h])
+    );
   end
 
-  // Stage 3: requantize layer 1 and reduce the layer-2 rows
-  logic [3:0][6:0]   hidden;
-  logic [16:0][23:0] final_rows;
+  // stage 3 registers, with three times each layer-2 weight
+  always_ff @(posedge clk) begin
+    hidden_sum <= layer1_sum;
+    late_weights <= output_weights[2];
+    for (int h = 0; h < 4; h++) begin
+      late_triples[h] <= {output_weights[2][h][7], output_weights[2][h], 1'b0} + {{2{output_weights[2][h][7]}}, output_weights[2][h]};
+    end
+  end
+
+  // Stage 4: requantize layer 1 and form the layer-2 rows
+  logic [3:0][6:0]       hidden;
+  logic [3:0][2:0][4:0]  hidden_digits;
+  logic [12:0][23:0]     final_rows;
 
   for (genvar h = 0; h < 4; h++) begin : g_quantize
     engine_quantize u_quantize (
       .sum           (hidden_sum[h]),
-      .shift         (shift1_local),
-      .overflow_mask (overflow_mask),
+      .shift_select  (quantize_shift[h]),
+      .overflow_mask (overflow_mask[h]),
       .hidden        (hidden[h])
+    );
+
+    engine_booth_digits u_digits (
+      .value  (hidden[h]),
+      .digits (hidden_digits[h])
     );
   end
 
@@ -274,25 +263,27 @@ module edge_engine
     .LEVELS (OUTPUT_LEVELS)
   ) u_output (
     .clk          (clk),
-    .hidden       (hidden),
+    .digits       (hidden_digits),
     .weights      (late_weights),
-    .constant_row (constant_row),
+    .triples      (late_triples),
+    .constant_row (output_constant),
     .partial_rows (final_rows),
     .offset       (output_offset)
   );
 
-  // Stage 4: sign of the layer-2 sum decides the pair
+  // Stage 5: sign of the layer-2 sum decides the pair
   logic [23:0] output_sum;
   logic        accept;
 
-  always_comb begin
-    output_sum = '0;
-    for (int row = 0; row < 17; row++) begin
-      output_sum = output_sum + final_rows[row];
-    end
-  end
+  engine_output_sum #(
+    .EARLY_LEVELS (OUTPUT_LEVELS)
+  ) u_sum (
+    .clk          (clk),
+    .partial_rows (final_rows),
+    .sum          (output_sum)
+  );
 
-  assign accept = pair_valid[4] & (accept_all | ~output_sum[23]);
+  assign accept = pair_valid[5] & (accept_all | ~output_sum[23]);
 
   // edge count and write position
   logic [9:0]  write_count;
@@ -318,7 +309,7 @@ module edge_engine
   end
 
   assign store = accept & ~full;
-  assign edge_word = {pair_j[4], pair_i[4]};
+  assign edge_word = {pair_j[5], pair_i[5]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -354,7 +345,7 @@ module edge_engine
 
     // The address follows the parity of the last stage, not the late accept, so that it stays off
     // the critical path. The merge unit never reads the memory that the engine writes.
-    assign writing = pair_valid[4] & (pair_parity[4] == 1'(memory));
+    assign writing = pair_valid[5] & (pair_parity[5] == 1'(memory));
     assign reading = edge_read & (slot_index[0] == 1'(memory));
     assign write_enable = writing & store;
     assign address = writing ? write_count[8:1] : edge_read_address;

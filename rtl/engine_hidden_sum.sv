@@ -1,49 +1,48 @@
 // Layer-1 sum of one hidden unit
-module engine_hidden_sum (
-  input  logic [24:0][16:0] partial_rows,
-  input  logic [19:0]       partial_offset,
-  input  logic [6:0]        eta_difference,
-  input  logic [6:0]        phi_difference,
-  input  logic [3:0]        eta_one,
-  input  logic [3:0]        eta_two,
-  input  logic [3:0]        eta_negative,
-  input  logic [3:0]        phi_one,
-  input  logic [3:0]        phi_two,
-  input  logic [3:0]        phi_negative,
+module engine_hidden_sum #(
+  parameter int EARLY_LEVELS = 4
+) (
+  input  logic              clk,
+  input  logic [17:0][19:0] partial_rows,
   output logic [19:0]       sum
 );
 
-  // A digit row d x feature is stored as the unsigned eight-bit value d x feature + 128 - negative.
-  // The negative bits are already among the partial rows.
-  localparam int DIGIT_OFFSET = -128 * 85 * 2;
+  localparam int ROWS = 18;
+  localparam int WIDTH = 20;
 
-  logic [3:0][19:0] eta_rows;
-  logic [3:0][19:0] phi_rows;
-
-  for (genvar k = 0; k < 4; k++) begin : g_digit
-    logic [7:0] eta_multiple;
-    logic [7:0] phi_multiple;
-    logic [7:0] eta_signed;
-    logic [7:0] phi_signed;
-
-    // Select the multiple and complement it for a negative digit
-    assign eta_multiple = eta_two[k] ? {eta_difference, 1'b0} : (eta_one[k] ? {eta_difference[6], eta_difference} : 8'd0);
-    assign phi_multiple = phi_two[k] ? {phi_difference, 1'b0} : (phi_one[k] ? {phi_difference[6], phi_difference} : 8'd0);
-    assign eta_signed = eta_multiple ^ {8{eta_negative[k]}};
-    assign phi_signed = phi_multiple ^ {8{phi_negative[k]}};
-    assign eta_rows[k] = 20'({~eta_signed[7], eta_signed[6:0]}) << (2 * k);
-    assign phi_rows[k] = 20'({~phi_signed[7], phi_signed[6:0]}) << (2 * k);
-  end
-
-  // Add every row and both offsets in one tree
-  always_comb begin
-    sum = partial_offset + 20'(DIGIT_OFFSET);
-    for (int k = 0; k < 4; k++) begin
-      sum = sum + eta_rows[k] + phi_rows[k];
+  function automatic int rows_after(int levels);
+    int count;
+    count = ROWS;
+    for (int level = 0; level < levels; level++) begin
+      count = (count / 3) * 2 + count % 3;
     end
-    for (int row = 0; row < 25; row++) begin
-      sum = sum + 20'(partial_rows[row]);
+    return count;
+  endfunction
+
+  function automatic int levels_to_two(int count);
+    int levels;
+    levels = 0;
+    for (int rows = count; rows > 2; rows = (rows / 3) * 2 + rows % 3) begin
+      levels++;
     end
-  end
+    return levels;
+  endfunction
+
+  localparam int COUNT = rows_after(EARLY_LEVELS);
+
+  logic [COUNT-1:0][WIDTH-1:0] reduced_rows;
+
+  // Reduce the rows of the early levels to two
+  engine_carry_save_tree #(
+    .ROWS   (COUNT),
+    .WIDTH  (WIDTH),
+    .LEVELS (levels_to_two(COUNT))
+  ) u_tree (
+    .clk      (clk),
+    .rows_in  (partial_rows[COUNT-1:0]),
+    .rows_out (reduced_rows)
+  );
+
+  assign sum = reduced_rows[0] + reduced_rows[1];
 
 endmodule
