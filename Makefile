@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_THREADS ?= 8
-NUM_ENGINES ?= 3
+NUM_ENGINES ?= 4
 FLOW_OUT := build/flow
 FLOW_NETLIST := $(FLOW_OUT)/synth/cluster_refiner.v
 export FLOW_THREADS FLOW_OUT FLOW_NETLIST

@@ -8,8 +8,8 @@ read_sdc constraints/func.sdc
 set_wire_values
 
 # Outline: a 3:2 die with a 2.16 um margin to the core on every side
-set die_width 207.36
-set die_height 138.24
+set die_width 226.8
+set die_height 151.2
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,15 +1,19 @@
-# Macro placement by engine column
+# Macro placement in engine bands
 
-# Column sizes as derived in the floorplan document
-set west_band 4.32
-set column_width 50.544
+# Band sizes as derived in the floorplan document
 set macro_halo 2.0
 set back_gap 1.08
+set channel 7.344
+set ahb_gap 19.44
+
+# Convert database units to microns
+proc microns {dbu} {
+  return [expr {$dbu / double([ord::microns_to_dbu 1.0])}]
+}
 set core_box [$block getCoreArea]
-set microns [$tech getDbUnitsPerMicron]
-set core_left [expr {[$core_box xMin] / double($microns)}]
-set core_bottom [expr {[$core_box yMin] / double($microns)}]
-set core_top [expr {[$core_box yMax] / double($microns)}]
+set core_left [microns [$core_box xMin]]
+set core_bottom [microns [$core_box yMin]]
+set core_top [microns [$core_box yMax]]
 
 # Snap to the sites and the M5 tracks across, to the rows and the M4 tracks up
 proc snap_x {microns} {
@@ -19,59 +23,99 @@ proc snap_y {microns} {
   return [expr {floor($microns / 2.16 + 1e-6) * 2.16}]
 }
 
-# Find each engine's macros by master, in name order
-set engine_macros [dict create]
+# Find each engine's macros, in band order: weights, nodes i and j, edges 0 and 1
 set named {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $macro_masters} {
-    lappend named [list [$inst getName] $inst]
+  set role [lsearch $macro_masters [[$inst getMaster] getName]]
+  if {$role >= 0} {
+    lappend named [list $role [$inst getName] $inst]
   }
 }
-foreach pair [lsort -index 0 $named] {
-  lassign $pair name inst
+set engine_macros [dict create]
+foreach entry [lsort -integer -index 0 [lsort -index 1 $named]] {
+  lassign $entry role name inst
   if {![regexp {g_engine\W*([0-9]+)} $name -> engine]} {
     error "macros: $name belongs to no engine"
   }
-  dict lappend engine_macros $engine,[[$inst getMaster] getName] $inst
+  dict lappend engine_macros $engine $inst
 }
-
-# Place one macro on the grid and fix it
-proc place_one {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list [snap_x $x] [snap_y $y]] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
-}
-
-# Place each column, engine 0 at the west
-set engines [lsort -integer -unique [lmap key [dict keys $engine_macros] {lindex [split $key ,] 0}]]
-foreach engine $engines {
-  set left [expr {$core_left + $west_band + $engine * $column_width}]
-  set right [expr {$left + $column_width}]
-  set weights [dict get $engine_macros $engine,fakeram7_64x256]
-  set nodes [dict get $engine_macros $engine,fakeregfile_128x64]
-  set edges [dict get $engine_macros $engine,fakeram7_256x32]
-  if {[llength $weights] != 1 || [llength $nodes] != 2 || [llength $edges] != 2} {
-    error "macros: engine $engine has [llength $weights] weight, [llength $nodes] node and [llength $edges] edge memories"
-  }
-
-  # Put the weight memory at the north-east corner of the column, pins west into the datapath
-  set weight [lindex $weights 0]
-  set weight_width [expr {[[$weight getMaster] getWidth] / double($microns)}]
-  set weight_height [expr {[[$weight getMaster] getHeight] / double($microns)}]
-  place_one $weight [expr {$right - $back_gap / 2 - $weight_width}] [expr {$core_top - $weight_height}] R0
-
-  # Put the node pair and the edge pair in a row at the south end. Each pair faces a shared channel
-  # with its pins, and backs meet backs, of this column or the next, across a narrow gap.
-  set row_width 0.0
-  foreach inst [concat $nodes $edges] {
-    set row_width [expr {$row_width + [[$inst getMaster] getWidth] / double($microns)}]
-  }
-  set channel [expr {($column_width - $row_width - 2 * $back_gap) / 2}]
-  set x [expr {$left + $back_gap / 2}]
-  foreach {first second} [concat $nodes $edges] {
-    place_one $first $x $core_bottom MY
-    set x [expr {$x + [[$first getMaster] getWidth] / double($microns) + $channel}]
-    place_one $second $x $core_bottom R0
-    set x [expr {$x + [[$second getMaster] getWidth] / double($microns) + $back_gap}]
+set band_masters {fakeram7_64x256 fakeregfile_128x64 fakeregfile_128x64 fakeram7_256x32 fakeram7_256x32}
+dict for {engine macros} $engine_macros {
+  set masters [lmap inst $macros {[$inst getMaster] getName}]
+  if {$masters ne $band_masters} {
+    error "macros: engine $engine has the macros $masters"
   }
 }
-puts "macros: [llength $engines] engine columns of [format %.3f $column_width] um, pin channels of [format %.3f $channel] um"
+
+# Measure one band: five macros, two back gaps and two pin channels
+proc width_of {inst} {
+  return [microns [[$inst getMaster] getWidth]]
+}
+proc height_of {inst} {
+  return [microns [[$inst getMaster] getHeight]]
+}
+set band_width [expr {2 * $back_gap + 2 * $channel}]
+foreach inst [dict get $engine_macros 0] {
+  set band_width [expr {$band_width + [width_of $inst]}]
+}
+
+# Place one band from its west end. Every macro faces a pin channel: weights and node i share the
+# first, node j and edge 0 the second, and edge 1 opens east. North bands keep each macro's read
+# pins at its south end. South bands are flipped, so that their read pins also face the middle.
+proc place_band {macros left side} {
+  global core_top core_bottom back_gap channel
+  if {$side eq "north"} {
+    set orients {MY R0 MY R0 MY}
+  } else {
+    set orients {R180 MX R180 MX R180}
+  }
+  set gaps [list $channel $back_gap $channel $back_gap 0]
+  set x $left
+  foreach inst $macros orient $orients gap $gaps {
+    if {$side eq "north"} {
+      set y [snap_y [expr {$core_top - [height_of $inst]}]]
+    } else {
+      # Lift a flipped macro by half an M4 pitch, so that its pins lie on the M4 tracks
+      set y [expr {$core_bottom + 0.024}]
+    }
+    place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [width_of $inst] + $gap}]
+  }
+}
+
+# Put engines 0 and 1 along the north edge with the AHB gap between them, and engines 2 and 3
+# along the south edge west of the keep-out, with one channel between them
+set band_left [dict create \
+  0 $core_left \
+  1 [expr {$core_left + $band_width + $ahb_gap}] \
+  2 $core_left \
+  3 [expr {$core_left + $band_width + $channel}]]
+foreach engine [lsort -integer [dict keys $engine_macros]] {
+  place_band [dict get $engine_macros $engine] [dict get $band_left $engine] [expr {$engine < 2 ? "north" : "south"}]
+}
+
+# Note the free spans between the bands, which the pins use
+proc band_box {engines} {
+  global engine_macros
+  set xs {}
+  set ys {}
+  foreach engine $engines {
+    foreach inst [dict get $engine_macros $engine] {
+      set box [$inst getBBox]
+      lappend xs [microns [$box xMin]] [microns [$box xMax]]
+      lappend ys [microns [$box yMin]] [microns [$box yMax]]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set ahb_left [lindex [band_box 0] 2]
+set ahb_right [lindex [band_box 1] 0]
+set middle_top [lindex [band_box {0 1}] 1]
+set middle_bottom [lindex [band_box {2 3}] 3]
+set south_end [lindex [band_box {2 3}] 2]
+if {$south_end > $keepout_left - $channel} {
+  error "macros: the south bands end at $south_end um, too near the keep-out at $keepout_left um"
+}
+puts [format "macros: %d bands of %.3f um with channels of %.3f um, AHB gap %.2f to %.2f um, middle %.2f to %.2f um" \
+  [dict size $engine_macros] $band_width $channel $ahb_left $ahb_right $middle_bottom $middle_top]

@@ -24,9 +24,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grid: M5 straps over each SRAM, down to its M4 supply pins and up to the core's M6
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Macro grid: M5 straps over each SRAM, down to its M4 supply pins and up to the core's M6.
+# The core straps stop 1 um from each macro, inside the 2 um of the cut rows, because a flipped
+# macro sits off the row grid and the first row beyond it would otherwise reach no strap.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo 1.0
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

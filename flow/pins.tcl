@@ -1,19 +1,19 @@
 # Pins by side
 
-# Node input on the west edge, low, toward the loader and the south band
-set_io_pin_constraint -region left:8-[expr {$die_height * 0.6}] \
+# Node input on the west edge, between the north and south bands, next to the loader
+set_io_pin_constraint -region left:[expr {$middle_bottom + 2}]-[expr {$middle_top - 2}] \
   -pin_names [get_ports {node_sof node_valid node_data*}]
 
-# Cluster output on the east edge, above the keep-out, toward the output registers
+# Cluster output on the east edge, above the keep-out, next to the output registers
 set_io_pin_constraint -region right:[expr {$keepout_top + 10}]-[expr {$die_height - 4}] \
   -pin_names [get_ports {cluster_first cluster_valid cluster_data*}]
 
-# AHB-Lite, its clock and reset at the middle of the north edge
-set_io_pin_constraint -region top:[expr {$die_width * 0.25}]-[expr {$die_width * 0.75}] \
+# AHB-Lite, its clock and reset in the gap between the north bands
+set_io_pin_constraint -region top:[expr {$ahb_left + 1}]-[expr {$ahb_right - 1}] \
   -pin_names [get_ports {fab_clk fab_rst_n h*}]
 
-# Core clock, reset and scan on the south edge, west of the keep-out
-set_io_pin_constraint -region bottom:4-[expr {$keepout_left - 4}] \
+# Core clock, reset and scan on the south edge, between the south bands and the keep-out
+set_io_pin_constraint -region bottom:[expr {$south_end + 1}]-[expr {$keepout_left - 4}] \
   -pin_names [get_ports {core_clk core_rst_n scan_*}]
 
 # Keep the edges of the keep-out free of pins
