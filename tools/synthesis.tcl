@@ -3,7 +3,7 @@
 # Run from the project root as: gatesyn tools/synthesis.tcl OUT_DIR THREADS [NUM_ENGINES]
 lassign $argv out_dir threads engines
 if {$engines eq ""} {
-  set engines 3
+  set engines 4
 }
 file mkdir $out_dir
 set_thread_count $threads
