@@ -59,23 +59,28 @@ foreach inst [dict get $engine_macros 0] {
   set band_width [expr {$band_width + [width_of $inst]}]
 }
 
-# Place one band from its west end. Every macro faces a pin channel: weights and node i share the
-# first, node j and edge 0 the second, and edge 1 opens east. North bands keep each macro's read
-# pins at its south end. South bands are flipped, so that their read pins also face the middle.
-proc place_band {macros left side} {
+# Place one band from its west end, with the pins of its weight memory facing east or west. Each
+# macro faces a pin channel: an east-facing band shares one between weights and node i, one between
+# node j and edge 0, and opens east from edge 1. A west-facing band is its mirror image, so that
+# its weights open west, and its node and edge memories share a channel each. North bands keep
+# every macro's read pins at the south end; south bands are flipped, so that theirs face north.
+proc place_band {macros left side facing} {
   global core_top core_bottom back_gap channel
-  if {$side eq "north"} {
-    set orients {MY R0 MY R0 MY}
+  if {$facing eq "east"} {
+    set pins {east west east west east}
+    set gaps [list $channel $back_gap $channel $back_gap 0]
   } else {
-    set orients {R180 MX R180 MX R180}
+    set pins {west east west east west}
+    set gaps [list $back_gap $channel $back_gap $channel 0]
   }
-  set gaps [list $channel $back_gap $channel $back_gap 0]
   set x $left
-  foreach inst $macros orient $orients gap $gaps {
+  foreach inst $macros pin $pins gap $gaps {
     if {$side eq "north"} {
+      set orient [dict get {east MY west R0} $pin]
       set y [snap_y [expr {$core_top - [height_of $inst]}]]
     } else {
       # Lift a flipped macro by half an M4 pitch, so that its pins lie on the M4 tracks
+      set orient [dict get {east R180 west MX} $pin]
       set y [expr {$core_bottom + 0.024}]
     }
     place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orient -exact
@@ -84,15 +89,16 @@ proc place_band {macros left side} {
   }
 }
 
-# Put engines 0 and 1 along the north edge with the AHB gap between them, and engines 2 and 3
-# along the south edge west of the keep-out, with one channel between them
-set band_left [dict create \
-  0 $core_left \
-  1 [expr {$core_left + $band_width + $ahb_gap}] \
-  2 $core_left \
-  3 [expr {$core_left + $band_width + $channel}]]
+# Put engines 0 and 1 along the north edge, their weights facing each other across the AHB gap,
+# and engines 2 and 3 along the south edge west of the keep-out, their weights facing each other
+# across one channel
+set bands [dict create \
+  0 [list $core_left north east] \
+  1 [list [expr {$core_left + $band_width + $ahb_gap}] north west] \
+  2 [list $core_left south east] \
+  3 [list [expr {$core_left + $band_width + $channel}] south west]]
 foreach engine [lsort -integer [dict keys $engine_macros]] {
-  place_band [dict get $engine_macros $engine] [dict get $band_left $engine] [expr {$engine < 2 ? "north" : "south"}]
+  place_band [dict get $engine_macros $engine] {*}[dict get $bands $engine]
 }
 
 # Note the free spans between the bands, which the pins use
