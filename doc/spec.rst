@@ -8,9 +8,10 @@ a flat ASAP7 block. The core runs on ``core_clk`` at 1.41 GHz (709 ps) and a 32-
 slave runs on ``fab_clk`` at 350 MHz (2.857 ns). The two clocks are asynchronous.
 
 The number of edge engines is the top-level parameter ``NUM_ENGINES`` (2 to 4, five SRAM macros
-per engine). The figures below are given for three engines, which is the value set from the first
-synthesis (see the sizing record in the run records). Where a figure depends on the engine count
-the formula is given as well.
+per engine). It is four, the value whose placed cell count came nearest the planned 80,000 at the
+first synthesis (the sizing record in the run records gives the counts). The figures below are
+given for four engines, and where a figure depends on the engine count the formula is given as
+well.
 
 The ports and registers are specified in the interface document (*Cluster refiner interface*).
 The floorplan is derived in *Cluster refiner floorplan*.
@@ -92,8 +93,12 @@ The core state is one of ``LOAD``, ``IDLE``, ``ARMED``, ``RUNNING`` and ``DRAINI
 
 * A ``node_sof`` in any other cycle is a sync error. It is counted and ignored, and every node
   word from that cycle up to the next slot start is dropped without being counted as a node drop.
-* The core latches every RUN of 0 that it sees while it is in ``RUNNING``. At the next slot start
-  it goes to ``DRAINING`` and takes no new event. ``node_sof`` is then ignored without a sync
+  A ``node_sof`` one cycle after a slot start where no re-phase is allowed (an even length, or
+  after a long slot) therefore counts two sync errors, one for the empty event and one for itself.
+* A node word in the cycle of a slot start that is then re-phased belongs to the lengthened slot,
+  so it is the last word of the previous event (or a node drop if that event already has 48).
+* The core latches every RUN of 0 that it sees while it is in ``RUNNING``, and acts on it from the
+  following cycle. At the next slot start it goes to ``DRAINING`` and takes no new event. ``node_sof`` is then ignored without a sync
   error. The events in flight go on through their stages and are sent. After the output slot of
   the last event has ended the core goes to ``IDLE``. A RUN of 1 during ``DRAINING`` is not seen
   until the core is ``IDLE``, where it copies the configuration again. The core therefore never
@@ -136,7 +141,7 @@ taken in the last cycle of S0 is in the node memories and the eta table when pai
 The pairs of an event with ``n`` nodes are numbered ``p = 0 .. n(n-1)/2 - 1`` in row order:
 (0,1), (0,2) .. (0,n-1), (1,2) .. (n-2,n-1). In issue cycle ``c`` (cycle ``D + c`` of S1), engine
 ``k`` receives pair ``NUM_ENGINES x c + k`` if it exists. A full event of 48 nodes has 1,128
-pairs and takes ``ceil(1128 / NUM_ENGINES)`` issue cycles (376 with three engines).
+pairs and takes ``ceil(1128 / NUM_ENGINES)`` issue cycles (282 with four engines, 376 with three).
 
 Edge engines
 ~~~~~~~~~~~~
@@ -242,10 +247,13 @@ Output and latency
 Every taken event, and every empty event while ``RUNNING``, is sent as a slot of 48 words:
 ``cluster_valid`` is 1 for 48 consecutive cycles, with ``cluster_first`` on word 0. The design
 absorbs its two input registers and its output register by reading the output buffer three cycles
-before the end of the event's S3 slot. Word 0 of an event is therefore on ``cluster_data`` exactly
-``2 x SLOT_LENGTH`` cycles after the event's ``node_sof`` at the pin (1,692 cycles at reset with
-three engines). A re-phase that lengthens one of the four slots that an event spends in S0 to S3
-delays that event by one cycle more.
+before the scheduled end of the event's S3 slot. Word 0 of an event is therefore on
+``cluster_data`` at the pins after the lengths of its S0, S1 and S2 slots as they ran, plus the
+length of its S3 slot as scheduled at the S3 slot start, counted from the event's ``node_sof`` at
+the pin. In an unbroken alternation that is exactly ``2 x SLOT_LENGTH`` cycles (1,692 cycles at
+reset). A re-phase lengthens one short slot and shortens the next, so it changes the latency only
+of the event whose S1 slot it lengthens, which comes one cycle later. An empty event counts from
+its slot start.
 
 Minimum slot length
 ~~~~~~~~~~~~~~~~~~~
@@ -254,7 +262,28 @@ A slot must hold the issue and the engine latency of S1 and the merge schedule o
 smallest slot in cycles is ``max(D + ceil(1128 / NUM_ENGINES) + E + 1, M + 384 + 1)``, where M is
 the merge unit's latency from the slot start to the first table update. ``SLOT_LENGTH_MIN`` is
 twice that, so that the short slot of an odd length also holds it. A write below it gets an ERROR
-response. The RTL package gives the number (``SLOT_LENGTH_MIN``).
+response. With ``D = 4``, ``E = 5`` and ``M = 4`` the merge schedule sets it for three and four
+engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engines
+     - Issue schedule (cycles)
+     - Merge schedule (cycles)
+     - ``SLOT_LENGTH_MIN`` (half cycles)
+   * - 2
+     - 574
+     - 389
+     - 1,148
+   * - 3
+     - 386
+     - 389
+     - 778
+   * - 4
+     - 292
+     - 389
+     - 778
 
 Counters
 --------

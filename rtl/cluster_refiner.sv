@@ -1,6 +1,6 @@
 // Cluster refiner top
 module cluster_refiner #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -68,7 +68,7 @@ module cluster_refiner #(
   logic [NUM_ENGINES-1:0]    engine_edge_drop;
   logic [10:0]               merge_edge_drops;
   logic                      merge_edge_drops_valid;
-  logic [8:0]                issue_cycles;
+  logic [9:0]                issue_cycles;
 
   // pair issue
   logic [NUM_ENGINES-1:0]    issue_valid;

@@ -16,7 +16,7 @@ module pair_sequencer
   output logic [NUM_ENGINES-1:0][5:0]  issue_j,
   output logic [NUM_ENGINES-1:0][5:0]  issue_eta,
   output logic                         issue_parity,
-  output logic [8:0]                   issue_cycles
+  output logic [9:0]                   issue_cycles
 );
 
   // start delay
@@ -144,17 +144,16 @@ module pair_sequencer
   logic [9:0] cycle_count;
   logic       event_active;
 
-  // The 9-bit count saturates: a full event on two engines needs 564 cycles.
   always_ff @(posedge clk) begin
     if (reset) begin
       cycle_count <= 10'd0;
       event_active <= 1'b0;
-      issue_cycles <= 9'd0;
+      issue_cycles <= 10'd0;
     end else if (slot_start) begin
       cycle_count <= 10'd0;
       event_active <= stage_valid[1];
       if (event_active) begin
-        issue_cycles <= cycle_count[9] ? 9'h1ff : cycle_count[8:0];
+        issue_cycles <= cycle_count;
       end
     end else if (walking && walk_valid[0]) begin
       cycle_count <= cycle_count + 10'd1;
