@@ -62,8 +62,7 @@ foreach inst [dict get $engine_macros 0] {
 # Place one band from its west end, with the pins of its weight memory facing east or west. Each
 # macro faces a pin channel: an east-facing band shares one between weights and node i, one between
 # node j and edge 0, and opens east from edge 1. A west-facing band is its mirror image, so that
-# its weights open west, and its node and edge memories share a channel each. North bands keep
-# every macro's read pins at the south end; south bands are flipped, so that theirs face north.
+# its weights open west, and its node and edge memories share a channel each.
 proc place_band {macros left side facing} {
   global core_top core_bottom back_gap channel
   if {$facing eq "east"} {
@@ -73,15 +72,26 @@ proc place_band {macros left side facing} {
     set pins {west east west east west}
     set gaps [list $back_gap $channel $back_gap $channel 0]
   }
+
+  # Turn the read pins of the weight and node memories toward the middle of the die, and the
+  # write pins of the edge memories, whose enables come late from the sign of the layer-2 sum.
+  # A macro is flipped where that end lies at its top.
+  set inner_ends {read read read write write}
   set x $left
-  foreach inst $macros pin $pins gap $gaps {
-    if {$side eq "north"} {
-      set orient [dict get {east MY west R0} $pin]
-      set y [snap_y [expr {$core_top - [height_of $inst]}]]
-    } else {
-      # Lift a flipped macro by half an M4 pitch, so that its pins lie on the M4 tracks
+  foreach inst $macros pin $pins inner $inner_ends gap $gaps {
+    set flipped [expr {($side eq "north") == ($inner eq "write")}]
+    if {$flipped} {
       set orient [dict get {east R180 west MX} $pin]
-      set y [expr {$core_bottom + 0.024}]
+    } else {
+      set orient [dict get {east MY west R0} $pin]
+    }
+
+    # Lift a flipped macro by half an M4 pitch off the row grid, so that its pins lie on the M4 tracks
+    set lift [expr {$flipped ? 0.024 : 0.0}]
+    if {$side eq "north"} {
+      set y [expr {[snap_y [expr {$core_top - [height_of $inst] - $lift}]] + $lift}]
+    } else {
+      set y [expr {$core_bottom + $lift}]
     }
     place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
