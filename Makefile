@@ -56,3 +56,4 @@ $(FLOW_OUT)/place/cluster_refiner.odb: $(FLOW_OUT)/stamps/place.sha256
 	$(call layout,flow/place.tcl,$(FLOW_OUT)/place/place.log)
 
 FORCE:
+include checks/checks.mk

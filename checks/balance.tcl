@@ -1,0 +1,171 @@
+# Engine stage balance at the slow corner
+
+set place_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/flow/place"}]
+set period 709.0
+set limit 106.0
+puts "balance check of $place_dir/cluster_refiner.odb, functional mode, slow corner"
+
+proc finish {passed message} {
+  puts "check-balance: [expr {$passed ? {PASS} : {FAIL}}]$message"
+  exit [expr {$passed ? 0 : 1}]
+}
+
+if {![file exists $place_dir/cluster_refiner.odb]} {
+  finish 0 ": missing file $place_dir/cluster_refiner.odb"
+}
+
+# Read the design as the flow's timing reports do, with scan_en held at 0
+source flow/libraries.tcl
+read_db $place_dir/cluster_refiner.odb
+read_sdc constraints/func.sdc
+set_wire_values
+estimate_parasitics -placement
+
+# Endpoint banks of each register stage. Banks that only the memory read stage loads are listed so that
+# every bank is known. Pair fields and layer-2 weights that ride along unchanged end no register stage,
+# and the configuration copies, which change only while the core is idle, end or start none.
+set stage_banks {
+  "layer-1 rows" {g_hidden.u_partial.*}
+  "layer-1 sums" {hidden_sum late_weights late_triples constant_row}
+  "layer-2 rows" {u_output.*}
+  "edge write" {write_count even_edge edge_drop edge_count read_select g_edges.u_edges.u_macro}
+}
+set read_banks {
+  eta_registered phi_registered eta_one_registered eta_two_registered eta_negative_registered
+  phi_one_registered phi_two_registered phi_negative_registered hidden_weights hidden_triples hidden_bias
+  g_read.u_digits.* u_weights.u_macro u_nodes_i.u_macro u_nodes_j.u_macro
+}
+set carried_banks {pair_valid pair_parity pair_i pair_j output_weights}
+set configuration_banks {
+  shift1_local shift2_local threshold_local round_row overflow_mask output_constant accept_all
+  hidden_constant quantize_shift output_round threshold_scaled
+}
+
+proc bank_in {bank patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $bank]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sort the engine registers and macros into banks, and find the issue registers
+set engines {}
+set issue {}
+set unknown {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|fakeram|fakeregfile)} $master]} {
+    continue
+  }
+  if {[regexp {^u_sequencer/issue_(valid|i|j|eta|parity)\M} $name]} {
+    lappend issue $cell
+    continue
+  }
+  if {![regexp {^g_engine\[([0-9]+)\]\.u_engine/(.*)$} $name -> engine local]} {
+    continue
+  }
+  regsub -all {\[[0-9]+\]} $local {} bank
+  regsub {\$.*$} $bank {} bank
+  if {$engine ni $engines} {
+    lappend engines $engine
+    foreach kind {configuration pipeline memories} {
+      set cells($engine,$kind) {}
+    }
+  }
+  if {[bank_in $bank $configuration_banks]} {
+    lappend cells($engine,configuration) $cell
+    continue
+  }
+  if {[bank_in $bank {u_weights.u_macro u_nodes_i.u_macro u_nodes_j.u_macro}]} {
+    lappend cells($engine,memories) $cell
+  } else {
+    lappend cells($engine,pipeline) $cell
+  }
+  set known [expr {[bank_in $bank $read_banks] || [bank_in $bank $carried_banks]}]
+  foreach {stage patterns} $stage_banks {
+    if {[bank_in $bank $patterns]} {
+      lappend cells($engine,$stage) $cell
+      set known 1
+    }
+  }
+  if {!$known && $bank ni $unknown} {
+    lappend unknown $bank
+  }
+}
+puts "[llength $engines] engines, [llength $issue] issue registers"
+if {![llength $engines] || ![llength $issue]} {
+  finish 0 ": no engine registers or no issue registers found"
+}
+
+# Data inputs of registers and macros, without the scan inputs, whose paths carry no stage logic
+proc data_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![regexp {/(SI|SE|CLK|clk)$} [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Worst setup path from a cell set to a pin set, as {slack endpoint startpoint}
+proc worst {from to} {
+  set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1 -endpoint_path_count 1 \
+    -sort_by_slack]
+  if {![llength $paths]} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  return [list [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]] [get_full_name [$path startpoint]]]
+}
+
+# Measure each stage of each engine
+set results {}
+set missing {}
+puts [format "%-7s %-13s %9s  %s" engine stage "slack ps" "worst path"]
+foreach engine [lsort -integer $engines] {
+  set stages [list address [list $issue [data_pins $cells($engine,memories)]] \
+    read [list $cells($engine,memories) [data_pins $cells($engine,pipeline)]]]
+  foreach {stage patterns} $stage_banks {
+    if {[info exists cells($engine,$stage)]} {
+      lappend stages $stage [list $cells($engine,pipeline) [data_pins $cells($engine,$stage)]]
+    }
+  }
+  foreach {stage ends} $stages {
+    set figures [worst {*}$ends]
+    if {![llength $figures]} {
+      puts [format "%-7s %-13s %9s  %s" $engine $stage "-" "no path from the stage's start registers"]
+      if {$stage in {address read "edge write"}} {
+        lappend missing "engine $engine $stage"
+      }
+      continue
+    }
+    lassign $figures slack endpoint startpoint
+    puts [format "%-7s %-13s %9.1f  %s -> %s" $engine $stage $slack $startpoint $endpoint]
+    lappend results [list $engine $stage $slack]
+  }
+}
+
+# Judge the spread over every stage of every engine
+if {![llength $results]} {
+  finish 0 ": no stage has a path"
+}
+set sorted [lsort -real -index 2 $results]
+lassign [lindex $sorted 0] low_engine low_stage low
+lassign [lindex $sorted end] high_engine high_stage high
+set spread [expr {$high - $low}]
+puts [format "worst stage engine %s %s %.1f ps, best stage engine %s %s %.1f ps" \
+  $low_engine $low_stage $low $high_engine $high_stage $high]
+puts [format "spread %.1f ps over %d stages, limit %.0f ps (15%% of %.0f ps)" $spread [llength $results] $limit $period]
+if {[llength $unknown]} {
+  finish 0 ": engine banks in no stage: [join $unknown {, }]"
+}
+if {[llength $missing]} {
+  finish 0 ": no path for [join $missing {, }]"
+}
+finish [expr {$spread <= $limit}] ""

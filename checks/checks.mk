@@ -1,0 +1,41 @@
+# Checks of the placed design
+
+# The checks read what the flow has built and build nothing themselves.
+CHECK_DIR ?= $(FLOW_OUT)/place
+CHECK_THREADS ?= 4
+CHECK_LOG := build/checks
+FAULT_DIR := build/checks/faults
+export CHECK_DIR
+
+.PHONY: check-placed check-floorplan check-slvt check-fanout check-balance
+
+# Run every check, then fail if any of them failed
+check-placed:
+	@failed=""; \
+	for check in floorplan slvt fanout balance; do \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-placed: FAIL:$$failed"; exit 1; fi; \
+	echo "check-placed: PASS"
+
+check-floorplan check-slvt check-fanout: check-%:
+	python3 -B checks/$*.py $(CHECK_DIR)
+
+# Say FAIL also when the timing script stops on an error before its verdict
+check-balance:
+	@mkdir -p $(CHECK_LOG)
+	FLOW_THREADS=$(CHECK_THREADS) $(call layout,checks/balance.tcl,$(CHECK_LOG)/balance.log) || \
+	  { grep -q "^check-balance: FAIL" $(CHECK_LOG)/balance.log || echo "check-balance: FAIL: stopped on an error"; exit 1; }
+
+# Planted faults, each a damaged copy of the placed design for one check to fail on
+def_faults := keepout_cell macro_mirror pin_side signal_layer scan_end slvt_cells fanout_loads
+
+.PHONY: $(addprefix fault-,$(def_faults) stage_spread)
+
+$(addprefix fault-,$(def_faults)): fault-%:
+	python3 -B checks/faults/def_faults.py $* $(CHECK_DIR) $(FAULT_DIR)/$*
+
+fault-stage_spread:
+	@mkdir -p $(FAULT_DIR)/stage_spread
+	FAULT_SOURCE=$(CHECK_DIR) FAULT_TARGET=$(FAULT_DIR)/stage_spread \
+	  $(call layout,checks/faults/stage_spread.tcl,$(FAULT_DIR)/stage_spread/fault.log)

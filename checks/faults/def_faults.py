@@ -1,0 +1,141 @@
+# Planted faults in a copy of the placed DEF
+
+import os
+import re
+import sys
+
+NAME = "cluster_refiner.def"
+PLACED = re.compile(r"\+ PLACED \( (-?\d+) (-?\d+) \) (\w+)")
+
+
+def section(lines, name):
+    start = next(index for index, line in enumerate(lines) if line.startswith(name + " "))
+    end = next(index for index, line in enumerate(lines) if line.startswith("END " + name))
+    return start + 1, end
+
+
+def statements(lines, name):
+    """Index ranges of the statements of a DEF section, each from its '-' line to its ';'."""
+    start, end = section(lines, name)
+    ranges = []
+    first = None
+    for index in range(start, end):
+        if lines[index].lstrip().startswith("- "):
+            first = index
+        if lines[index].rstrip().endswith(";") and first is not None:
+            ranges.append((first, index))
+            first = None
+    return ranges
+
+
+def die(lines):
+    values = next(line for line in lines if line.startswith("DIEAREA")).split()
+    return int(values[6]), int(values[7])
+
+
+# Move one logic cell into the keep-out
+def keepout_cell(lines):
+    width, _ = die(lines)
+    for index, line in enumerate(lines):
+        if "+ PLACED" in line and "TAPCELL" not in line:
+            lines[index] = PLACED.sub(f"+ PLACED ( {width - 15000} 15000 ) N", line)
+            return f"moved {line.split()[1]} to ({width - 15000}, 15000)"
+
+
+# Mirror one macro so that its pins face the back of its neighbour
+def macro_mirror(lines):
+    for index, line in enumerate(lines):
+        if re.search(r" fake\w+ \+ FIXED \( \d+ \d+ \) FN ;", line):
+            lines[index] = line.replace(") FN ;", ") N ;")
+            return f"turned {line.split()[1]} from MY to R0"
+
+
+# Move a node input pin to the east edge
+def pin_side(lines):
+    width, _ = die(lines)
+    for index, line in enumerate(lines):
+        if line.strip().startswith("- node_data[0] "):
+            position = next(offset for offset in range(index, index + 8) if "+ PLACED" in lines[offset])
+            lines[position] = PLACED.sub(lambda match: f"+ PLACED ( {width - 42} {match.group(2)} ) N", lines[position])
+            return "moved node_data[0] to the east edge"
+
+
+# Route a piece of a signal net on M8
+def signal_layer(lines):
+    for first, last in statements(lines, "NETS"):
+        if lines[first].strip().startswith("- node_data[0] "):
+            lines[last] = lines[last].rstrip()[:-1] + "+ ROUTED M8 ( 20000 48876 ) ( 40000 * ) ;"
+            return "routed node_data[0] on M8 from x = 20 to 40 um"
+
+
+# End the fab chain on a synchronizer's first stage
+def scan_end(lines):
+    port = "( PIN scan_out[15] )"
+    target = None
+    for first, last in statements(lines, "NETS"):
+        text = " ".join(lines[first:last + 1])
+        if port in text:
+            for index in range(first, last + 1):
+                lines[index] = lines[index].replace(port + " ", "")
+        if re.search(r"\( u_control/u_fab_reset\.u_sync\.first_stage\S* QN \)", text):
+            target = (first, last)
+    if target is None:
+        return None
+    lines[target[1]] = lines[target[1]].replace(" + USE SIGNAL ;", f" {port} + USE SIGNAL ;")
+    return "connected scan_out[15] to the fab reset synchronizer's first stage"
+
+
+# Mark every second logic cell SLVT
+def slvt_cells(lines):
+    start, end = section(lines, "COMPONENTS")
+    changed = 0
+    for index in range(start, end):
+        words = lines[index].split()
+        if len(words) > 2 and words[0] == "-" and "TAPCELL" not in words[2] and index % 2:
+            master = re.sub(r"_(L|R)$", "_SL", words[2])
+            if master != words[2]:
+                lines[index] = lines[index].replace(f" {words[2]} ", f" {master} ", 1)
+                changed += 1
+    return f"marked {changed} cells SLVT"
+
+
+# Give one layer-2 weight register 30 more loads, taken from other nets
+def fanout_loads(lines):
+    register = re.compile(r"\( g_engine\\\[0\\\]\.u_engine/late_weights\\\[0\\\]\S* QN \)")
+    load = re.compile(r" \( [^()\s]+ (A|B|C|A\d|B\d|C\d) \)")
+    target = None
+    taken = []
+    for first, last in statements(lines, "NETS"):
+        if any(register.search(line) for line in lines[first:last + 1]):
+            target = last
+        elif first == last and len(taken) < 30 and lines[first].count("(") >= 4:
+            matches = list(load.finditer(lines[first]))
+            if matches:
+                taken.append(matches[-1].group(0))
+                lines[first] = lines[first][:matches[-1].start()] + lines[first][matches[-1].end():]
+    if target is None:
+        return None
+    lines[target] = lines[target].replace(" + USE SIGNAL ;", "".join(taken) + " + USE SIGNAL ;")
+    return f"moved {len(taken)} loads onto g_engine[0].u_engine/late_weights[0]"
+
+
+FAULTS = {function.__name__: function for function in
+          (keepout_cell, macro_mirror, pin_side, signal_layer, scan_end, slvt_cells, fanout_loads)}
+
+
+def main():
+    fault, source, target = sys.argv[1:4]
+    with open(os.path.join(source, NAME)) as handle:
+        lines = handle.read().split("\n")
+    done = FAULTS[fault](lines)
+    if not done:
+        print(f"fault {fault}: found nothing to damage in {source}")
+        sys.exit(1)
+    os.makedirs(target, exist_ok=True)
+    with open(os.path.join(target, NAME), "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"fault {fault}: {done}, written to {target}/{NAME}")
+
+
+if __name__ == "__main__":
+    main()
