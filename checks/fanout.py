@@ -90,30 +90,29 @@ def main():
     members["weight word"].update(loaded)
 
     # Count the sinks of every register in each group
+    print("  sinks are counted through buffers and inverters, scan inputs included")
     over = []
+    empty = []
     for group, names in members.items():
         if not names:
-            print(f"  {group}: the query found no register")
-            over.append(f"{group}: none found")
+            print(f"  {group:12s} the query found no register")
+            empty.append(group)
             continue
         figures = []
         for name in names:
             for net in outputs(name):
                 direct, reached = sinks(net)
                 figures.append((reached, direct, name))
-                if reached > LIMIT:
-                    over.append(f"{name} drives {reached} sinks")
         worst = max(figures)
         print(f"  {group:12s} {len(names):5d} registers, most sinks {worst[0]} ({worst[1]} direct loads) "
-              f"on {worst[2]}; limit {LIMIT}")
-        for reached, direct, name in sorted(figures, reverse=True)[:3]:
-            if reached > LIMIT:
-                print(f"      over: {name} {reached} sinks")
-    print("  sinks are counted through buffers and inverters and include scan inputs")
-    if over:
-        print(f"  {len(over)} registers over the limit or groups not found: {over[:5]}")
-    return not over
+              f"on {worst[2]}, limit {LIMIT}")
+        over += [(reached, direct, name, group) for reached, direct, name in figures if reached > LIMIT]
 
+    # List every register over the limit
+    for reached, direct, name, group in sorted(over, reverse=True):
+        print(f"    over: {name} {reached} sinks ({direct} direct loads), {group}")
+    print(f"  registers over the limit: {len(over)}, groups that the query found empty: {len(empty)}")
+    return not over and not empty
 
 if __name__ == "__main__":
     run(main, "check-fanout")
