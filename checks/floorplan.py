@@ -15,6 +15,9 @@ ASPECT = 1.5
 KEEPOUT = 30.0
 CORE_CHAINS = 15
 CHAIN_BALANCE = 0.10
+ORIENTATION_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90",
+                     "FW": "MY90"}
+MACRO_ORIENTATIONS = ("R0", "MY")
 MACRO_FACING_DEPTH = 4.0
 MACRO_FACING_COVER = 0.5
 
@@ -129,9 +132,12 @@ def check_keepout(design, masters, units):
                     if box[0] < shape[2] < box[2] and box[1] < shape[3] < box[3]:
                         wires.append(f"{net['name']} via {shape[1]}")
                     continue
-                half = shape[6] // 2
-                wire = [min(shape[2], shape[4]) - half, min(shape[3], shape[5]) - half,
-                        max(shape[2], shape[4]) + half, max(shape[3], shape[5]) + half]
+                # Widen the path across its direction only, as special wires end flush at their points
+                across = shape[6] // 2
+                along_x = across if shape[2] == shape[4] else 0
+                along_y = across if shape[3] == shape[5] else 0
+                wire = [min(shape[2], shape[4]) - along_x, min(shape[3], shape[5]) - along_y,
+                        max(shape[2], shape[4]) + along_x, max(shape[3], shape[5]) + along_y]
                 if overlaps(wire, box):
                     wires.append(f"{net['name']} {shape[1]}")
     judge(not wires, f"wires and vias in the keep-out: {len(wires)} {wires[:3]}")
@@ -248,11 +254,12 @@ def check_macros(design, masters, units):
             wrong.append(f"{name}: {master.name} has signal pins on {sorted(edges)}")
             continue
         orient = component["orient"]
-        if orient not in ("N", "FN"):
-            wrong.append(f"{name}: orientation {orient}, only R0 (N) or MY (FN) keep the pins vertical")
+        if ORIENTATION_NAMES[orient] not in MACRO_ORIENTATIONS:
+            wrong.append(f"{name}: orientation {ORIENTATION_NAMES[orient]}, allowed {' and '.join(MACRO_ORIENTATIONS)}")
+        if orient not in ("N", "FN", "S", "FS"):
             continue
         facing = edges.pop()
-        if orient == "FN":
+        if orient in ("FN", "S"):
             facing = "east" if facing == "west" else "west"
 
         # Measure the rows in a strip in front of the pin edge
@@ -268,7 +275,7 @@ def check_macros(design, masters, units):
                 covered.add(row[1])
         cover = len(covered) * row_height / (box[3] - box[1])
         status = "ok" if cover >= MACRO_FACING_COVER else "faces no logic"
-        print(f"  {name} {master.name} {'R0' if orient == 'N' else 'MY'} pins {facing}, rows beside the pin edge "
+        print(f"  {name} {master.name} {ORIENTATION_NAMES[orient]} pins {facing}, rows beside the pin edge "
               f"cover {100 * cover:.0f}% of its height: {status}")
         if cover < MACRO_FACING_COVER:
             wrong.append(f"{name}: pin edge faces {facing} with rows along {100 * cover:.0f}% of it")
