@@ -147,7 +147,11 @@ foreach engine [lsort -integer $engines] {
     }
     lassign $figures slack endpoint startpoint
     puts [format "%-7s %-13s %9.1f  %s -> %s" $engine $stage $slack $startpoint $endpoint]
-    lappend results [list $engine $stage $slack]
+
+    # Report the address path but leave it out of the spread: it starts at the sequencer's issue registers.
+    if {$stage ne "address"} {
+      lappend results [list $engine $stage $slack]
+    }
   }
 }
 

@@ -17,7 +17,7 @@ CORE_CHAINS = 15
 CHAIN_BALANCE = 0.10
 ORIENTATION_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90",
                      "FW": "MY90"}
-MACRO_ORIENTATIONS = ("R0", "MY")
+MACRO_ORIENTATIONS = ("R0", "MY", "MX", "R180")
 MACRO_FACING_DEPTH = 4.0
 MACRO_FACING_COVER = 0.5
 
