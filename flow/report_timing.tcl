@@ -103,8 +103,8 @@ proc write_timing_reports {prefix} {
   }
 
   # Twenty worst setup paths overall
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
-    > $prefix.worst.txt
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $prefix.worst.txt
   close $summary
   puts "timing: [file tail $prefix] summary"
   puts [read [set channel [open $prefix.summary.txt]]]
