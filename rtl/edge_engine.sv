@@ -37,18 +37,19 @@ module edge_engine
   localparam int OUTPUT_LEVELS = 2;
 
   // local configuration copies
-  logic [3:0]       shift1_local;
-  logic [3:0]       shift2_local;
-  logic [7:0]       threshold_local;
-  logic [19:0]      hidden_offset;
-  logic [19:0]      hidden_constant;
-  logic [3:0][15:0] quantize_shift;
-  logic [3:0][18:7] overflow_mask;
-  logic [23:0]      output_offset;
-  logic [23:0]      output_round;
-  logic [23:0]      threshold_scaled;
-  logic [23:0]      output_constant;
-  logic             accept_all;
+  logic [3:0]           shift1_local;
+  logic [3:0]           shift2_local;
+  logic [7:0]           threshold_local;
+  logic [19:0]          hidden_offset;
+  logic [19:0]          hidden_constant;
+  logic [3:0][1:0][3:0] coarse_shift;
+  logic [3:0][3:0]      fine_shift;
+  logic [3:0][18:7]     overflow_mask;
+  logic [23:0]          output_offset;
+  logic [23:0]          output_round;
+  logic [23:0]          threshold_scaled;
+  logic [23:0]          output_constant;
+  logic                 accept_all;
 
   always_ff @(posedge clk) begin
     shift1_local <= shift1;
@@ -61,10 +62,11 @@ module edge_engine
     hidden_constant <= hidden_offset + ((shift1_local == 4'd0) ? 20'd0 : (20'd1 << (shift1_local - 4'd1)));
   end
 
-  // Give each hidden unit its own copy of the shift, one-hot
+  // Give each hidden unit its own copy of the shift, as two one-hot selects
   always_ff @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
-      quantize_shift[h] <= 16'd1 << shift1_local;
+      coarse_shift[h] <= {2{4'd1 << shift1_local[3:2]}};
+      fine_shift[h] <= 4'd1 << shift1_local[1:0];
       overflow_mask[h] <= {12{1'b1}} << shift1_local;
     end
   end
@@ -225,7 +227,6 @@ module edge_engine
     engine_hidden_sum #(
       .EARLY_LEVELS (HIDDEN_LEVELS)
     ) u_sum (
-      .clk          (clk),
       .partial_rows (early_rows[h]),
       .sum          (layer1_sum[h])
     );
@@ -248,7 +249,8 @@ module edge_engine
   for (genvar h = 0; h < 4; h++) begin : g_quantize
     engine_quantize u_quantize (
       .sum           (hidden_sum[h]),
-      .shift_select  (quantize_shift[h]),
+      .coarse_select (coarse_shift[h]),
+      .fine_select   (fine_shift[h]),
       .overflow_mask (overflow_mask[h]),
       .hidden        (hidden[h])
     );
@@ -278,7 +280,6 @@ module edge_engine
   engine_output_sum #(
     .EARLY_LEVELS (OUTPUT_LEVELS)
   ) u_sum (
-    .clk          (clk),
     .partial_rows (final_rows),
     .sum          (output_sum)
   );
@@ -287,13 +288,15 @@ module edge_engine
 
   // edge count and write position
   logic [9:0]  write_count;
+  logic        last_store;
+  logic [9:0]  stored;
   logic        full;
   logic        store;
   logic [11:0] edge_word;
   logic [11:0] even_edge;
 
   if (pair_cycles(NUM_ENGINES) > ENGINE_EDGE_LIMIT) begin : g_drop
-    assign full = write_count[9];
+    assign full = stored[9];
 
     // Count each accepted pair past the edge limit
     always_ff @(posedge clk) begin
@@ -311,21 +314,29 @@ module edge_engine
   assign store = accept & ~full;
   assign edge_word = {pair_j[5], pair_i[5]};
 
+  // The count takes each store one cycle late, so that the late accept drives one register and the
+  // write enables. The edges stored so far are the count plus the store of the last cycle.
+  assign stored = write_count + 10'(last_store);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_count <= '0;
+      last_store <= 1'b0;
       edge_count <= '0;
     end else if (slot_start) begin
       write_count <= '0;
-      edge_count <= write_count;
-    end else if (store) begin
-      write_count <= write_count + 10'd1;
+      last_store <= 1'b0;
+      edge_count <= stored;
+    end else begin
+      write_count <= stored;
+      last_store <= store;
     end
   end
 
-  // Keep the even edge for the write of the odd one
+  // Load the next edge while no even edge waits for its odd partner, so that the load does not
+  // wait for the late accept. A pair that is not stored leaves the count even and is overwritten.
   always_ff @(posedge clk) begin
-    if (store && !write_count[0]) begin
+    if (!stored[0]) begin
       even_edge <= edge_word;
     end
   end
@@ -335,7 +346,7 @@ module edge_engine
   logic [1:0][31:0] edge_data;
   logic             read_select;
 
-  assign edge_write_data = write_count[0] ? {8'd0, edge_word, even_edge} : {20'd0, edge_word};
+  assign edge_write_data = stored[0] ? {8'd0, edge_word, even_edge} : {20'd0, edge_word};
 
   for (genvar memory = 0; memory < 2; memory++) begin : g_edges
     logic       writing;
@@ -348,7 +359,7 @@ module edge_engine
     assign writing = pair_valid[5] & (pair_parity[5] == 1'(memory));
     assign reading = edge_read & (slot_index[0] == 1'(memory));
     assign write_enable = writing & store;
-    assign address = writing ? write_count[8:1] : edge_read_address;
+    assign address = writing ? stored[8:1] : edge_read_address;
 
     sram_edges u_edges (
       .clk        (clk),

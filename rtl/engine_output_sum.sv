@@ -2,13 +2,11 @@
 module engine_output_sum #(
   parameter int EARLY_LEVELS = 2
 ) (
-  input  logic              clk,
   input  logic [12:0][23:0] partial_rows,
   output logic [23:0]       sum
 );
 
   localparam int ROWS = 13;
-  localparam int WIDTH = 24;
 
   function automatic int rows_after(int levels);
     int count;
@@ -19,30 +17,14 @@ module engine_output_sum #(
     return count;
   endfunction
 
-  function automatic int levels_to_two(int count);
-    int levels;
-    levels = 0;
-    for (int rows = count; rows > 2; rows = (rows / 3) * 2 + rows % 3) begin
-      levels++;
-    end
-    return levels;
-  endfunction
-
   localparam int COUNT = rows_after(EARLY_LEVELS);
 
-  logic [COUNT-1:0][WIDTH-1:0] reduced_rows;
-
-  // Reduce the rows of the early levels to two
-  engine_carry_save_tree #(
-    .ROWS   (COUNT),
-    .WIDTH  (WIDTH),
-    .LEVELS (levels_to_two(COUNT))
-  ) u_tree (
-    .clk      (clk),
-    .rows_in  (partial_rows[COUNT-1:0]),
-    .rows_out (reduced_rows)
-  );
-
-  assign sum = reduced_rows[0] + reduced_rows[1];
+  // Add the rows left by the early levels in one tree
+  always_comb begin
+    sum = '0;
+    for (int row = 0; row < COUNT; row++) begin
+      sum = sum + partial_rows[row];
+    end
+  end
 
 endmodule
