@@ -22,23 +22,22 @@ set_wire_values
 estimate_parasitics -placement
 
 # Endpoint banks of each register stage. Banks that only the memory read stage loads are listed so that
-# every bank is known. Pair fields and layer-2 weights that ride along unchanged end no register stage,
-# and the configuration copies, which change only while the core is idle, end or start none.
+# every bank is known. Pair fields and layer-2 weights that ride along unchanged end no register stage.
+# The configuration copies are loaded every cycle from settings that change only while the core is idle,
+# so they end or start none.
 set stage_banks {
   "layer-1 rows" {g_hidden.u_partial.*}
-  "layer-1 sums" {hidden_sum late_weights late_triples constant_row}
+  "layer-1 sums" {hidden_sum late_weights late_triples}
   "layer-2 rows" {u_output.*}
-  "edge write" {write_count even_edge edge_drop edge_count read_select g_edges.u_edges.u_macro}
+  "edge write" {write_count last_store even_edge edge_drop edge_count read_select g_edges.u_edges.u_macro}
 }
 set read_banks {
-  eta_registered phi_registered eta_one_registered eta_two_registered eta_negative_registered
-  phi_one_registered phi_two_registered phi_negative_registered hidden_weights hidden_triples hidden_bias
-  g_read.u_digits.* u_weights.u_macro u_nodes_i.u_macro u_nodes_j.u_macro
+  g_read.u_digits.* hidden_weights hidden_triples hidden_bias u_weights.u_macro u_nodes_i.u_macro u_nodes_j.u_macro
 }
 set carried_banks {pair_valid pair_parity pair_i pair_j output_weights}
 set configuration_banks {
-  shift1_local shift2_local threshold_local round_row overflow_mask output_constant accept_all
-  hidden_constant quantize_shift output_round threshold_scaled
+  shift1_local shift2_local threshold_local hidden_constant coarse_shift fine_shift overflow_mask output_round
+  threshold_scaled output_constant accept_all
 }
 
 proc bank_in {bank patterns} {
@@ -54,6 +53,7 @@ proc bank_in {bank patterns} {
 set engines {}
 set issue {}
 set unknown {}
+set ambiguous {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
@@ -71,12 +71,35 @@ foreach cell [get_cells *] {
   regsub {\$.*$} $bank {} bank
   if {$engine ni $engines} {
     lappend engines $engine
-    foreach kind {configuration pipeline memories} {
+    foreach kind {configuration pipeline memories read carried} {
       set cells($engine,$kind) {}
     }
   }
-  if {[bank_in $bank $configuration_banks]} {
-    lappend cells($engine,configuration) $cell
+
+  # Find every table that holds the bank, which must be exactly one
+  set tables {}
+  foreach {table patterns} [list configuration $configuration_banks read $read_banks carried $carried_banks] {
+    if {[bank_in $bank $patterns]} {
+      lappend tables $table
+    }
+  }
+  foreach {stage patterns} $stage_banks {
+    if {[bank_in $bank $patterns]} {
+      lappend tables $stage
+    }
+  }
+  if {![llength $tables] && $bank ni $unknown} {
+    lappend unknown $bank
+  }
+  if {[llength $tables] > 1 && "$bank ([join $tables { and }])" ni $ambiguous} {
+    lappend ambiguous "$bank ([join $tables { and }])"
+  }
+
+  # File the cell under each of its tables
+  foreach table $tables {
+    lappend cells($engine,$table) $cell
+  }
+  if {"configuration" in $tables} {
     continue
   }
   if {[bank_in $bank {u_weights.u_macro u_nodes_i.u_macro u_nodes_j.u_macro}]} {
@@ -84,20 +107,21 @@ foreach cell [get_cells *] {
   } else {
     lappend cells($engine,pipeline) $cell
   }
-  set known [expr {[bank_in $bank $read_banks] || [bank_in $bank $carried_banks]}]
-  foreach {stage patterns} $stage_banks {
-    if {[bank_in $bank $patterns]} {
-      lappend cells($engine,$stage) $cell
-      set known 1
-    }
-  }
-  if {!$known && $bank ni $unknown} {
-    lappend unknown $bank
-  }
 }
 puts "[llength $engines] engines, [llength $issue] issue registers"
 if {![llength $engines] || ![llength $issue]} {
   finish 0 ": no engine registers or no issue registers found"
+}
+
+# List the cells of each table, engine by engine
+set tables [list configuration read carried {*}[dict keys $stage_banks]]
+foreach engine [lsort -integer $engines] {
+  set counts {}
+  foreach table $tables {
+    set count [expr {[info exists cells($engine,$table)] ? [llength $cells($engine,$table)] : 0}]
+    lappend counts "$table $count"
+  }
+  puts "engine $engine cells: [join $counts {, }]"
 }
 
 # Data inputs of registers and macros, without the scan inputs, whose paths carry no stage logic
@@ -168,6 +192,9 @@ puts [format "worst stage engine %s %s %.1f ps, best stage engine %s %s %.1f ps"
 puts [format "spread %.1f ps over %d stages, limit %.0f ps (15%% of %.0f ps)" $spread [llength $results] $limit $period]
 if {[llength $unknown]} {
   finish 0 ": engine banks in no stage: [join $unknown {, }]"
+}
+if {[llength $ambiguous]} {
+  finish 0 ": engine banks in more than one table: [join $ambiguous {, }]"
 }
 if {[llength $missing]} {
   finish 0 ": no path for [join $missing {, }]"

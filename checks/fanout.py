@@ -11,9 +11,9 @@ LIMIT = 24
 
 # Register names by group, each a pattern for a whole part of the instance path
 GROUPS = {
-    "weight word": [r"output_weights", r"late_weights", r"late_triples", r"hidden_weights", r"hidden_triples",
-                    r"hidden_bias", r"constant_row"],
-    "shifts": [r"shift1_local", r"shift2_local", r"quantize_shift", r"overflow_mask", r"round_row",
+    "weight word": [r"hidden_weights", r"hidden_triples", r"hidden_bias", r"output_weights", r"late_weights",
+                    r"late_triples"],
+    "shifts": [r"shift1_local", r"shift2_local", r"coarse_shift", r"fine_shift", r"overflow_mask",
                r"hidden_constant", r"u_core\.shift[12]", r"u_slave\.shift[12]"],
     "threshold": [r"threshold_local", r"threshold_scaled", r"output_round", r"output_constant", r"accept_all",
                   r"u_core\.threshold", r"u_slave\.threshold"],
@@ -61,12 +61,15 @@ def main():
 
     # Query the registers of each group by name
     members = {}
+    unmatched = []
     for group, parts in GROUPS.items():
         for part in parts:
             pattern = name_pattern(part)
             found = [name for name in registers if pattern.search(name)]
             print(f"  {group:12s} {part:20s} {len(found):5d} registers")
             members.setdefault(group, set()).update(found)
+            if not found:
+                unmatched.append(part)
 
     # Add every register loaded from the weight memory outputs, through logic of any depth
     weight_macros = [name for name, component in components.items() if component["master"] == WEIGHT_MACRO]
@@ -111,8 +114,11 @@ def main():
     # List every register over the limit
     for reached, direct, name, group in sorted(over, reverse=True):
         print(f"    over: {name} {reached} sinks ({direct} direct loads), {group}")
-    print(f"  registers over the limit: {len(over)}, groups that the query found empty: {len(empty)}")
-    return not over and not empty
+    print(f"  registers over the limit: {len(over)}, groups that the query found empty: {len(empty)}, "
+          f"names that match no register: {len(unmatched)}")
+    for part in unmatched:
+        print(f"    no register: {part}")
+    return not over and not empty and not unmatched
 
 if __name__ == "__main__":
     run(main, "check-fanout")
