@@ -1,48 +1,49 @@
 Cluster refiner floorplan
 =========================
 
-The cluster refiner is laid out as one flat ASAP7 block with three edge engines. Each engine is a
-vertical column that holds its five SRAM macros, with the weight memory at the north end and the
-node and edge memories in a row at the south end. The node loader and the pair sequencer sit along
-the west edge beside the node input pins, the AHB-Lite slave at the middle of the north edge, and
-the merge unit, cluster builder, attribute store and output registers in an east column above the
-keep-out. This document derives the outline and the column sizes from the first synthesis with
-three engines. The flow scripts ``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl`` and
-``flow/pdn.tcl`` apply them.
+The cluster refiner is laid out as one flat ASAP7 block with four edge engines and 20 SRAM macros.
+Each engine keeps its five macros in one band along a die edge. Engines 0 and 1 lie along the
+north edge on either side of a gap that takes the AHB-Lite pins, and engines 2 and 3 lie along the
+south edge, west of the keep-out. Between the two rows of bands, the middle of the die holds the
+engine datapaths, each against its own band, with the node loader at the west edge beside the node
+input pins. The attribute store, the merge unit and the cluster builder fill the east part, and
+the output registers sit at the east edge above the keep-out. The scripts ``flow/floorplan.tcl``,
+``flow/macros.tcl``, ``flow/pins.tcl`` and ``flow/pdn.tcl`` apply the sizes derived here.
 
 Areas
 -----
 
-The table gives the synthesized netlist by unit at the slow corner. Cell areas are Liberty areas
-of standard cells. The macros are counted separately by their LEF outlines.
+The table gives the synthesized netlist by unit at the slow corner, for the five-stage engine
+(the run record *Engine count and outline* names the commit). Cell areas are Liberty areas of
+standard cells. The macros are counted separately by their LEF outlines.
 
 =================== ================ ======== ============== =======
 Unit                Instance         Cells    Area (um2)     Flops
 =================== ================ ======== ============== =======
-Edge engines (3)    ``u_engine[k]``  18,814   2,681.6        2,844
-Attribute store     ``u_attributes`` 17,624   2,511.6        4,831
-Cluster builder     ``u_builder``    6,226    1,071.2        1,841
-Merge unit          ``u_merge``      3,583    512.2          840
-Control             ``u_control``    2,656    381.9          676
-Pair sequencer      ``u_sequencer``  1,374    187.1          141
-Node loader         ``u_loader``     499      71.4           151
-Top level                            92       7.3            0
-Total                                50,868   7,424.4        11,324
+Edge engines (4)    ``u_engine[k]``  26,696   4,306.7        6,256
+Attribute store     ``u_attributes`` 17,472   2,476.5        4,831
+Cluster builder     ``u_builder``    5,900    1,035.4        1,916
+Merge unit          ``u_merge``      3,755    535.5          876
+Control             ``u_control``    2,600    391.6          676
+Pair sequencer      ``u_sequencer``  1,767    232.2          172
+Node loader         ``u_loader``     495      72.4           156
+Top level                            25       1.9            0
+Total                                58,710   9,052.3        14,883
 =================== ================ ======== ============== =======
 
-The engines differ slightly after synthesis (6,171, 6,373 and 6,270 cells without their macros).
+The four engines are one module, so each has 6,674 cells, 1,076.7 um2 and 1,564 flops.
 
-Every flop is later swapped for its scan twin, which adds 0.0729 um2 per flop (DFFHQNx1 0.2916 um2
-against SDFHx1 0.3645 um2), or 825.5 um2 in all. The standard cells therefore take 8,249.9 um2
-before placement.
+Every flop is later swapped for its scan twin of the same size, which adds 0.0729 um2 per flop
+(DFFHQNx1 0.2916 um2 against SDFHx1 0.3645 um2), or 1,085.0 um2 in all. The standard cells
+therefore take 10,137.2 um2 before placement, and one engine takes 1,190.7 um2.
 
 ======================== ============== ======= ==========
 Macro                    Size (um)      Count   Area (um2)
 ======================== ============== ======= ==========
-``fakeram7_64x256``      33.25 x 46.80  3       4,668.3
-``fakeregfile_128x64``   8.36 x 33.60   6       1,685.4
-``fakeram7_256x32``      8.36 x 42.00   6       2,106.7
-Total                                   15      8,460.4
+``fakeram7_64x256``      33.25 x 46.80  4       6,224.4
+``fakeregfile_128x64``   8.36 x 33.60   8       2,247.2
+``fakeram7_256x32``      8.36 x 42.00   8       2,809.0
+Total                                   20      11,280.5
 ======================== ============== ======= ==========
 
 Outline
@@ -50,84 +51,151 @@ Outline
 
 The specification fixes the outline at 64% utilization of the core less the 30 x 30 um keep-out,
 counting standard cells and macros. The core therefore needs
-(8,249.9 + 8,460.4) / 0.64 + 900 = 27,010 um2.
+(10,137.2 + 11,280.5) / 0.64 + 900 = 34,365 um2.
 
 The die is a 3:2 rectangle, wider than tall, with a margin of 2.16 um between die and core on
 every side. Its height is a multiple of 2.16 um, so that the core edges fall on the rows (0.27 um)
-and the macro edges on the M4 tracks (0.048 um). A die height of H then gives a core of
-(1.5 H - 4.32) x (H - 4.32). The nearest height is 64 x 2.16 um.
+and on the M4 tracks (0.048 um). A die height of H then gives a core of (1.5 H - 4.32) x (H - 4.32).
+The table lists the heights around the target. The die of 72 x 2.16 um comes nearest 64%.
 
-============================== ===================== ===================
+=================== ===================== ================ =============
+Die height (um)     Die (um)              Core (um2)       Utilization
+=================== ===================== ================ =============
+153.36              230.04 x 153.36       33,641.3         65.4%
+155.52              233.28 x 155.52       34,618.8         63.5%
+157.68              236.52 x 157.68       35,610.2         61.7%
+=================== ===================== ================ =============
+
+============================== ===================== ===========================
 Figure                         Value                 Note
-============================== ===================== ===================
-Die                            207.36 x 138.24 um    3:2
-Core                           203.04 x 133.92 um    27,191.1 um2
+============================== ===================== ===========================
+Die                            233.28 x 155.52 um    3:2
+Core                           228.96 x 151.20 um    34,618.8 um2
 Keep-out                       30 x 30 um            South-east corner
-Utilization at synthesis       63.6%                 Core less keep-out
-Utilization after placement    65.3%                 Placed cells, taps and macros
-============================== ===================== ===================
+Utilization at synthesis       63.5%                 Core less keep-out
+Utilization after placement    64.4%                 Placed cells and macros
+============================== ===================== ===========================
 
-A die one step smaller (136.08 um tall) would give 65.7%. The placement adds port buffers, repair
-buffers and 5,059 tap and end cells. After placement the standard cells take 8,520.3 um2 in 54,130
-cells.
+The placement adds port buffers, tie cells and repair buffers (62,398 cells and 10,445.1 um2 in
+all) and 5,537 tap and end cells, which bring the utilization to 64.9%.
 
 Keep-out
 --------
 
-The keep-out covers the die from x = 177.36 um to 207.36 um and from y = 0 to 30 um. The rows that
+The keep-out covers the die from x = 203.28 um to 233.28 um and from y = 0 to 30 um. The rows that
 reach into it are shortened to end at its west edge, a placement blockage covers it, and a routing
 obstruction on every metal layer from M1 to M9 keeps both signal wires and the power grid out. No
-pin lies on the south edge east of x = 175.36 um or on the east edge below y = 32 um.
+pin lies on the south edge east of x = 201.28 um or on the east edge below y = 32 um.
 
-Engine columns
---------------
+Engine bands
+------------
 
-The column width follows from the south row. It holds two node memories and two edge memories of
-8.36 um each. Every macro has its pins on M4 along one vertical edge and can only be mirrored, so
-each pair faces a shared pin channel (the first of the pair mirrored, MY, with its pins to the east,
-the second unmirrored, R0, with its pins to the west), and the backs of neighbouring pairs meet
-across a gap of 1.08 um. A column of width w thus gives each channel (w - 4 x 8.36 - 2 x 1.08) / 2.
-A width of 50.544 um (117 steps of 0.432 um, the common step of the sites and the M5 tracks) gives
-channels of 7.47 um. The rows are cut 2 um from every macro edge, so 3.47 um of rows remain in each
-channel for the hold buffers that the macro inputs need.
+Four weight memories of 46.8 um cannot stand in one column of a 151.2 um core, and four engine
+columns of about 50 um with a south row of small memories leave no room east of them. The engines
+therefore form two rows of two bands, one row along the north edge and one along the south edge.
 
-The column height is the core height. The weight memory sits in the north-east corner of its
-column with its pins facing west into a strip of 14.7 um, flush with the top of the core, which is
-next to the AHB edge from which the weights are loaded. The south row sits flush with the bottom of
-the core. Between them a band of 133.92 - 46.80 - 42.00 - 4.0 = 41.1 um stays free, less the 2 um
-halos. Each engine needs 963 um2 of cells with its scan flops, against 2,077 um2 of rows in the
-middle band and 690 um2 beside the weight memory. The rest of the column takes part of the
-attribute store.
+Every macro has its pins on M4 along one vertical edge and can only be mirrored, so each pin edge
+faces a channel, and backs meet backs across a gap of 1.08 um. A band holds the weight memory, the
+two node memories and the two edge memories side by side, with two back gaps and two channels of
+7.344 um (17 steps of 0.432 um, the common step of the sites and the M5 tracks). A band is thus
+33.25 + 4 x 8.36 + 2 x 1.08 + 2 x 7.344 = 83.538 um wide. The rows are cut 2 um from every macro
+edge, so 3.344 um of rows remain in each channel for the hold buffers that the macro inputs need.
 
-============= ================ =============================================
-Column        x (um)           Contents
-============= ================ =============================================
-West band     2.16 to 6.48     Node loader, pair sequencer
-Engine 0      6.48 to 57.02    Engine 0 datapath and macros
-Engine 1      57.02 to 107.57  Engine 1 datapath and macros, AHB slave north
-Engine 2      107.57 to 158.11 Engine 2 datapath and macros
-East column   158.11 to 205.20 Merge unit, builder, attribute store, outputs
-============= ================ =============================================
+Engines 0 and 2 face east. Their weight memory and node memory i share the first channel, node
+memory j and edge memory 0 the second, and edge memory 1 opens east into the next gap. Engines 1
+and 3 are the mirror image. Their weight memory opens west, into the AHB gap or into the channel
+between the south bands, so that it faces the weight memory of its row neighbour across that gap.
+Their node memories share one channel and their edge memories another. The datapaths of engines 1
+and 3 are placed toward the middle of the die, so this puts their weight pins next to them.
 
-The east column is 47.1 um wide, or 5,400 um2 above the keep-out. The merge unit, the builder and
-the attribute store need 4,643 um2 with their scan flops, so the attribute store spreads west into
-the engine columns, where its eta table lies close to the sequencer.
+Each macro turns one end toward the middle of the die, which is the end whose pins the datapath
+needs first. For the weight and node memories these are the read pins, because their read data go
+straight into the first engine stage. For the edge memories these are the write pins, because
+their enables come late from the sign of the layer-2 sum, while their read data reach the merge
+unit with more than 200 ps in hand. A macro whose chosen end lies at its top is flipped (MX or
+R180). A flipped macro sits 0.024 um above the row grid, so that its M4 pins lie on the M4 tracks.
+
+============= ============= ========== ============================== ==========================
+Row           Band          Facing     x (um)                         Orientation
+============= ============= ========== ============================== ==========================
+North         Engine 0      East       2.16 to 85.69                  MY R0 MY MX R180
+North         AHB gap                  85.69 to 104.98
+North         Engine 1      West       104.98 to 188.50               R0 MY R0 R180 MX
+North         North-east               188.50 to 231.12
+South         Engine 2      East       2.16 to 85.69                  R180 MX R180 R0 MY
+South         Channel                  85.69 to 92.88
+South         Engine 3      West       92.88 to 176.41                MX R180 MX MY R0
+South         South-east               176.41 to 203.28
+============= ============= ========== ============================== ==========================
+
+The orientations are listed in band order: weights, node i, node j, edge 0 and edge 1. The north
+macros are flush with the top of the core within one step of 2.16 um, and the south macros are
+flush with its bottom. The middle of the die thus runs from y = 48.98 um to 105.84 um, or 56.9 um.
+
+The AHB gap is 19.44 um wide (45 steps of 0.432 um). It takes the 88 AHB-Lite, clock and reset
+pins and the wires from them down to the control unit, and it is the pin channel of edge memory 1
+of engine 0 and of the weight memory of engine 1.
+
+Regions
+-------
+
+The table gives the rows of each region and the cell area that placement put there. The channels
+include the pockets beside the shorter node and edge memories.
+
+==================== =============================== =========== =========== =======================================
+Region               Span (um)                       Rows (um2)  Cells (um2) Main units
+==================== =============================== =========== =========== =======================================
+Middle               y 48.98 to 105.84               12,730      8,060       Engine datapaths, attribute store,
+                                                                             control, sequencer, loader, merge unit
+North-east           x from 188.50, y from 105.84    1,842       713         Cluster builder, output registers
+South-east           x from 176.41, y to 48.98       1,815       492         Attribute store
+AHB gap              x 85.69 to 104.98               691         378         Engine 1
+Channels                                             2,453       963         Engines, hold buffers
+Total                                                19,531      10,607
+==================== =============================== =========== =========== =======================================
+
+Each engine datapath (1,205 um2 placed) lies under its own band, between the band's weight pins
+and its node channel. The AHB slave of the control unit lies under the AHB gap. The core side of
+the control unit and the pair sequencer lie near the middle of the die, where the issue buses and
+the configuration wires to the four engines are shortest. The attribute store
+takes the east half of the middle, between the sequencer, which reads its eta table, and the
+builder, which reads its S3 buffer. The channels hold 39% of their rows in cells, so no placement
+blockage is needed at their mouths.
+
+Buses
+-----
+
+=========================== ========== =================================================================
+Bus                         Bits       Route
+=========================== ========== =================================================================
+Node write                  36         From the loader at the west edge along the middle, into the
+                                       node channels of all eight node memories
+Issue                       77         From the sequencer near the middle to the weight and node address
+                                       pins of each band
+Edge read                   4 x 41     From the edge channels of each band to the merge unit in the
+                                       east part of the middle
+Weight write and read-back  256 + 1024 From the control unit under the AHB gap to the four weight
+                                       channels, on fab_clk held data
+Attributes                  1,056      From the attribute store to the builder in the north-east
+Eta table                   288        From the attribute store to the sequencer
+=========================== ========== =================================================================
 
 Pins
 ----
 
-Pins lie on M4 on the west and east edges and on M5 on the north and south edges.
+Pins lie on M4 on the west and east edges and on M5 on the north and south edges. Each group is
+held to the span between the bands that its logic faces.
 
-============ ================================================== ==========================
-Edge         Ports                                              Span (um)
-============ ================================================== ==========================
-West         ``node_sof``, ``node_valid``, ``node_data``        8 to 82.9
-East         ``cluster_first``, ``cluster_valid``,              40 to 134.2
+============ ================================================== =========================== ==============
+Edge         Ports                                              Allowed span (um)           Placed (um)
+============ ================================================== =========================== ==============
+West         ``node_sof``, ``node_valid``, ``node_data``        y 50.98 to 103.84           64.2 to 77.9
+East         ``cluster_first``, ``cluster_valid``,              y 40 to 151.52              101.1 to 134.6
              ``cluster_data``
-North        ``fab_clk``, ``fab_rst_n``, AHB-Lite ports         51.8 to 155.5
-South        ``core_clk``, ``core_rst_n``, ``scan_en``,         4 to 173.4
+North        ``fab_clk``, ``fab_rst_n``, AHB-Lite ports         x 86.69 to 103.98           86.7 to 103.2
+South        ``core_clk``, ``core_rst_n``, ``scan_en``,         x 177.41 to 199.28          177.4 to 199.2
              ``scan_in``, ``scan_out``
-============ ================================================== ==========================
+============ ================================================== =========================== ==============
 
 Power grid
 ----------
@@ -144,8 +212,10 @@ M8          1.6      21.6         Across     Supply only
 M9          1.6      21.6         Up         Supply only, block pins
 =========== ======== ============ ========== =====================================
 
-Each SRAM gets its own grid of M5 straps, joined by vias to its M4 supply pins and to the core's M6
-straps. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um and 0.114 um, because
+Each of the 20 SRAMs gets its own grid of M5 straps, joined by vias to its M4 supply pins and to
+the core's M6 straps. The core straps stop 1 um from each macro, inside the 2 um of cut rows,
+because a flipped macro sits off the row grid and the first row beyond it would otherwise reach no
+strap. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um and 0.114 um, because
 the default via arrays break the spacing rules of those cut layers.
 
 Scan
@@ -154,5 +224,5 @@ Scan
 After the floorplan every DFFHQNx flop is replaced by the SDFHx flop of the same size and Vt, with
 its SE pin on ``scan_en``. Both cells have only an inverted output, so the functional logic keeps its
 polarity. After global placement the flops are stitched by location into 16 chains. Chains 0 to 14
-share the core_clk flops equally (724 or 719 flops) and chain 15 takes the 469 fab_clk flops. No
-chain ends on the first stage of a synchronizer.
+share the 14,414 core_clk flops equally (961 flops, the last 960) and chain 15 takes the 469 fab_clk
+flops. No chain ends on the first stage of a synchronizer.

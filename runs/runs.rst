@@ -1,0 +1,25 @@
+Runs
+====
+
+The table lists the layout runs of the cluster refiner. WNS, TNS and hold are those of core_clk at
+the slow corner with ideal clocks. fab_clk met with more than 290 ps of setup and 40 ps of hold
+slack in every run. The overflow is that of a trial global route of the placed design, in tracks,
+which is not part of the flow. Area is the placed standard-cell area without taps, and cells are
+the placed standard cells without taps and macros. The records *Engine count and outline* and
+*Engine band orientation* describe the runs.
+
+=================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
+Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
+=================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
+Three engines, decision layout      980b281 with      Placement  +24.4      0          +16.4      not run    not run 8,477.6      53,731
+                                    loader edits
+Three engines                       980b281           Placement  +22.9      0          +16.7      37         not run 8,514.3      54,128
+Four engines, four-stage engine     980b281 with      Placement  +17.7      0          +25.4      50         not run 9,656.2      62,176
+                                    3ae3632 flow
+Four engines, bands facing east     3ae3632           Placement  +3.7       0          +21.2      65         not run 10,533.1     62,881
+Engines 1 and 3 facing west         a642735           Placement  +14.0      0          +20.1      2          not run 10,527.9     62,830
+Larger die, edges unchanged         a642735 with      Placement  -6.9       -6.9       +24.7      6          not run 10,532.7     62,948
+                                    4832684 die
+Edge write pins toward middle       4832684           Placement  +13.7      0          +23.5      4          not run 10,519.8     62,823
+Balanced engine stages              a5a9f48           Placement  +21.8      0          +24.1      3          not run 10,445.1     62,398
+=================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
