@@ -39,6 +39,9 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $named]] {
   }
   dict lappend engine_macros $engine $inst
 }
+if {[lsort -integer [dict keys $engine_macros]] ne {0 1 2 3}} {
+  error "macros: the bands are drawn for engines 0 to 3, and the netlist has [lsort -integer [dict keys $engine_macros]]"
+}
 set band_masters {fakeram7_64x256 fakeregfile_128x64 fakeregfile_128x64 fakeram7_256x32 fakeram7_256x32}
 dict for {engine macros} $engine_macros {
   set masters [lmap inst $macros {[$inst getMaster] getName}]
