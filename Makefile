@@ -28,7 +28,7 @@ synth_settings := NUM_ENGINES=$(NUM_ENGINES)
 floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
 place_inputs := $(FLOW_OUT)/floorplan/cluster_refiner.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-  flow/report_timing.tcl
+  flow/clone_registers.tcl flow/report_timing.tcl
 
 # Stamp each stage by the content of its inputs, so that it is redone only when one of them changes.
 # The stamp keeps its date while the content stays the same.

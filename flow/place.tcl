@@ -19,6 +19,7 @@ global_placement -timing_driven -density 0.72
 puts "place: global placement done"
 
 source flow/scan_stitch.tcl
+source flow/clone_registers.tcl
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
