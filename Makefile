@@ -16,11 +16,12 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/libraries.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_OUT)/floorplan/cluster_refiner.odb
 place: $(FLOW_OUT)/place/cluster_refiner.odb
+cts: $(FLOW_OUT)/cts/cluster_refiner.odb
 
 # Stage inputs and settings
 synth_inputs := $(RTL) $(CONSTRAINTS) tools/synthesis.tcl
@@ -39,6 +40,7 @@ $(FLOW_OUT)/stamps/%.sha256: FORCE
 
 $(FLOW_OUT)/stamps/floorplan.sha256: $(FLOW_NETLIST)
 $(FLOW_OUT)/stamps/place.sha256: $(FLOW_OUT)/floorplan/cluster_refiner.odb
+$(FLOW_OUT)/stamps/cts.sha256: $(FLOW_OUT)/place/cluster_refiner.odb
 
 # Synthesis
 $(FLOW_NETLIST): $(FLOW_OUT)/stamps/synth.sha256
@@ -54,6 +56,11 @@ $(FLOW_OUT)/floorplan/cluster_refiner.odb: $(FLOW_OUT)/stamps/floorplan.sha256
 $(FLOW_OUT)/place/cluster_refiner.odb: $(FLOW_OUT)/stamps/place.sha256
 	@mkdir -p $(dir $@)
 	$(call layout,flow/place.tcl,$(FLOW_OUT)/place/place.log)
+
+# Clock tree, then setup and hold repair at the slow and fast corners
+$(FLOW_OUT)/cts/cluster_refiner.odb: $(FLOW_OUT)/stamps/cts.sha256
+	@mkdir -p $(dir $@)
+	$(call layout,flow/cts.tcl,$(FLOW_OUT)/cts/cts.log)
 
 FORCE:
 include checks/checks.mk

@@ -1,0 +1,71 @@
+# Cluster refiner clock tree
+
+source flow/corners.tcl
+read_db $::env(FLOW_OUT)/place/cluster_refiner.odb
+read_sdc constraints/func.sdc
+
+# Free the scan enable, so that repair sees the shift paths too
+unset_case_analysis [get_ports scan_en]
+
+set_wire_values
+set_layers
+set out $::env(FLOW_OUT)/cts
+set reports $::env(FLOW_OUT)/reports
+file mkdir $out $reports
+set block [ord::get_db_block]
+
+# Give each SRAM its own clock buffer beside its clock pins, so that the tree builder takes the
+# macro as a branch of the register tree and balances its latency with the registers. Left as
+# plain sinks, the macros would get a tree of their own, clocked well before the registers.
+set dbu [ord::microns_to_dbu 1.0]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set macro_pins [dict create]
+foreach iterm [$core_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_pins [$inst getName] $iterm
+  }
+}
+dict for {name iterms} $macro_pins {
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set pins [lmap iterm $iterms {get_pins "$name/[[$iterm getMTerm] getName]"}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_sram -net_name clock_sram
+}
+puts "cts: [dict size $macro_pins] SRAMs with a clock buffer of their own"
+
+# Build both trees from LVT buffers, the flops' Vt
+set_cts_config -apply_ndr half
+clock_tree_synthesis \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 40 \
+  -max_slew 70
+puts "cts: trees built"
+
+# Time the ports against the tree: source the constraints again with the tree built
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+source flow/clock_report.tcl
+write_clock_report $reports/cts_tree.txt
+
+# Repair setup and hold at both corners, then legalize
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+puts "cts: timing repaired"
+
+# Save the clock tree
+write_db $out/cluster_refiner.odb
+write_def $out/cluster_refiner.def
+
+# Report the tree and the timing
+estimate_parasitics -placement
+write_clock_report $reports/cts.clocks.txt
+source flow/report_timing.tcl
+write_timing_reports $reports/cts
