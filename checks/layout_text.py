@@ -9,7 +9,7 @@ TECH_LEF = "asap7_tech_1x_201209.lef"
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef"]
 
-BUFFER_MASTER = re.compile(r"^(BUF|HB\d|INV)")
+BUFFER_MASTER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 REGISTER_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 CLOCK_GATE_MASTER = re.compile(r"^ICG")
 
