@@ -160,8 +160,6 @@ module ahb_slave
   logic [1:0]      request_engine;
   logic            complete_request;
   logic            abort_request;
-  logic [2:0]      settle_count;
-  logic            settled;
   logic            clear_pending;
   logic            clear_now;
   logic            capture_readback;
@@ -393,7 +391,7 @@ module ahb_slave
   assign ready_seen = core_ready && status_valid[1];
   assign running_seen = core_running && status_valid[1];
   assign idle_seen = core_idle && status_valid[1];
-  assign busy = request || acknowledge || !settled || clear_pending;
+  assign busy = request || acknowledge || clear_pending;
   assign status_value = {28'd0, busy && status_valid[1], idle_seen, running_seen, ready_seen};
 
   // request toward the core
@@ -427,33 +425,12 @@ module ahb_slave
     end
   end
 
-  // After a fab reset or an aborted request, wait until the acknowledge has been seen low for
-  // seven cycles in a row, so that an acknowledge still on its way from the core cannot
-  // complete a new request.
-  assign settled = (settle_count == 3'd7);
+  // Clear the staging word in the first cycle after reset, not in reset: a commit that the
+  // reset cut short can reach the weight memories up to five core cycles after its request rose.
+  assign clear_now = clear_pending && !reset;
 
   always_ff @(posedge clock) begin
-    if (reset || abort_request) begin
-      settle_count <= 3'd0;
-    end else if (!settled) begin
-      if (acknowledge) begin
-        settle_count <= 3'd0;
-      end else begin
-        settle_count <= settle_count + 3'd1;
-      end
-    end
-  end
-
-  // Clear the staging word once settled, not in reset, because a core still serving a request
-  // that the reset cut short writes it into a weight memory.
-  assign clear_now = clear_pending && settled;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      clear_pending <= 1'b1;
-    end else if (settled) begin
-      clear_pending <= 1'b0;
-    end
+    clear_pending <= reset;
   end
 
   // staging word
@@ -548,10 +525,10 @@ module ahb_slave
     (hresp && !hreadyout) |=> (hresp && hreadyout)
   );
 
-  // no new request while an acknowledge may be on its way
-  request_after_settle : assert property (
+  // no new request while the acknowledge of the last one is up
+  request_after_acknowledge : assert property (
     @(posedge clock) disable iff (reset)
-    $rose(request) |-> (settled && !$past(acknowledge))
+    $rose(request) |-> !$past(acknowledge)
   );
 
   // staging word held while a request is outstanding
