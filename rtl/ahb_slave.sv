@@ -521,31 +521,31 @@ module ahb_slave
 
   // two-cycle ERROR response
   error_two_cycles : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset !== 1'b0)
     (hresp && !hreadyout) |=> (hresp && hreadyout)
   );
 
   // no new request while the acknowledge of the last one is up
   request_after_acknowledge : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset !== 1'b0)
     $rose(request) |-> !$past(acknowledge)
   );
 
   // staging word held while a request is outstanding
   staging_held : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset !== 1'b0)
     (request && !complete_request) |=> $stable(staging)
   );
 
   // configuration held while RUN reaches the core
   configuration_held : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset !== 1'b0)
     run_request |=> $stable({shift1, shift2, threshold, slot_length})
   );
 
   // RUN = 1 reaches the core until the echo is seen
   run_held : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset !== 1'b0)
     start_pending |-> run_request
   );
 

@@ -48,8 +48,13 @@ module control_core #(
   logic            start;
   logic            serving;
   logic            snapshot_load;
+  logic            events_step;
+  logic            sync_errors_step;
+  logic            node_drops_step;
+  logic [2:0]      engine_drops_now;
   logic [2:0]      engine_drops;
   logic [10:0]     merge_drops;
+  logic [8:0]      issue_value;
   logic [4:0][15:0] counts;
 
   // Report ready from a register, so that the idle to armed change cannot glitch into the
@@ -98,15 +103,32 @@ module control_core #(
     end
   end
 
-  // sum the engine drops of one cycle
-  always_comb begin
-    engine_drops = 3'd0;
-    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-      engine_drops = engine_drops + 3'(engine_edge_drop[engine]);
+  // Register the counted events, so that each counter has the whole cycle for its sum. The
+  // issue cycles pass the same register, so that a snapshot shows all six values of one cycle.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      events_step <= 1'b0;
+      sync_errors_step <= 1'b0;
+      node_drops_step <= 1'b0;
+      engine_drops <= 3'd0;
+      merge_drops <= 11'd0;
+    end else begin
+      events_step <= event_taken;
+      sync_errors_step <= sync_error;
+      node_drops_step <= node_drop;
+      engine_drops <= engine_drops_now;
+      merge_drops <= merge_edge_drops_valid ? merge_edge_drops : 11'd0;
     end
+    issue_value <= issue_cycles;
   end
 
-  assign merge_drops = merge_edge_drops_valid ? merge_edge_drops : 11'd0;
+  // sum the engine drops of one cycle
+  always_comb begin
+    engine_drops_now = 3'd0;
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      engine_drops_now = engine_drops_now + 3'(engine_edge_drop[engine]);
+    end
+  end
 
   // counters
   saturating_counter #(
@@ -115,7 +137,7 @@ module control_core #(
   ) u_events (
     .clock (clock),
     .reset (reset),
-    .step  (event_taken),
+    .step  (events_step),
     .count (counts[0])
   );
 
@@ -125,7 +147,7 @@ module control_core #(
   ) u_sync_errors (
     .clock (clock),
     .reset (reset),
-    .step  (sync_error),
+    .step  (sync_errors_step),
     .count (counts[1])
   );
 
@@ -135,7 +157,7 @@ module control_core #(
   ) u_node_drops (
     .clock (clock),
     .reset (reset),
-    .step  (node_drop),
+    .step  (node_drops_step),
     .count (counts[2])
   );
 
@@ -167,30 +189,30 @@ module control_core #(
     .clock       (clock),
     .scan_enable (scan_enable),
     .enable      (snapshot_load),
-    .data        ({issue_cycles, counts}),
+    .data        ({issue_value, counts}),
     .value       ({issue_snapshot, counter_snapshot})
   );
 
   // weight accesses only while idle, one at a time
   weight_while_idle : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset !== 1'b0)
     (weight_write || weight_read) |-> core_idle
   );
 
   weight_one_access : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset !== 1'b0)
     !(weight_write && weight_read)
   );
 
   // ready falls only in reset
   ready_holds : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset !== 1'b0)
     ready |=> ready
   );
 
   // acknowledge only after serving
   acknowledge_after_service : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset !== 1'b0)
     $rose(acknowledge) |-> $past(serving)
   );
 
