@@ -16,12 +16,14 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/libraries.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place cts FORCE
+.PHONY: synth floorplan place cts route final FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_OUT)/floorplan/cluster_refiner.odb
 place: $(FLOW_OUT)/place/cluster_refiner.odb
 cts: $(FLOW_OUT)/cts/cluster_refiner.odb
+route: $(FLOW_OUT)/route/cluster_refiner.odb
+final: $(FLOW_OUT)/final/cluster_refiner.gds
 
 # Stage inputs and settings
 synth_inputs := $(RTL) $(CONSTRAINTS) tools/synthesis.tcl
@@ -30,6 +32,11 @@ floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro
   flow/scan_swap.tcl flow/pdn.tcl
 place_inputs := $(FLOW_OUT)/floorplan/cluster_refiner.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
   flow/clone_registers.tcl flow/report_timing.tcl
+cts_inputs := $(FLOW_OUT)/place/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl \
+  flow/clock_report.tcl flow/report_timing.tcl
+route_inputs := $(FLOW_OUT)/cts/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl \
+  flow/clock_report.tcl flow/report_timing.tcl flow/route_report.tcl
+final_inputs := $(FLOW_OUT)/route/cluster_refiner.def flow/final.py
 
 # Stamp each stage by the content of its inputs, so that it is redone only when one of them changes.
 # The stamp keeps its date while the content stays the same.
@@ -41,6 +48,8 @@ $(FLOW_OUT)/stamps/%.sha256: FORCE
 $(FLOW_OUT)/stamps/floorplan.sha256: $(FLOW_NETLIST)
 $(FLOW_OUT)/stamps/place.sha256: $(FLOW_OUT)/floorplan/cluster_refiner.odb
 $(FLOW_OUT)/stamps/cts.sha256: $(FLOW_OUT)/place/cluster_refiner.odb
+$(FLOW_OUT)/stamps/route.sha256: $(FLOW_OUT)/cts/cluster_refiner.odb
+$(FLOW_OUT)/stamps/final.sha256: $(FLOW_OUT)/route/cluster_refiner.odb
 
 # Synthesis
 $(FLOW_NETLIST): $(FLOW_OUT)/stamps/synth.sha256
@@ -61,6 +70,17 @@ $(FLOW_OUT)/place/cluster_refiner.odb: $(FLOW_OUT)/stamps/place.sha256
 $(FLOW_OUT)/cts/cluster_refiner.odb: $(FLOW_OUT)/stamps/cts.sha256
 	@mkdir -p $(dir $@)
 	$(call layout,flow/cts.tcl,$(FLOW_OUT)/cts/cts.log)
+
+# Global and detailed routing, fill, and timing with extracted parasitics at both corners
+$(FLOW_OUT)/route/cluster_refiner.odb: $(FLOW_OUT)/stamps/route.sha256
+	@mkdir -p $(dir $@)
+	$(call layout,flow/route.tcl,$(FLOW_OUT)/route/route.log)
+
+# GDS merged with the cells' layouts, and the layout picture
+$(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
+	@mkdir -p $(dir $@)
+	klayout -zz -r flow/final.py -rd def_path=$(FLOW_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
+	  -rd picture_path=doc/layout.png 2>&1 | tee $(FLOW_OUT)/final/final.log
 
 FORCE:
 include checks/checks.mk
