@@ -70,7 +70,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=small +seed=2",
+      "+test=overflow +seed=3",
+      "+test=arithmetic +seed=4",
+      "+test=sync +seed=5",
+      "+test=run_control +seed=6",
+      "+test=registers +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=fab_reset +seed=9"
     ]
   },
   "spec": "doc/spec.rst",
