@@ -1,0 +1,6 @@
+# Simulator calls of the scan and four-state tests
+
+SIM_THREADS ?= 4
+
+# Four-state run from an unknown start, cell timing off: $(call simulate,TOP,FILE_LIST,INCLUDE_DIR,LOG)
+simulate = poppy sim -f $(2) -I $(3) --top $(1) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) 2>&1 | tee $(4)
