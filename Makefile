@@ -84,3 +84,4 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 
 FORCE:
 include checks/checks.mk
+include checks/sims.mk
