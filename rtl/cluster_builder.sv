@@ -251,7 +251,7 @@ module cluster_builder
   // Check that the previous event's word is read before it is written again
   // The previous event's word w is read in cycle w - 3 of this slot and the new one written at the end of cycle w + 4, so the stream may start up to seven cycles late.
   for (genvar k = 1; k < MAX_NODES; k++) begin : g_order_check
-    assert property (@(posedge clk) disable iff (reset) !(buffer_write[k] && reading && (read_word < 6'(k))));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(buffer_write[k] && reading && (read_word < 6'(k))));
   end
 
 endmodule

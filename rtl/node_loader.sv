@@ -144,6 +144,6 @@ module node_loader
   assign attribute_word = write_word[21:0];
 
   // check that a write of the previous event lands in the first cycle of the slot
-  assert property (@(posedge clk) disable iff (reset) (node_write && (write_buffer != slot_index)) |-> slot_start);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (node_write && (write_buffer != slot_index)) |-> slot_start);
 
 endmodule

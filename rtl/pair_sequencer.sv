@@ -125,9 +125,9 @@ module pair_sequencer
     end
 
     // check the pair and the engine order
-    assert property (@(posedge clk) disable iff (reset) issue_valid[engine] |-> (issue_i[engine] < issue_j[engine]) && (issue_j[engine] < node_limit));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_valid[engine] |-> (issue_i[engine] < issue_j[engine]) && (issue_j[engine] < node_limit));
     if (engine > 0) begin : g_order
-      assert property (@(posedge clk) disable iff (reset) issue_valid[engine] |-> issue_valid[engine-1]);
+      assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_valid[engine] |-> issue_valid[engine-1]);
     end
   end
 

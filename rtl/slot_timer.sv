@@ -188,7 +188,7 @@ module slot_timer
   end
 
   // check the word count and the idle state
-  assert property (@(posedge clk) disable iff (reset) node_count <= 6'(MAX_NODES));
-  assert property (@(posedge clk) disable iff (reset) core_idle |-> (stage_valid == 5'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) node_count <= 6'(MAX_NODES));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) core_idle |-> (stage_valid == 5'd0));
 
 endmodule
