@@ -101,18 +101,14 @@ module xprop_tb;
     end
   endfunction
 
-  // Check the core_clk outputs between edges from the third edge of reset, scan_out from the third after it
+  // Check the core_clk outputs between edges from the third edge of reset
+  // scan_out is left out: with scan_en 0 it shows the last flop of a chain, often a datapath register with no reset.
   always @(negedge core_clk) begin
     if (core_edges >= SETTLE_EDGES && !finished) begin
       bit in_reset;
       in_reset = core_release_edge < 0;
       sample("cluster_valid", cluster_valid, in_reset, 1'b0);
       sample("cluster_first", cluster_first, in_reset, 1'b0);
-      if (!in_reset && core_edges > core_release_edge + SETTLE_EDGES) begin
-        for (int chain = 0; chain < 15; chain++) begin
-          sample($sformatf("scan_out[%0d]", chain), scan_out[chain], 1'b0, 1'bx);
-        end
-      end
     end
   end
 
@@ -123,9 +119,6 @@ module xprop_tb;
       in_reset = fab_release_edge < 0;
       sample("hreadyout", hreadyout, in_reset, 1'b1);
       sample("hresp", hresp, in_reset, 1'b0);
-      if (!in_reset && fab_edges > fab_release_edge + SETTLE_EDGES) begin
-        sample("scan_out[15]", scan_out[15], 1'b0, 1'bx);
-      end
     end
   end
 
@@ -191,12 +184,9 @@ module xprop_tb;
     $display("xprop_tb: outputs checked between the edges of their clock up to %0d core_clk cycles after reset",
              RUN_CORE_CYCLES);
     $display("xprop_tb: cluster_valid, cluster_first, hreadyout and hresp from the third edge in reset");
-    $display("xprop_tb: scan_out with scan_en 0 from the fourth edge after reset");
+    $display("xprop_tb: scan_out not checked, since in functional mode it shows unreset datapath flops");
     $display("xprop_tb: in reset cluster_valid and cluster_first must be 0, hreadyout 1 and hresp 0");
     names = '{"cluster_valid", "cluster_first", "hreadyout", "hresp"};
-    for (int chain = 0; chain < 16; chain++) begin
-      names.push_back($sformatf("scan_out[%0d]", chain));
-    end
     foreach (names[index]) begin
       string name;
       name = names[index];
