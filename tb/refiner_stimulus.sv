@@ -147,15 +147,21 @@ package refiner_stimulus;
       endcase
     endfunction
 
+    static function string response_name(bit error);
+      string name;
+      name = error ? "ERROR" : "OKAY";
+      return name;
+    endfunction
+
     static function void expect_response(ahb_transfer transfer, bit expect_error, string what);
+      string access;
+      access = transfer.write ? "write" : "read";
       if (transfer.aborted || !transfer.done) begin
-        fail($sformatf("%s: %s of %s did not complete", what, transfer.write ? "write" : "read",
-                       register_name(transfer.address)));
+        fail($sformatf("%s: %s of %s did not complete", what, access, register_name(transfer.address)));
       end
       if (transfer.error != expect_error) begin
-        fail($sformatf("%s: %s of %s got %s, expected %s", what, transfer.write ? "write" : "read",
-                       register_name(transfer.address), transfer.error ? "ERROR" : "OKAY",
-                       expect_error ? "ERROR" : "OKAY"));
+        fail($sformatf("%s: %s of %s got %s, expected %s", what, access, register_name(transfer.address),
+                       response_name(transfer.error), response_name(expect_error)));
       end
     endfunction
 
@@ -301,7 +307,7 @@ package refiner_stimulus;
           end
           1: begin
             layer2[h] = random.chance(50) ? -128 : 127;
-            bias[h] = -128;
+            bias[h] = random.range(-128, 127);
           end
           2: begin
             layer2[h] = random.pick(extremes);
@@ -372,6 +378,45 @@ package refiner_stimulus;
       return -128;
     endfunction
 
+    // Count the arithmetic corners that the pairs of the events reach: a hidden value above 127 or
+    // below -128 before saturation, an output above 127 or below -128, a sum that sits exactly
+    // half way between two steps of its shift, and an output equal to the threshold
+    static function void arithmetic_corners(node_list_t events[$], weight_table_t weights, int shift1, int shift2,
+                                            int threshold, ref int corners[6]);
+      feature_t feature;
+      weight_word_t word;
+      int accumulator;
+      int quantized;
+      int hidden;
+      int sum;
+      foreach (events[e]) begin
+        for (int i = 0; i < events[e].size(); i++) begin
+          for (int j = i + 1; j < events[e].size(); j++) begin
+            feature = pair_features(events[e][i], events[e][j]);
+            word = weights[node_eta(events[e][i])];
+            sum = 0;
+            for (int h = 0; h < 4; h++) begin
+              accumulator = bias_layer1(word, h);
+              for (int f = 0; f < 6; f++) begin
+                accumulator += weight_layer1(word, h, f) * feature[f];
+              end
+              quantized = (accumulator + round_constant(shift1)) >>> shift1;
+              corners[0] += (quantized > 127);
+              corners[1] += (quantized < -128);
+              corners[4] += (shift1 > 0 && (accumulator & ((1 << shift1) - 1)) == (1 << (shift1 - 1)));
+              hidden = sat8(quantized);
+              sum += weight_layer2(word, h) * ((hidden < 0) ? 0 : hidden);
+            end
+            quantized = (sum + round_constant(shift2)) >>> shift2;
+            corners[2] += (quantized > 127);
+            corners[3] += (quantized < -128);
+            corners[4] += (shift2 > 0 && (sum & ((1 << shift2) - 1)) == (1 << (shift2 - 1)));
+            corners[5] += (sat8(quantized) == threshold);
+          end
+        end
+      end
+    endfunction
+
     // Accepted share of pairs, in per mille
     static function int accepted_per_mille(node_list_t events[$], weight_table_t weights, int shift1, int shift2,
                                               int threshold);
@@ -403,9 +448,11 @@ package refiner_stimulus;
       end
     endfunction
 
-    // 48 nodes whose accepted pairs all fall on one engine. Rows of nodes 0 to 39 take only
-    // high-E_T partners, so the pairs among nodes 40 to 47 sit at the end of that engine's list.
-    static function node_list_t one_engine_event(int num_engines, int engine, ref weight_table_t weights);
+    // 48 nodes whose accepted pairs all fall on one engine. Rows of the first nodes take only
+    // high-E_T partners, so the pairs among the last late_count nodes sit at the end of that
+    // engine's list and alone join those nodes.
+    static function node_list_t one_engine_event(int num_engines, int engine, int late_count,
+                                                 ref weight_table_t weights);
       node_list_t nodes;
       int n;
       int row_start;
@@ -417,7 +464,7 @@ package refiner_stimulus;
         row_start = pair_index(n, k, k + 1);
         partner = ((engine - row_start + k + 1) % num_engines + num_engines) % num_engines;
         offset = (k % num_engines) - partner;
-        late = (k >= 40);
+        late = (k >= n - late_count);
         nodes.push_back(make_node(late ? 120 - k : 900 - k, (late ? 34 : 24) + offset, 10 + (k % num_engines),
                                   k % 8, (k / 8) % 8));
       end
@@ -426,6 +473,21 @@ package refiner_stimulus;
         weights[34 + offset_value] = bump_weights(offset_value, 0);
       end
       return nodes;
+    endfunction
+
+    // Accepted pairs whose first node is at or after the given node
+    static function int accepted_from(node_list_t nodes, weight_table_t weights, int shift1, int shift2, int threshold,
+                                      int first);
+      int count;
+      count = 0;
+      for (int i = first; i < nodes.size(); i++) begin
+        for (int j = i + 1; j < nodes.size(); j++) begin
+          if (pair_accepted(nodes[i], nodes[j], weights[node_eta(nodes[i])], shift1, shift2, threshold)) begin
+            count++;
+          end
+        end
+      end
+      return count;
     endfunction
 
     // 32 nodes in one phi column and eight pairs in their own columns, all in ring 40. The 496

@@ -1078,6 +1078,7 @@ module refiner_tb;
     event_result result;
     longint cycle;
     longint stop_cycle;
+    bit deep_found;
 
     // More than 48 words in a slot
     for (int k = 0; k < 4; k++) begin
@@ -1102,16 +1103,33 @@ module refiner_tb;
 
     // Edges that all fall on one engine, and more edges than the merge unit takes
     ring_words = weight_mirror;
-    events.push_back(stimulus::one_engine_event(num_engines, 0, ring_words));
-    events.push_back(stimulus::one_engine_event(num_engines, num_engines - 1, ring_words));
+    events.push_back(stimulus::one_engine_event(num_engines, 0, 8, ring_words));
+    events.push_back(stimulus::one_engine_event(num_engines, num_engines - 1, 8, ring_words));
     events.push_back(stimulus::merge_overflow_event(ring_words));
     events.push_back(stimulus::energy_limit_event());
-    events.push_back(stimulus::one_engine_event(num_engines, 1, ring_words));
     for (int offset = -3; offset <= 3; offset++) begin
       rings.push_back(24 + offset);
       rings.push_back(34 + offset);
     end
     rings.push_back(40);
+
+    // Find an engine and a late group that put more than 256 edges on one engine, the last of
+    // which alone join the late nodes
+    deep_found = 0;
+    for (int late = 8; late >= 1 && !deep_found; late--) begin
+      for (int engine = 0; engine < num_engines && !deep_found; engine++) begin
+        extra = stimulus::one_engine_event(num_engines, engine, late, ring_words);
+        stimulus::engine_loads(extra, ring_words, 0, 0, 0, num_engines, loads);
+        if (loads[engine] > 256 && stimulus::accepted_from(extra, ring_words, 0, 0, 0, 48 - late) > 0) begin
+          note($sformatf("engine %0d with %0d late nodes takes %0d edges", engine, late, loads[engine]));
+          events.push_back(extra);
+          deep_found = 1;
+        end
+      end
+    end
+    if (!deep_found) begin
+      fail("no single-engine input puts more than 256 edges on one engine");
+    end
     note("loading the single-engine and merge-overflow rings");
     load_weights(ring_words, rings);
     write_shifts(0, 0);
@@ -1123,10 +1141,11 @@ module refiner_tb;
       stimulus::engine_loads(events[k], weight_mirror, 0, 0, 0, num_engines, loads);
       note($sformatf("event %0d: %0d accepted pairs, engine loads %0d %0d %0d %0d, %0d merge drops", k,
                      result.accepted_edges, loads[0], loads[1], loads[2], loads[3], result.merge_edge_drops));
-      if (k == 0 || k == 1 || k == 4) begin
-        if (result.accepted_edges != loads[(k == 0) ? 0 : (k == 1) ? num_engines - 1 : 1] || (result.accepted_edges <= 256 && num_engines <= 3)) begin
-          fail($sformatf("single-engine input %0d puts %0d of %0d edges on its engine", k,
-                         loads[(k == 0) ? 0 : (k == 1) ? num_engines - 1 : 1], result.accepted_edges));
+      if (k != 2 && k != 3) begin
+        if (result.accepted_edges != loads[0] + loads[1] + loads[2] + loads[3] ||
+            result.accepted_edges != loads[0] && result.accepted_edges != loads[1] &&
+            result.accepted_edges != loads[2] && result.accepted_edges != loads[3]) begin
+          fail($sformatf("single-engine input %0d spreads its %0d edges over engines", k, result.accepted_edges));
         end
       end
       if (k == 2 && result.merge_edge_drops == 0) begin
@@ -1172,6 +1191,7 @@ module refiner_tb;
     longint stop_cycle;
     int per_mille;
     int threshold;
+    int corners[6] = '{default: 0};
 
     // Fill every ring once, so that no ring is unknown
     for (int ring = 0; ring < 64; ring++) begin
@@ -1203,12 +1223,17 @@ module refiner_tb;
           threshold = stimulus::tune_threshold(events, ring_words, cases[c].shift1, cases[c].shift2, 60);
         end
         per_mille = stimulus::accepted_per_mille(events, ring_words, cases[c].shift1, cases[c].shift2, threshold);
+        if (cases[c].tune && per_mille > 300 && threshold < 127) begin
+          threshold++;
+          per_mille = stimulus::accepted_per_mille(events, ring_words, cases[c].shift1, cases[c].shift2, threshold);
+        end
         if (threshold == -128 || (per_mille >= 10 && per_mille <= 300)) begin
           break;
         end
       end
       note($sformatf("case %0d: shifts %0d and %0d, threshold %0d, weight style %0d, %0d per mille accepted", c,
                      cases[c].shift1, cases[c].shift2, threshold, cases[c].style, per_mille));
+      stimulus::arithmetic_corners(events, ring_words, cases[c].shift1, cases[c].shift2, threshold, corners);
       load_weights(ring_words, ring_set);
       write_shifts(cases[c].shift1, cases[c].shift2);
       write_threshold(threshold);
@@ -1220,6 +1245,16 @@ module refiner_tb;
       wait_drained($sformatf("arithmetic case %0d", c));
     end
     check_counters("counters after the arithmetic cases");
+
+    // Every corner must have been reached by some pair
+    note($sformatf("pairs with hidden above 127: %0d, below -128: %0d, output above 127: %0d, below -128: %0d",
+                   corners[0], corners[1], corners[2], corners[3]));
+    note($sformatf("pairs with a sum at a half step: %0d, output at the threshold: %0d", corners[4], corners[5]));
+    foreach (corners[k]) begin
+      if (corners[k] == 0) begin
+        fail($sformatf("the arithmetic cases reach no pair in corner %0d", k));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1733,7 +1768,7 @@ module refiner_tb;
                      k == 2 ? kept.node_drops : k == 3 ? kept.engine_drops : k == 4 ? kept.merge_drops :
                      kept.issue_cycles), "counter registers in core reset");
     end
-    wait_until_cycle(cut + 80);
+    wait_until_cycle(cut + 250);
 
     // Release, with a STATUS read in the first fab_clk cycle and a node_sof in the first core cycle
     @(posedge fab_clk);
