@@ -85,3 +85,4 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 FORCE:
 include checks/checks.mk
 include checks/sims.mk
+include checks/ci.mk
