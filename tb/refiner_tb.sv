@@ -860,6 +860,7 @@ module refiner_tb;
 
   // Core reset pin low for the given cycles, with every event in flight lost
   task automatic core_reset_low();
+    note("core_rst_n low");
     core_rst_n = 1'b0;
     quiet_until = core_cycle + 2;
     output_word = -1;
@@ -1273,7 +1274,11 @@ module refiner_tb;
     junk_data = 1;
 
     // Even slot length
-    note("stray, missing, late and early node_sof at the reset slot length");
+    if (reg_slot_length % 2 == 1) begin
+      write_slot_length(reg_slot_length + 1);
+      new_tracker(reg_slot_length);
+    end
+    note($sformatf("stray, missing, late and early node_sof at SLOT_LENGTH %0d", reg_slot_length));
     arm_core();
     length = reg_slot_length / 2;
     cycle = core_cycle + 40;
@@ -1320,10 +1325,7 @@ module refiner_tb;
     check_counters("counters after the even slot length");
 
     // Odd slot length, upstream in the phase of the core
-    odd_length = 1269;
-    if (odd_length < slot_length_min) begin
-      odd_length = slot_length_min | 1;
-    end
+    odd_length = (slot_length_min > 1269) ? (slot_length_min | 1) : 1269;
     write_slot_length(odd_length);
     new_tracker(odd_length);
     note($sformatf("SLOT_LENGTH %0d, upstream in phase, then a re-phase and a late node_sof after a long slot",
