@@ -84,9 +84,42 @@ module attribute_store
     assign eta_buffers[parity] = entries;
   end
 
-  // read the S1 and S3 events
-  assign eta_table = eta_buffers[~slot_index[0]];
-  assign attributes_s3 = attribute_buffers[slot_index + 2'd1];
+  // The read selects are registered a cycle behind the slot index, so the outputs change in cycle 1
+  // of a slot, ahead of the first eta read in cycle 3 and the first attribute read in cycle 2. Each
+  // entry has its own copy of the attribute select and each group of three entries one of the eta
+  // select, so that no copy drives more than 22 loads and the slot index only a few.
+  localparam int ETA_GROUPS = MAX_NODES / 3;
+
+  logic [MAX_NODES-1:0][3:0]  attribute_select;
+  logic [ETA_GROUPS-1:0][1:0] eta_select;
+
+  // Select the S3 buffer and the S1 eta buffer
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < MAX_NODES; entry++) begin
+      for (int buffer = 0; buffer < 4; buffer++) begin
+        attribute_select[entry][buffer] <= (slot_index + 2'd1 == 2'(buffer));
+      end
+    end
+    for (int group = 0; group < ETA_GROUPS; group++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        eta_select[group][parity] <= (slot_index[0] != 1'(parity));
+      end
+    end
+  end
+
+  // Read the S1 and S3 events through the selects
+  always_comb begin
+    for (int entry = 0; entry < MAX_NODES; entry++) begin
+      attributes_s3[entry] = '0;
+      for (int buffer = 0; buffer < 4; buffer++) begin
+        attributes_s3[entry] = attributes_s3[entry] | ({22{attribute_select[entry][buffer]}} & attribute_buffers[buffer][entry]);
+      end
+      eta_table[entry] = '0;
+      for (int parity = 0; parity < 2; parity++) begin
+        eta_table[entry] = eta_table[entry] | ({6{eta_select[entry / 3][parity]}} & eta_buffers[parity][entry]);
+      end
+    end
+  end
 
   // check that no write reaches the buffers that the sequencer and the builder read
   assert property (@(posedge clk) write_held |-> (buffer_held != slot_index + 2'd1));
