@@ -22,7 +22,12 @@ module merge_unit
 
   // slot start delays
   logic start_delayed;
+  logic start_due;
+  logic total_due;
   logic drops_due;
+
+  // edge counts, held beside the schedule
+  logic [NUM_ENGINES-1:0][9:0] count_held;
 
   // round-robin schedule
   logic                   schedule_valid;
@@ -37,6 +42,11 @@ module merge_unit
   logic [ENGINE_BITS-1:0] start_engine;
   logic [NUM_ENGINES-1:0] start_now;
   logic [NUM_ENGINES-1:0] start_next;
+  logic [NUM_ENGINES-1:0] start_ahead;
+  logic                   second_later_found;
+  logic [ENGINE_BITS-1:0] second_later_engine;
+  logic                   second_wrap_found;
+  logic [ENGINE_BITS-1:0] second_wrap_engine;
   logic                   later_found;
   logic [ENGINE_BITS-1:0] later_engine;
   logic                   wrap_found;
@@ -77,17 +87,26 @@ module merge_unit
   logic [11:0] edge_sum;
   logic [11:0] edge_total;
 
-  // Delay the slot start to the cycles in which the edge counts are valid
+  // Delay the slot start to the cycles in which the held edge counts are valid
   always_ff @(posedge clk) begin
     if (reset) begin
       start_delayed <= 1'b0;
+      start_due <= 1'b0;
+      total_due <= 1'b0;
       drops_due <= 1'b0;
       edge_drops_valid <= 1'b0;
     end else begin
       start_delayed <= slot_start;
-      drops_due <= start_delayed && stage_valid[2];
+      start_due <= start_delayed && stage_valid[2];
+      total_due <= start_delayed;
+      drops_due <= start_due;
       edge_drops_valid <= drops_due;
     end
+  end
+
+  // Hold the edge counts beside the schedule, so that the wires from the engines end at registers
+  always_ff @(posedge clk) begin
+    count_held <= edge_count;
   end
 
   // Find the first engine of round 0
@@ -95,11 +114,30 @@ module merge_unit
     start_found = 1'b0;
     start_engine = '0;
     for (int k = NUM_ENGINES - 1; k >= 0; k--) begin
-      start_now[k] = (edge_count[k] != 10'd0);
-      start_next[k] = (edge_count[k][9:1] != 9'd0);
+      start_now[k] = (count_held[k] != 10'd0);
+      start_next[k] = (count_held[k][9:1] != 9'd0);
+      start_ahead[k] = (count_held[k] > 10'd2);
       if (start_now[k]) begin
         start_found = 1'b1;
         start_engine = ENGINE_BITS'(k);
+      end
+    end
+  end
+
+  // Find the engine of the second edge: the next one of round 0, or else the first of round 1
+  always_comb begin
+    second_later_found = 1'b0;
+    second_later_engine = '0;
+    second_wrap_found = 1'b0;
+    second_wrap_engine = '0;
+    for (int k = NUM_ENGINES - 1; k >= 0; k--) begin
+      if (start_now[k] && (ENGINE_BITS'(k) > start_engine)) begin
+        second_later_found = 1'b1;
+        second_later_engine = ENGINE_BITS'(k);
+      end
+      if (start_next[k]) begin
+        second_wrap_found = 1'b1;
+        second_wrap_engine = ENGINE_BITS'(k);
       end
     end
   end
@@ -111,7 +149,7 @@ module merge_unit
     wrap_found = 1'b0;
     wrap_engine = '0;
     for (int k = NUM_ENGINES - 1; k >= 0; k--) begin
-      ahead_active[k] = (edge_count[k] > round_ahead);
+      ahead_active[k] = (count_held[k] > round_ahead);
       if (active_now[k] && (ENGINE_BITS'(k) > schedule_engine)) begin
         later_found = 1'b1;
         later_engine = ENGINE_BITS'(k);
@@ -123,7 +161,9 @@ module merge_unit
     end
   end
 
-  // Step the schedule one edge a cycle, up to the merge limit
+  // Step the schedule one edge a cycle, up to the merge limit. The held counts are valid a cycle
+  // after the edge counts, so the start puts the first edge straight into the select registers and
+  // the second into the schedule, which keeps the first table update in cycle MERGE_LATENCY.
   always_comb begin
     next_valid = 1'b0;
     next_engine = schedule_engine;
@@ -132,14 +172,23 @@ module merge_unit
     next_total = schedule_total + 9'd1;
     next_now = active_now;
     next_next = active_next;
-    if (start_delayed && stage_valid[2]) begin
-      next_valid = start_found;
-      next_engine = start_engine;
-      next_round = 9'd0;
-      next_ahead = 10'd2;
-      next_total = 9'd1;
-      next_now = start_now;
-      next_next = start_next;
+    if (start_due) begin
+      next_total = 9'd2;
+      if (second_later_found) begin
+        next_valid = 1'b1;
+        next_engine = second_later_engine;
+        next_round = 9'd0;
+        next_ahead = 10'd2;
+        next_now = start_now;
+        next_next = start_next;
+      end else begin
+        next_valid = second_wrap_found;
+        next_engine = second_wrap_engine;
+        next_round = 9'd1;
+        next_ahead = 10'd3;
+        next_now = start_next;
+        next_next = start_ahead;
+      end
     end else if (schedule_valid && (schedule_total != 9'(MERGE_LIMIT))) begin
       if (later_found) begin
         next_valid = 1'b1;
@@ -206,18 +255,25 @@ module merge_unit
     end
   end
 
-  // Select the scheduled edge one cycle after the schedule
+  // Select the scheduled edge one cycle after the schedule, or the first edge at the start
   always_ff @(posedge clk) begin
     if (reset) begin
       select_valid <= 1'b0;
+    end else if (start_due) begin
+      select_valid <= start_found && !slot_start;
     end else begin
       select_valid <= schedule_valid && !slot_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    select_engine <= schedule_engine;
-    select_odd <= schedule_round[0];
+    if (start_due) begin
+      select_engine <= start_engine;
+      select_odd <= 1'b0;
+    end else begin
+      select_engine <= schedule_engine;
+      select_odd <= schedule_round[0];
+    end
   end
 
   always_comb begin
@@ -281,12 +337,12 @@ module merge_unit
   always_comb begin
     edge_sum = '0;
     for (int k = 0; k < NUM_ENGINES; k++) begin
-      edge_sum = edge_sum + 12'(edge_count[k]);
+      edge_sum = edge_sum + 12'(count_held[k]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_delayed) begin
+    if (total_due) begin
       edge_total <= edge_sum;
     end
     if (drops_due) begin
