@@ -143,7 +143,7 @@ module edge_engine
     .write_data    (64'(node_word))
   );
 
-  // Stage 1: feature digits and weight triples, straight from the memories
+  // Stage 1: feature digits, weight triples and bias rows, straight from the memories
   logic [15:0][4:0] read_digits;
 
   engine_features u_features (
@@ -159,10 +159,11 @@ module edge_engine
   logic [3:0][15:0][4:0] feature_digits;
   logic [3:0][5:0][7:0]  hidden_weights;
   logic [3:0][5:0][9:0]  hidden_triples;
-  logic [3:0][7:0]       hidden_bias;
+  logic [3:0][19:0]      hidden_bias;
 
   for (genvar h = 0; h < 4; h++) begin : g_read
     logic [5:0][9:0] triples;
+    logic [7:0]      bias;
 
     // Keep a copy of the digits at each hidden unit
     engine_live_register #(
@@ -182,10 +183,14 @@ module edge_engine
       assign triples[f] = {weight[7], weight, 1'b0} + {{2{weight[7]}}, weight};
     end
 
+    // Add the bias, offset by 128 through its inverted sign, to the layer-1 constant here, so that
+    // the next stage sums one row fewer
+    assign bias = weight_read_data[224 + 8 * h +: 8];
+
     always_ff @(posedge clk) begin
       hidden_weights[h] <= weight_read_data[48 * h +: 48];
       hidden_triples[h] <= triples;
-      hidden_bias[h] <= weight_read_data[224 + 8 * h +: 8];
+      hidden_bias[h] <= hidden_constant + 20'({~bias[7], bias[6:0]});
     end
   end
 
@@ -197,7 +202,7 @@ module edge_engine
   end
 
   // Stage 2: layer-1 rows and their first carry-save levels
-  logic [3:0][17:0][19:0] early_rows;
+  logic [3:0][16:0][19:0] early_rows;
   logic [3:0][19:0]       offsets;
 
   for (genvar h = 0; h < 4; h++) begin : g_hidden
@@ -208,8 +213,7 @@ module edge_engine
       .digits       (feature_digits[h]),
       .weights      (hidden_weights[h]),
       .triples      (hidden_triples[h]),
-      .bias         (hidden_bias[h]),
-      .constant_row (hidden_constant),
+      .bias_row     (hidden_bias[h]),
       .partial_rows (early_rows[h]),
       .offset       (offsets[h])
     );

@@ -6,17 +6,15 @@ module engine_hidden_partial #(
   input  logic [15:0][4:0]  digits,
   input  logic [5:0][7:0]   weights,
   input  logic [5:0][9:0]   triples,
-  input  logic [7:0]        bias,
-  input  logic [19:0]       constant_row,
-  output logic [17:0][19:0] partial_rows,
+  input  logic [19:0]       bias_row,
+  output logic [16:0][19:0] partial_rows,
   output logic [19:0]       offset
 );
 
   localparam int DIGITS = 16;
-  localparam int ROWS = 18;
+  localparam int ROWS = 17;
   localparam int WIDTH = 20;
   localparam int BIAS_ROW = 16;
-  localparam int CONSTANT_ROW = 17;
 
   // Digits 0-2 eta, 3-5 phi, 6-8 E_T of i, 9-11 E_T of j, 12-13 time, 14-15 shape
   localparam int FEATURE[DIGITS] = '{0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3, 4, 4, 5, 5};
@@ -27,7 +25,7 @@ module engine_hidden_partial #(
   localparam int CARRY_BIT[DIGITS] = '{0, 2, 4, 0, 2, 4, 0, 3, 0, 0, 3, 0, 0, 2, 0, 0};
 
   // Rows in the order of the carry-save groups, rows of like span together
-  localparam int ORDER[ROWS] = '{0, 3, 6, 9, 12, 14, 1, 4, 13, 15, 7, 10, 2, 5, BIAS_ROW, 8, 11, CONSTANT_ROW};
+  localparam int ORDER[ROWS] = '{0, 3, 6, 9, 12, 14, 1, 4, 13, 15, 7, 10, 2, 5, BIAS_ROW, 8, 11};
 
   // Every digit row is its signed value plus 512 and the bias row is the bias plus 128
   function automatic logic [WIDTH-1:0] total_offset();
@@ -45,9 +43,6 @@ module engine_hidden_partial #(
   function automatic logic [WIDTH-1:0] source_mask(int source);
     logic [WIDTH-1:0] mask;
     if (source == BIAS_ROW) begin
-      return WIDTH'(8'hff);
-    end
-    if (source == CONSTANT_ROW) begin
       return {WIDTH{1'b1}};
     end
     mask = WIDTH'(10'h3ff) << PLACE[source];
@@ -94,10 +89,9 @@ module engine_hidden_partial #(
     end
   end
 
-  // bias and constant rows
+  // bias row, which holds the layer-1 constant as well
   assign source_rows[DIGITS-1:0] = digit_rows;
-  assign source_rows[BIAS_ROW] = WIDTH'({~bias[7], bias[6:0]});
-  assign source_rows[CONSTANT_ROW] = constant_row;
+  assign source_rows[BIAS_ROW] = bias_row;
 
   for (genvar row = 0; row < ROWS; row++) begin : g_order
     assign initial_rows[row] = source_rows[ORDER[row]];

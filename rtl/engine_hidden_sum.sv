@@ -2,11 +2,11 @@
 module engine_hidden_sum #(
   parameter int EARLY_LEVELS = 4
 ) (
-  input  logic [17:0][19:0] partial_rows,
+  input  logic [16:0][19:0] partial_rows,
   output logic [19:0]       sum
 );
 
-  localparam int ROWS = 18;
+  localparam int ROWS = 17;
 
   function automatic int rows_after(int levels);
     int count;
