@@ -44,7 +44,7 @@ module ahb_slave
   // held data from the core
   input  logic [NUM_ENGINES-1:0][255:0] weight_read_data,
   input  logic [4:0][15:0]              counter_snapshot,
-  input  logic [8:0]                    issue_snapshot
+  input  logic [9:0]                    issue_snapshot
 );
 
   // word addresses
@@ -84,7 +84,7 @@ module ahb_slave
   // address phase
   logic            accepting;
   logic            take;
-  logic            held_in_reset;
+  logic [2:0]      taken_in_reset;
   logic [9:0]      pending_index;
   logic            pending_write;
   logic            pending_word;
@@ -166,7 +166,7 @@ module ahb_slave
   logic            capture_snapshot;
   logic [255:0]    readback_word;
   logic [4:0][15:0] counters;
-  logic [8:0]      issue_count;
+  logic [9:0]      issue_count;
 
   // Take an address phase whenever the bus is ready, also while the reset synchronizer still
   // holds the slave in reset: a transfer in the first cycle after the pin rises then waits.
@@ -287,11 +287,13 @@ module ahb_slave
     endcase
   end
 
-  // Hold a transfer taken in reset until the slave leaves reset; abandon any other
+  // Hold a transfer taken in reset until the slave leaves reset; abandon any other.
+  // The transfer is remembered for three cycles, which covers the synchronizer's two-cycle tail with a cycle
+  // to spare, so that deep in reset the history has emptied whatever the flops held at power-up.
   always_ff @(posedge clock) begin
     if (reset) begin
-      held_in_reset <= take || held_in_reset;
-      if (take || held_in_reset) begin
+      taken_in_reset <= {taken_in_reset[1:0], take};
+      if (take || (|taken_in_reset)) begin
         state <= PENDING;
         hreadyout <= 1'b0;
       end else begin
@@ -300,7 +302,7 @@ module ahb_slave
       end
       hresp <= 1'b0;
     end else begin
-      held_in_reset <= 1'b0;
+      taken_in_reset <= 3'd0;
       state <= state_next;
       hreadyout <= (state_next == IDLE) || (state_next == ERROR_SECOND);
       hresp <= (state_next == ERROR_FIRST) || (state_next == ERROR_SECOND);
@@ -476,12 +478,12 @@ module ahb_slave
   assign capture_snapshot = complete_request && !request_commit && !request_readback;
 
   gated_register #(
-    .WIDTH (89)
+    .WIDTH (90)
   ) u_counters (
     .clock       (clock),
     .scan_enable (scan_enable),
     .enable      (reset || capture_snapshot),
-    .data        (reset ? 89'd0 : {issue_snapshot, counter_snapshot}),
+    .data        (reset ? 90'd0 : {issue_snapshot, counter_snapshot}),
     .value       ({issue_count, counters})
   );
 
@@ -505,7 +507,7 @@ module ahb_slave
         end
       end
     end else if (is_issue_cycles) begin
-      read_value = {23'd0, issue_count};
+      read_value = {22'd0, issue_count};
     end else if (is_build) begin
       read_value = BUILD_VALUE;
     end else if (is_staging) begin

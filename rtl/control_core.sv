@@ -37,11 +37,11 @@ module control_core #(
   input  logic [NUM_ENGINES-1:0] engine_edge_drop,
   input  logic [10:0]            merge_edge_drops,
   input  logic                   merge_edge_drops_valid,
-  input  logic [8:0]             issue_cycles,
+  input  logic [9:0]             issue_cycles,
 
   // counter snapshot, held until the next snapshot
   output logic [4:0][15:0]       counter_snapshot,
-  output logic [8:0]             issue_snapshot
+  output logic [9:0]             issue_snapshot
 );
 
   logic            weight_access;
@@ -54,7 +54,7 @@ module control_core #(
   logic [2:0]      engine_drops_now;
   logic [2:0]      engine_drops;
   logic [10:0]     merge_drops;
-  logic [8:0]      issue_value;
+  logic [9:0]      issue_value;
   logic [4:0][15:0] counts;
 
   // Report ready from a register, so that the idle to armed change cannot glitch into the
@@ -184,7 +184,7 @@ module control_core #(
   // Take every counter and the issue cycles in one cycle. The snapshot is not reset, because
   // the fab side may still be copying it when a core reset comes.
   gated_register #(
-    .WIDTH (89)
+    .WIDTH (90)
   ) u_snapshot (
     .clock       (clock),
     .scan_enable (scan_enable),

@@ -38,7 +38,7 @@ module control_unit #(
   input  logic [NUM_ENGINES-1:0]        engine_edge_drop,
   input  logic [10:0]                   merge_edge_drops,
   input  logic                          merge_edge_drops_valid,
-  input  logic [8:0]                    issue_cycles,
+  input  logic [9:0]                    issue_cycles,
 
   // weight access
   output logic                          weight_write,
@@ -72,7 +72,7 @@ module control_unit #(
   logic                 acknowledge;
   logic                 core_ready;
   logic [4:0][15:0]     counter_snapshot;
-  logic [8:0]           issue_snapshot;
+  logic [9:0]           issue_snapshot;
 
   // resets
   reset_sync u_core_reset (
