@@ -264,7 +264,8 @@ cycle is taken as usual, so the master may but need not cancel it.
 
 Most transfers complete with OKAY and no wait state. Wait states (``hreadyout`` 0, ``hresp`` 0)
 come only from a request to the core, from an access to the weight staging registers while a
-request is outstanding, and from the end of a fab reset. ``hrdata`` is valid in the last cycle of
+request is outstanding, from the end of a fab reset, and from a write to ``SLOT_LENGTH``. That
+write takes one wait state, because its check against ``SLOT_LENGTH_MIN`` needs the write data. ``hrdata`` is valid in the last cycle of
 an OKAY read. A read that follows a write to the same register returns the written value.
 
 Registers
@@ -497,7 +498,10 @@ one write transfer:
    states, and then goes on as usual.
 
 If the fab side sees ``READY`` at 0 while a request transfer waits, the transfer ends with ERROR.
-The number of wait states depends on the phase of the two clocks and is a few ``fab_clk`` cycles.
+The number of wait states depends on the phase of the two clocks. At the nominal periods a commit
+takes 7 or 8 and a read-back or snapshot 4 or 5. A commit raises its request three ``fab_clk``
+cycles after it takes the ring, so that a fab reset arriving with it abandons the commit rather
+than writing a wrong ring.
 Other registers are not held while ``BUSY`` is 1.
 
 Loading weights
@@ -535,8 +539,9 @@ Resets
 
 Both resets are active low and asynchronous at the pins, and each is synchronized by two flip-flops
 into its own domain. The logic inside uses synchronous reset, so the clock of a domain must run
-while its reset is low. Hold each reset low for at least two ``fab_clk`` cycles (5.7 ns), so that
-the other domain sees it. A reset of one domain leaves the other domain running.
+while its reset is low. Hold each reset low for at least five ``fab_clk`` cycles (14.3 ns), so
+that the other domain sees it and a configuration write made just before a core reset is still
+copied when the core leaves it. A reset of one domain leaves the other domain running.
 
 Core reset
 ~~~~~~~~~~
@@ -568,6 +573,11 @@ A fab reset alone does the following:
 * The weight memories keep their contents, and the node and cluster ports go on as above.
 * After the reset, a new request to the core waits until the core has dropped the acknowledge of a
   request that the reset cut short.
+
+Note that a fab reset within about two ``fab_clk`` cycles of the core taking RUN = 1 can reach the
+core while it copies the configuration, so that the copy mixes old values with reset values. The
+core then runs on that copy until it sees RUN = 0 and drains. To avoid it, do not reset the fab
+domain while you start the core, or clear RUN and wait for ``IDLE`` after such a reset.
 
 Where requests meet
 -------------------
