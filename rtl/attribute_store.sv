@@ -3,6 +3,7 @@ module attribute_store
   import refiner_pkg::*;
 (
   input  logic               clk,
+  input  logic               reset,
   input  logic               scan_en,
   input  logic [1:0]         slot_index,
   input  logic               attribute_write,
@@ -122,7 +123,8 @@ module attribute_store
   end
 
   // check that no write reaches the buffers that the sequencer and the builder read
-  assert property (@(posedge clk) write_held |-> (buffer_held != slot_index + 2'd1));
-  assert property (@(posedge clk) (write_held && (buffer_held[0] != slot_index[0])) |-> (slot_index != $past(slot_index, 2)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) write_held |-> (buffer_held != slot_index + 2'd1));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (write_held && (buffer_held[0] != slot_index[0])) |-> (slot_index != $past(slot_index, 2)));
 
 endmodule

@@ -166,6 +166,7 @@ module cluster_refiner #(
 
   attribute_store u_attributes (
     .clk              (core_clk),
+    .reset            (core_reset),
     .scan_en          (scan_en),
     .slot_index       (slot_index),
     .attribute_write  (attribute_write),
