@@ -86,3 +86,44 @@ FORCE:
 include checks/checks.mk
 include checks/sims.mk
 include checks/ci.mk
+
+# Sign-off runs and continuous integration
+SIGNOFF_CONFIG := signoff/cluster_refiner.toml
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := check-placed route-gate equiv scan-sim xprop-sim
+
+.PHONY: test early signoff own-checks ci
+
+# Run a project check; its failure passes only while signoff/pending lists the check's key
+listed = $(MAKE) --no-print-directory $(1) || \
+  { grep -q "^$(1) " signoff/pending && echo "$(1): failed, listed in signoff/pending"; }
+
+# Bench, coverage and mutants of the RTL, with the locked limits
+test:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/test
+
+# Constraints and taps of the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_OUT)/place/cluster_refiner.def \
+	  --out build/signoff/early
+
+# The project's own checks of the targets that the sign-off command does not measure
+own-checks: route
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(call listed,$$check) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS or listed"
+
+# The whole sign-off on the routed and merged layout, then the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/cluster_refiner
+	$(MAKE) --no-print-directory own-checks
+
+# Continuous integration, the README's test command
+ci:
+	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory own-checks
