@@ -49,9 +49,10 @@ foreach inst [$block getInsts] {
 puts "route: M5 kept off the pins of $guarded register files"
 
 # Keep back routing capacity for the detailed router. Unadjusted, the global route fills 2.8% of
-# the die beyond what the detailed router can use, on M3 and M4 over the engine datapaths and on M6
-# over the engine bands. M2 keeps room for the rails and pin access. The macros leave M6 as the only
-# horizontal layer over the bands, where the wires past the band ends need all but a fifth of it.
+# the die beyond what the detailed router is taken to use, on M3 and M4 over the engine datapaths
+# and on M6 over the engine bands. M2 keeps more for the rails and pin access. Of the settings
+# tried on one clock tree, this one left no gcell edge over its capacity and the most setup slack
+# (run record *First routed layout*).
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.2

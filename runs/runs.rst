@@ -8,6 +8,12 @@ which is not part of the flow. Area is the placed standard-cell area without tap
 the placed standard cells without taps and macros. The records *Engine count and outline* and
 *Engine band orientation* describe the runs.
 
+From the first routed run on, the clocks are propagated through the built tree and the parasitics
+are extracted. WNS and TNS are those of the slow corner and hold that of the fast corner. The
+overflow is that of the flow's own global route, in gcell edges, and DRC counts the router's
+violations. Area and cells leave out fillers too. The record *First routed layout* describes these
+runs.
+
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
@@ -22,4 +28,9 @@ Larger die, edges unchanged         a642735 with      Placement  -6.9       -6.9
                                     4832684 die
 Edge write pins toward middle       4832684           Placement  +13.7      0          +23.5      4          not run 10,519.8     62,823
 Balanced engine stages              a5a9f48           Placement  +21.8      0          +24.1      3          not run 10,445.1     62,398
+First route                         e3faf94 with      Detailed   not run    not run    not run    0          1,064   not run      not run
+                                    first route       route
+M5 kept off register file pins      e3faf94 with      Routing    +13.1      0          +4.2       0          0       11,112.5     69,950
+                                    ee217c4 guard
+Routing and final stages            ee217c4           GDS        +17.3      0          +8.5       0          0       11,236.5     71,002
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========

@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/cluster_refiner.v"
-def = "build/flow/final/cluster_refiner.def"
+def = "build/flow/route/cluster_refiner.def"
 gds = "build/flow/final/cluster_refiner.gds"
 
 [[mode]]
