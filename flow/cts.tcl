@@ -7,6 +7,7 @@ read_sdc constraints/func.sdc
 # Free the scan enable, so that repair sees the shift paths too
 unset_case_analysis [get_ports scan_en]
 
+# Set wire values and layers
 set_wire_values
 set_layers
 set out $::env(FLOW_OUT)/cts
@@ -45,7 +46,8 @@ clock_tree_synthesis \
   -max_slew 70
 puts "cts: trees built"
 
-# Time the ports against the tree: source the constraints again with the tree built
+# Read the constraints again with the tree built, so that the port budgets count from the mean
+# clock arrival
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]

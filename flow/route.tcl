@@ -8,6 +8,7 @@ read_sdc constraints/func.sdc
 # Free the scan enable, so that repair sees the shift paths too
 unset_case_analysis [get_ports scan_en]
 
+# Set wire values and layers
 set_wire_values
 set_layers
 set out $::env(FLOW_OUT)/route
