@@ -76,8 +76,8 @@ set_dont_touch $gates
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# Synthesize and report
-synthesize -effort medium
+# Synthesize, keeping the inner stages that guide the equivalence proof, and report
+synthesize -effort medium -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells_by_module.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt

@@ -8,3 +8,6 @@ layout = laypnr -exit $(1) 2>&1 | tee $(2)
 
 # Tool versions for the stage stamps
 tool_versions := $(shell gatesyn --version; laypnr --version)
+
+# Equivalence of the routed netlist and the RTL
+include tools/equiv.mk
