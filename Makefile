@@ -90,7 +90,8 @@ include checks/ci.mk
 # Sign-off runs and continuous integration
 SIGNOFF_CONFIG := signoff/cluster_refiner.toml
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS := check-placed route-gate equiv scan-sim xprop-sim
+STRICT_CHECKS := route-gate equiv
+LISTED_CHECKS := check-placed scan-sim xprop-sim
 
 .PHONY: test early signoff own-checks ci
 
@@ -107,10 +108,13 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_OUT)/place/cluster_refiner.def \
 	  --out build/signoff/early
 
-# The project's own checks of the targets that the sign-off command does not measure
+# The project's own checks: the gate and the equivalence proof must pass, the target checks pass or are listed
 own-checks: route
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(STRICT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in $(LISTED_CHECKS); do \
 	  $(call listed,$$check) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \

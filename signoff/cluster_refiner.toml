@@ -105,3 +105,37 @@ build = "make fault-slvt_cells"
 command = "make check-slvt CHECK_DIR=build/checks/faults/slvt_cells"
 says = "is over the limit of 35%"
 needs = ["build/flow/place/cluster_refiner.def"]
+
+[[fault]]
+name = "route_gate"
+build = "make fault-route_gate"
+command = "make route-gate GATE_SDC_DIR=build/checks/faults/route_gate"
+says = "FAIL unmatched constraints: 1"
+needs = ["build/flow/route/cluster_refiner.odb", "build/flow/route/cluster_refiner.spef", "build/flow/route/route.log", "build/flow/reports/route.drc.rpt"]
+
+[[fault]]
+name = "scan_sim"
+build = "make fault-scan_sim"
+command = "make scan-sim SCAN_NETLIST=build/checks/faults/scan_sim/cluster_refiner.v SCAN_OUT=build/checks/faults/scan_sim/run"
+says = "chain 3 position 100"
+needs = ["build/flow/route/cluster_refiner.v", "build/flow/route/cluster_refiner.def"]
+
+[[fault]]
+name = "xprop_sim"
+build = "make fault-xprop_sim"
+command = "make xprop-sim-rtl XPROP_RTL=build/checks/faults/xprop_sim/rtl XPROP_OUT=build/checks/faults/xprop_sim/run"
+says = "cluster_valid is unknown"
+
+[[fault]]
+name = "fanout_loads"
+build = "make fault-fanout_loads"
+command = "make check-fanout CHECK_DIR=build/checks/faults/fanout_loads"
+says = "over: g_engine[0].u_engine/late_weights[0]"
+needs = ["build/flow/place/cluster_refiner.def"]
+
+[[fault]]
+name = "stage_spread"
+build = "make fault-stage_spread"
+command = "make check-balance CHECK_DIR=build/checks/faults/stage_spread"
+says = "worst stage engine 0 layer-1 sums -"
+needs = ["build/flow/place/cluster_refiner.odb"]
