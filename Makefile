@@ -82,6 +82,72 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 	klayout -zz -r flow/final.py -rd def_path=$(FLOW_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
 	  -rd picture_path=doc/layout.png 2>&1 | tee $(FLOW_OUT)/final/final.log
 
+# Hand-off views of the routed design, each timing corner in a session of its own, each view read
+# back in a fresh session
+VIEWS_OUT := $(FLOW_OUT)/views
+VIEWS_WORK := $(FLOW_OUT)/views_work
+VIEWS := $(addprefix $(VIEWS_OUT)/cluster_refiner,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef .sdc)
+VIEWS_CHECKS := $(addprefix $(VIEWS_WORK)/check_,lef.pass spef_ss.pass spef_ff.pass model_ss.pass model_ff.pass)
+views_abstract_inputs := $(FLOW_OUT)/route/cluster_refiner.odb flow/libraries.tcl flow/views_abstract.tcl
+views_ss_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/views_corner.tcl flow/views_timing.tcl
+views_ss_settings := VIEWS_CORNER=ss
+views_ff_inputs := $(views_ss_inputs)
+views_ff_settings := VIEWS_CORNER=ff
+views_sdc_inputs := $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_WORK)/figures_ss.tcl $(VIEWS_WORK)/figures_ff.tcl \
+  $(FLOW_COMMON) flow/views_corner.tcl flow/views_sdc.tcl
+
+.PHONY: views
+
+views: $(VIEWS) $(VIEWS_CHECKS)
+	@ls -l $(VIEWS)
+
+$(FLOW_OUT)/stamps/views_abstract.sha256 $(FLOW_OUT)/stamps/views_ss.sha256 \
+  $(FLOW_OUT)/stamps/views_ff.sha256: $(FLOW_OUT)/route/cluster_refiner.odb
+$(FLOW_OUT)/stamps/views_sdc.sha256: $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_WORK)/figures_ss.tcl \
+  $(VIEWS_WORK)/figures_ff.tcl
+
+# GDS of the final stage
+$(VIEWS_OUT)/cluster_refiner.gds: $(FLOW_OUT)/final/cluster_refiner.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Abstract with the keep-out free, and the netlist without taps and fillers
+$(VIEWS_OUT)/cluster_refiner.lef $(VIEWS_OUT)/cluster_refiner.v &: $(FLOW_OUT)/stamps/views_abstract.sha256
+	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
+	$(call layout,flow/views_abstract.tcl,$(VIEWS_WORK)/abstract.log)
+
+# Parasitics and timing model of one corner, with the figures that the constraints and checks use
+$(VIEWS_OUT)/cluster_refiner_%.lib $(VIEWS_OUT)/cluster_refiner_%.spef $(VIEWS_WORK)/figures_%.tcl: \
+  $(FLOW_OUT)/stamps/views_%.sha256
+	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
+	VIEWS_CORNER=$* $(call layout,flow/views_timing.tcl,$(VIEWS_WORK)/timing_$*.log)
+
+# Functional constraints with the port budgets resolved at the pins
+$(VIEWS_OUT)/cluster_refiner.sdc: $(FLOW_OUT)/stamps/views_sdc.sha256
+	VIEWS_CORNER=ss $(call layout,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc.log)
+
+# Read the abstract back
+$(VIEWS_WORK)/check_lef.pass: $(VIEWS_OUT)/cluster_refiner.lef $(VIEWS_OUT)/cluster_refiner.v \
+  flow/views_checks.tcl flow/views_check_lef.tcl
+	rm -f $@
+	$(call layout,flow/views_check_lef.tcl,$(VIEWS_WORK)/check_lef.log)
+	touch $@
+
+# Read the netlist, parasitics and constraints of one corner back, then its model
+$(VIEWS_WORK)/check_spef_%.pass: $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_OUT)/cluster_refiner_%.spef \
+  $(VIEWS_OUT)/cluster_refiner.sdc $(VIEWS_WORK)/figures_%.tcl flow/views_corner.tcl flow/views_checks.tcl \
+  flow/views_check_spef.tcl
+	rm -f $@
+	VIEWS_CORNER=$* $(call layout,flow/views_check_spef.tcl,$(VIEWS_WORK)/check_spef_$*.log)
+	touch $@
+
+$(VIEWS_WORK)/check_model_%.pass: $(VIEWS_OUT)/cluster_refiner_%.lib $(VIEWS_OUT)/cluster_refiner.lef \
+  $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_OUT)/cluster_refiner.sdc $(VIEWS_WORK)/check_spef_%.pass \
+  flow/views_corner.tcl flow/views_checks.tcl flow/views_check_model.tcl
+	rm -f $@
+	VIEWS_CORNER=$* $(call layout,flow/views_check_model.tcl,$(VIEWS_WORK)/check_model_$*.log)
+	touch $@
+
 FORCE:
 include checks/checks.mk
 include checks/sims.mk
