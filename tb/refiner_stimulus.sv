@@ -504,6 +504,73 @@ package refiner_stimulus;
       return nodes;
     endfunction
 
+    // Last edge that the merge unit takes, in rounds over the engines, and the number it takes
+    static function void last_merged_pair(node_list_t nodes, weight_table_t weights, int shift1, int shift2,
+                                          int threshold, int num_engines, output int first, output int second,
+                                          output int taken);
+      edge_t lists[4][$];
+      edge_t pair;
+      int n;
+      int longest;
+      n = nodes.size();
+      for (int i = 0; i < n; i++) begin
+        for (int j = i + 1; j < n; j++) begin
+          if (pair_accepted(nodes[i], nodes[j], weights[node_eta(nodes[i])], shift1, shift2, threshold)) begin
+            pair.i = i;
+            pair.j = j;
+            lists[pair_index(n, i, j) % num_engines].push_back(pair);
+          end
+        end
+      end
+      longest = 0;
+      for (int k = 0; k < num_engines; k++) begin
+        longest = (lists[k].size() > longest) ? lists[k].size() : longest;
+      end
+      first = -1;
+      second = -1;
+      taken = 0;
+      for (int rank = 0; rank < longest; rank++) begin
+        for (int k = 0; k < num_engines; k++) begin
+          if (rank < lists[k].size() && taken < MERGE_LIMIT) begin
+            first = lists[k][rank].i;
+            second = lists[k][rank].j;
+            taken++;
+          end
+        end
+      end
+    endfunction
+
+    // Exactly 384 edges in ring 40, the last of which in merge order is the only link of its two
+    // nodes: 28 nodes in one phi column, eight single nodes and six late pairs. The number of
+    // single nodes ahead of the column is chosen so that a late pair comes last.
+    static function node_list_t full_merge_event(int num_engines, ref weight_table_t weights);
+      node_list_t nodes;
+      int first;
+      int second;
+      int taken;
+      int phi;
+      weights[40] = bump_weights(0, 0);
+      for (int ahead = 0; ahead <= 8; ahead++) begin
+        nodes.delete();
+        for (int k = 0; k < 48; k++) begin
+          if (k < ahead || (k >= ahead + 28 && k < 36)) begin
+            phi = 40 + 2 * ((k < ahead) ? k : k - 28);
+          end else if (k < 36) begin
+            phi = 5;
+          end else begin
+            phi = 20 + 2 * ((k - 36) / 2);
+          end
+          nodes.push_back(make_node(1000 - 20 * k, 40, phi, k % 8, (k / 8) % 8));
+        end
+        last_merged_pair(nodes, weights, 0, 0, 0, num_engines, first, second, taken);
+        if (taken == MERGE_LIMIT && first >= 36) begin
+          return nodes;
+        end
+      end
+      nodes.delete();
+      return nodes;
+    endfunction
+
     // Clusters whose E_T sums land on and just past the 12-bit limit, all in ring 40
     static function node_list_t energy_limit_event();
       node_list_t nodes;
@@ -517,6 +584,263 @@ package refiner_stimulus;
         end
       end
       return nodes;
+    endfunction
+
+    // Ring that puts the sum of a pair exactly at the threshold of 0 when E_T,j >> 2 equals the
+    // ring's value, or one step below it when below is set. Unit units[0] multiplies E_T,j >> 2 by
+    // the weight, units[1] subtracts the value times the weight, units[2] pushes pairs with a lower
+    // E_T,j well below, and units[3] gives the step below. The gate weight must be below both the
+    // weight and 0.
+    static function weight_word_t boundary_weights(int value, int weight, int gate, bit below, int units[4]);
+      int layer1[4][6];
+      int layer2[4];
+      int bias[4];
+      for (int h = 0; h < 4; h++) begin
+        for (int f = 0; f < 6; f++) begin
+          layer1[h][f] = 0;
+        end
+        layer2[h] = 0;
+        bias[h] = 0;
+      end
+
+      // Multiply E_T,j >> 2 and cancel the product at the ring's value
+      layer1[units[0]][3] = 1;
+      layer2[units[0]] = weight;
+      bias[units[1]] = value;
+      layer2[units[1]] = -weight;
+
+      // Reject a partner of lower E_T
+      layer1[units[2]][3] = -1;
+      bias[units[2]] = value;
+      layer2[units[2]] = gate;
+
+      // Step one below the threshold
+      bias[units[3]] = 1;
+      layer2[units[3]] = below ? -1 : 0;
+      return make_weight_word(layer1, layer2, bias);
+    endfunction
+
+    // Boundary rings with distinct values, the extreme values and weights first, each ring with its
+    // own order of hidden units. A quarter of the rings leave their pair one step below.
+    static function void boundary_rings(random_source random, output weight_table_t weights, output int values[64],
+                                        output bit below[64]);
+      int special_values[10] = '{127, 0, 1, 126, 64, 63, 85, 42, 96, 31};
+      int special_weights[10] = '{127, -126, 1, -1, 64, -64, 85, -86, 63, -63};
+      int pool[$];
+      int units[$];
+      int order[4];
+      int weight;
+      int gate;
+      int pick;
+      for (int v = 0; v < 128; v++) begin
+        if (!(v inside {special_values})) begin
+          pool.push_back(v);
+        end
+      end
+      for (int ring = 0; ring < 64; ring++) begin
+
+        // Draw a value and a weight
+        if (ring < 10) begin
+          values[ring] = special_values[ring];
+          weight = special_weights[ring];
+        end else begin
+          pick = random.range(0, pool.size() - 1);
+          values[ring] = pool[pick];
+          pool.delete(pick);
+          weight = random.range(-126, 126);
+          weight = (weight >= 0) ? weight + 1 : weight;
+        end
+        gate = random.range(-127, ((weight < 0) ? weight : 0) - 1);
+
+        // Shuffle the hidden units
+        units = '{0, 1, 2, 3};
+        for (int k = 0; k < 4; k++) begin
+          pick = random.range(0, units.size() - 1);
+          order[k] = units[pick];
+          units.delete(pick);
+        end
+        below[ring] = random.chance(25);
+        weights[ring] = boundary_weights(values[ring], weight, gate, below[ring], order);
+      end
+    endfunction
+
+    // Event whose node k takes a ring whose value is E_T >> 2 of node k + 1, with the values falling,
+    // so that only the pairs (k, k + 1) sit at the threshold
+    static function node_list_t boundary_chain(random_source random, int values[64], int count);
+      node_list_t nodes;
+      int free[$];
+      int chain[$];
+      int pick;
+      int held;
+      int et;
+      int ring;
+      for (int r = 0; r < 64; r++) begin
+        free.push_back(r);
+      end
+
+      // Pick the rings and sort them by falling value
+      for (int k = 0; k < count - 1; k++) begin
+        pick = random.range(0, free.size() - 1);
+        chain.push_back(free[pick]);
+        free.delete(pick);
+      end
+      for (int k = 1; k < chain.size(); k++) begin
+        for (int m = k; m > 0 && values[chain[m]] > values[chain[m - 1]]; m--) begin
+          held = chain[m];
+          chain[m] = chain[m - 1];
+          chain[m - 1] = held;
+        end
+      end
+
+      for (int k = 0; k < count; k++) begin
+        if (k == 0) begin
+          et = (count > 1) ? 4 * values[chain[0]] + 4 + random.range(0, 3) : random.range(0, 1023);
+        end else begin
+          et = 4 * values[chain[k - 1]] + random.range(0, 3);
+        end
+        ring = (k < count - 1) ? chain[k] : random.range(0, 63);
+        nodes.push_back(make_node(et, ring, random.range(0, 63), random.range(0, 7), random.range(0, 7)));
+      end
+      return nodes;
+    endfunction
+
+    // Check that a boundary chain accepts only its links (k, k + 1), each at the threshold or one
+    // step below it
+    static function bit boundary_chain_holds(node_list_t nodes, weight_table_t weights, bit below[64]);
+      int out;
+      bit link;
+      for (int i = 0; i < nodes.size(); i++) begin
+        for (int j = i + 1; j < nodes.size(); j++) begin
+          out = network_output(nodes[i], nodes[j], weights[node_eta(nodes[i])], 0, 0);
+          link = (j == i + 1);
+          if (link && out != (below[node_eta(nodes[i])] ? -1 : 0)) begin
+            return 0;
+          end
+          if (!link && out >= 0) begin
+            return 0;
+          end
+        end
+      end
+      return 1;
+    endfunction
+
+    // Rings 1 to 4 link node i to node i + r by the phi step of a walk event, and ring 0 links none
+    static function void walk_rings(ref weight_table_t weights);
+      for (int ring = 0; ring <= 4; ring++) begin
+        weights[ring] = bump_weights(ring, 0);
+      end
+    endfunction
+
+    // Walk event with the given offsets: phi falls by one a node, so that node i, in ring offsets[i],
+    // links only to node i + offsets[i]. Every node links to at most one later node, so the links
+    // form a forest and each is the only path between its nodes.
+    static function node_list_t walk_event(random_source random, int offsets[$]);
+      node_list_t nodes;
+      int energies[$];
+      for (int k = 0; k < offsets.size(); k++) begin
+        energies.push_back(random.range(0, 1023));
+      end
+      energies.rsort();
+      foreach (offsets[k]) begin
+        nodes.push_back(make_node(energies[k], offsets[k], 60 - k, random.range(0, 7), random.range(0, 7)));
+      end
+      return nodes;
+    endfunction
+
+    // Walk events of every node count from 0 to 48, and a second event of 3, 4 and 5 nodes, in a
+    // random order. The offsets of each event are the best of several draws at linking pairs on
+    // engines that no event of its node count has linked yet.
+    static function void walk_events(random_source random, int num_engines, output node_list_t events[$],
+                                     output int linked, output int owned);
+      int counts[$];
+      int offsets[$];
+      int best[$];
+      bit covered[49][4];
+      bit owns[4];
+      int gain;
+      int best_gain;
+      int pick;
+      int held;
+      int engine;
+      for (int n = 0; n <= 48; n++) begin
+        counts.push_back(n);
+      end
+      counts.push_back(3);
+      counts.push_back(4);
+      counts.push_back(5);
+      for (int k = counts.size() - 1; k > 0; k--) begin
+        pick = random.range(0, k);
+        held = counts[k];
+        counts[k] = counts[pick];
+        counts[pick] = held;
+      end
+      for (int n = 0; n <= 48; n++) begin
+        for (int e = 0; e < 4; e++) begin
+          covered[n][e] = 0;
+        end
+      end
+
+      events.delete();
+      foreach (counts[c]) begin
+        best_gain = -1;
+        for (int attempt = 0; attempt < 40; attempt++) begin
+
+          // Draw an offset for every node, none where the partner would be missing
+          offsets.delete();
+          for (int k = 0; k < counts[c]; k++) begin
+            pick = random.chance(90) ? random.range(1, 4) : 0;
+            offsets.push_back((k + pick < counts[c]) ? pick : 0);
+          end
+
+          // Count the engines newly linked
+          for (int e = 0; e < 4; e++) begin
+            owns[e] = 0;
+          end
+          foreach (offsets[k]) begin
+            if (offsets[k] != 0) begin
+              owns[pair_index(counts[c], k, k + offsets[k]) % num_engines] = 1;
+            end
+          end
+          gain = 0;
+          for (int e = 0; e < num_engines; e++) begin
+            gain += (owns[e] && !covered[counts[c]][e]);
+          end
+          if (gain > best_gain) begin
+            best_gain = gain;
+            best = offsets;
+          end
+        end
+        foreach (best[k]) begin
+          if (best[k] != 0) begin
+            covered[counts[c]][pair_index(counts[c], k, k + best[k]) % num_engines] = 1;
+          end
+        end
+        events.push_back(walk_event(random, best));
+      end
+
+      // Count the linked pairs of node count and engine, out of those that own a pair
+      linked = 0;
+      owned = 0;
+      for (int n = 2; n <= 48; n++) begin
+        for (int e = 0; e < num_engines && e < n * (n - 1) / 2; e++) begin
+          owned++;
+          linked += covered[n][e];
+        end
+      end
+    endfunction
+
+    // Check that a walk event accepts exactly the links of its rings
+    static function bit walk_links_hold(node_list_t nodes, weight_table_t weights);
+      bit link;
+      for (int i = 0; i < nodes.size(); i++) begin
+        for (int j = i + 1; j < nodes.size(); j++) begin
+          link = (node_eta(nodes[i]) != 0) && (j == i + node_eta(nodes[i]));
+          if (pair_accepted(nodes[i], nodes[j], weights[node_eta(nodes[i])], 0, 0, 0) != link) begin
+            return 0;
+          end
+        end
+      end
+      return 1;
     endfunction
 
     // Reference result of one event, out of line

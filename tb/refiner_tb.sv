@@ -1028,6 +1028,11 @@ module refiner_tb;
     node_list_t sample[$];
     node_list_t slots[$];
     node_list_t none;
+    node_list_t walks[$];
+    weight_word_t ring_words[64];
+    longint stop_cycle;
+    int linked;
+    int owned;
     int sizes[12] = '{48, 1, -1, 0, 5, 2, 3, 48, 2, -1, 1, 5};
     longint cycle;
     int length;
@@ -1064,6 +1069,34 @@ module refiner_tb;
       fail($sformatf("%0d slots left, %0d of them taken, expected 12 and 10", output_slots, taken_slots));
     end
     check_counters("counters after the small events");
+
+    // Walk every node count at the minimum slot length, in events whose links each join two nodes
+    // that nothing else joins, so that a pair lost or misplaced by the pair walk changes the clusters
+    ring_words = weight_mirror;
+    stimulus::walk_rings(ring_words);
+    stimulus::walk_events(random, num_engines, walks, linked, owned);
+    foreach (walks[k]) begin
+      if (!stimulus::walk_links_hold(walks[k], ring_words)) begin
+        fail($sformatf("walk event %0d of %0d nodes accepts pairs other than its links", k, walks[k].size()));
+      end
+    end
+    load_weights(ring_words, '{0, 1, 2, 3, 4});
+    write_shifts(0, 0);
+    write_threshold(0);
+    write_slot_length(slot_length_min);
+    new_tracker(slot_length_min);
+    note($sformatf("%0d walk events of 0 to 48 nodes back to back, links on %0d of %0d engine and node count pairs",
+                   walks.size(), linked, owned));
+    arm_core();
+    cycle = core_cycle + 40;
+    stop_cycle = plan_stream(cycle, 0, walks, PLACE_SPREAD);
+    wait_until_cycle(stop_cycle - slot_cycles(reg_slot_length, walks.size() - 1) + 150);
+    stop_core();
+    wait_drained("walk events");
+    if (taken_slots != 10 + walks.size()) begin
+      fail($sformatf("%0d events left, expected %0d", taken_slots, 10 + walks.size()));
+    end
+    check_counters("counters after the walk events");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1162,6 +1195,30 @@ module refiner_tb;
     stop_core();
     wait_drained("edge overflow");
     check_counters("counters after the edge overflow");
+
+    // Run full merge schedules back to back at the minimum slot length, where the last of 384 edges
+    // reaches the table just before the snapshot
+    ring_words = weight_mirror;
+    events.delete();
+    events.push_back(stimulus::full_merge_event(num_engines, ring_words));
+    if (events[0].size() == 0) begin
+      fail("no input puts the only link of two nodes last in a full merge");
+    end
+    events.push_back(stimulus::merge_overflow_event(ring_words));
+    events.push_back(events[0]);
+    events.push_back(stimulus::shower_event(random, 48));
+    events.push_back(events[0]);
+    load_weights(ring_words, '{40});
+    write_slot_length(slot_length_min);
+    new_tracker(slot_length_min);
+    note($sformatf("full merges at SLOT_LENGTH %0d", slot_length_min));
+    arm_core();
+    cycle = core_cycle + 40;
+    stop_cycle = plan_stream(cycle, 0, events, PLACE_SPREAD);
+    wait_until_cycle(stop_cycle - slot_cycles(reg_slot_length, events.size() - 1) + 150);
+    stop_core();
+    wait_drained("full merges at the minimum slot length");
+    check_counters("counters after the full merges");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1185,6 +1242,10 @@ module refiner_tb;
       '{shift1: 1, shift2: 1, threshold: 0, style: 3, tune: 1},
       '{shift1: 0, shift2: 3, threshold: -128, style: 2, tune: 0}};
     int ring_set[$] = '{0, 1, 31, 62, 63};
+    int chain_sizes[$] = '{48, 48, 48, 41, 48, 48};
+    int all_rings[$];
+    int values[64];
+    bit below[64];
     weight_word_t ring_words[64];
     node_list_t events[$];
     node_list_t sample[$];
@@ -1197,15 +1258,10 @@ module refiner_tb;
     // Fill every ring once, so that no ring is unknown
     for (int ring = 0; ring < 64; ring++) begin
       ring_words[ring] = stimulus::extreme_weights(random, 0);
+      all_rings.push_back(ring);
     end
-    begin
-      int rings[$];
-      for (int ring = 0; ring < 64; ring++) begin
-        rings.push_back(ring);
-      end
-      note("loading all 64 rings");
-      load_weights(ring_words, rings);
-    end
+    note("loading all 64 rings");
+    load_weights(ring_words, all_rings);
     junk_data = 1;
 
     foreach (cases[c]) begin
@@ -1245,6 +1301,26 @@ module refiner_tb;
       stop_core();
       wait_drained($sformatf("arithmetic case %0d", c));
     end
+
+    // Put the layer-2 products of every hidden unit at the acceptance threshold, on every engine
+    stimulus::boundary_rings(random, ring_words, values, below);
+    events.delete();
+    foreach (chain_sizes[k]) begin
+      events.push_back(stimulus::boundary_chain(random, values, chain_sizes[k]));
+      if (!stimulus::boundary_chain_holds(events[k], ring_words, below)) begin
+        fail($sformatf("boundary chain %0d accepts pairs other than its links", k));
+      end
+    end
+    note($sformatf("%0d boundary chains, the layer-2 sum of each link at the threshold or one below", events.size()));
+    load_weights(ring_words, all_rings);
+    write_shifts(0, 0);
+    write_threshold(0);
+    arm_core();
+    cycle = core_cycle + 40;
+    stop_cycle = plan_stream(cycle, 0, events, PLACE_SPREAD);
+    wait_until_cycle(stop_cycle - slot_cycles(reg_slot_length, events.size() - 1) + 150);
+    stop_core();
+    wait_drained("boundary chains");
     check_counters("counters after the arithmetic cases");
 
     // Every corner must have been reached by some pair
@@ -1509,6 +1585,23 @@ module refiner_tb;
     check_staging(staging, what);
   endtask
 
+  // Write a value and its complement under the mask, each followed at once by a read
+  task automatic read_after_write(logic [11:0] address, logic [31:0] value, logic [31:0] mask);
+    ahb_transfer transfers[$];
+    transfers.push_back(write_transfer(address, value));
+    transfers.push_back(read_transfer(address));
+    transfers.push_back(write_transfer(address, value ^ mask));
+    transfers.push_back(read_transfer(address));
+    ahb_run(transfers);
+    foreach (transfers[k]) begin
+      bench_report::expect_response(transfers[k], 0, "read after write");
+    end
+    if (transfers[1].data !== value || transfers[3].data !== (value ^ mask)) begin
+      fail($sformatf("%s reads %08h and %08h directly after writes of %08h and %08h",
+                     bench_report::register_name(address), transfers[1].data, transfers[3].data, value, value ^ mask));
+    end
+  endtask
+
   task automatic test_registers();
     ahb_transfer transfers[$];
     ahb_transfer transfer;
@@ -1605,6 +1698,23 @@ module refiner_tb;
     end
     reg_threshold = 'h42;
 
+    // Read each read-write register directly after writes of a value and of its complement
+    note("reads directly after writes to every read-write register");
+    read_after_write(REG_SHIFTS, 32'h0000_00A5, 32'h0000_00FF);
+    reg_shift1 = 'hA;
+    reg_shift2 = 'h5;
+    read_after_write(REG_THRESHOLD, 32'h0000_00C3, 32'h0000_00FF);
+    reg_threshold = 'h3C;
+    read_after_write(REG_SLOT_LENGTH, 32'(slot_length_min | 1), 32'h0000_07FF);
+    reg_slot_length = 32'(slot_length_min | 1) ^ 32'h7FF;
+    for (int k = 0; k < 8; k++) begin
+      value = 32'h9E37_79B9 * 32'(k + 1);
+      read_after_write(REG_WEIGHT_DATA + 12'(4 * k), value, 32'hFFFF_FFFF);
+      staging[32 * k +: 32] = ~value;
+    end
+    check_configuration("after reads directly after writes");
+    check_staging(staging, "after reads directly after writes");
+
     // SLOT_LENGTH limits
     note("SLOT_LENGTH below, at and above its minimum");
     write_slot_length(slot_length_min - 1, 1);
@@ -1657,10 +1767,15 @@ module refiner_tb;
     note("guarded writes before the core has seen RUN");
     transfers.delete();
     transfers.push_back(write_transfer(REG_CONTROL, 32'h1));
+    transfers.push_back(read_transfer(REG_CONTROL));
     transfers.push_back(write_transfer(REG_THRESHOLD, 32'h0000_0033));
     ahb_run(transfers);
     bench_report::expect_response(transfers[0], 0, "RUN then THRESHOLD");
-    bench_report::expect_response(transfers[1], 1, "RUN then THRESHOLD");
+    bench_report::expect_response(transfers[1], 0, "RUN then THRESHOLD");
+    bench_report::expect_response(transfers[2], 1, "RUN then THRESHOLD");
+    if (transfers[1].data !== 32'h1) begin
+      fail($sformatf("CONTROL reads %08h directly after a write of RUN = 1", transfers[1].data));
+    end
     wait_status(STATUS_READY | STATUS_RUNNING, STATUS_READY | STATUS_RUNNING, 400, "armed");
     record_config();
     tracker.start();
@@ -2088,7 +2203,7 @@ module refiner_tb;
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
       "workload": watchdog_us = 40.0;
-      "small": watchdog_us = 40.0;
+      "small": watchdog_us = 60.0;
       "overflow": watchdog_us = 50.0;
       "arithmetic": watchdog_us = 80.0;
       "sync": watchdog_us = 60.0;
