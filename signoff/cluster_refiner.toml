@@ -63,79 +63,125 @@ modes = ["shift"]
 input_ns = [0.0, 1.4]
 output_ns = [0.0, 1.4]
 
-# Planted faults of the project's placed-design checks
+# Planted faults of the project's own checks. Each build damages the copy's own file in place, so that the
+# same command passes on the clean copy and fails on the damaged one.
 [[fault]]
 name = "keepout_cell"
-build = "make fault-keepout_cell"
-command = "make check-floorplan CHECK_DIR=build/checks/faults/keepout_cell"
+build = "make fault-keepout_cell && cp build/checks/faults/keepout_cell/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-floorplan"
 says = "FAIL cells in the keep-out: 1"
-needs = ["build/flow/place/cluster_refiner.def"]
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
 
 [[fault]]
 name = "macro_mirror"
-build = "make fault-macro_mirror"
-command = "make check-floorplan CHECK_DIR=build/checks/faults/macro_mirror"
+build = "make fault-macro_mirror && cp build/checks/faults/macro_mirror/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-floorplan"
 says = "FAIL macros wrongly oriented or facing no logic: 1"
-needs = ["build/flow/place/cluster_refiner.def"]
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
 
 [[fault]]
 name = "pin_side"
-build = "make fault-pin_side"
-command = "make check-floorplan CHECK_DIR=build/checks/faults/pin_side"
+build = "make fault-pin_side && cp build/checks/faults/pin_side/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-floorplan"
 says = "FAIL pins off their side: 1"
-needs = ["build/flow/place/cluster_refiner.def"]
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
 
 [[fault]]
 name = "signal_layer"
-build = "make fault-signal_layer"
-command = "make check-floorplan CHECK_DIR=build/checks/faults/signal_layer"
+build = "make fault-signal_layer && cp build/checks/faults/signal_layer/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-floorplan"
 says = "FAIL signal wires and vias above M7: 1"
-needs = ["build/flow/place/cluster_refiner.def"]
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
 
 [[fault]]
 name = "scan_end"
-build = "make fault-scan_end"
-command = "make check-floorplan CHECK_DIR=build/checks/faults/scan_end"
+build = "make fault-scan_end && cp build/checks/faults/scan_end/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-floorplan"
 says = "FAIL chains ending on a synchronizer's first stage: 1"
-needs = ["build/flow/place/cluster_refiner.def"]
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
 
 [[fault]]
 name = "slvt_cells"
-build = "make fault-slvt_cells"
-command = "make check-slvt CHECK_DIR=build/checks/faults/slvt_cells"
+build = "make fault-slvt_cells && cp build/checks/faults/slvt_cells/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-slvt"
 says = "is over the limit of 35%"
-needs = ["build/flow/place/cluster_refiner.def"]
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
+
+[[fault]]
+name = "fanout_loads"
+build = "make fault-fanout_loads && cp build/checks/faults/fanout_loads/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-fanout"
+says = "over: g_engine[0].u_engine/late_weights[0]"
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
+
+[[fault]]
+name = "stage_spread"
+build = "make fault-stage_spread && cp build/checks/faults/stage_spread/cluster_refiner.odb build/flow/place/cluster_refiner.odb"
+command = "make check-balance"
+says = "worst stage engine 0 layer-1 sums -"
+needs = ["build/flow/place/cluster_refiner.odb", "build/flow/place/cluster_refiner.def"]
 
 [[fault]]
 name = "route_gate"
-build = "make fault-route_gate"
-command = "make route-gate GATE_SDC_DIR=build/checks/faults/route_gate"
+build = "sed -i 's/get_ports scan_en\\]/get_ports scan_enable]/' constraints/func.sdc && grep -q 'get_ports scan_enable\\]' constraints/func.sdc"
+command = "make route-gate"
 says = "FAIL unmatched constraints: 1"
 needs = ["build/flow/route/cluster_refiner.odb", "build/flow/route/cluster_refiner.spef", "build/flow/route/route.log", "build/flow/reports/route.drc.rpt"]
 
 [[fault]]
 name = "scan_sim"
-build = "make fault-scan_sim"
-command = "make scan-sim SCAN_NETLIST=build/checks/faults/scan_sim/cluster_refiner.v SCAN_OUT=build/checks/faults/scan_sim/run"
+build = "make fault-scan_sim && cp build/checks/faults/scan_sim/cluster_refiner.v build/flow/route/cluster_refiner.v"
+command = "make scan-sim"
 says = "chain 3 position 100"
 needs = ["build/flow/route/cluster_refiner.v", "build/flow/route/cluster_refiner.def"]
 
 [[fault]]
 name = "xprop_sim"
-build = "make fault-xprop_sim"
-command = "make xprop-sim-rtl XPROP_RTL=build/checks/faults/xprop_sim/rtl XPROP_OUT=build/checks/faults/xprop_sim/run"
+build = "make fault-xprop_sim && cp build/checks/faults/xprop_sim/rtl/cluster_builder.sv rtl/cluster_builder.sv"
+command = "make xprop-sim-rtl"
 says = "cluster_valid is unknown"
 
-[[fault]]
-name = "fanout_loads"
-build = "make fault-fanout_loads"
-command = "make check-fanout CHECK_DIR=build/checks/faults/fanout_loads"
-says = "over: g_engine[0].u_engine/late_weights[0]"
-needs = ["build/flow/place/cluster_refiner.def"]
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave serves both alike as single word transfers"
 
-[[fault]]
-name = "stage_spread"
-build = "make fault-stage_spread"
-command = "make check-balance CHECK_DIR=build/checks/faults/stage_spread"
-says = "worst stage engine 0 layer-1 sums -"
-needs = ["build/flow/place/cluster_refiner.odb"]
+# Clock-domain crossings, all inside the control unit
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_control.u_core_reset.u_sync.first_stage"]
+reason = "the core reset pin, synchronized by two flops into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_control.u_fab_reset.u_sync.first_stage"]
+reason = "the fab reset pin, synchronized by two flops into fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_core.acknowledge", "u_control.u_core.ready", "u_control.u_run_sync.data_out", "u_control.u_slave.request", "u_control.u_slave.run_request", "u_loader.u_timer.core_idle", "u_loader.u_timer.core_running"]
+reason = "levels of the request and acknowledge handshake, RUN and its echo, and the core status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_slave.shift1", "u_control.u_slave.shift2", "u_control.u_slave.threshold", "u_control.u_slave.slot_length"]
+to = ["u_control.u_core.shift1", "u_control.u_core.shift2", "u_control.u_core.threshold", "u_control.u_core.slot_length"]
+reason = "configuration held static while RUN is 1 or the core is not idle; the core copies it only when it leaves idle on the synchronized RUN, or on leaving its own reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_slave.request_commit", "u_control.u_slave.request_readback", "u_control.u_slave.request_ring", "u_control.u_slave.g_staging[*].u_word.value"]
+reason = "operation, ring and staging word held by the fab side for the whole four-phase request; the core acts on them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_core.u_snapshot.value", "g_engine[*].u_engine.u_weights.u_macro.rd_out"]
+reason = "counter snapshot and weight read data held by the core until the request is dropped; the fab side copies them only on the synchronized acknowledge"
+
+# Registers that synthesis re-encodes or that placement clones
+[[retimed]]
+registers = ["g_engine[*].u_engine.output_round", "g_engine[*].u_engine.shift2_local", "u_merge.node_a_hot", "u_merge.node_b_hot", "u_builder.form_index", "u_sequencer.lead"]
+reason = "synthesis re-encodes the rounding row, the one-hot node selects, the builder's word index and the sequencer's start delay, and placement clones the shift copies; the equivalence tool proves the routed netlist equal to the RTL with the clones merged (make equiv)"
