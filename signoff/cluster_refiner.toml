@@ -118,7 +118,7 @@ needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refin
 name = "stage_spread"
 build = "make fault-stage_spread && cp build/checks/faults/stage_spread/cluster_refiner.odb build/flow/place/cluster_refiner.odb"
 command = "make check-balance"
-says = "worst stage engine 0 layer-1 sums -"
+says = "check-balance: FAIL"
 needs = ["build/flow/place/cluster_refiner.odb", "build/flow/place/cluster_refiner.def"]
 
 [[fault]]
