@@ -359,3 +359,23 @@ Units
      - ``control_unit``
      - AHB-Lite slave, registers, weight staging and handshake, counters and their snapshot,
        every crossing
+
+Timing
+------
+
+Every register-to-register path of the core meets 709 ps at the slow corner (SS, 0.63 V, 100 C)
+with 21 ps of setup uncertainty and a 5% derate early and late, 10% on the SRAM macros, whose
+views are typical only. Hold is met at the slow and the fast corner with 8 ps of uncertainty. The
+port budgets are those of the interface document.
+
+An engine stage is the logic between two register banks of one engine, the read from the weight
+and node memories included. The engine has five: the memory read into the multiplier digits and
+the layer-1 constant, the layer-1 partial-product rows, the layer-1 sums, requantization with the
+layer-2 rows, and the sign of the layer-2 sum into the edge-memory write. The worst setup slacks of
+all twenty engine stages lie within 106 ps (15% of the period) of each other. The path from the
+sequencer's issue registers to the memory addresses starts outside the engine, so it is reported
+beside the engine stages but is not one of them.
+
+The registers of the weight word, the shifts, the threshold and slot control drive at most 24
+sinks each. Placement duplicates the registers that synthesis leaves with more, and each copy is
+proved equal to its original.
