@@ -5,12 +5,15 @@ module xprop_tb;
 
   localparam real CORE_HALF_PERIOD = 0.3545;
   localparam real FAB_HALF_PERIOD = 1.4285;
-  localparam int  RESET_FAB_CYCLES = 6;
+  localparam int  RESET_FAB_CYCLES = 10;
   localparam int  RUN_CORE_CYCLES = 600;
   localparam int  READ_WAIT_LIMIT = 32;
 
   // Give the two synchronizer flops and the output register their edges before judging
   localparam int  SETTLE_EDGES = 3;
+  // The slave remembers a transfer taken in the reset's tail for three cycles, so its outputs settle
+  // three edges after its synchronized reset, from the sixth fab_clk edge of a power-up reset.
+  localparam int  FAB_SETTLE_EDGES = 6;
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -114,7 +117,7 @@ module xprop_tb;
 
   // Check the fab_clk outputs in the same way
   always @(negedge fab_clk) begin
-    if (fab_edges >= SETTLE_EDGES && !finished) begin
+    if (fab_edges >= FAB_SETTLE_EDGES && !finished) begin
       bit in_reset;
       in_reset = fab_release_edge < 0;
       sample("hreadyout", hreadyout, in_reset, 1'b1);
@@ -183,7 +186,8 @@ module xprop_tb;
     // List every output that was checked
     $display("xprop_tb: outputs checked between the edges of their clock up to %0d core_clk cycles after reset",
              RUN_CORE_CYCLES);
-    $display("xprop_tb: cluster_valid, cluster_first, hreadyout and hresp from the third edge in reset");
+    $display("xprop_tb: cluster_valid and cluster_first from the third core_clk edge in reset");
+    $display("xprop_tb: hreadyout and hresp from the sixth fab_clk edge in reset");
     $display("xprop_tb: scan_out not checked, since in functional mode it shows unreset datapath flops");
     $display("xprop_tb: in reset cluster_valid and cluster_first must be 0, hreadyout 1 and hresp 0");
     names = '{"cluster_valid", "cluster_first", "hreadyout", "hresp"};
