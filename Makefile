@@ -157,9 +157,9 @@ include checks/ci.mk
 SIGNOFF_CONFIG := signoff/cluster_refiner.toml
 SIGNOFF_THREADS ?= 8
 STRICT_CHECKS := route-gate equiv
-LISTED_CHECKS := check-placed scan-sim xprop-sim
+LISTED_CHECKS := check-placed check-routed-fanout scan-sim xprop-sim
 
-.PHONY: test early signoff own-checks ci
+.PHONY: test early signoff own-checks check-routed-fanout ci
 
 # Run a project check; its failure passes only while signoff/pending lists the check's key
 listed = $(MAKE) --no-print-directory $(1) || \
@@ -173,6 +173,10 @@ test:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_OUT)/place/cluster_refiner.def \
 	  --out build/signoff/early
+
+# Fanout again after the clock tree and routing, whose repairs may add loads to the copies
+check-routed-fanout:
+	$(MAKE) --no-print-directory check-fanout CHECK_DIR=$(FLOW_OUT)/route
 
 # The project's own checks: the gate and the equivalence proof must pass, the target checks pass or are listed
 own-checks: route
