@@ -183,5 +183,5 @@ reason = "counter snapshot and weight read data held by the core until the reque
 
 # Registers that synthesis re-encodes or that placement clones
 [[retimed]]
-registers = ["g_engine[*].u_engine.output_round", "g_engine[*].u_engine.shift2_local", "u_merge.node_a_hot", "u_merge.node_b_hot", "u_builder.form_index", "u_sequencer.lead"]
-reason = "synthesis re-encodes the rounding row, the one-hot node selects, the builder's word index and the sequencer's start delay, and placement clones the shift copies; the equivalence tool proves the routed netlist equal to the RTL with the clones merged (make equiv)"
+registers = ["g_engine[*].u_engine.output_round", "g_engine[*].u_engine.shift2_local", "g_engine[*].u_engine.slot_index", "u_merge.node_a_hot", "u_merge.node_b_hot", "u_builder.form_index", "u_builder.mask_index", "u_sequencer.lead", "u_loader.u_timer.slot_index", "u_loader.u_timer.slot_start", "u_loader.u_timer.nodes_s3"]
+reason = "synthesis re-encodes the rounding row, the one-hot node selects, the builder's word indices and the sequencer's start delay and merges the engines' slot index copies, and placement clones the shift copies and the slot registers; the equivalence tool proves the routed netlist equal to the RTL with the clones merged (make equiv)"
