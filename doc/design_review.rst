@@ -33,7 +33,7 @@ were handled in the same way.
      - Serious
      - Status crosses as levels through synchronizers that reset to busy. Accesses that need the
        core get ERROR while it is not ready, and a request under way ends with ERROR.
-     - ``+test=access``, ``+test=core_reset``
+     - ``+test=registers``, ``+test=core_reset``
    * - DR-4
      - With two engines the system sends events 634 and 635 cycles apart in turn. A whole-cycle
        slot rejected every event from the third on, and a reset length of 423 cycles was too
@@ -48,13 +48,13 @@ were handled in the same way.
        after pair issue had started with one node.
      - Serious
      - Pair issue starts four cycles after the slot start, which covers the loader's pipeline.
-     - ``+test=limits``
+     - ``+test=overflow``
    * - DR-6
      - A legal weight set accepts exactly the 376 pairs with p mod 3 = 0, which all go to engine 0,
        but an edge memory held only 256 edges, below the merge unit's 384.
      - Serious
      - Two 12-bit edges per 32-bit word, so each engine holds 512 edges.
-     - ``+test=limits``
+     - ``+test=overflow``
    * - DR-7
      - Three weight memories, each 46.8 um tall and only mirrorable, need 140 um of height before
        channels in horizontal lanes, against an outline of 150 to 163 um.
@@ -81,13 +81,13 @@ were handled in the same way.
        taken, so one ring got parts of two words.
      - Minor
      - Staging writes and commits wait while a request is outstanding.
-     - ``+test=access``
+     - ``+test=registers``
    * - DR-11
      - With a shift of 20, the rounding constant overflowed 20 bits and a zero sum gave -1.
      - Minor
      - Shifts are 4-bit fields (0 to 15), which cover every sum and keep the rounding constant in
        range.
-     - ``+test=arith``
+     - ``+test=arithmetic``
    * - DR-12
      - The word that came with an ignored early ``node_sof`` was counted into the current event.
      - Minor

@@ -186,7 +186,7 @@ Node input
 ----------
 
 The node input has no back pressure. The upstream sends one event per slot, where a slot lasts
-``SLOT_LENGTH / 2`` cycles of ``core_clk`` (423 cycles at reset with three engines). With an odd
+``SLOT_LENGTH / 2`` cycles of ``core_clk`` (423 cycles at reset with three or four engines). With an odd
 ``SLOT_LENGTH`` the slots are short and long in turn. The slot rules are given in the
 specification, section "Slot timing".
 
@@ -232,7 +232,7 @@ Every taken event, and every empty event while the core is running, leaves as on
 specification, section "Cluster words".
 
 Word 0 of an event is on the pins exactly ``2 x SLOT_LENGTH`` cycles after the cycle in which its
-``node_sof`` was 1 at the pins (1,692 cycles at reset with three engines, 2,538 with two). For an
+``node_sof`` was 1 at the pins (1,692 cycles at reset with three or four engines, 2,538 with two). For an
 empty event the same count runs from the slot start at which ``node_sof`` was missing. A re-phase
 that lengthens one of the four slots that the event spends in S0 to S3 adds one cycle. In steady
 operation, word 0 of an event therefore leaves in the cycle in which the ``node_sof`` of the event
