@@ -200,23 +200,76 @@ South        ``core_clk``, ``core_rst_n``, ``scan_en``,         x 177.41 to 199.
 Power grid
 ----------
 
-=========== ======== ============ ========== =====================================
-Layer       Width    Pitch (um)   Direction  Use
-=========== ======== ============ ========== =====================================
-M1, M2      0.018    Rows         Across     Rails on the cell rows
-M5          0.12     10.8         Up         Core straps
-M5          0.12     5.4          Up         Macro grid over each SRAM
-M6          0.288    10.8         Across     Core straps
-M7          0.544    21.6         Up         Core straps
-M8          1.6      21.6         Across     Supply only
-M9          1.6      21.6         Up         Supply only, block pins
-=========== ======== ============ ========== =====================================
+The grid is sized for the power that sign-off counts at the typical corner, 180.4 mW at 0.7 V, or
+258 mA on each rail. The 20 SRAMs draw 156.9 mW of it, which is their Liberty power plus the 4 mW
+or 2 mW per macro that the specification gives for IR analysis. The standard cells draw the other
+23.5 mW. The specification allows a static drop of 2% per rail (14 mV), and the grid is designed
+for 1.5% (10.5 mV).
 
-Each of the 20 SRAMs gets its own grid of M5 straps, joined by vias to its M4 supply pins and to
-the core's M6 straps. The core straps stop 1 um from each macro, inside the 2 um of cut rows,
-because a flipped macro sits off the row grid and the first row beyond it would otherwise reach no
-strap. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um and 0.114 um, because
-the default via arrays break the spacing rules of those cut layers.
+Sign-off feeds each rail over its block pins on M9. Every M9 strap is a pin over its whole length,
+so M9 is an ideal supply, and the drop builds up from M8 down to the cells' rails and the SRAMs'
+M4 supply pins. The loads differ in current density by a factor of 30, as the table shows.
+
+======================== ========== =========== ================
+Load                     Power (mW) Area (um2)  Density (mA/um2)
+======================== ========== =========== ================
+``fakeregfile_128x64``   9.72       281         0.049
+``fakeram7_256x32``      5.92       351         0.024
+``fakeram7_64x256``      7.94       1,556       0.007
+Busiest cell window      0.14       117         0.0017
+======================== ========== =========== ================
+
+The cell window is 10.8 um square. A strap of width w on a metal of sheet resistance R that feeds a
+strip P wide, from feeds F apart on the layer above, drops J P F\ :sup:`2` R / 8w at its middle for
+a current density J. Sign-off takes 0.463 ohm per square on M5, 0.38 on M6 and 0.401 on M7 to M9.
+The register file is therefore the load that sets the pitches over the macros, and the table gives
+each layer's share of its drop by that rule.
+
+=========== ======== ============ ========== ================================ ===============
+Layer       Width    Pitch (um)   Direction  Use                              Drop (mV)
+=========== ======== ============ ========== ================================ ===============
+M1, M2      0.018    Rows         Across     Rails on the cell rows
+M5          0.12     5.4          Up         Core straps
+M6          0.288    10.8         Across     Core straps
+M7          0.544    10.8         Up         Core straps
+M5          0.312    1.728        Up         Over the register files and      1.2
+                                             edge memories
+M5          0.312    3.456        Up         Over the weight memories
+M6          0.288    8.64         Across     Over every SRAM                  1.3
+M7          0.544    4.32         Up         Over every SRAM                  0.6
+M8          1.6      5.4          Across     Supply only                      0.2
+M9          1.6      5.4          Up         Supply only, block pins          0
+=========== ======== ============ ========== ================================ ===============
+
+Sign-off draws each macro's current from the middle of its M4 supply pins, which are 0.096 um
+strips every 0.768 um across the macro. Over a register file each strip carries 0.32 mA, and the
+nearest M5 strap of its net lies 0.43 um from the middle, which adds about 0.9 mV. With the vias
+the register file's drop comes to about 5 mV. The weight memory draws a seventh of that density, so
+it gets half as many M5 pairs. The M5 and M7 pairs over a macro are centered on it and end at least
+1 um and 0.67 um from its sides, so mirrored copies get the same straps and the pin column stays
+clear. M6 over the macros is the only horizontal layer there for signals, and at a pitch of 4.32 um
+the global route overflowed at the band ends, so it stands at 8.64 um.
+
+The cells' share of the current is small, but it reaches M5 over the thin rails and through the
+stacked vias from M2. At the old pitches (M5 10.8 um, M7 21.6 um) the middle of the die dropped 6
+to 8 mV, most of it along the M6 straps between M7 straps. The M5 and M7 pitches were halved for
+that, so the core pairs now take about 7% of the M5 tracks and 15% of the M7 tracks. M8 and M9
+carry no signals, so their straps stand 1.1 um apart, the widest spacing rule of the two layers.
+
+The rows in the pin channels are 3.34 um wide and hold the root buffers of the SRAM clocks, about
+0.07 mA each. A regular pitch leaves some of these rows fed from one end only, so ``flow/pdn.tcl``
+finds the channels from the placed macros and adds a pair of M5 and of M7 straps down the middle
+of each, and 2.4 um off each macro side that faces a wider space, unless a regular pair runs
+within reach.
+
+The core straps stop 1 um from each macro, inside the 2 um of cut rows, because a flipped macro
+sits off the row grid and the first row beyond it would otherwise reach no strap. The vias from M6
+to M7 and from M8 to M9 use cut pitches of 0.078 um and 0.114 um, because the default via arrays
+break the spacing rules of those cut layers. No supply shape enters the keep-out.
+
+Sign-off measured a drop of 0.72% (5.0 mV) on VDD and 0.88% (6.2 mV) on VSS, both at root buffers
+of the SRAM clocks in the north pin channels. The register files drop 4.9 mV, as derived above, and
+the cells in the middle of the die 2 to 5 mV. The run record *Power grid* gives the runs.
 
 Scan
 ----
