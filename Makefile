@@ -192,7 +192,7 @@ own-checks: route
 
 # The whole sign-off on the routed and merged layout, then the project's own checks
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/cluster_refiner
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/cluster_refiner
 	$(MAKE) --no-print-directory own-checks
 
 # Continuous integration, the README's test command
