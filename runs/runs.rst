@@ -12,7 +12,7 @@ From the first routed run on, the clocks are propagated through the built tree a
 are extracted. WNS and TNS are those of the slow corner and hold that of the fast corner. The
 overflow is that of the flow's own global route, in gcell edges, and DRC counts the router's
 violations. Area and cells leave out fillers too. The record *First routed layout* describes these
-runs.
+runs, and the record *Power grid* the last two.
 
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
@@ -33,4 +33,7 @@ First route                         e3faf94 with      Detailed   not run    not 
 M5 kept off register file pins      e3faf94 with      Routing    +13.1      0          +4.2       0          0       11,112.5     69,950
                                     ee217c4 guard
 Routing and final stages            ee217c4           GDS        +17.3      0          +8.5       0          0       11,236.5     71,002
+Macro M6 straps every 4.32 um       fda465b with      GDS        +22.0      0          +7.6       3          0       11,373.2     71,528
+                                    M6 at 4.32 um
+Power grid from the drop map        fda465b           GDS        +24.4      0          +8.0       0          0       11,374.2     71,525
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
