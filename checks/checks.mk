@@ -24,7 +24,7 @@ check-floorplan check-slvt check-fanout: check-%:
 # Say FAIL also when the timing script stops on an error before its verdict
 check-balance:
 	@mkdir -p $(CHECK_LOG)
-	FLOW_THREADS=$(CHECK_THREADS) $(call layout,checks/balance.tcl,$(CHECK_LOG)/balance.log) || \
+	@FLOW_THREADS=$(CHECK_THREADS) $(call layout,checks/balance.tcl,$(CHECK_LOG)/balance.log) || \
 	  { grep -q "^check-balance: FAIL" $(CHECK_LOG)/balance.log || echo "check-balance: FAIL: stopped on an error"; exit 1; }
 
 # Planted faults, each a damaged copy of the placed design for one check to fail on
