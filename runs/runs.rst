@@ -36,4 +36,5 @@ Routing and final stages            ee217c4           GDS        +17.3      0   
 Macro M6 straps every 4.32 um       fda465b with      GDS        +22.0      0          +7.6       3          0       11,373.2     71,528
                                     M6 at 4.32 um
 Power grid from the drop map        fda465b           GDS        +24.4      0          +8.0       0          0       11,374.2     71,525
+Final sign-off, clean checkout      6288c41           Sign-off   +28.5      0          +7.4       0          0       11,374.2     71,525
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
