@@ -101,5 +101,7 @@ Grid, macros, routing, power and DRC passed. The DRC deck ran on 77 of the die's
 sign-off draws them, and a second draw of 77 others (``--only drc --seed 7``) passed as well. The
 denser grid adds markers only in the via classes that stock grids break too (V4.M5, V5.M6, V6.M7
 and V7.M8 AUX.2), and in no other rule. The timing figures are the flow's own, from extracted
-parasitics. LVS and the sign-off's timing checks were not run on this layout for this record. The
-drop rests on the SRAMs' Liberty power and the specification's macro power, so it is an estimate.
+parasitics. LVS and the sign-off's timing checks were not part of this run. The whole sign-off of
+commit 6288c41 (record *Final sign-off*) ran them on the same routed DEF, byte for byte, and passed
+both, with setup slack +28.5 ps at SS, hold slack +7.4 ps at FF and the same IR figures. The drop
+rests on the SRAMs' Liberty power and the specification's macro power, so it is an estimate.
