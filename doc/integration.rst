@@ -43,9 +43,9 @@ macros. The LEF gives the outline.
 Supply pins
 -----------
 
-The block has one supply, VDD and VSS. Both have their pins on M9 as 11 vertical straps each,
-1.6 um wide at a pitch of 21.6 um, from y = 2.151 um to 153.369 um. The two straps of each net
-over the keep-out's columns start at y = 31 um instead, above the keep-out.
+The block has one supply, VDD and VSS. Both have their pins on M9 as vertical straps over their
+whole length, 42 for VDD and 43 for VSS, 1.6 um wide at a pitch of 5.4 um for each net. The straps
+over the keep-out's columns start above the keep-out.
 
 ===== ============================== ===================== ==================
 Net   First strap, x (um)            Pitch (um)            Straps
@@ -186,20 +186,20 @@ IR drop
 The specification limits the static IR drop to 2% per rail. The block and the top share that
 limit, because their drops add. The sign-off's IR check feeds each rail over the block's M9 pins,
 so it measures the block's own drop, and the rest of the 2% is left for your grid from the bumps
-to those pins. The sign-off of the routed design measured the drop at the typical corner (0.7 V)
-with the workload's activity, at 132.4 mW in all.
+to those pins. The final sign-off of the routed design measured the drop at the typical corner
+(0.7 V) with the workload's activity, at 180.4 mW in all.
 
 ===== ======= ====================== ====================
 Rail  Limit   Block's drop           Left for the top
 ===== ======= ====================== ====================
-VDD   2%      8.13% (56.9 mV)        None
-VSS   2%      7.93% (55.5 mV)        None
+VDD   2%      0.72% (5.0 mV)         1.28%
+VSS   2%      0.88% (6.2 mV)         1.12%
 ===== ======= ====================== ====================
 
-The block alone is thus over the limit, and nothing is left for the top until its grid carries
-more. The worst drop lies at the supply pins of the node register files of the south engines. In
-the sign-off's power each node register file draws 7.7 mW and each edge memory 3.9 mW, against
-the 2 mW that the specification assumes for IR, and the 20 SRAMs draw 108.9 mW of the total.
+The worst drop lies at the SRAM clock buffers in the north pin channels. The figures are
+estimates, because the SRAMs have typical views only. In the sign-off's power the 20 SRAMs draw
+156.9 mW, their Liberty power plus the 4 mW or 2 mW per macro that the specification assumes for
+IR, so the share left for the top is on the safe side.
 
 Checks
 ------
