@@ -66,12 +66,18 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Throughput and latency of a full event
+# Throughput and latency of a full event, one pair per engine per cycle with four engines
 [[goal]]
 figure = "bench_pair_cycles"
-max = 376
+max = 282
 
 [[goal]]
 figure = "bench_event_latency_cycles"
 min = 1692
 max = 1692
+
+# Outline frozen with the RTL: 233.28 x 155.52 um, 3:2, from 64% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 36279.0
+max = 36280.5
