@@ -24,10 +24,9 @@
     "rtl/engine_carry_save.sv",
     "rtl/engine_carry_save_tree.sv",
     "rtl/engine_hidden_partial.sv",
-    "rtl/engine_hidden_sum.sv",
+    "rtl/engine_row_sum.sv",
     "rtl/engine_quantize.sv",
     "rtl/engine_output_partial.sv",
-    "rtl/engine_output_sum.sv",
     "rtl/edge_engine.sv",
     "rtl/merge_unit.sv",
     "rtl/cluster_builder.sv",

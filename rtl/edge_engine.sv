@@ -228,7 +228,9 @@ module edge_engine
   logic [3:0][9:0]  late_triples;
 
   for (genvar h = 0; h < 4; h++) begin : g_sum
-    engine_hidden_sum #(
+    engine_row_sum #(
+      .ROWS         (17),
+      .WIDTH        (20),
       .EARLY_LEVELS (HIDDEN_LEVELS)
     ) u_sum (
       .partial_rows (early_rows[h]),
@@ -281,7 +283,9 @@ module edge_engine
   logic [23:0] output_sum;
   logic        accept;
 
-  engine_output_sum #(
+  engine_row_sum #(
+    .ROWS         (13),
+    .WIDTH        (24),
     .EARLY_LEVELS (OUTPUT_LEVELS)
   ) u_sum (
     .partial_rows (final_rows),

@@ -1,12 +1,12 @@
-// Layer-2 sum of one pair
-module engine_output_sum #(
-  parameter int EARLY_LEVELS = 2
+// Sum of the remaining carry-save rows
+module engine_row_sum #(
+  parameter int ROWS = 17,
+  parameter int WIDTH = 20,
+  parameter int EARLY_LEVELS = 4
 ) (
-  input  logic [12:0][23:0] partial_rows,
-  output logic [23:0]       sum
+  input  logic [ROWS-1:0][WIDTH-1:0] partial_rows,
+  output logic [WIDTH-1:0]           sum
 );
-
-  localparam int ROWS = 13;
 
   function automatic int rows_after(int levels);
     int count;
