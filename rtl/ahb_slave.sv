@@ -2,7 +2,8 @@
 module ahb_slave
   import refiner_pkg::*;
 #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 3,
+  parameter int ISSUE_BITS = count_bits(pair_cycles(NUM_ENGINES))
 ) (
   input  logic                          clock,
   input  logic                          reset,
@@ -44,7 +45,7 @@ module ahb_slave
   // held data from the core
   input  logic [NUM_ENGINES-1:0][255:0] weight_read_data,
   input  logic [4:0][15:0]              counter_snapshot,
-  input  logic [9:0]                    issue_snapshot
+  input  logic [ISSUE_BITS-1:0]         issue_snapshot
 );
 
   // word addresses
@@ -166,7 +167,7 @@ module ahb_slave
   logic            capture_snapshot;
   logic [255:0]    readback_word;
   logic [4:0][15:0] counters;
-  logic [9:0]      issue_count;
+  logic [ISSUE_BITS-1:0] issue_count;
 
   // Take an address phase whenever the bus is ready, also while the reset synchronizer still
   // holds the slave in reset: a transfer in the first cycle after the pin rises then waits.
@@ -477,14 +478,30 @@ module ahb_slave
   // counter registers
   assign capture_snapshot = complete_request && !request_commit && !request_readback;
 
+  // Keep no copy of a counter that the core does not build
+  localparam bit ENGINE_DROPS = engine_drops_possible(NUM_ENGINES);
+  localparam int COPY_BITS = ISSUE_BITS + 16 * (ENGINE_DROPS ? 5 : 4);
+
+  logic [COPY_BITS-1:0] copy_data;
+  logic [COPY_BITS-1:0] copy_value;
+
+  if (ENGINE_DROPS) begin : g_engine_drops
+    assign copy_data = {issue_snapshot, counter_snapshot};
+    assign {issue_count, counters} = copy_value;
+  end else begin : g_no_engine_drops
+    assign copy_data = {issue_snapshot, counter_snapshot[4], counter_snapshot[2:0]};
+    assign {issue_count, counters[4], counters[2:0]} = copy_value;
+    assign counters[3] = '0;
+  end
+
   gated_register #(
-    .WIDTH (90)
+    .WIDTH (COPY_BITS)
   ) u_counters (
     .clock       (clock),
     .scan_enable (scan_enable),
     .enable      (reset || capture_snapshot),
-    .data        (reset ? 90'd0 : {issue_snapshot, counter_snapshot}),
-    .value       ({issue_count, counters})
+    .data        (reset ? '0 : copy_data),
+    .value       (copy_value)
   );
 
   // read data
@@ -507,7 +524,7 @@ module ahb_slave
         end
       end
     end else if (is_issue_cycles) begin
-      read_value = {22'd0, issue_count};
+      read_value = 32'(issue_count);
     end else if (is_build) begin
       read_value = BUILD_VALUE;
     end else if (is_staging) begin

@@ -1,5 +1,7 @@
 // Cluster refiner top
-module cluster_refiner #(
+module cluster_refiner
+  import refiner_pkg::*;
+#(
   parameter int NUM_ENGINES = 4
 ) (
   input  logic        core_clk,
@@ -30,6 +32,11 @@ module cluster_refiner #(
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out
 );
+
+  // Count widths of the built size
+  localparam int EDGE_BITS = count_bits(engine_edges_max(NUM_ENGINES));
+  localparam int DROP_BITS = count_bits(event_edges_max(NUM_ENGINES) - MERGE_LIMIT);
+  localparam int ISSUE_BITS = count_bits(pair_cycles(NUM_ENGINES));
 
   // core reset and configuration
   logic                      core_reset;
@@ -66,9 +73,9 @@ module cluster_refiner #(
   logic                      sync_error;
   logic                      node_drop;
   logic [NUM_ENGINES-1:0]    engine_edge_drop;
-  logic [10:0]               merge_edge_drops;
+  logic [DROP_BITS-1:0]      merge_edge_drops;
   logic                      merge_edge_drops_valid;
-  logic [9:0]                issue_cycles;
+  logic [ISSUE_BITS-1:0]     issue_cycles;
 
   // pair issue
   logic [NUM_ENGINES-1:0]    issue_valid;
@@ -78,7 +85,7 @@ module cluster_refiner #(
   logic                      issue_parity;
 
   // edge lists
-  logic [NUM_ENGINES-1:0][9:0]  edge_count;
+  logic [NUM_ENGINES-1:0][EDGE_BITS-1:0] edge_count;
   logic [NUM_ENGINES-1:0]       edge_read;
   logic [NUM_ENGINES-1:0][7:0]  edge_read_address;
   logic [NUM_ENGINES-1:0][31:0] edge_read_data;

@@ -1,6 +1,10 @@
 // Control unit, core side
-module control_core #(
-  parameter int NUM_ENGINES = 3
+module control_core
+  import refiner_pkg::*;
+#(
+  parameter int NUM_ENGINES = 3,
+  parameter int DROP_BITS = count_bits(event_edges_max(NUM_ENGINES) - MERGE_LIMIT),
+  parameter int ISSUE_BITS = count_bits(pair_cycles(NUM_ENGINES))
 ) (
   input  logic                   clock,
   input  logic                   reset,
@@ -35,14 +39,17 @@ module control_core #(
   input  logic                   sync_error,
   input  logic                   node_drop,
   input  logic [NUM_ENGINES-1:0] engine_edge_drop,
-  input  logic [10:0]            merge_edge_drops,
+  input  logic [DROP_BITS-1:0]   merge_edge_drops,
   input  logic                   merge_edge_drops_valid,
-  input  logic [9:0]             issue_cycles,
+  input  logic [ISSUE_BITS-1:0]  issue_cycles,
 
   // counter snapshot, held until the next snapshot
   output logic [4:0][15:0]       counter_snapshot,
-  output logic [9:0]             issue_snapshot
+  output logic [ISSUE_BITS-1:0]  issue_snapshot
 );
+
+  localparam bit ENGINE_DROPS = engine_drops_possible(NUM_ENGINES);
+  localparam int SNAPSHOT_BITS = ISSUE_BITS + 16 * (ENGINE_DROPS ? 5 : 4);
 
   logic            weight_access;
   logic            start;
@@ -51,11 +58,11 @@ module control_core #(
   logic            events_step;
   logic            sync_errors_step;
   logic            node_drops_step;
-  logic [2:0]      engine_drops_now;
-  logic [2:0]      engine_drops;
-  logic [10:0]     merge_drops;
-  logic [9:0]      issue_value;
+  logic [DROP_BITS-1:0] merge_drops;
+  logic [ISSUE_BITS-1:0] issue_value;
   logic [4:0][15:0] counts;
+  logic [SNAPSHOT_BITS-1:0] snapshot_data;
+  logic [SNAPSHOT_BITS-1:0] snapshot_value;
 
   // Report ready from a register, so that the idle to armed change cannot glitch into the
   // synchronizer on the fab side.
@@ -110,24 +117,14 @@ module control_core #(
       events_step <= 1'b0;
       sync_errors_step <= 1'b0;
       node_drops_step <= 1'b0;
-      engine_drops <= 3'd0;
-      merge_drops <= 11'd0;
+      merge_drops <= '0;
     end else begin
       events_step <= event_taken;
       sync_errors_step <= sync_error;
       node_drops_step <= node_drop;
-      engine_drops <= engine_drops_now;
-      merge_drops <= merge_edge_drops_valid ? merge_edge_drops : 11'd0;
+      merge_drops <= merge_edge_drops_valid ? merge_edge_drops : '0;
     end
     issue_value <= issue_cycles;
-  end
-
-  // sum the engine drops of one cycle
-  always_comb begin
-    engine_drops_now = 3'd0;
-    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-      engine_drops_now = engine_drops_now + 3'(engine_edge_drop[engine]);
-    end
   end
 
   // counters
@@ -161,19 +158,50 @@ module control_core #(
     .count (counts[2])
   );
 
-  saturating_counter #(
-    .WIDTH      (16),
-    .STEP_WIDTH (3)
-  ) u_engine_edge_drops (
-    .clock (clock),
-    .reset (reset),
-    .step  (engine_drops),
-    .count (counts[3])
-  );
+  // Count engine edge drops only where an engine can be given more pairs than its edge memory
+  // holds. Otherwise the counter reads 0 and is not built.
+  if (ENGINE_DROPS) begin : g_engine_drops
+    logic [2:0] engine_drops_now;
+    logic [2:0] engine_drops;
+
+    // sum the engine drops of one cycle
+    always_comb begin
+      engine_drops_now = 3'd0;
+      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+        engine_drops_now = engine_drops_now + 3'(engine_edge_drop[engine]);
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        engine_drops <= 3'd0;
+      end else begin
+        engine_drops <= engine_drops_now;
+      end
+    end
+
+    saturating_counter #(
+      .WIDTH      (16),
+      .STEP_WIDTH (3)
+    ) u_engine_edge_drops (
+      .clock (clock),
+      .reset (reset),
+      .step  (engine_drops),
+      .count (counts[3])
+    );
+
+    assign snapshot_data = {issue_value, counts};
+    assign {issue_snapshot, counter_snapshot} = snapshot_value;
+  end else begin : g_no_engine_drops
+    assign counts[3] = '0;
+    assign snapshot_data = {issue_value, counts[4], counts[2:0]};
+    assign {issue_snapshot, counter_snapshot[4], counter_snapshot[2:0]} = snapshot_value;
+    assign counter_snapshot[3] = '0;
+  end
 
   saturating_counter #(
     .WIDTH      (16),
-    .STEP_WIDTH (11)
+    .STEP_WIDTH (DROP_BITS)
   ) u_merge_edge_drops (
     .clock (clock),
     .reset (reset),
@@ -184,13 +212,13 @@ module control_core #(
   // Take every counter and the issue cycles in one cycle. The snapshot is not reset, because
   // the fab side may still be copying it when a core reset comes.
   gated_register #(
-    .WIDTH (90)
+    .WIDTH (SNAPSHOT_BITS)
   ) u_snapshot (
     .clock       (clock),
     .scan_enable (scan_enable),
     .enable      (snapshot_load),
-    .data        ({issue_value, counts}),
-    .value       ({issue_snapshot, counter_snapshot})
+    .data        (snapshot_data),
+    .value       (snapshot_value)
   );
 
   // weight accesses only while idle, one at a time

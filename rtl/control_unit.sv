@@ -1,6 +1,10 @@
 // Control unit
-module control_unit #(
-  parameter int NUM_ENGINES = 3
+module control_unit
+  import refiner_pkg::*;
+#(
+  parameter int NUM_ENGINES = 3,
+  parameter int DROP_BITS = count_bits(event_edges_max(NUM_ENGINES) - MERGE_LIMIT),
+  parameter int ISSUE_BITS = count_bits(pair_cycles(NUM_ENGINES))
 ) (
   input  logic                          core_clk,
   input  logic                          core_rst_n,
@@ -36,9 +40,9 @@ module control_unit #(
   input  logic                          sync_error,
   input  logic                          node_drop,
   input  logic [NUM_ENGINES-1:0]        engine_edge_drop,
-  input  logic [10:0]                   merge_edge_drops,
+  input  logic [DROP_BITS-1:0]          merge_edge_drops,
   input  logic                          merge_edge_drops_valid,
-  input  logic [9:0]                    issue_cycles,
+  input  logic [ISSUE_BITS-1:0]         issue_cycles,
 
   // weight access
   output logic                          weight_write,
@@ -72,7 +76,7 @@ module control_unit #(
   logic                 acknowledge;
   logic                 core_ready;
   logic [4:0][15:0]     counter_snapshot;
-  logic [9:0]           issue_snapshot;
+  logic [ISSUE_BITS-1:0] issue_snapshot;
 
   // resets
   reset_sync u_core_reset (

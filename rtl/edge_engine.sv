@@ -2,7 +2,8 @@
 module edge_engine
   import refiner_pkg::*;
 #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 3,
+  parameter int EDGE_BITS = count_bits(engine_edges_max(NUM_ENGINES))
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -19,7 +20,7 @@ module edge_engine
   input  logic         node_write,
   input  logic [6:0]   node_address,
   input  logic [27:0]  node_word,
-  output logic [9:0]   edge_count,
+  output logic [EDGE_BITS-1:0] edge_count,
   output logic         edge_drop,
   input  logic         edge_read,
   input  logic [7:0]   edge_read_address,
@@ -295,16 +296,16 @@ module edge_engine
   assign accept = pair_valid[5] & (accept_all | ~output_sum[23]);
 
   // edge count and write position
-  logic [9:0]  write_count;
-  logic        last_store;
-  logic [9:0]  stored;
-  logic        full;
-  logic        store;
-  logic [11:0] edge_word;
-  logic [11:0] even_edge;
+  logic [EDGE_BITS-1:0] write_count;
+  logic                 last_store;
+  logic [EDGE_BITS-1:0] stored;
+  logic                 full;
+  logic                 store;
+  logic [11:0]          edge_word;
+  logic [11:0]          even_edge;
 
-  if (pair_cycles(NUM_ENGINES) > ENGINE_EDGE_LIMIT) begin : g_drop
-    assign full = stored[9];
+  if (engine_drops_possible(NUM_ENGINES)) begin : g_drop
+    assign full = stored[EDGE_BITS-1];
 
     // Count each accepted pair past the edge limit
     always_ff @(posedge clk) begin
@@ -324,7 +325,7 @@ module edge_engine
 
   // The count takes each store one cycle late, so that the late accept drives one register and the
   // write enables. The edges stored so far are the count plus the store of the last cycle.
-  assign stored = write_count + 10'(last_store);
+  assign stored = write_count + EDGE_BITS'(last_store);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -367,7 +368,7 @@ module edge_engine
     assign writing = pair_valid[5] & (pair_parity[5] == 1'(memory));
     assign reading = edge_read & (slot_index[0] == 1'(memory));
     assign write_enable = writing & store;
-    assign address = writing ? stored[8:1] : edge_read_address;
+    assign address = writing ? 8'(stored >> 1) : edge_read_address;
 
     sram_edges u_edges (
       .clk        (clk),

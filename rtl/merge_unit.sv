@@ -2,23 +2,27 @@
 module merge_unit
   import refiner_pkg::*;
 #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 3,
+  parameter int EDGE_BITS = count_bits(engine_edges_max(NUM_ENGINES)),
+  parameter int DROP_BITS = count_bits(event_edges_max(NUM_ENGINES) - MERGE_LIMIT)
 ) (
   input  logic                         clk,
   input  logic                         reset,
   input  logic                         scan_en,
   input  logic                         slot_start,
   input  logic [4:0]                   stage_valid,
-  input  logic [NUM_ENGINES-1:0][9:0]  edge_count,
+  input  logic [NUM_ENGINES-1:0][EDGE_BITS-1:0] edge_count,
   output logic [NUM_ENGINES-1:0]       edge_read,
   output logic [NUM_ENGINES-1:0][7:0]  edge_read_address,
   input  logic [NUM_ENGINES-1:0][31:0] edge_read_data,
-  output logic [10:0]                  edge_drops,
+  output logic [DROP_BITS-1:0]         edge_drops,
   output logic                         edge_drops_valid,
   output logic [47:0][5:0]             labels
 );
 
   localparam int ENGINE_BITS = (NUM_ENGINES > 2) ? 2 : 1;
+  localparam int AHEAD_BITS = count_bits(engine_edges_max(NUM_ENGINES) + 1);
+  localparam int TOTAL_BITS = count_bits(event_edges_max(NUM_ENGINES));
 
   // slot start delays
   logic start_delayed;
@@ -27,13 +31,13 @@ module merge_unit
   logic drops_due;
 
   // edge counts, held beside the schedule
-  logic [NUM_ENGINES-1:0][9:0] count_held;
+  logic [NUM_ENGINES-1:0][EDGE_BITS-1:0] count_held;
 
   // round-robin schedule
   logic                   schedule_valid;
   logic [ENGINE_BITS-1:0] schedule_engine;
   logic [8:0]             schedule_round;
-  logic [9:0]             round_ahead;
+  logic [AHEAD_BITS-1:0]  round_ahead;
   logic [8:0]             schedule_total;
   logic [NUM_ENGINES-1:0] active_now;
   logic [NUM_ENGINES-1:0] active_next;
@@ -56,7 +60,7 @@ module merge_unit
   logic                   next_valid;
   logic [ENGINE_BITS-1:0] next_engine;
   logic [8:0]             next_round;
-  logic [9:0]             next_ahead;
+  logic [AHEAD_BITS-1:0]  next_ahead;
   logic [8:0]             next_total;
   logic [NUM_ENGINES-1:0] next_now;
   logic [NUM_ENGINES-1:0] next_next;
@@ -84,8 +88,8 @@ module merge_unit
   logic             snapshot_clock;
 
   // edge drops
-  logic [11:0] edge_sum;
-  logic [11:0] edge_total;
+  logic [TOTAL_BITS-1:0] edge_sum;
+  logic [TOTAL_BITS-1:0] edge_total;
 
   // Delay the slot start to the cycles in which the held edge counts are valid
   always_ff @(posedge clk) begin
@@ -114,9 +118,9 @@ module merge_unit
     start_found = 1'b0;
     start_engine = '0;
     for (int k = NUM_ENGINES - 1; k >= 0; k--) begin
-      start_now[k] = (count_held[k] != 10'd0);
-      start_next[k] = (count_held[k][9:1] != 9'd0);
-      start_ahead[k] = (count_held[k] > 10'd2);
+      start_now[k] = (count_held[k] != '0);
+      start_next[k] = (count_held[k][EDGE_BITS-1:1] != '0);
+      start_ahead[k] = (count_held[k] > EDGE_BITS'(2));
       if (start_now[k]) begin
         start_found = 1'b1;
         start_engine = ENGINE_BITS'(k);
@@ -149,7 +153,7 @@ module merge_unit
     wrap_found = 1'b0;
     wrap_engine = '0;
     for (int k = NUM_ENGINES - 1; k >= 0; k--) begin
-      ahead_active[k] = (count_held[k] > round_ahead);
+      ahead_active[k] = (AHEAD_BITS'(count_held[k]) > round_ahead);
       if (active_now[k] && (ENGINE_BITS'(k) > schedule_engine)) begin
         later_found = 1'b1;
         later_engine = ENGINE_BITS'(k);
@@ -178,14 +182,14 @@ module merge_unit
         next_valid = 1'b1;
         next_engine = second_later_engine;
         next_round = 9'd0;
-        next_ahead = 10'd2;
+        next_ahead = AHEAD_BITS'(2);
         next_now = start_now;
         next_next = start_next;
       end else begin
         next_valid = second_wrap_found;
         next_engine = second_wrap_engine;
         next_round = 9'd1;
-        next_ahead = 10'd3;
+        next_ahead = AHEAD_BITS'(3);
         next_now = start_next;
         next_next = start_ahead;
       end
@@ -197,7 +201,7 @@ module merge_unit
         next_valid = wrap_found;
         next_engine = wrap_engine;
         next_round = schedule_round + 9'd1;
-        next_ahead = round_ahead + 10'd1;
+        next_ahead = round_ahead + 1'b1;
         next_now = active_next;
         next_next = ahead_active;
       end
@@ -308,17 +312,6 @@ module merge_unit
 
   assign label_low = (label_a < label_b) ? label_a : label_b;
 
-  // Relabel both sets, or restart the table at the slot start
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < MAX_NODES; k++) begin
-      if (slot_start) begin
-        label_table[k] <= 6'(k);
-      end else if ((label_table[k] == label_a) || (label_table[k] == label_b)) begin
-        label_table[k] <= label_low;
-      end
-    end
-  end
-
   // Copy the table to the snapshot at the slot start
   clock_gate u_snapshot_gate (
     .clock       (clk),
@@ -327,8 +320,34 @@ module merge_unit
     .gated_clock (snapshot_clock)
   );
 
-  always_ff @(posedge snapshot_clock) begin
-    snapshot <= label_table;
+  // Relabel both sets, or restart the table at the slot start. An entry only ever takes a lower
+  // label than its own index, so entry k keeps only the bits that hold k, and its upper bits
+  // read 0. Entry 0 always holds label 0 and has no register.
+  for (genvar k = 0; k < MAX_NODES; k++) begin : g_label
+    localparam int BITS = count_bits(k);
+
+    if (BITS > 0) begin : g_entry
+      logic [BITS-1:0] entry;
+      logic [BITS-1:0] entry_snapshot;
+
+      always_ff @(posedge clk) begin
+        if (slot_start) begin
+          entry <= BITS'(k);
+        end else if ((label_table[k] == label_a) || (label_table[k] == label_b)) begin
+          entry <= label_low[BITS-1:0];
+        end
+      end
+
+      always_ff @(posedge snapshot_clock) begin
+        entry_snapshot <= entry;
+      end
+
+      assign label_table[k] = 6'(entry);
+      assign snapshot[k] = 6'(entry_snapshot);
+    end else begin : g_zero
+      assign label_table[k] = '0;
+      assign snapshot[k] = '0;
+    end
   end
 
   assign labels = snapshot;
@@ -337,7 +356,7 @@ module merge_unit
   always_comb begin
     edge_sum = '0;
     for (int k = 0; k < NUM_ENGINES; k++) begin
-      edge_sum = edge_sum + 12'(count_held[k]);
+      edge_sum = edge_sum + TOTAL_BITS'(count_held[k]);
     end
   end
 
@@ -346,7 +365,7 @@ module merge_unit
       edge_total <= edge_sum;
     end
     if (drops_due) begin
-      edge_drops <= (edge_total > 12'(MERGE_LIMIT)) ? 11'(edge_total - 12'(MERGE_LIMIT)) : 11'd0;
+      edge_drops <= (edge_total > TOTAL_BITS'(MERGE_LIMIT)) ? DROP_BITS'(edge_total - TOTAL_BITS'(MERGE_LIMIT)) : '0;
     end
   end
 

@@ -2,7 +2,8 @@
 module pair_sequencer
   import refiner_pkg::*;
 #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 3,
+  parameter int ISSUE_BITS = count_bits(pair_cycles(NUM_ENGINES))
 ) (
   input  logic                         clk,
   input  logic                         reset,
@@ -16,7 +17,7 @@ module pair_sequencer
   output logic [NUM_ENGINES-1:0][5:0]  issue_j,
   output logic [NUM_ENGINES-1:0][5:0]  issue_eta,
   output logic                         issue_parity,
-  output logic [9:0]                   issue_cycles
+  output logic [ISSUE_BITS-1:0]        issue_cycles
 );
 
   // start delay
@@ -141,22 +142,22 @@ module pair_sequencer
   end
 
   // issue cycles of the event
-  logic [9:0] cycle_count;
-  logic       event_active;
+  logic [ISSUE_BITS-1:0] cycle_count;
+  logic                  event_active;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cycle_count <= 10'd0;
+      cycle_count <= '0;
       event_active <= 1'b0;
-      issue_cycles <= 10'd0;
+      issue_cycles <= '0;
     end else if (slot_start) begin
-      cycle_count <= 10'd0;
+      cycle_count <= '0;
       event_active <= stage_valid[1];
       if (event_active) begin
         issue_cycles <= cycle_count;
       end
     end else if (walking && walk_valid[0]) begin
-      cycle_count <= cycle_count + 10'd1;
+      cycle_count <= cycle_count + 1'b1;
     end
   end
 

@@ -26,6 +26,26 @@ package refiner_pkg;
     return (FULL_PAIRS + engines - 1) / engines;
   endfunction
 
+  // Bits that hold every value from 0 to the given maximum
+  function automatic int count_bits(int maximum);
+    return $clog2(maximum + 1);
+  endfunction
+
+  // An engine can be given more pairs of an event than its edge memory holds
+  function automatic bit engine_drops_possible(int engines);
+    return pair_cycles(engines) > ENGINE_EDGE_LIMIT;
+  endfunction
+
+  // Most edges that one engine can store in an event
+  function automatic int engine_edges_max(int engines);
+    return (pair_cycles(engines) < ENGINE_EDGE_LIMIT) ? pair_cycles(engines) : ENGINE_EDGE_LIMIT;
+  endfunction
+
+  // Most edges that the engines together can store in an event
+  function automatic int event_edges_max(int engines);
+    return (FULL_PAIRS < engines * engine_edges_max(engines)) ? FULL_PAIRS : engines * engine_edges_max(engines);
+  endfunction
+
   function automatic int slot_length_reset(int engines);
     return (engines == 2) ? 1269 : 846;
   endfunction
