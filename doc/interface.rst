@@ -445,6 +445,12 @@ The six counters are defined in the specification, section "Counters". They are 
 saturate. The counter registers hold the values of the last snapshot. A core reset clears the
 counters in the core but not these registers, which keep their values until the next snapshot.
 
+Two counter registers have bits that the built size cannot set. With three or four engines no
+engine can be given more pairs than its edge memory holds, so the engine edge-drop counter is not
+built and ``ENGINE_EDGE_DROPS`` always reads 0. ``ISSUE_CYCLES`` holds at most 376 with three or
+four engines, so it is 9 bits wide there and bits 15:9 read 0. With two engines both are built in
+full. The addresses of both registers are the same at every size.
+
 ``SLOT_LENGTH_MIN`` is derived in the specification, section "Minimum slot length". Read it from
 ``BUILD``.
 

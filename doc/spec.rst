@@ -205,8 +205,12 @@ holds two edges. Edge r of the engine in an event is stored in word ``r >> 1``, 
 even r and 23:12 for odd r. An edge is ``{j, i}`` with i in bits 5:0 and j in bits 11:6. Bits
 31:24 are 0. An odd edge is written with the even edge before it, so each accepted pair causes one
 write. An engine stores at most 512 edges an event. With ``ceil(1128 / NUM_ENGINES) <= 512``
-(three or four engines) no engine can exceed that. With two engines, accepted pairs after the
-512th of an engine are dropped and counted as engine edge drops.
+(three or four engines) no engine can exceed that, so the drop logic and the engine edge-drop
+counter are built only with two engines. There, accepted pairs after the 512th of an engine are
+dropped and counted as engine edge drops.
+
+The engine's edge count is only as wide as its largest value needs: 9 bits for the 282 edges an
+engine can store with four engines, and 10 bits for 512 with two.
 
 Merge unit
 ~~~~~~~~~~
@@ -219,7 +223,10 @@ every entry k with ``L[k] == la`` or ``L[k] == lb`` becomes ``lo``. The next edg
 updated table. At the end of S2 the table is copied to the snapshot, from which S3 reads.
 
 With this rule every entry ends as the smallest node index of its connected component, over the
-merged edges.
+merged edges. An entry only ever takes a label at or below its own index, so entry k holds only
+the ``ceil(log2(k + 1))`` bits that can be nonzero, and entry 0 has no register. The upper label
+bits read 0 in the table and the snapshot. The other bits are undefined from a reset until the
+first slot start.
 
 Cluster words
 ~~~~~~~~~~~~~
@@ -302,11 +309,14 @@ All counters are 16 bits, saturate at 65,535, and are cleared by the core reset 
    * - Node drops
      - Node words after the 48th of a taken event
    * - Engine edge drops
-     - Accepted pairs after the 512th of an engine in one event (only with two engines)
+     - Accepted pairs after the 512th of an engine in one event. Built only with two engines,
+       and reads 0 with three or four.
    * - Merge edge drops
      - Edges after the 384th of an event
    * - Issue cycles
-     - Not a count of events: the number of issue cycles of the last event that finished S1
+     - Not a count of events: the number of issue cycles of the last event that finished S1.
+       It is 9 bits wide with three or four engines (at most 376 cycles) and 10 bits with two,
+       and its upper bits read 0.
 
 Reset and clock domains
 -----------------------
