@@ -82,6 +82,20 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 	klayout -zz -r flow/final.py -rd def_path=$(FLOW_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
 	  -rd picture_path=doc/layout.png 2>&1 | tee $(FLOW_OUT)/final/final.log
 
+# Hold buffers of the routed design by path class and stage, from the databases that the clock
+# tree and route stages have built. It builds nothing itself.
+HOLD_CTS_DB ?= $(FLOW_OUT)/cts/cluster_refiner.odb
+HOLD_ROUTE_DB ?= $(FLOW_OUT)/route/cluster_refiner.odb
+HOLD_REPORT ?= $(FLOW_OUT)/reports/hold_buffers.txt
+
+.PHONY: hold-report
+
+hold-report:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	rm -f $(HOLD_REPORT)
+	HOLD_CTS_DB=$(HOLD_CTS_DB) HOLD_ROUTE_DB=$(HOLD_ROUTE_DB) HOLD_REPORT=$(HOLD_REPORT) \
+	  $(call layout,flow/hold_report.tcl,$(HOLD_REPORT:.txt=.log))
+
 # Hand-off views of the routed design, each timing corner in a session of its own, each view read
 # back in a fresh session
 VIEWS_OUT := $(FLOW_OUT)/views
