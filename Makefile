@@ -102,18 +102,29 @@ VIEWS_OUT := $(FLOW_OUT)/views
 VIEWS_WORK := $(FLOW_OUT)/views_work
 VIEWS := $(addprefix $(VIEWS_OUT)/cluster_refiner,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef .sdc)
 VIEWS_CHECKS := $(addprefix $(VIEWS_WORK)/check_,lef.pass spef_ss.pass spef_ff.pass model_ss.pass model_ff.pass)
-views_abstract_inputs := $(FLOW_OUT)/route/cluster_refiner.odb flow/libraries.tcl flow/views_abstract.tcl
-views_ss_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/views_corner.tcl flow/views_timing.tcl
+views_abstract_inputs := $(FLOW_OUT)/route/cluster_refiner.odb flow/libraries.tcl flow/views_abstract.tcl \
+  flow/views_title.tcl
+views_ss_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/views_corner.tcl flow/views_timing.tcl \
+  flow/views_title.tcl
 views_ss_settings := VIEWS_CORNER=ss
 views_ff_inputs := $(views_ss_inputs)
 views_ff_settings := VIEWS_CORNER=ff
 views_sdc_inputs := $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_WORK)/figures_ss.tcl $(VIEWS_WORK)/figures_ff.tcl \
-  $(FLOW_COMMON) flow/views_corner.tcl flow/views_sdc.tcl
+  $(FLOW_COMMON) flow/views_corner.tcl flow/views_sdc.tcl flow/views_title.tcl
 
-.PHONY: views
+.PHONY: views views-commit
 
 views: $(VIEWS) $(VIEWS_CHECKS)
 	@ls -l $(VIEWS)
+
+# Copy the abstract, the models and the constraints into views/ for the commit. The sign-off run
+# compares them with the views just built. GDS, netlist and SPEF stay in the build only.
+VIEWS_COMMITTED := $(addprefix cluster_refiner,.lef _ss.lib _ff.lib .sdc)
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_OUT)/,$(VIEWS_COMMITTED)) views/
+	@echo "views-commit: $(VIEWS_COMMITTED) copied into views/"
 
 $(FLOW_OUT)/stamps/views_abstract.sha256 $(FLOW_OUT)/stamps/views_ss.sha256 \
   $(FLOW_OUT)/stamps/views_ff.sha256: $(FLOW_OUT)/route/cluster_refiner.odb
@@ -204,8 +215,8 @@ own-checks: route
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS or listed"
 
-# The whole sign-off on the routed and merged layout, then the project's own checks
-signoff: final
+# The whole sign-off on the routed and merged layout and the views, then the project's own checks
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/cluster_refiner
 	$(MAKE) --no-print-directory own-checks
 

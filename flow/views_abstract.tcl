@@ -1,6 +1,7 @@
 # Cluster refiner abstract and netlist
 
 source flow/libraries.tcl
+source flow/views_title.tcl
 read_db $::env(FLOW_OUT)/route/cluster_refiner.odb
 set views $::env(FLOW_OUT)/views
 file mkdir $views
@@ -49,6 +50,7 @@ puts "views: die less the keep-out covered on $covered"
 
 # Write the abstract
 write_abstract_lef $views/cluster_refiner.lef
+title_view $views/cluster_refiner.lef lef "Cluster refiner abstract"
 puts "views: cluster_refiner.lef written"
 
 # Write the netlist without taps and fillers

@@ -1,6 +1,7 @@
 # Cluster refiner hand-off constraints
 
 source flow/views_corner.tcl
+source flow/views_title.tcl
 read_physical_views
 read_verilog $views/cluster_refiner.v
 link_design cluster_refiner
@@ -60,4 +61,5 @@ rename set_output_delay_at_pin set_output_delay
 
 # Write the constraints
 write_sdc -no_timestamp $views/cluster_refiner.sdc
+title_view $views/cluster_refiner.sdc sdc "Cluster refiner functional constraints"
 puts "views: cluster_refiner.sdc written"

@@ -1,6 +1,7 @@
 # Cluster refiner timing views
 
 source flow/views_corner.tcl
+source flow/views_title.tcl
 read_db $::env(FLOW_OUT)/route/cluster_refiner.odb
 
 # Extract the corner's parasitics. The platform has one set of rules, so both corners get the
@@ -48,4 +49,5 @@ close $channel
 
 # Write the timing model
 write_timing_model -library_name cluster_refiner_$corner $views/cluster_refiner_$corner.lib
+title_view $views/cluster_refiner_$corner.lib liberty "Cluster refiner [string toupper $corner] timing model"
 puts "views: cluster_refiner_$corner.lib written"

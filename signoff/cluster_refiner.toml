@@ -34,6 +34,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
 
+# Hand-off views, committed by make views-commit
+[[rebuilt]]
+committed = "views/cluster_refiner.lef"
+built = "build/flow/views/cluster_refiner.lef"
+
+[[rebuilt]]
+committed = "views/cluster_refiner_ss.lib"
+built = "build/flow/views/cluster_refiner_ss.lib"
+
+[[rebuilt]]
+committed = "views/cluster_refiner_ff.lib"
+built = "build/flow/views/cluster_refiner_ff.lib"
+
+[[rebuilt]]
+committed = "views/cluster_refiner.sdc"
+built = "build/flow/views/cluster_refiner.sdc"
+
 # Scan ports, and the functional ports in shift mode
 [[timing.port]]
 name = "scan_*"
