@@ -12,6 +12,7 @@ package refiner_model;
   localparam int ENGINE_EDGE_LIMIT = 512;
   localparam int ET_SUM_LIMIT = 4095;
   localparam int COUNTER_LIMIT = 65535;
+  localparam int MAX_PAIRS = MAX_NODES * (MAX_NODES - 1) / 2;
 
   typedef int feature_t[6];
 
@@ -163,6 +164,16 @@ package refiner_model;
     word[23:18] = phi[5:0];
     word[31:24] = count[7:0];
     return word;
+  endfunction
+
+  // Most pairs of one engine in an event
+  function automatic int engine_pair_share(int num_engines);
+    return (MAX_PAIRS + num_engines - 1) / num_engines;
+  endfunction
+
+  // Engine share above its edge memory
+  function automatic bit engine_drops_possible(int num_engines);
+    return engine_pair_share(num_engines) > ENGINE_EDGE_LIMIT;
   endfunction
 
   function automatic int saturate16(longint count);

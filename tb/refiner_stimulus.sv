@@ -504,6 +504,29 @@ package refiner_stimulus;
       return nodes;
     endfunction
 
+    // 48 nodes in ring 41, whose word accepts every pair at shifts of 0 and a threshold of 64 or
+    // below, so that every engine takes its whole share of the 1,128 pairs
+    static function node_list_t all_pairs_event(ref weight_table_t weights);
+      node_list_t nodes;
+      int layer1[4][6];
+      int layer2[4];
+      int bias[4];
+      for (int h = 0; h < 4; h++) begin
+        for (int f = 0; f < 6; f++) begin
+          layer1[h][f] = 0;
+        end
+        layer2[h] = 0;
+        bias[h] = 0;
+      end
+      bias[0] = 64;
+      layer2[0] = 1;
+      weights[41] = make_weight_word(layer1, layer2, bias);
+      for (int k = 0; k < 48; k++) begin
+        nodes.push_back(make_node(700 - 12 * k, 41, 3 + k, k % 8, (k / 6) % 8));
+      end
+      return nodes;
+    endfunction
+
     // Last edge that the merge unit takes, in rounds over the engines, and the number it takes
     static function void last_merged_pair(node_list_t nodes, weight_table_t weights, int shift1, int shift2,
                                           int threshold, int num_engines, output int first, output int second,

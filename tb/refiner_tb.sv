@@ -1208,7 +1208,17 @@ module refiner_tb;
     events.push_back(events[0]);
     events.push_back(stimulus::shower_event(random, 48));
     events.push_back(events[0]);
-    load_weights(ring_words, '{40});
+
+    // Accept every pair of the last event, so that each engine fills its whole share
+    events.push_back(stimulus::all_pairs_event(ring_words));
+    result = stimulus::reference_result(events[events.size() - 1], ring_words, 0, 0, 0, num_engines);
+    stimulus::engine_loads(events[events.size() - 1], ring_words, 0, 0, 0, num_engines, loads);
+    note($sformatf("every pair accepted: %0d accepted pairs, engine loads %0d %0d %0d %0d, %0d engine and %0d merge drops",
+                   result.accepted_edges, loads[0], loads[1], loads[2], loads[3], result.engine_edge_drops,
+                   result.merge_edge_drops));
+    check_engine_share(result, loads);
+
+    load_weights(ring_words, '{40, 41});
     write_slot_length(slot_length_min);
     new_tracker(slot_length_min);
     note($sformatf("full merges at SLOT_LENGTH %0d", slot_length_min));
@@ -1218,7 +1228,48 @@ module refiner_tb;
     wait_until_cycle(stop_cycle - slot_cycles(reg_slot_length, events.size() - 1) + 150);
     stop_core();
     wait_drained("full merges at the minimum slot length");
+    check_unreachable_engine_drops("engine edge drops after the full merges");
     check_counters("counters after the full merges");
+  endtask
+
+  // Check that an event accepting every pair gives each engine exactly its share, and that the
+  // reference drops the accepted pairs past the 512th of an engine
+  function automatic void check_engine_share(event_result result, int loads[4]);
+    int share;
+    int spill;
+    share = engine_pair_share(num_engines);
+    spill = 0;
+    for (int engine = 0; engine < num_engines; engine++) begin
+      if (loads[engine] != share) begin
+        fail($sformatf("every-pair input gives engine %0d %0d accepted pairs, expected %0d", engine, loads[engine], share));
+      end
+      spill += (loads[engine] > ENGINE_EDGE_LIMIT) ? loads[engine] - ENGINE_EDGE_LIMIT : 0;
+    end
+    if (result.engine_edge_drops != spill) begin
+      fail($sformatf("reference drops %0d edges in the engines, expected %0d", result.engine_edge_drops, spill));
+    end
+    if (result.accepted_edges != MAX_PAIRS || result.merge_edge_drops != MAX_PAIRS - spill - MERGE_LIMIT) begin
+      fail($sformatf("every-pair input gives %0d accepted pairs and %0d merge drops", result.accepted_edges,
+                     result.merge_edge_drops));
+    end
+  endfunction
+
+  // Read ENGINE_EDGE_DROPS where no engine share exceeds the edge memory. The register must then
+  // read 0 in every bit, and the reference must expect 0 as well.
+  task automatic check_unreachable_engine_drops(string what);
+    if (engine_drops_possible(num_engines)) begin
+      note($sformatf("%s: an engine takes up to %0d pairs, so ENGINE_EDGE_DROPS can count", what,
+                     engine_pair_share(num_engines)));
+      return;
+    end
+    if (engine_drops_seen != 0) begin
+      fail($sformatf("%s: the reference expects %0d with no engine above %0d pairs", what, engine_drops_seen,
+                     engine_pair_share(num_engines)));
+    end
+    write_register(REG_COUNTER_SNAPSHOT, 32'h1, 0, what);
+    check_register(REG_ENGINE_EDGE_DROPS, 32'h0, what);
+    note($sformatf("%s: ENGINE_EDGE_DROPS reads 0 with no engine above %0d of its %0d edges, %0d merge drops",
+                   what, engine_pair_share(num_engines), ENGINE_EDGE_LIMIT, merge_drops_seen));
   endtask
 
   // ---------------------------------------------------------------------------------------------
