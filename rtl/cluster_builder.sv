@@ -193,9 +193,15 @@ module cluster_builder
     end
   end
 
-  // Write one buffer word behind its own clock gate
+  // Write one buffer word behind its own clock gate. The members of word k are nodes k to 47, so
+  // its count and energy keep only the bits that 48 - k members can set, and bits 31:30 are 0.
   for (genvar k = 0; k < MAX_NODES; k++) begin : g_buffer
-    logic [31:0] entry;
+    localparam int COUNT_BITS = count_bits(MAX_NODES - k);
+    localparam int ENERGY_BITS = count_bits(((MAX_NODES - k) * 1023 < 4095) ? (MAX_NODES - k) * 1023 : 4095);
+
+    logic [ENERGY_BITS-1:0] entry_energy;
+    logic [11:0]            entry_seed;
+    logic [COUNT_BITS-1:0]  entry_count;
 
     clock_gate u_buffer_gate (
       .clock       (clk),
@@ -205,10 +211,12 @@ module cluster_builder
     );
 
     always_ff @(posedge buffer_clock[k]) begin
-      entry <= word_next;
+      entry_energy <= word_next[ENERGY_BITS-1:0];
+      entry_seed <= word_next[23:12];
+      entry_count <= word_next[24 +: COUNT_BITS];
     end
 
-    assign output_buffer[k] = entry;
+    assign output_buffer[k] = {2'b00, 6'(entry_count), entry_seed, 12'(entry_energy)};
   end
 
   // Stream words 0 to 47 from the output start

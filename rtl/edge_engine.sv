@@ -42,12 +42,12 @@ module edge_engine
   logic [3:0]           shift2_local;
   logic [7:0]           threshold_local;
   logic [19:0]          hidden_offset;
-  logic [19:0]          hidden_constant;
+  logic [15:0]          hidden_constant;
   logic [3:0][1:0][3:0] coarse_shift;
   logic [3:0][3:0]      fine_shift;
   logic [3:0][18:7]     overflow_mask;
   logic [23:0]          output_offset;
-  logic [23:0]          output_round;
+  logic [14:0]          output_round;
   logic [23:0]          threshold_scaled;
   logic [23:0]          output_constant;
   logic                 accept_all;
@@ -58,9 +58,10 @@ module edge_engine
     threshold_local <= threshold;
   end
 
-  // Add the layer-1 rounding constant to the row offsets
+  // Add the layer-1 rounding constant to the row offsets. Only the low 16 bits are kept, because
+  // the sum never carries into the offset's top bits, which the hidden units add themselves.
   always_ff @(posedge clk) begin
-    hidden_constant <= hidden_offset + ((shift1_local == 4'd0) ? 20'd0 : (20'd1 << (shift1_local - 4'd1)));
+    hidden_constant <= 16'(hidden_offset) + ((shift1_local == 4'd0) ? 16'd0 : (16'd1 << (shift1_local - 4'd1)));
   end
 
   // Give each hidden unit its own copy of the shift, as two one-hot selects
@@ -76,9 +77,9 @@ module edge_engine
   // two register steps, so that the pair is accepted when the layer-2 sum plus that constant is not
   // negative. A threshold of -128 accepts every pair, as the saturated output is never below it.
   always_ff @(posedge clk) begin
-    output_round <= (shift2_local == 4'd0) ? 24'd0 : (24'd1 << (shift2_local - 4'd1));
+    output_round <= (shift2_local == 4'd0) ? 15'd0 : (15'd1 << (shift2_local - 4'd1));
     threshold_scaled <= {{16{threshold_local[7]}}, threshold_local} << shift2_local;
-    output_constant <= output_round - threshold_scaled + output_offset;
+    output_constant <= 24'(output_round) - threshold_scaled + output_offset;
     accept_all <= (threshold_local == 8'h80);
   end
 
@@ -160,7 +161,7 @@ module edge_engine
   logic [3:0][15:0][4:0] feature_digits;
   logic [3:0][5:0][7:0]  hidden_weights;
   logic [3:0][5:0][9:0]  hidden_triples;
-  logic [3:0][19:0]      hidden_bias;
+  logic [3:0][15:0]      hidden_bias;
 
   for (genvar h = 0; h < 4; h++) begin : g_read
     logic [5:0][9:0] triples;
@@ -191,7 +192,7 @@ module edge_engine
     always_ff @(posedge clk) begin
       hidden_weights[h] <= weight_read_data[48 * h +: 48];
       hidden_triples[h] <= triples;
-      hidden_bias[h] <= hidden_constant + 20'({~bias[7], bias[6:0]});
+      hidden_bias[h] <= hidden_constant + 16'({~bias[7], bias[6:0]});
     end
   end
 

@@ -4,7 +4,8 @@ module engine_carry_save_tree #(
   parameter int                          WIDTH = 16,
   parameter int                          LEVELS = 1,
   parameter bit                          REGISTERED = 1'b0,
-  parameter logic [ROWS-1:0][WIDTH-1:0]  LIVE_IN = '1
+  parameter logic [ROWS-1:0][WIDTH-1:0]  LIVE_IN = '1,
+  parameter logic [ROWS-1:0][WIDTH-1:0]  ONES_IN = '0
 ) (
   input  logic                        clk,
   input  logic [ROWS-1:0][WIDTH-1:0]  rows_in,
@@ -21,31 +22,50 @@ module engine_carry_save_tree #(
     return count;
   endfunction
 
-  // Bits of each row that can be 1 after the levels, the unused rows being 0
-  function automatic logic [ROWS-1:0][WIDTH-1:0] live_bits(int levels);
-    logic [ROWS-1:0][WIDTH-1:0] masks;
-    logic [ROWS-1:0][WIDTH-1:0] next;
+  // Bits of each row that can be 1, or can be 0, after the levels, the unused rows being 0. A sum
+  // bit is fixed only where its three inputs are, and a carry bit where two of them agree.
+  function automatic logic [1:0][ROWS-1:0][WIDTH-1:0] possible_bits(int levels);
+    logic [ROWS-1:0][WIDTH-1:0] ones;
+    logic [ROWS-1:0][WIDTH-1:0] zeros;
+    logic [ROWS-1:0][WIDTH-1:0] next_ones;
+    logic [ROWS-1:0][WIDTH-1:0] next_zeros;
+    logic [WIDTH-1:0]           free;
+    logic [WIDTH-1:0]           parity;
     int                         count;
     int                         groups;
-    masks = LIVE_IN;
+    ones = LIVE_IN;
+    zeros = ~ONES_IN;
     count = ROWS;
     for (int level = 0; level < levels; level++) begin
-      next = '0;
+      next_ones = '0;
+      next_zeros = '1;
       groups = count / 3;
       for (int group = 0; group < groups; group++) begin
-        next[2 * group] = masks[3 * group] | masks[3 * group + 1] | masks[3 * group + 2];
-        next[2 * group + 1] = ((masks[3 * group] & masks[3 * group + 1]) | (masks[3 * group] & masks[3 * group + 2]) | (masks[3 * group + 1] & masks[3 * group + 2])) << 1;
+        free = '0;
+        parity = '0;
+        for (int row = 3 * group; row < 3 * group + 3; row++) begin
+          free = free | (ones[row] & zeros[row]);
+          parity = parity ^ (ones[row] & ~zeros[row]);
+        end
+        next_ones[2 * group] = free | parity;
+        next_zeros[2 * group] = free | ~parity;
+        next_ones[2 * group + 1] = ((ones[3 * group] & ones[3 * group + 1]) | (ones[3 * group] & ones[3 * group + 2]) | (ones[3 * group + 1] & ones[3 * group + 2])) << 1;
+        next_zeros[2 * group + 1] = (((zeros[3 * group] & zeros[3 * group + 1]) | (zeros[3 * group] & zeros[3 * group + 2]) | (zeros[3 * group + 1] & zeros[3 * group + 2])) << 1) | WIDTH'(1);
       end
       for (int rest = 0; rest < count % 3; rest++) begin
-        next[2 * groups + rest] = masks[3 * groups + rest];
+        next_ones[2 * groups + rest] = ones[3 * groups + rest];
+        next_zeros[2 * groups + rest] = zeros[3 * groups + rest];
       end
-      masks = next;
+      ones = next_ones;
+      zeros = next_zeros;
       count = 2 * groups + count % 3;
     end
-    return masks;
+    return {ones, zeros};
   endfunction
 
-  localparam logic [ROWS-1:0][WIDTH-1:0] LIVE = live_bits(LEVELS);
+  localparam logic [1:0][ROWS-1:0][WIDTH-1:0] POSSIBLE = possible_bits(LEVELS);
+  localparam logic [ROWS-1:0][WIDTH-1:0] LIVE = POSSIBLE[1] & POSSIBLE[0];
+  localparam logic [ROWS-1:0][WIDTH-1:0] FIXED = POSSIBLE[1] & ~POSSIBLE[0];
 
   logic [ROWS-1:0][WIDTH-1:0] reduced_rows;
 
@@ -85,7 +105,8 @@ module engine_carry_save_tree #(
   if (REGISTERED) begin : g_registered
     engine_live_register #(
       .WIDTH (ROWS * WIDTH),
-      .LIVE  (LIVE)
+      .LIVE  (LIVE),
+      .FIXED (FIXED)
     ) u_rows (
       .clk      (clk),
       .data_in  (reduced_rows),

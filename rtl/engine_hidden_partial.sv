@@ -6,7 +6,7 @@ module engine_hidden_partial #(
   input  logic [15:0][4:0]  digits,
   input  logic [5:0][7:0]   weights,
   input  logic [5:0][9:0]   triples,
-  input  logic [19:0]       bias_row,
+  input  logic [15:0]       bias_row,
   output logic [16:0][19:0] partial_rows,
   output logic [19:0]       offset
 );
@@ -37,13 +37,20 @@ module engine_hidden_partial #(
     return total;
   endfunction
 
-  assign offset = total_offset();
+  // The bias row is the offset plus a rounding constant below 2^14 plus a bias below 256. The
+  // offset's low bits leave room for both, so the row's top bits are always those of the offset.
+  localparam logic [WIDTH-1:0] OFFSET = total_offset();
+  localparam int BIAS_BITS = 16;
+  localparam logic [WIDTH-1:0] BIAS_FREE = {{(WIDTH - BIAS_BITS){1'b0}}, {BIAS_BITS{1'b1}}};
+  localparam logic [WIDTH-1:0] BIAS_FIXED = OFFSET & ~BIAS_FREE;
+
+  assign offset = OFFSET;
 
   // Bits that can be 1 in each source row, in digit order
   function automatic logic [WIDTH-1:0] source_mask(int source);
     logic [WIDTH-1:0] mask;
     if (source == BIAS_ROW) begin
-      return {WIDTH{1'b1}};
+      return BIAS_FREE | BIAS_FIXED;
     end
     mask = WIDTH'(10'h3ff) << PLACE[source];
     for (int digit = 0; digit < DIGITS; digit++) begin
@@ -60,6 +67,15 @@ module engine_hidden_partial #(
       masks[row] = source_mask(ORDER[row]);
     end
     return masks;
+  endfunction
+
+  // Bits that are always 1: the top bits of the bias row
+  function automatic logic [ROWS-1:0][WIDTH-1:0] initial_ones();
+    logic [ROWS-1:0][WIDTH-1:0] ones;
+    for (int row = 0; row < ROWS; row++) begin
+      ones[row] = (ORDER[row] == BIAS_ROW) ? BIAS_FIXED : '0;
+    end
+    return ones;
   endfunction
 
   // digit rows
@@ -91,7 +107,7 @@ module engine_hidden_partial #(
 
   // bias row, which holds the layer-1 constant as well
   assign source_rows[DIGITS-1:0] = digit_rows;
-  assign source_rows[BIAS_ROW] = bias_row;
+  assign source_rows[BIAS_ROW] = BIAS_FIXED | WIDTH'(bias_row);
 
   for (genvar row = 0; row < ROWS; row++) begin : g_order
     assign initial_rows[row] = source_rows[ORDER[row]];
@@ -103,7 +119,8 @@ module engine_hidden_partial #(
     .WIDTH      (WIDTH),
     .LEVELS     (LEVELS),
     .REGISTERED (1'b1),
-    .LIVE_IN    (initial_masks())
+    .LIVE_IN    (initial_masks()),
+    .ONES_IN    (initial_ones())
   ) u_tree (
     .clk      (clk),
     .rows_in  (initial_rows),

@@ -78,8 +78,8 @@ module merge_unit
   logic [11:0]            select_edge;
 
   // label table
-  logic [47:0]      node_a_hot;
-  logic [47:0]      node_b_hot;
+  logic [46:0]      node_a_hot;
+  logic [47:1]      node_b_hot;
   logic [5:0]       label_a;
   logic [5:0]       label_b;
   logic [5:0]       label_low;
@@ -291,10 +291,13 @@ module merge_unit
 
   assign select_edge = select_odd ? select_word[23:12] : select_word[11:0];
 
-  // Decode both nodes ahead of the table loop
+  // Decode both nodes ahead of the table loop. An edge (a, b) has a < b, so a is never node 47
+  // and b never node 0.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < MAX_NODES; k++) begin
+    for (int k = 0; k < MAX_NODES - 1; k++) begin
       node_a_hot[k] <= select_valid && !slot_start && (select_edge[5:0] == 6'(k));
+    end
+    for (int k = 1; k < MAX_NODES; k++) begin
       node_b_hot[k] <= select_valid && !slot_start && (select_edge[11:6] == 6'(k));
     end
   end
@@ -304,8 +307,10 @@ module merge_unit
   always_comb begin
     label_a = '0;
     label_b = '0;
-    for (int k = 0; k < MAX_NODES; k++) begin
+    for (int k = 0; k < MAX_NODES - 1; k++) begin
       label_a = label_a | (label_table[k] & {6{node_a_hot[k]}});
+    end
+    for (int k = 1; k < MAX_NODES; k++) begin
       label_b = label_b | (label_table[k] & {6{node_b_hot[k]}});
     end
   end
