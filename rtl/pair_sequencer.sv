@@ -37,18 +37,21 @@ module pair_sequencer
     end
   end
 
-  // row bounds of the S1 event
+  // Row bounds of the S1 event. The bound 2n is even, so only its upper bits are held.
   logic [5:0] node_limit;
+  logic [6:1] double_upper;
   logic [6:0] double_limit;
   logic [7:0] triple_limit;
 
   always_ff @(posedge clk) begin
     if (slot_start) begin
       node_limit <= nodes_s1;
-      double_limit <= {nodes_s1, 1'b0};
+      double_upper <= nodes_s1;
       triple_limit <= 8'({nodes_s1, 1'b0}) + 8'(nodes_s1);
     end
   end
+
+  assign double_limit = {double_upper, 1'b0};
 
   // Pad the eta table to 64 entries, so that the read by a six-bit index is defined everywhere.
   logic [63:0][5:0] eta_padded;
