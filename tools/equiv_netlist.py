@@ -73,16 +73,18 @@ def merge_clones(body):
         if parsed:
             cell, name, connections = parsed
             instances[name] = (index, cell, connections)
-            if re.match(r"(BUF|HB\d)", cell) and "A" in connections and "Y" in connections:
-                buffers[connections["Y"]] = connections["A"]
+            if re.match(r"(BUF|HB\d|INV|CKINV)", cell) and "A" in connections and "Y" in connections:
+                buffers[connections["Y"]] = (connections["A"], re.match(r"(INV|CKINV)", cell) is not None)
 
-    # Follow buffers back to the net that feeds them
+    # Follow buffers and inverters back to the net that feeds them, counting the inversions
     def root(net):
         seen = set()
+        inverted = False
         while net in buffers and net not in seen:
             seen.add(net)
-            net = buffers[net]
-        return net
+            net, inverting = buffers[net]
+            inverted ^= inverting
+        return net, inverted
 
     # Check each clone against its original: same cell function, same clock, data and scan enable.
     # The scan input may differ, since the proof holds scan_en at 0.
