@@ -56,7 +56,9 @@ source flow/clock_report.tcl
 write_clock_report $reports/cts_tree.txt
 
 # Repair setup and hold at both corners, then legalize
-repair_timing -setup -setup_margin 5
+# Keep each cone's logic as it is. Rebuilt cones gave a register clone its own feedback, so that
+# it was no longer a plain copy of its original for the equivalence proof.
+repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -70,7 +70,9 @@ puts "route: global route done"
 # Repair timing against the global routes, then route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+# Keep each cone's logic as it is. Rebuilt cones gave a register clone its own feedback, so that
+# it was no longer a plain copy of its original for the equivalence proof.
+repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
