@@ -80,8 +80,10 @@ Hold
 Hold is repaired at the fast corner with the scan enable left free, so that the shift paths from
 each flop's output to the next flop's scan input are repaired too. These paths have no logic, so
 most of the hold buffers sit on scan inputs. The clock tree stage aims at 10 ps of hold slack and
-adds about 6,600 buffers. The routing stage repairs again on global routes, aiming at 5 ps, and adds
-about 1,200 more.
+adds about 6,400 buffers. The routing stage repairs again on global routes, aiming at 5 ps, and adds
+about 1,100 more. ``make hold-report`` counts them by path class and stage, and the run record
+*Hold buffers* gives the figures. Nine in ten serve scan shift paths alone, on links between flops
+under different leaf buffers or clock gates.
 
 Results
 -------
