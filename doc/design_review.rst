@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan of the cluster refiner was reviewed against the requirements before design work began,
-and every finding below was fixed in the plan. The last two rows are cases that came up later and
-were handled in the same way.
+and every finding below was fixed in the plan. DR-15 and DR-16 are cases that came up later and
+were handled in the same way. DR-17 to DR-19 come from a review of the signed-off design after the
+RTL freeze. Their RTL changes were made after the freeze for that review.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +121,32 @@ were handled in the same way.
      - The commit transfer is held in wait states until the core acknowledges, and gets ERROR if
        a core reset cuts it short.
      - ``+test=core_reset``
+   * - DR-17
+     - The two carry-save row sums of an engine (layer 1 and layer 2) are two modules with the same
+       body that differ only in row count and width.
+     - Minor
+     - One module, ``engine_row_sum``, with the row count and width as parameters, serves both.
+     - Synthesis of the change alone gave a netlist byte for byte equal to that of the signed-off
+       RTL. Bench, equivalence of the routed netlist to the new RTL, sign-off of the rebuilt layout
+   * - DR-18
+     - With four engines an engine gets at most 282 pairs of an event, fewer than its 512 edge
+       entries, so the engine edge-drop counter can never count, yet it is built. A search of the
+       RTL, backed by a per-bit record of the bench's nine runs, found about 440 more register
+       bits that never change: bit 9 of the edge and issue counts, the top bits of the merge drop
+       count and edge total, label bits above an entry's own index, output buffer bits that 48 - k
+       members cannot set, node decodes of impossible edges, and constant top bits of the layer-1
+       bias rows, their carry-save registers and the layer-2 rounding constant.
+     - Minor
+     - The drop counter and its snapshot copies are built only where an engine's share of the
+       1,128 pairs can exceed its edge memory, and ``ENGINE_EDGE_DROPS`` keeps its address and
+       reads 0. Every other such bit is now a constant, not a register (14,786 registers in
+       synthesis against 15,123 before the second group). The two always-0 top bits of the
+       ``cluster_data`` output register stay, so that every output bit leaves a register.
+     - ``+test=overflow`` reads ``ENGINE_EDGE_DROPS`` as 0 after full events, bench, equivalence
+   * - DR-19
+     - Hold repair puts about 7,500 buffers into the routed design, most of them on scan shift
+       paths between flops on different clock nets.
+     - Minor
+     - None in the flow for now. The cost is counted by path class and stage (``make
+       hold-report``) and listed in the README as a known weakness.
+     - Run record *Hold buffers*

@@ -2,136 +2,212 @@ Cluster refiner integration
 ===========================
 
 The cluster refiner is handed to the ASIC's top level as a hardened ASAP7 block of
-233.28 x 155.52 um. Its south-east corner holds a 30 x 30 um keep-out for the ASIC's PLL and its
-filter. This guide describes the views that ``make views`` writes from the routed design and what
-your top level must respect to use them. The function is specified in *Cluster refiner
-specification*, the ports in *Cluster refiner interface* and the layout in *Cluster refiner
-floorplan*.
+233.28 x 155.52 um, in release 1.0. Its south-east corner holds a 30 x 30 um keep-out for the
+ASIC's PLL and its filter. This guide describes the views of the block and what your top level must
+respect to use them. The function is specified in *Cluster refiner specification*, the ports and
+registers in *Cluster refiner interface* and the layout in *Cluster refiner floorplan*.
+
+Every figure in this guide belongs to the release run, which is the layout that ``make signoff``
+builds from the release checkout, together with the views made from that layout and the run's
+sign-off report. That run gave SIGNOFF PASS. Figures that rest on the SRAM macros' views are marked
+as estimates, because those views are typical only.
 
 Views
 -----
 
-``make views`` writes the views into ``build/flow/views`` and then reads each of them back. The
-timing views of each corner come from a session of their own, with only that corner's libraries
-loaded and with a copy of the functional constraints that has no ``set_driving_cell`` line. With
-both corners loaded, the FF model would get the SS clock-to-output. With the drivers, the model
-would count the driver of the clock pin into every arc.
+``make views`` writes every view from the routed design into ``build/flow/views/`` and then reads
+all but the GDS back (see `Checks`_). ``make views-commit`` runs ``make views`` and copies the
+abstract, both timing models and the constraints into the repository's ``views/`` folder, where
+they are committed. You can therefore take those four files from a checkout without building. The
+GDS, the netlist and the parasitics stay in ``build/flow/views/``.
 
-===================== ========================== ======= ===================================================
-View                  File                       Size    Content
-===================== ========================== ======= ===================================================
-Layout                ``cluster_refiner.gds``    107 MB  GDS of the final stage, with the cells' layouts
-                                                         merged. The SRAMs are empty cells, which your GDS
-                                                         merge must fill with their own layouts.
-Abstract              ``cluster_refiner.lef``    31 kB   Outline, signal pins, supply pins and obstructions
-Netlist               ``cluster_refiner.v``      15 MB   Routed netlist without taps and fillers
-Timing model, SS      ``cluster_refiner_ss.lib`` 0.5 MB  One cell at 0.63 V and 100 C
-Timing model, FF      ``cluster_refiner_ff.lib`` 0.5 MB  One cell at 0.77 V and 0 C
-Parasitics, SS and FF ``cluster_refiner_*.spef`` 81 MB   Extraction of the routed wires with the platform's
-                                                         rules, for flat timing with the netlist
-Constraints           ``cluster_refiner.sdc``    44 kB   Functional mode, with the port budgets given at
-                                                         the pins
-===================== ========================== ======= ===================================================
+===================== ========================== ====================== ======== ===================================
+View                  File                       Lands in               Size     Content
+===================== ========================== ====================== ======== ===================================
+Layout                ``cluster_refiner.gds``    ``build/flow/views/``  113 MB   GDS of the final stage, with the
+                                                                                 cells' layouts merged. The SRAMs
+                                                                                 are empty cells, which your GDS
+                                                                                 merge must fill with their own
+                                                                                 layouts.
+Abstract              ``cluster_refiner.lef``    ``build/flow/views/``  34 kB    Outline, signal pins, supply pins
+                                                 and ``views/``                  and obstructions
+Netlist               ``cluster_refiner.v``      ``build/flow/views/``  14 MB    Routed netlist without taps and
+                                                                                 fillers
+Timing model, SS      ``cluster_refiner_ss.lib`` ``build/flow/views/``  497 kB   One cell at 0.63 V and 100 C
+                                                 and ``views/``
+Timing model, FF      ``cluster_refiner_ff.lib`` ``build/flow/views/``  502 kB   One cell at 0.77 V and 0 C
+                                                 and ``views/``
+Parasitics, SS and FF ``cluster_refiner_*.spef`` ``build/flow/views/``  79 MB    Extraction of the routed wires with
+                                                                        each     the platform's rules, for flat
+                                                                                 timing with the netlist
+Constraints           ``cluster_refiner.sdc``    ``build/flow/views/``  43 kB    Functional mode, with the port
+                                                 and ``views/``                  budgets given at the pins
+===================== ========================== ====================== ======== ===================================
+
+The sizes are those of the release run's views. The committed files are byte for byte the same.
+
+The timing views of each corner come from a session of their own, with only that corner's
+libraries loaded and with a copy of the functional constraints that has no ``set_driving_cell``
+line. With both corners loaded, the FF model would get the SS clock-to-output. With the drivers,
+the model would count the driver of the clock pin into every arc.
 
 The platform has one set of extraction rules, so both SPEF files hold the same resistance and
 capacitance. They are written at both corners so that each corner's timing reads its own file.
 The models and the constraints cover the functional mode only, in which ``scan_en`` is held at 0.
 The scan inputs keep their setup and hold arcs, but ``scan_en`` and ``htrans[0]``, which the
-design does not use, have no arcs. The area in the models (22,334.8 um2) is that of the cells and
+design does not use, have no arcs. The area in the models (22,095.7 um2) is that of the cells and
 macros. The LEF gives the outline.
+
+Each committed file begins with a comment line saying that ``make views`` generated it from the
+routed design. The sign-off run compares the committed files with the views that it rebuilds (see
+`Checks`_).
+
+Pins
+----
+
+The signal pins lie on M4 on the west and east edges and on M5 on the north and south edges. An M4
+pin is 0.084 um deep and 0.024 um wide, and an M5 pin 0.024 um wide and 0.084 um deep. The table
+gives the span of the pin centres in the routed design of the release run. The abstract gives
+each pin's exact position.
+
+====== ===== ================================ ===================
+Edge   Layer Ports                            Span (um)
+====== ===== ================================ ===================
+West   M4    ``node_data[27:0]``              y 75.47 to 80.17
+West   M4    ``node_valid``                   y 77.39
+West   M4    ``node_sof``                     y 80.08
+East   M4    ``cluster_data[31:0]``           y 40.04 to 132.40
+East   M4    ``cluster_first``                y 96.20
+East   M4    ``cluster_valid``                y 112.04
+North  M5    ``hrdata[31:0]``                 x 86.70 to 96.68
+North  M5    ``hwdata[31:0]``                 x 87.56 to 94.19
+North  M5    ``fab_rst_n``                    x 90.16
+North  M5    ``hwrite``                       x 91.21
+North  M5    ``haddr[11:0]``                  x 91.31 to 92.94
+North  M5    ``htrans[1:0]``                  x 92.17 (bit 1) and 103.21 (bit 0)
+North  M5    ``hsize[2:0]``                   x 92.27 to 93.32
+North  M5    ``hready``, ``hsel``             x 92.36 and 92.46
+North  M5    ``hreadyout``, ``hresp``         x 93.23 and 93.42
+North  M5    ``fab_clk``                      x 94.28
+South  M5    ``core_clk``                     x 177.42
+South  M5    ``scan_in[15:0]``                x 177.52 to 178.96
+South  M5    ``scan_en``                      x 181.55
+South  M5    ``core_rst_n``                   x 197.58
+South  M5    ``scan_out[15:0]``               x 197.77 to 199.21
+====== ===== ================================ ===================
+
+All 187 signal pins thus lie within y 75.47 to 80.17 on the west edge, y 40.04 to 132.40 on the
+east edge, x 86.70 to 103.21 on the north edge and x 177.42 to 199.21 on the south edge.
+
+Keep-out
+--------
+
+The keep-out covers x = 203.28 to 233.28 um and y = 0 to 30 um. It is free for the ASIC's PLL and
+its filter. The block has no cell, row, wire, supply shape or pin in it, and the abstract has no
+obstruction and no pin there, on any layer. No pin lies on the south edge east of x = 201.28 um or
+on the east edge below y = 32 um. Everywhere else, M1 to M9 and the implant layers are obstructed
+over the whole block, so your router can reach the pins only from outside the outline and cannot
+route over the block. The outline in the abstract is the whole rectangle. Place the PLL and its
+filter in the keep-out as fixed instances, because a placer that honours the outline would keep
+them out.
 
 Supply pins
 -----------
 
 The block has one supply, VDD and VSS. Both have their pins on M9 as vertical straps over their
-whole length, 42 for VDD and 43 for VSS, 1.6 um wide at a pitch of 5.4 um for each net. The straps
-over the keep-out's columns start above the keep-out.
+whole length, 42 for VDD and 43 for VSS, 1.6 um wide at a pitch of 5.4 um for each net. VSS and VDD
+alternate, 2.7 um apart. The straps run from y = 2.151 um to 153.369 um, which is 2.15 um short of
+the die edges. The five VDD and six VSS straps over the keep-out's columns start at y = 31 um,
+1 um above the keep-out.
 
-===== ============================== ===================== ==================
-Net   First strap, x (um)            Pitch (um)            Straps
-===== ============================== ===================== ==================
-VSS   9.46 to 11.06                  21.6                  11
-VDD   12.66 to 14.26                 21.6                  11
-===== ============================== ===================== ==================
+===== ============== ============== ====== =================== ==================
+Net   First strap    Last strap     Pitch  Straps              Over the keep-out
+      x (um)         x (um)         (um)
+===== ============== ============== ====== =================== ==================
+VSS   2.36 to 3.96   229.16 to      5.4    43                  6, from y = 31 um
+                     230.76
+VDD   5.06 to 6.66   226.46 to      5.4    42                  5, from y = 31 um
+                     228.06
+===== ============== ============== ====== =================== ==================
 
-M9 is the top metal below the pad layer, and the straps stop 2.15 um short of the die edges.
-Your grid must therefore feed them from the pad layer through V9, over the straps themselves. The
-obstructions leave V9 and the pad layer free.
-
-Pins and keep-out
------------------
-
-The signal pins lie on M4 on the west and east edges and on M5 on the north and south edges. The
-table gives the spans of the pin centres in the routed design.
-
-====== ===== ==================================================== ===========================
-Edge   Layer Ports                                                Span (um)
-====== ===== ==================================================== ===========================
-West   M4    ``node_sof``, ``node_valid``, ``node_data``          y 70.38 to 82.00
-East   M4    ``cluster_first``, ``cluster_valid``,                y 99.56 to 131.05
-             ``cluster_data``
-North  M5    ``fab_clk``, ``fab_rst_n`` and the AHB-Lite ports     x 86.70 to 103.21
-South  M5    ``core_clk``, ``core_rst_n``, ``scan_en``,           x 177.42 to 198.92
-             ``scan_in``, ``scan_out``
-====== ===== ==================================================== ===========================
-
-The keep-out covers x = 203.28 to 233.28 um and y = 0 to 30 um. The abstract has no obstruction
-and no pin there, on any layer. No pin lies on the south edge east of x = 201.28 um or on the east
-edge below y = 32 um. Everywhere else, M1 to M9 and the implant layers are obstructed over the
-whole block, so your router can reach the pins only from outside the outline and cannot route
-over the block. The outline in the abstract is the whole rectangle. Place the PLL and its filter
-in the keep-out as fixed instances, because a placer that honours the outline would keep them
-out.
+M9 is the top metal below the pad layer. Your grid must therefore feed the straps from the pad
+layer through V9, over the straps themselves. The obstructions leave V9 and the pad layer free.
 
 Clocks
 ------
 
 The models give each clock pin its clock tree delay, the shortest and the longest latency from
-the pin to the block's clock sinks. The table gives them for a clock with no slew at the pin,
-together with the mean latency of the registers. All are in ps, counted from the pin with no driver
-on it. The block's own reports, which drive every input with a BUFx2, show about 26 ps more on
-``core_clk``.
+the pin to the block's clock sinks. The table gives them for a rising clock with no slew at the
+pin, together with the mean latency of the registers and their skew, which is the spread of the
+register latencies. It also gives the early and late arrival, with the constraints' derates, at
+the register that the port budgets count from (see `Port budgets`_). All are in ps, counted from
+the pin with no driver on it.
 
-========== ====== ============ ============ ===================== ==================
-Clock      Corner Period       Tree, min    Tree, max             Register mean
-========== ====== ============ ============ ===================== ==================
-core_clk   SS     709          197.2        249.2                 214.8
-core_clk   FF     709          118.8        155.8                 132.3
-fab_clk    SS     2,857        164.0        182.6                 174.2
-fab_clk    FF     2,857        97.9         108.3                 104.1
-========== ====== ============ ============ ===================== ==================
+========== ====== ======= ========== ========== ============= ========== =====================
+Clock      Corner Period  Tree, min  Tree, max  Register mean Skew       Budget register,
+                                                                         early and late
+========== ====== ======= ========== ========== ============= ========== =====================
+core_clk   SS     709     210.4      255.4      226.6         31.6       206.0 and 247.3
+core_clk   FF     709     129.6      165.7      142.5         29.1       130.4 and 154.5
+fab_clk    SS     2,857   146.1      167.1      156.5         8.6        145.2 and 167.7
+fab_clk    FF     2,857   87.8       100.0      94.3          7.9        88.0 and 100.6
+========== ====== ======= ========== ========== ============= ========== =====================
+
+The tree figures come from the models, and the mean and the budget register from the sessions that
+wrote them. The skew comes from the route stage's clock report, which drives every input with a
+BUFx2 and so shows each latency later (core_clk 243.2 ps and fab_clk 171.6 ps mean at SS). The
+driver shifts the registers of a clock almost alike, so the spread is the block's own. The SRAM
+clock pins lie inside the register range at both corners, so the SRAMs' typical-only views do not
+widen it.
+
+The sign-off run's clock check, which also drives the pins with a BUFx2, measures how far the
+registers at the ports lie from their clock's mean arrival. The table gives its figures in ps.
+
+========== ====== ============= ================ ==================== ============
+Clock      Corner Mean arrival  Port registers   Farthest from mean   Limit
+========== ====== ============= ================ ==================== ============
+core_clk   SS     242.5         94               13.0                 35.45
+core_clk   FF     150.1         94               11.8                 35.45
+fab_clk    SS     170.7         361              5.2                  142.85
+fab_clk    FF     101.0         361              4.9                  142.85
+========== ====== ============= ================ ==================== ============
+
+The largest clock slew at a register pin in that run is 52.1 ps at the typical corner, against a
+limit of 60 ps.
 
 The clocks are asynchronous to each other. Balance your tree to each clock pin so that your
 registers that exchange data with the block are clocked near the pin's arrival plus the mean
-register latency.
+register latency. The models' arcs already contain the block's tree and its skew, so your tree
+need only allow for its own skew.
 
 Port budgets
 ------------
 
-The block was closed against budgets that count from the mean clock arrival at its registers. The
-constraints in ``cluster_refiner.sdc`` give them at the pins instead, as a delay against the clock
-at the clock pin. Each budget takes the clock arrival at the register nearest the mean, as the
-block's own timing does. That is the late arrival for a launch and the early one for a capture,
-at SS for ``-max`` and at FF for ``-min``. Input delays add the arrival and output delays subtract
-it.
+The block was closed against budgets that count from the clock arrival at a register near the mean
+of its tree. The constraints in ``cluster_refiner.sdc`` give them at the pins instead, as a delay
+against the clock at the clock pin. Each budget takes the arrival at that register, as the block's
+own timing does. That is the late arrival for a launch and the early one for a capture, at SS for
+``-max`` and at FF for ``-min``. Input delays add the arrival and output delays subtract it.
 
-=================== ========= ========= ============= ============= ================ ================
-Ports               Clock     Direction Budget -max   Budget -min   At pin, SS -max  At pin, FF -min
-=================== ========= ========= ============= ============= ================ ================
-``node_*``          core_clk  In        280           0             512.8            120.4
-``cluster_*``       core_clk  Out       320           0             123.1            -144.3
-AHB-Lite inputs     fab_clk   In        1,400         0             1,586.4          96.2
-AHB-Lite outputs    fab_clk   Out       1,400         0             1,238.0          -112.0
-``scan_in[0:14]``   core_clk  In        280           0             512.8            120.4
-``scan_out[0:14]``  core_clk  Out       320           0             123.1            -144.3
-``scan_in[15]``     fab_clk   In        280           0             466.4            96.2
-``scan_out[15]``    fab_clk   Out       320           0             158.0            -112.0
-=================== ========= ========= ============= ============= ================ ================
+======================= ========= ========= ============= ============= ================ ================
+Ports                   Clock     Direction Budget -max   Budget -min   At pin, SS -max  At pin, FF -min
+======================= ========= ========= ============= ============= ================ ================
+``node_*``              core_clk  In        280           0             527.3            130.4
+``cluster_*``           core_clk  Out       320           0             114.0            -154.5
+AHB-Lite inputs         fab_clk   In        1,400         0             1,567.7          88.0
+AHB-Lite outputs        fab_clk   Out       1,400         0             1,254.8          -100.6
+``scan_in[14:0]``       core_clk  In        280           0             527.3            130.4
+``scan_out[14:0]``      core_clk  Out       320           0             114.0            -154.5
+``scan_in[15]``         fab_clk   In        280           0             447.7            88.0
+``scan_out[15]``        fab_clk   Out       320           0             174.8            -100.6
+``core_rst_n``          core_clk  In        0             0             247.3            130.4
+``fab_rst_n``           fab_clk   In        0             0             167.7            88.0
+======================= ========= ========= ============= ============= ================ ================
 
-All figures are in ps. The resets ``core_rst_n`` and ``fab_rst_n`` are asynchronous. Each must
-reach its synchronizer within one period of its domain (709 ps and 2,857 ps), and has no hold
-check. The crossings between the clocks inside the block are bounded by 709 ps and have no hold
-check.
+All figures are in ps. The resets ``core_rst_n`` and ``fab_rst_n`` are asynchronous, and their
+input delays only give the pins a clock. Each must reach its synchronizer within one period of its
+domain (709 ps and 2,857 ps), and has no hold check. The crossings between the clocks inside the
+block are bounded by 709 ps and have no hold check.
 
 Timing through the models
 -------------------------
@@ -139,72 +215,193 @@ Timing through the models
 The table gives a few arcs of the models as your timing sees them with the constraints loaded: a
 propagated clock at the pin, a 10 fF load on each output and the constraints' 5% derate. The
 clock-to-output arcs carry no derate of their own, so keep a 5% cell delay derate on the block
-instance, as the constraints set. The setup and hold arcs already contain the block's derates, so
-do not set a check derate on it. Setup and hold are measured against the clock at the pin, so they
-are negative where the block's clock tree is longer than its input path.
+instance, as the constraints set. The clock-to-output figures include it. The setup and hold arcs
+already contain the block's derates, so do not set a check derate on it. Setup and hold are
+measured against the clock at the pin, so they are negative where the block's clock tree is longer
+than its input path.
 
 =================== ========================= ========================= ================
 Pin                 SS (ps)                   FF (ps)                   Arc
 =================== ========================= ========================= ================
-``cluster_first``   324.3 to 391.0            187.0 to 221.0            Clock to output
-``cluster_data[0]`` 363.9 to 438.5            205.4 to 241.5            Clock to output
-``hreadyout``       304.4 to 357.6            168.2 to 192.9            Clock to output
-``hrdata[0]``       390.6 to 448.6            207.3 to 236.4            Clock to output
-``scan_out[0]``     385.2 to 447.2            223.5 to 259.9            Clock to output
-``node_sof``        38.6 setup, 61.0 hold     -10.9 setup, 57.2 hold    Setup and hold
-``node_data[0]``    -37.0 setup, 109.7 hold   -48.5 setup, 90.7 hold    Setup and hold
-``hsel``            433.9 setup, 94.6 hold    193.1 setup, 69.2 hold    Setup and hold
-``hwdata[0]``       579.9 setup, 100.6 hold   269.4 setup, 69.7 hold    Setup and hold
+``cluster_first``   351.4 to 422.8            206.4 to 243.1            Clock to output
+``cluster_valid``   351.4 to 419.6            204.1 to 240.0            Clock to output
+``cluster_data[0]`` 340.9 to 408.6            201.1 to 236.9            Clock to output
+``hreadyout``       297.2 to 347.6            164.8 to 189.0            Clock to output
+``hrdata[0]``       323.6 to 374.4            176.4 to 202.6            Clock to output
+``scan_out[0]``     405.5 to 469.9            243.0 to 281.4            Clock to output
+``node_sof``        -45.2 setup, 128.8 hold   -46.0 setup, 88.3 hold    Setup and hold
+``node_valid``      4.0 setup, 77.9 hold      -34.1 setup, 81.5 hold    Setup and hold
+``node_data[0]``    -21.4 setup, 100.6 hold   -44.7 setup, 88.6 hold    Setup and hold
+``hsel``            375.4 setup, 56.4 hold    179.4 setup, 51.7 hold    Setup and hold
+``hwdata[0]``       562.4 setup, 34.9 hold    268.1 setup, 37.8 hold    Setup and hold
+``scan_in[0]``      -50.3 setup, 132.5 hold   -52.6 setup, 96.2 hold    Setup and hold
 =================== ========================= ========================= ================
 
-The Liberty file itself gives ``cluster_data[0]`` 417.6 ps at SS before the derate.
-
-The table compares the worst port slacks in ps. The routed design is timed with the project's
-constraints, the netlist with the views' constraints and parasitics, and the model with the views'
-constraints alone. Setup is compared at SS and hold at FF.
+The next table compares the worst port slacks in ps. The routed design is timed with the project's
+constraints less the pin drivers, the netlist with the views' constraints and parasitics, and the
+model with the views' constraints alone. Setup is compared at SS and hold at FF.
 
 =================== =========== ========= ========= =========
 Ports               Check       Routed    Netlist   Model
 =================== =========== ========= ========= =========
-Node inputs         Setup, SS   128.6     128.6     128.6
-AHB-Lite inputs     Setup, SS   440.4     440.4     440.4
-Cluster outputs     Setup, SS   118.2     101.3     101.1
-AHB-Lite outputs    Setup, SS   1,127.4   1,117.3   1,117.0
-Node inputs         Hold, FF    17.7      17.7      17.7
-AHB-Lite inputs     Hold, FF    10.8      10.8      10.8
-Cluster outputs     Hold, FF    43.6      32.7      32.6
-AHB-Lite outputs    Hold, FF    54.4      48.4      48.2
+Node inputs         Setup, SS   156.7     156.7     156.7
+AHB-Lite inputs     Setup, SS   521.3     521.4     521.4
+Cluster outputs     Setup, SS   155.1     147.0     147.0
+AHB-Lite outputs    Setup, SS   1,121.4   1,109.8   1,109.4
+Node inputs         Hold, FF    18.2      18.2      18.2
+AHB-Lite inputs     Hold, FF    15.8      15.8      15.8
+Cluster outputs     Hold, FF    41.6      36.5      36.4
+AHB-Lite outputs    Hold, FF    58.4      53.5      53.4
 =================== =========== ========= ========= =========
 
-The outputs lose up to 16.9 ps at the pins, because the block credits the clock path that the
+The outputs lose up to 12.0 ps at the pins, because the block credits the clock path that the
 output register shares with the register that its budget counts from, and a budget at the pin
 cannot. The views are thus on the safe side there.
+
+Resets
+------
+
+The resets are specified in *Cluster refiner interface*, section "Resets", with its sections "Core
+reset" and "Fab reset", and in *Cluster refiner specification*, section "Reset and clock domains".
+Both are active low and asynchronous at the pins, and each is synchronized by two flip-flops into
+its own domain. The logic inside uses synchronous reset, so the clock of a domain must run while
+its reset is low. Hold each reset low for at least five ``fab_clk`` cycles (14.3 ns). A reset of
+one domain leaves the other domain running.
+
+=============== ===================================================================================
+Reset           What it does
+=============== ===================================================================================
+Core alone      ``cluster_valid`` and ``cluster_first`` fall to 0 within three ``core_clk`` cycles,
+                even in the middle of an output slot, and the events in flight are lost. Node
+                inputs are ignored, and the core's counters are cleared. ``STATUS`` shows
+                ``READY`` 0 within four ``fab_clk`` cycles, and every access that needs the core
+                gets ERROR. The configuration registers, the staging word and the weight memories
+                keep their contents. When it ends, the core copies the configuration and goes idle, and if
+                RUN is 1 it starts again at the next ``node_sof``.
+Fab alone       Every register returns to its reset value, so RUN is 0 and the staging word is 0. A
+                transfer under way is abandoned, and while the slave is in reset ``hreadyout`` is 1,
+                ``hresp`` is 0 and no transfer is taken, so your master must drive IDLE. The core
+                sees RUN = 0, sends the events in flight and goes idle. The weight memories keep
+                their contents.
+=============== ===================================================================================
+
+At power-up, assert both resets with both clocks running. Release ``fab_rst_n`` first and
+``core_rst_n`` after it. The slave then answers your master while the core is still in reset, with
+``STATUS`` at 0, and ``READY`` rising to 1 tells you that the core has left reset and copied its
+configuration (``SHIFTS``, ``THRESHOLD`` and ``SLOT_LENGTH``). Wait until ``STATUS`` reads
+``READY`` 1 and ``IDLE`` 1 before you load the weights. This is the order that the testbench's
+bring-up checks. It holds both resets low for eight ``fab_clk`` cycles and releases the core three
+``core_clk`` cycles after the slave. The four-state simulation releases both at once and finds no
+control output unknown after reset. Releasing the core first was not simulated.
+
+Do not reset the fab domain alone while you start the core. A fab reset within about two
+``fab_clk`` cycles of the core taking RUN = 1 can leave the core with a configuration copy that
+mixes old and reset values, as the interface document's section "Fab reset" explains.
+
+The interface document's section "Where requests meet" gives the outcome of an access in the first
+cycle after each reset:
+
+=============================================== ===================================================
+Access                                          Outcome
+=============================================== ===================================================
+Transfer whose address phase comes in the first Taken, held in wait states until the slave leaves
+cycle after ``fab_rst_n`` rises                 reset, and completed against the reset values. It
+                                                gets ERROR if it needs the core, because ``STATUS``
+                                                still reads 0.
+Transfer in the first cycle after               Completes as usual if it does not need the core,
+``core_rst_n`` rises                            and gets ERROR if it does, because ``READY`` still
+                                                reads 0.
+``node_sof`` in the first cycle after           Ignored with its words, and nothing is counted.
+``core_rst_n`` rises
+=============================================== ===================================================
+
+Registers
+---------
+
+The register map, with each register's address, access, reset value and fields, is given in
+*Cluster refiner interface*, section "Registers". The guard on the configuration registers is in
+its section "Guarded registers", and the sequences for starting, stopping, loading weights and
+reading counters are in its section "Operation".
+
+Scan
+----
+
+The block has 16 scan chains, which are stitched after global placement. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15
+holds the ``fab_clk`` flip-flops, so no chain crosses a clock domain. ``scan_en`` drives the SE pin
+of every scan flip-flop and every clock gate, so every gated clock runs while you shift. The table
+gives the chains of the routed design of the release run, as the scan chain trace found them and
+the scan shift simulation shifted them.
+
+====== ========= ======== ===============
+Chain  Clock     Flops    Inverts
+====== ========= ======== ===============
+0      core_clk  956      No
+1      core_clk  961      Yes
+2      core_clk  957      Yes
+3      core_clk  960      No
+4      core_clk  956      No
+5      core_clk  958      No
+6      core_clk  968      No
+7      core_clk  961      Yes
+8      core_clk  956      No
+9      core_clk  956      No
+10     core_clk  958      No
+11     core_clk  960      No
+12     core_clk  956      No
+13     core_clk  956      No
+14     core_clk  955      Yes
+15     fab_clk   452      No
+====== ========= ======== ===============
+
+The 15 core chains hold 14,374 flip-flops and lie within 13 flops (1.4%) of each other. The scan
+flip-flops (SDFH) have only an inverted output, so each flop passes the inverse of its scan input
+on. The trace counts these inversions and any inverter on the links. It found that chains 1, 2, 7
+and 14, which hold an odd number of flops, invert the pattern from ``scan_in`` to ``scan_out``, and
+your patterns must allow for that. A full load takes 968 shift cycles, the length of chain 6, or
+9.68 us at 100 MHz.
+
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz) from the tester. Every
+flip-flop of a chain shifts on the rising edge of its clock, and ``scan_out[k]`` changes after that
+edge. The shift constraints, ``constraints/shift.sdc``, give each scan input and output a budget of
+4 ns (40% of the period) against its chain's clock, and the sign-off run checks the block in that
+mode. The hand-off views cover the functional mode only, so time the top's scan paths with
+constraints of your own at those budgets.
+
+Your top level must do the following:
+
+* Connect ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en`` to the ASIC's test access.
+* Hold ``scan_en`` at 0 in functional mode, where ``scan_in`` is ignored and the views give
+  ``scan_en`` no arcs.
+* In shift mode, run both ``core_clk`` and ``fab_clk`` at 10 ns, because chains 0 to 14 shift on
+  ``core_clk`` and chain 15 on ``fab_clk``.
 
 IR drop
 -------
 
 The specification limits the static IR drop to 2% per rail. The block and the top share that
-limit, because their drops add. The sign-off's IR check feeds each rail over the block's M9 pins,
-so it measures the block's own drop, and the rest of the 2% is left for your grid from the bumps
-to those pins. The final sign-off of the routed design measured the drop at the typical corner
-(0.7 V) with the workload's activity, at 180.4 mW in all.
+limit, because their drops add. The sign-off run's IR check feeds each rail as an ideal supply over
+the block's M9 pins (42 VDD and 43 VSS straps), so it measures the block's own drop, and the rest of
+the 2% is left for your grid from the bumps to those pins. The release run measured the drop at the
+typical corner (0.7 V) with the workload's activity, at 180.0 mW in all, which is about 257 mA on
+each rail.
 
-===== ======= ====================== ====================
-Rail  Limit   Block's drop           Left for the top
-===== ======= ====================== ====================
-VDD   2%      0.72% (5.0 mV)         1.28%
-VSS   2%      0.88% (6.2 mV)         1.12%
-===== ======= ====================== ====================
+===== =========== ================= ====================================== ================
+Rail  Limit       Block's drop      Worst point                            Left for the top
+===== =========== ================= ====================================== ================
+VDD   2% (14 mV)  0.74% (5.16 mV)   SRAM clock buffer, engine 3, south     1.26% (8.8 mV)
+VSS   2% (14 mV)  0.88% (6.18 mV)   SRAM clock buffer, engine 0, north     1.12% (7.8 mV)
+===== =========== ================= ====================================== ================
 
-The worst drop lies at the SRAM clock buffers in the north pin channels. The figures are
-estimates, because the SRAMs have typical views only. In the sign-off's power the 20 SRAMs draw
-156.9 mW, their Liberty power plus the 4 mW or 2 mW per macro that the specification assumes for
-IR, so the share left for the top is on the safe side.
+These figures are estimates, because the SRAMs have typical views only and draw most of the power.
+In the sign-off power the 20 SRAMs draw 156.9 mW, their Liberty power plus the 4 mW or 2 mW per
+macro that the specification assumes for IR, so the share left for your grid is on the safe side.
 
 Checks
 ------
 
-``make views`` reads each view back in a fresh session and fails when a check fails.
+``make views`` reads each view back in a fresh session and fails when a check fails. Every check
+below passed on the views of the release layout.
 
 ================= ====================================================================================
 View              Checked
@@ -223,9 +420,14 @@ Each check was seen to fail on a damaged view: an abstract that covers the keep-
 pin moved to the wrong edge, a SPEF without every 500th net, constraints resolved with the wrong
 corner's latency, and the SS model read as the FF one.
 
-The following were not checked by ``make views``. The GDS is copied from the final stage and not
-read back. Its DRC and LVS belong to the sign-off, as do power and IR drop. The SRAM models are
-typical only, so every figure that involves an SRAM is an estimate. The models were not compared
-with the sign-off's own timing, and no flat timing of the block inside the ASIC was run. The views
-describe the functional mode only. The abstract has no antenna figures, because the platform's LEF
-states no antenna rules.
+The sign-off run's rebuilt check then compares the committed abstract, timing models and
+constraints in ``views/`` with the ones that the run has just built. It fails when the abstract or
+the constraints differ, or when a Liberty figure differs by more than 1% or 0.5 ps. In the release
+run all four files passed, and both Liberty files had no entry that differed.
+
+The following were not checked on the views. The GDS is copied from the final stage and not read
+back by ``make views``. Its DRC and LVS belong to the sign-off run, as do power and IR drop. The
+SRAM models are typical only, so every figure that involves an SRAM is an estimate. The models were
+not compared with the sign-off run's own timing, and no flat timing of the block inside the ASIC
+was run. The views describe the functional mode only. The abstract has no antenna figures, because
+the platform's LEF states no antenna rules.
