@@ -12,7 +12,9 @@ From the first routed run on, the clocks are propagated through the built tree a
 are extracted. WNS and TNS are those of the slow corner and hold that of the fast corner. The
 overflow is that of the flow's own global route, in gcell edges, and DRC counts the router's
 violations. Area and cells leave out fillers too. The record *First routed layout* describes these
-runs, and the record *Power grid* the last two.
+runs, and the record *Power grid* the last two. The record *Release 1.0* describes the runs after the
+freeze: the removal of register bits that never change, the equivalence failure of a rebuilt
+cone at 409ff46 and the release run.
 
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
@@ -37,4 +39,9 @@ Macro M6 straps every 4.32 um       fda465b with      GDS        +22.0      0   
                                     M6 at 4.32 um
 Power grid from the drop map        fda465b           GDS        +24.4      0          +8.0       0          0       11,374.2     71,525
 Final sign-off, clean checkout      6288c41           Sign-off   +28.5      0          +7.4       0          0       11,374.2     71,525
+Edge-drop counter and count widths  b2808b0           GDS        +23.6      0          +8.5       1          0       11,284.7     71,337
+No never-changing register bits     45fc547           GDS        +16.1      0          +4.9       0          0       11,027.5     69,294
+Even row bound, cones rebuilt       409ff46           GDS        +19.7      0          +6.7       0          0       11,090.7     69,751
+Cones kept for the clone proof      d812f2d           GDS        +18.2      0          +3.6       0          0       11,072.7     69,641
+Whole sign-off, working tree        61e8a4a           Sign-off   +22.2      0          +4.0       0          0       11,072.7     69,641
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
