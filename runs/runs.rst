@@ -44,4 +44,5 @@ No never-changing register bits     45fc547           GDS        +16.1      0   
 Even row bound, cones rebuilt       409ff46           GDS        +19.7      0          +6.7       0          0       11,090.7     69,751
 Cones kept for the clone proof      d812f2d           GDS        +18.2      0          +3.6       0          0       11,072.7     69,641
 Whole sign-off, working tree        61e8a4a           Sign-off   +22.2      0          +4.0       0          0       11,072.7     69,641
+Release 1.0, clean checkout         bc9e796           Sign-off   +22.2      0          +4.0       0          0       11,072.7     69,641
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
