@@ -30,59 +30,51 @@ module attribute_store
   end
 
   // attribute buffers, one per event in flight
-  logic [3:0]               attribute_enable;
-  logic [3:0]               attribute_clock;
-  logic [3:0][47:0][21:0]   attribute_buffers;
+  // Each entry has a clock gate of its own, enabled by the decoded write, so that an entry's flops
+  // see a clock edge only when the entry is written and need no hold path in front of their D pins.
+  logic [3:0][47:0][21:0] attribute_buffers;
 
   for (genvar buffer = 0; buffer < 4; buffer++) begin : g_attribute
-    assign attribute_enable[buffer] = write_held && (buffer_held == 2'(buffer));
-
-    clock_gate u_gate (
-      .clock       (clk),
-      .enable      (attribute_enable[buffer]),
-      .scan_enable (scan_en),
-      .gated_clock (attribute_clock[buffer])
-    );
-
-    logic [47:0][21:0] entries;
-
     for (genvar entry = 0; entry < MAX_NODES; entry++) begin : g_entry
-      always_ff @(posedge attribute_clock[buffer]) begin
-        if (index_held == 6'(entry)) begin
-          entries[entry] <= word_held;
-        end
+      logic entry_enable;
+      logic entry_clock;
+
+      assign entry_enable = write_held && (buffer_held == 2'(buffer)) && (index_held == 6'(entry));
+
+      clock_gate u_gate (
+        .clock       (clk),
+        .enable      (entry_enable),
+        .scan_enable (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        attribute_buffers[buffer][entry] <= word_held;
       end
     end
-
-    assign attribute_buffers[buffer] = entries;
   end
 
   // eta buffers, one per parity
-  logic [1:0]             eta_enable;
-  logic [1:0]             eta_clock;
-  logic [1:0][47:0][5:0]  eta_buffers;
+  logic [1:0][47:0][5:0] eta_buffers;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_eta
-    assign eta_enable[parity] = write_held && (buffer_held[0] == 1'(parity));
-
-    clock_gate u_gate (
-      .clock       (clk),
-      .enable      (eta_enable[parity]),
-      .scan_enable (scan_en),
-      .gated_clock (eta_clock[parity])
-    );
-
-    logic [47:0][5:0] entries;
-
     for (genvar entry = 0; entry < MAX_NODES; entry++) begin : g_entry
-      always_ff @(posedge eta_clock[parity]) begin
-        if (index_held == 6'(entry)) begin
-          entries[entry] <= word_held[ETA_LSB +: 6];
-        end
+      logic entry_enable;
+      logic entry_clock;
+
+      assign entry_enable = write_held && (buffer_held[0] == 1'(parity)) && (index_held == 6'(entry));
+
+      clock_gate u_gate (
+        .clock       (clk),
+        .enable      (entry_enable),
+        .scan_enable (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        eta_buffers[parity][entry] <= word_held[ETA_LSB +: 6];
       end
     end
-
-    assign eta_buffers[parity] = entries;
   end
 
   // The read selects are registered a cycle behind the slot index, so the outputs change in cycle 1
