@@ -32,7 +32,7 @@ floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro
   flow/scan_swap.tcl flow/pdn.tcl
 place_inputs := $(FLOW_OUT)/floorplan/cluster_refiner.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
   flow/clone_registers.tcl flow/report_timing.tcl
-cts_inputs := $(FLOW_OUT)/place/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl \
+cts_inputs := $(FLOW_OUT)/place/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/scan_order.tcl \
   flow/clock_report.tcl flow/report_timing.tcl
 route_inputs := $(FLOW_OUT)/cts/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl \
   flow/clock_report.tcl flow/report_timing.tcl flow/route_report.tcl

@@ -46,6 +46,8 @@ clock_tree_synthesis \
   -max_slew 70
 puts "cts: trees built"
 
+source flow/scan_order.tcl
+
 # Read the constraints again with the tree built, so that the port budgets count from the mean
 # clock arrival
 set ::clock_tree_built 1

@@ -32,7 +32,7 @@ model = ["model/macros/fakeram7_256x32.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after global placement"
+reason = "the scan chains are stitched after global placement and ordered again by clock net once the clock tree is built"
 
 # Hand-off views, committed by make views-commit
 [[rebuilt]]
