@@ -87,14 +87,18 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 HOLD_CTS_DB ?= $(FLOW_OUT)/cts/cluster_refiner.odb
 HOLD_ROUTE_DB ?= $(FLOW_OUT)/route/cluster_refiner.odb
 HOLD_REPORT ?= $(FLOW_OUT)/reports/hold_buffers.txt
+HOLD_SCAN_LIMIT ?= 1500
 
 .PHONY: hold-report
 
+# Say FAIL also when the report stops on an error before its verdict
 hold-report:
 	@mkdir -p $(dir $(HOLD_REPORT))
 	rm -f $(HOLD_REPORT)
 	HOLD_CTS_DB=$(HOLD_CTS_DB) HOLD_ROUTE_DB=$(HOLD_ROUTE_DB) HOLD_REPORT=$(HOLD_REPORT) \
-	  $(call layout,flow/hold_report.tcl,$(HOLD_REPORT:.txt=.log))
+	  HOLD_SCAN_LIMIT=$(HOLD_SCAN_LIMIT) $(call layout,flow/hold_report.tcl,$(HOLD_REPORT:.txt=.log)) || \
+	  { grep -q "^hold-report: FAIL" $(HOLD_REPORT:.txt=.log) || echo "hold-report: FAIL: stopped on an error"; exit 1; }
+	@tail -n 1 $(HOLD_REPORT:.txt=.log) | grep -q "^hold-report: PASS" || { echo "hold-report: FAIL: no verdict"; exit 1; }
 
 # Hand-off views of the routed design, each timing corner in a session of its own, each view read
 # back in a fresh session
@@ -182,9 +186,9 @@ include checks/ci.mk
 SIGNOFF_CONFIG := signoff/cluster_refiner.toml
 SIGNOFF_THREADS ?= 8
 STRICT_CHECKS := route-gate equiv
-LISTED_CHECKS := check-placed check-routed-fanout scan-sim xprop-sim
+LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report scan-sim xprop-sim
 
-.PHONY: test early signoff own-checks check-routed-fanout ci
+.PHONY: test early signoff own-checks check-routed-fanout check-routed-scan ci
 
 # Run a project check; its failure passes only while signoff/pending lists the check's key
 listed = $(MAKE) --no-print-directory $(1) || \
@@ -202,6 +206,10 @@ early: place
 # Fanout again after the clock tree and routing, whose repairs may add loads to the copies
 check-routed-fanout:
 	$(MAKE) --no-print-directory check-fanout CHECK_DIR=$(FLOW_OUT)/route
+
+# Chains again after routing, since the clock tree stage orders them anew
+check-routed-scan:
+	python3 -B checks/floorplan.py $(FLOW_OUT)/route scan
 
 # The project's own checks: the gate and the equivalence proof must pass, the target checks pass or are listed
 own-checks: route

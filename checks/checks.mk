@@ -30,7 +30,7 @@ check-balance:
 # Planted faults, each a damaged copy of the placed design for one check to fail on
 def_faults := keepout_cell macro_mirror pin_side signal_layer scan_end slvt_cells fanout_loads
 
-.PHONY: $(addprefix fault-,$(def_faults) stage_spread)
+.PHONY: $(addprefix fault-,$(def_faults) stage_spread scan_hold)
 
 $(addprefix fault-,$(def_faults)): fault-%:
 	python3 -B checks/faults/def_faults.py $* $(CHECK_DIR) $(FAULT_DIR)/$*
@@ -39,3 +39,8 @@ fault-stage_spread:
 	@mkdir -p $(FAULT_DIR)/stage_spread
 	FAULT_SOURCE=$(CHECK_DIR) FAULT_TARGET=$(FAULT_DIR)/stage_spread \
 	  $(call layout,checks/faults/stage_spread.tcl,$(FAULT_DIR)/stage_spread/fault.log)
+
+fault-scan_hold:
+	@mkdir -p $(FAULT_DIR)/scan_hold
+	FAULT_SOURCE=$(FLOW_OUT)/route FAULT_TARGET=$(FAULT_DIR)/scan_hold \
+	  $(call layout,checks/faults/scan_hold.tcl,$(FAULT_DIR)/scan_hold/fault.log)

@@ -384,9 +384,11 @@ def check_scan(design, masters):
 
 def main():
     place_dir = sys.argv[1] if len(sys.argv) > 1 else "build/flow/place"
+    scan_only = sys.argv[2:] == ["scan"]
     path = os.path.join(place_dir, "cluster_refiner.def")
-    print(f"floorplan check of {path}")
-    flow_layer_settings()
+    print(f"{'scan' if scan_only else 'floorplan'} check of {path}")
+    if not scan_only:
+        flow_layer_settings()
 
     # Read the placed design and the kit's views
     design = Design(path)
@@ -397,12 +399,13 @@ def main():
     for name, layers in vias.items():
         design.vias.setdefault(name, layers)
 
-    # Check each target
-    check_outline(design, masters, units)
-    keepout = check_keepout(design, masters, units)
-    check_pins(design, keepout)
-    check_layers(design)
-    check_macros(design, masters, units)
+    # Check each target, or the chains alone in a routed design, whose fillers fill the rows
+    if not scan_only:
+        check_outline(design, masters, units)
+        keepout = check_keepout(design, masters, units)
+        check_pins(design, keepout)
+        check_layers(design)
+        check_macros(design, masters, units)
     check_scan(design, masters)
     print(f"failed items: {len(failures)}")
     return not failures

@@ -3,6 +3,7 @@
 set cts_db $::env(HOLD_CTS_DB)
 set route_db $::env(HOLD_ROUTE_DB)
 set report_path $::env(HOLD_REPORT)
+set scan_limit $::env(HOLD_SCAN_LIMIT)
 file delete $report_path
 
 # Match the names that hold repair gives its buffers, hold<N> inside the module of the pins served
@@ -215,11 +216,13 @@ foreach source $link_sources {
   dict set links $source 0 0
   dict set links $source 1 0
 }
+set clock_nets [dict create]
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
   if {$scan_input eq "NULL" || [$inst findITerm SE] eq "NULL"} {
     continue
   }
+  dict set clock_nets [[$inst findITerm CLK] getNet] 1
   set net [$scan_input getNet]
   set held 0
   set source ""
@@ -267,6 +270,16 @@ foreach inst [$block getInsts] {
   dict set links $source $held [expr {[dict get $links $source $held] + 1}]
 }
 puts "hold report: scan links followed back to their flops and ports"
+
+# Count the chains, and the links between clock nets that no order of the chains can avoid: each
+# net after the first in a chain is entered once
+set chains 0
+while {[$block findBTerm scan_in\[$chains\]] ne "NULL"} {
+  incr chains
+}
+set fewest_crossings [expr {max(0, [dict size $clock_nets] - $chains)}]
+set crossings [expr {[dict get $links other 0] + [dict get $links other 1]}]
+set scan_only [expr {[dict get $counts {scan cts}] + [dict get $counts {scan route}]}]
 
 # Add up the classes and the stages
 set rows {}
@@ -337,9 +350,24 @@ puts $report [format "%-50s %.2f%%" "hold buffers, share of the cell area" [expr
 puts $report [format "%-50s %d" "functional buffers that also serve a scan input" $both]
 puts $report [format "%-50s %d" "clock tree buffers resized after global route" $resized]
 puts $report [format "%-50s %d" "clock tree buffers removed after global route" $removed]
+
+puts $report ""
+puts $report [format "%-50s %d" "scan chains" $chains]
+puts $report [format "%-50s %d" "clock nets that hold scan flops" [dict size $clock_nets]]
+puts $report [format "%-50s %d" "fewest links between clock nets" $fewest_crossings]
+puts $report [format "%-50s %d" "links between clock nets" $crossings]
+puts $report [format "%-50s %.2f" "scan-only buffers per link between clock nets" \
+  [expr {$crossings ? double($scan_only) / $crossings : 0.0}]]
+puts $report [format "%-50s %d" "scan-only buffers, limit" $scan_limit]
+set passed [expr {$scan_only <= $scan_limit}]
+set verdict [format "hold-report: %s: %d scan-only hold buffers, limit %d" \
+  [expr {$passed ? "PASS" : "FAIL"}] $scan_only $scan_limit]
+puts $report $verdict
 close $report
 
 puts "hold report: [file tail $report_path]"
 set channel [open $report_path]
 puts [read $channel]
 close $channel
+puts $verdict
+exit [expr {$passed ? 0 : 1}]

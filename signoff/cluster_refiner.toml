@@ -139,6 +139,13 @@ says = "check-balance: FAIL"
 needs = ["build/flow/place/cluster_refiner.odb", "build/flow/place/cluster_refiner.def"]
 
 [[fault]]
+name = "scan_hold"
+build = "make fault-scan_hold && cp build/checks/faults/scan_hold/cluster_refiner.odb build/flow/route/cluster_refiner.odb"
+command = "make hold-report"
+says = "hold-report: FAIL: "
+needs = ["build/flow/route/cluster_refiner.odb", "build/flow/cts/cluster_refiner.odb"]
+
+[[fault]]
 name = "route_gate"
 build = "sed -i 's/get_ports scan_en\\]/get_ports scan_enable]/' constraints/func.sdc && grep -q 'get_ports scan_enable\\]' constraints/func.sdc"
 command = "make route-gate"
