@@ -80,6 +80,17 @@ modes = ["shift"]
 input_ns = [0.0, 1.4]
 output_ns = [0.0, 1.4]
 
+# Targets of release 1.1: cell area, and the power of the logic without the SRAMs below release 1.0's
+# 23.05 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 10500
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.0
+
 # Planted faults of the project's own checks. Each build damages the copy's own file in place, so that the
 # same command passes on the clean copy and fails on the damaged one.
 [[fault]]
