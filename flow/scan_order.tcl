@@ -25,6 +25,17 @@ proc net_driver {net} {
   return "NULL"
 }
 
+# Count the pins and ports that a net drives
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Find the clock port above a clock net, through the tree's buffers and the clock gates
 proc clock_root {net} {
   set steps 0
@@ -71,12 +82,14 @@ proc chain_ends {index} {
     error "scan order: scan_in\[$index\] reaches no scan input"
   }
 
-  # Walk back from the output port to the pin that the last flop drives
+  # Walk back from the output port through the repeaters that serve it alone. The walk stops at
+  # the first net with other loads, since repair may have put a buffer on the last flop's output
+  # that also drives functional pins, and that buffer must stay on its flop.
   set tail [$block findBTerm scan_out\[$index\]]
   set net [$tail getNet]
   for {set steps 0} {$steps < 20} {incr steps} {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || [load_count $net] != 1} {
       break
     }
     set tail [[$driver getInst] findITerm A]
