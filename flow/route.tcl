@@ -72,7 +72,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # Keep each cone's logic as it is. Rebuilt cones gave a register clone its own feedback, so that
 # it was no longer a plain copy of its original for the equivalence proof.
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+# Aim 15 ps above the mark. Repair stops once a path has its margin, and with 5 ps the engines'
+# layer-1 sum paths, carry chains that end within a ps of one another in all four engines, left
+# only 13 ps after extraction (run record *Release 1.1*).
+repair_timing -setup -setup_margin 15 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
