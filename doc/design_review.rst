@@ -4,7 +4,8 @@ Design review
 The plan of the cluster refiner was reviewed against the requirements before design work began,
 and every finding below was fixed in the plan. DR-15 and DR-16 are cases that came up later and
 were handled in the same way. DR-17 to DR-19 come from a review of the signed-off design after the
-RTL freeze. Their RTL changes were made after the freeze for that review.
+RTL freeze, and DR-20 to DR-22 from a review of release 1.0. Their RTL changes were made after the
+freeze for those reviews.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,32 @@ RTL freeze. Their RTL changes were made after the freeze for that review.
      - None in the flow for now. The cost is counted by path class and stage (``make
        hold-report``) and listed in the README as a known weakness.
      - Run record *Hold buffers*
+   * - DR-20
+     - In release 1.0, 6,716 of the 7,527 hold buffers delay scan shift paths alone. The chains
+       are stitched by location after global placement, before the clock tree exists, so 7,677
+       of the 14,826 scan links join flops on different clock nets, and 5,720 of those got a
+       buffer. No link between flops on one clock net got one.
+     - Minor
+     - Once the tree is built, each chain is stitched again so that it takes every flop of one
+       clock net before it moves to the next, with the nets in placement order. The 16 chains,
+       their balance, chain 15 on fab_clk alone and the rule that no chain ends on a
+       synchronizer's first stage stay. Hold repair and its margins are unchanged.
+     - ``make hold-report`` fails above 1,500 scan-only buffers (planted fault ``scan_hold``),
+       the routed chain check, the scan shift simulation
+   * - DR-21
+     - The attribute store takes 18,301 of the 58,128 synthesized cells of release 1.0, against
+       the plan's 6,500. Each of its 4,800 storage flops holds its value through a per-entry
+       enable in front of its D pin, behind one clock gate for each of the six buffers.
+     - Minor
+     - Each entry of the four attribute buffers and the two eta buffers has its own clock gate,
+       enabled by the decoded write, so the flops need no hold path (288 gates in place of six).
+       The bus register, the read selects and the read paths are unchanged. The store now takes
+       9,203 cells, and the design 48,771.
+     - Bench, coverage, mutants, equivalence, crossings and the clock gating checks of sign-off
+   * - DR-22
+     - Release 1.0 has no sign-off bar on the cell area or the power that DR-20 and DR-21 save, so
+       a later change could give the savings back unnoticed.
+     - Minor
+     - The sign-off configuration holds two goals: standard-cell area at most 10,500 um2, and the
+       power less the SRAMs' below release 1.0's 23.05 mW.
+     - Sign-off goals

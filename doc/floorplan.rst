@@ -13,29 +13,35 @@ the output registers sit at the east edge above the keep-out. The scripts ``flow
 Areas
 -----
 
-The table gives the synthesized netlist by unit at the slow corner, for the five-stage engine
-(the run record *Engine count and outline* names the commit). Cell areas are Liberty areas of
+The table gives the synthesized netlist by unit at the slow corner. The outline was derived from
+the netlist of the five-stage engine at the RTL freeze (the run record *Engine count and outline*
+names the commit). Release 1.1 gives each attribute store entry a clock gate of its own (design
+review DR-21), and its netlist is given beside the freeze netlist. Cell areas are Liberty areas of
 standard cells. The macros are counted separately by their LEF outlines.
 
-=================== ================ ======== ============== =======
-Unit                Instance         Cells    Area (um2)     Flops
-=================== ================ ======== ============== =======
-Edge engines (4)    ``u_engine[k]``  26,696   4,306.7        6,256
-Attribute store     ``u_attributes`` 17,472   2,476.5        4,831
-Cluster builder     ``u_builder``    5,900    1,035.4        1,916
-Merge unit          ``u_merge``      3,755    535.5          876
-Control             ``u_control``    2,600    391.6          676
-Pair sequencer      ``u_sequencer``  1,767    232.2          172
-Node loader         ``u_loader``     495      72.4           156
-Top level                            25       1.9            0
-Total                                58,710   9,052.3        14,883
-=================== ================ ======== ============== =======
+=================== ================ ========= ========= ============= ======= ===========
+Unit                Instance         Cells at  Cells in  Area in 1.1   Flops   Clock gates
+                                     freeze    1.1       (um2)         in 1.1  in 1.1
+=================== ================ ========= ========= ============= ======= ===========
+Edge engines (4)    ``u_engine[k]``  26,696    26,320    4,263.6       6,212   0
+Attribute store     ``u_attributes`` 17,472    9,203     1,981.8       5,055   288
+Cluster builder     ``u_builder``    5,900     5,248     934.0         1,760   48
+Merge unit          ``u_merge``      3,755     3,212     467.7         782     1
+Control             ``u_control``    2,600     2,538     380.3         649     10
+Pair sequencer      ``u_sequencer``  1,767     1,722     234.8         171     0
+Node loader         ``u_loader``     495       489       72.0          156     0
+Top level                            25        19        1.3           0       0
+Total                                58,710    48,751    8,335.6       14,785  347
+=================== ================ ========= ========= ============= ======= ===========
 
-The four engines are one module, so each has 6,674 cells, 1,076.7 um2 and 1,564 flops.
+The four engines are one module. At the freeze each had 6,674 cells, 1,076.7 um2 and 1,564 flops,
+and in release 1.1 each has 6,580 cells, 1,065.9 um2 and 1,553 flops. The attribute store's 5,055
+flops are its 4,800 storage flops, the 31 bits of its bus register and 224 read select copies.
 
-Every flop is later swapped for its scan twin of the same size, which adds 0.0729 um2 per flop
-(DFFHQNx1 0.2916 um2 against SDFHx1 0.3645 um2), or 1,085.0 um2 in all. The standard cells
-therefore take 10,137.2 um2 before placement, and one engine takes 1,190.7 um2.
+The sizes below are those of the freeze netlist, from which the outline was fixed. Every flop is
+later swapped for its scan twin of the same size, which adds 0.0729 um2 per flop (DFFHQNx1
+0.2916 um2 against SDFHx1 0.3645 um2), or 1,085.0 um2 in all. The standard cells therefore take
+10,137.2 um2 before placement, and one engine takes 1,190.7 um2.
 
 ======================== ============== ======= ==========
 Macro                    Size (um)      Count   Area (um2)

@@ -352,7 +352,8 @@ Units
        memory write bus, attribute and eta write bus
    * - ``u_attributes``
      - ``attribute_store``
-     - Four buffers of 48 x (E_T, eta, phi) and two buffers of 48 eta values, in flip-flops
+     - Four buffers of 48 x (E_T, eta, phi) and two buffers of 48 eta values, in flip-flops,
+       each entry behind a clock gate of its own that the decoded write enables
    * - ``u_sequencer``
      - ``pair_sequencer``
      - Pair walk, NUM_ENGINES pairs a cycle, and the issue registers
@@ -369,6 +370,8 @@ Units
      - ``control_unit``
      - AHB-Lite slave, registers, weight staging and handshake, counters and their snapshot,
        every crossing
+
+The floorplan document gives the size of each unit in cells, area and flops.
 
 Timing
 ------
