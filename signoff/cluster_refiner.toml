@@ -28,6 +28,12 @@ model = ["model/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["model/macros/fakeram7_256x32.sv"]
 
+# A second bench for the guard rule of the interface document. It counts for coverage and mutants,
+# and not at a release, where the main bench stands alone.
+[[extra_bench]]
+top = "guard_tb"
+files = ["tests/guard/guard_tb.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
