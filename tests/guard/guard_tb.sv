@@ -14,6 +14,10 @@ module guard_tb;
   localparam int  SETTLE_CORE_CYCLES = 64;
   localparam int  RESET_CORE_CYCLES = 8;
 
+  // Back-to-back STATUS reads after a fab reset, and the points where fab_rst_n falls
+  localparam int  STATUS_BURST = 32;
+  localparam int  FALL_POINTS = 4;
+
   // Register map
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -91,6 +95,15 @@ module guard_tb;
       #(FAB_PERIOD / 2.0);
       fab_clk = ~fab_clk;
     end
+  end
+
+  // Hold the design's assertions off until both reset synchronizers hold reset, because a random start
+  // value can show reset released at time zero
+  initial begin : assertions_after_reset
+    $assertoff;
+    repeat (3) @(posedge fab_clk);
+    repeat (3) @(posedge core_clk);
+    $asserton;
   end
 
   initial begin : watchdog
@@ -342,6 +355,108 @@ module guard_tb;
     end
   endtask
 
+  function automatic string fall_name(int fall_cycles);
+    case (fall_cycles)
+      0: return "before the address phase of RUN = 1";
+      1: return "in the address phase of RUN = 1";
+      2: return "in the data phase of RUN = 1";
+      default: return "half a cycle after RUN = 1 completes";
+    endcase
+  endfunction
+
+  // RUN = 1 with fab_rst_n falling near it, then the state that the fab reset leaves
+  task automatic run_then_fab_reset(int fall_cycles, logic [31:0] written, string what);
+    transfer_t start[$];
+    transfer_t after[$];
+    logic [31:0] mask;
+    logic [31:0] value;
+    int first_idle;
+    int index;
+    string history;
+    start.push_back(write_transfer(CONTROL, 32'h1));
+
+    // Drop the pin half a cycle after the edge that is fall_cycles after the one before the address phase.
+    // Falling before the address phase, the reset reaches the slave two edges later, on the edge that
+    // ends the data phase of the write, so the write is taken but RUN never reaches the core.
+    @(posedge fab_clk);
+    fork
+      run_transfers(start);
+      begin
+        #(FAB_PERIOD * (fall_cycles + 0.5));
+        fab_rst_n = 1'b0;
+        $display("guard_tb: %0s: fab_rst_n low at %0.3f ns", what, $realtime);
+      end
+    join
+
+    // Hold the fab reset alone, then release it
+    repeat (RESET_FAB_CYCLES) @(posedge fab_clk);
+    #(FAB_PERIOD * 0.25);
+    fab_rst_n = 1'b1;
+    $display("guard_tb: %0s: fab_rst_n high at %0.3f ns, core_rst_n %b", what, $realtime, core_rst_n);
+
+    // Read STATUS from the first cycle after the reset, then the registers, then a guarded write
+    for (int read = 0; read < STATUS_BURST; read++) begin
+      after.push_back(read_transfer(STATUS));
+    end
+    after.push_back(read_transfer(CONTROL));
+    after.push_back(read_transfer(THRESHOLD));
+    after.push_back(read_transfer(SHIFTS));
+    after.push_back(write_transfer(THRESHOLD, written));
+    after.push_back(read_transfer(THRESHOLD));
+    run_transfers(after);
+
+    // Find the first STATUS read with the core ready and idle
+    mask = STATUS_READY | STATUS_RUNNING | STATUS_IDLE;
+    value = STATUS_READY | STATUS_IDLE;
+    first_idle = -1;
+    history = "";
+    for (int read = 0; read < STATUS_BURST; read++) begin
+      if (after[read].error) begin
+        report($sformatf("%0s: STATUS read %0d got ERROR", what, read));
+      end
+      history = {history, $sformatf(" %0h", after[read].data)};
+      if (first_idle < 0 && (after[read].data & mask) === value) begin
+        first_idle = read;
+      end
+    end
+    $display("guard_tb: %0s: STATUS after the reset:%0s", what, history);
+
+    // Check that the core stays idle, since no RUN = 1 follows the reset
+    if (first_idle < 0) begin
+      report($sformatf("%0s: STATUS shows no READY 1, RUNNING 0, IDLE 1 in %0d reads after the fab reset", what,
+                       STATUS_BURST));
+    end else begin
+      for (int read = first_idle + 1; read < STATUS_BURST; read++) begin
+        if ((after[read].data & mask) !== value) begin
+          report($sformatf("%0s: STATUS read %0d shows 0x%08h after read %0d showed the core ready and idle", what,
+                           read, after[read].data, first_idle));
+        end
+      end
+    end
+
+    // Check the reset values, and the guard open
+    index = STATUS_BURST;
+    expect_response(after[index], 1'b0, what);
+    if (after[index].data !== 32'h0) begin
+      report($sformatf("%0s: CONTROL reads 0x%08h after the fab reset, expected 0", what, after[index].data));
+    end
+    expect_response(after[index + 1], 1'b0, what);
+    if (after[index + 1].data !== 32'h0) begin
+      report($sformatf("%0s: THRESHOLD reads 0x%08h after the fab reset, expected 0", what, after[index + 1].data));
+    end
+    expect_response(after[index + 2], 1'b0, what);
+    if (after[index + 2].data !== 32'h0) begin
+      report($sformatf("%0s: SHIFTS reads 0x%08h after the fab reset, expected 0", what, after[index + 2].data));
+    end
+    expect_response(after[index + 3], 1'b0, what);
+    expect_response(after[index + 4], 1'b0, what);
+    if (after[index + 4].data !== written) begin
+      report($sformatf("%0s: THRESHOLD reads 0x%08h after the guarded write, expected 0x%08h", what,
+                       after[index + 4].data, written));
+    end
+    check_register(CONTROL, 32'h0, what);
+  endtask
+
   initial begin
     logic [31:0] threshold;
     logic [31:0] shifts;
@@ -404,11 +519,20 @@ module guard_tb;
     write_open(THRESHOLD, 32'h0000_0081, "stopped, repeated");
     write_open(SHIFTS, 32'h0000_0065, "stopped, repeated");
 
+    // Reset the fab domain alone near a RUN = 1 write, from before its address phase to after it
+    for (int fall = 0; fall < FALL_POINTS; fall++) begin
+      string what;
+      what = $sformatf("fab reset %0s", fall_name(fall));
+      $display("guard_tb: case 5, %0s", what);
+      run_then_fab_reset(fall, 32'h0000_0030 + fall, what);
+    end
+
     if (errors != 0) begin
       $display("BENCH FAIL %0d checks failed", errors);
       $fatal(1, "guard_tb: %0d checks failed", errors);
     end
     $display("guard_tb: every guarded write was refused until the core had seen RUN = 1 and gone idle");
+    $display("guard_tb: every fab reset near RUN = 1 left RUN 0, the core idle and the guard open");
     $display("BENCH PASS");
     $finish;
   end
