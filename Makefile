@@ -95,7 +95,7 @@ HOLD_SCAN_LIMIT ?= 1500
 hold-report:
 	@mkdir -p $(dir $(HOLD_REPORT))
 	rm -f $(HOLD_REPORT)
-	HOLD_CTS_DB=$(HOLD_CTS_DB) HOLD_ROUTE_DB=$(HOLD_ROUTE_DB) HOLD_REPORT=$(HOLD_REPORT) \
+	@HOLD_CTS_DB=$(HOLD_CTS_DB) HOLD_ROUTE_DB=$(HOLD_ROUTE_DB) HOLD_REPORT=$(HOLD_REPORT) \
 	  HOLD_SCAN_LIMIT=$(HOLD_SCAN_LIMIT) $(call layout,flow/hold_report.tcl,$(HOLD_REPORT:.txt=.log)) || \
 	  { grep -q "^hold-report: FAIL" $(HOLD_REPORT:.txt=.log) || echo "hold-report: FAIL: stopped on an error"; exit 1; }
 	@tail -n 1 $(HOLD_REPORT:.txt=.log) | grep -q "^hold-report: PASS" || { echo "hold-report: FAIL: no verdict"; exit 1; }
