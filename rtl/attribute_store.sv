@@ -30,20 +30,36 @@ module attribute_store
   end
 
   // attribute buffers, one per event in flight
-  // Each entry has a clock gate of its own, enabled by the decoded write, so that an entry's flops
-  // see a clock edge only when the entry is written and need no hold path in front of their D pins.
+  // Each buffer keeps its own clock gate, enabled by a write to that buffer, and each entry has a
+  // second gate behind it, enabled by the decoded index. An entry's flops see a clock edge only when
+  // the entry is written, and need no hold path in front of their D pins. The buffer gate keeps the
+  // entry gates quiet while the buffer is not written.
+  logic [MAX_NODES-1:0]   entry_selected;
   logic [3:0][47:0][21:0] attribute_buffers;
 
+  for (genvar entry = 0; entry < MAX_NODES; entry++) begin : g_select
+    assign entry_selected[entry] = (index_held == 6'(entry));
+  end
+
   for (genvar buffer = 0; buffer < 4; buffer++) begin : g_attribute
+    logic buffer_enable;
+    logic buffer_clock;
+
+    assign buffer_enable = write_held && (buffer_held == 2'(buffer));
+
+    clock_gate u_gate (
+      .clock       (clk),
+      .enable      (buffer_enable),
+      .scan_enable (scan_en),
+      .gated_clock (buffer_clock)
+    );
+
     for (genvar entry = 0; entry < MAX_NODES; entry++) begin : g_entry
-      logic entry_enable;
       logic entry_clock;
 
-      assign entry_enable = write_held && (buffer_held == 2'(buffer)) && (index_held == 6'(entry));
-
       clock_gate u_gate (
-        .clock       (clk),
-        .enable      (entry_enable),
+        .clock       (buffer_clock),
+        .enable      (entry_selected[entry]),
         .scan_enable (scan_en),
         .gated_clock (entry_clock)
       );
@@ -58,15 +74,24 @@ module attribute_store
   logic [1:0][47:0][5:0] eta_buffers;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_eta
+    logic parity_enable;
+    logic parity_clock;
+
+    assign parity_enable = write_held && (buffer_held[0] == 1'(parity));
+
+    clock_gate u_gate (
+      .clock       (clk),
+      .enable      (parity_enable),
+      .scan_enable (scan_en),
+      .gated_clock (parity_clock)
+    );
+
     for (genvar entry = 0; entry < MAX_NODES; entry++) begin : g_entry
-      logic entry_enable;
       logic entry_clock;
 
-      assign entry_enable = write_held && (buffer_held[0] == 1'(parity)) && (index_held == 6'(entry));
-
       clock_gate u_gate (
-        .clock       (clk),
-        .enable      (entry_enable),
+        .clock       (parity_clock),
+        .enable      (entry_selected[entry]),
         .scan_enable (scan_en),
         .gated_clock (entry_clock)
       );
@@ -85,13 +110,33 @@ module attribute_store
 
   logic [MAX_NODES-1:0][3:0]  attribute_select;
   logic [ETA_GROUPS-1:0][1:0] eta_select;
+  logic [3:0]                 select_next;
+  logic                       select_enable;
+  logic                       select_clock;
+
+  // Decode the S3 buffer of the next select
+  always_comb begin
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      select_next[buffer] = (slot_index + 2'd1 == 2'(buffer));
+    end
+  end
+
+  // The 224 select copies change once a slot but would take a clock edge every cycle, so they sit
+  // behind a gate that opens in reset and whenever the slot index has moved on from the value that
+  // the first copy holds. They load the same values in the same cycles as ungated copies would.
+  assign select_enable = reset || (attribute_select[0] != select_next);
+
+  clock_gate u_select_gate (
+    .clock       (clk),
+    .enable      (select_enable),
+    .scan_enable (scan_en),
+    .gated_clock (select_clock)
+  );
 
   // Select the S3 buffer and the S1 eta buffer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clock) begin
     for (int entry = 0; entry < MAX_NODES; entry++) begin
-      for (int buffer = 0; buffer < 4; buffer++) begin
-        attribute_select[entry][buffer] <= (slot_index + 2'd1 == 2'(buffer));
-      end
+      attribute_select[entry] <= select_next;
     end
     for (int group = 0; group < ETA_GROUPS; group++) begin
       for (int parity = 0; parity < 2; parity++) begin
@@ -113,6 +158,11 @@ module attribute_store
       end
     end
   end
+
+  // check that the gated selects hold what ungated copies would
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) attribute_select == {MAX_NODES{$past(select_next)}});
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    eta_select == {ETA_GROUPS{$past({!slot_index[0], slot_index[0]})}});
 
   // check that no write reaches the buffers that the sequencer and the builder read
   assert property (@(posedge clk) disable iff (reset !== 1'b0) write_held |-> (buffer_held != slot_index + 2'd1));
