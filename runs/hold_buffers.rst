@@ -1,12 +1,15 @@
 Hold buffers
 ============
 
-The routed design of the release layout holds 7,527 hold buffers among its 69,641 standard cells
-(taps and fillers left out). They are 10.8% of the cells and 5.7% of the standard-cell area, or
-626.0 of 11,072.7 um2. Of these buffers, 6,716 delay nothing but scan shift paths. The layout of
-commit 75922ed, which is that of the signed-off commit 6288c41, held 7,204 among 71,525 cells, of
-which 6,339 were on shift paths alone. This record says how the buffers were counted and why the
-shift paths need them. The hold repair was not changed for it.
+The routed design of release 1.0 held 7,527 hold buffers among its 69,641 standard cells (taps
+and fillers left out). They were 10.8% of the cells and 5.7% of the standard-cell area, or 626.0
+of 11,072.7 um2, and 6,716 of them delayed nothing but scan shift paths. The layout of commit
+75922ed, which is that of the signed-off commit 6288c41, held 7,204 among 71,525 cells, of which
+6,339 were on shift paths alone. This record says how the buffers are counted, why the shift paths
+needed them, and how release 1.1 took most of them out by ordering the chains by clock net once
+the clock tree is built (design review DR-20). In release 1.1 the routed design holds 1,451 hold
+buffers among 54,200 cells, and 627 of them serve scan shift paths alone. The hold repair and its
+margins were not changed.
 
 Counting
 --------
@@ -30,8 +33,8 @@ hold buffer, cannot read a database, or meets a sink that it cannot classify. It
 so on a missing database, on the placed database, on a file that is no database, and on routed
 copies with a hold buffer's load cut off or an input port moved onto its net.
 
-Results
--------
+Release 1.0
+-----------
 
 =================== ==================== ========== ============
 Class               Stage                Buffers    Area (um2)
@@ -57,10 +60,10 @@ BUFx4_ASAP7_75t_R   2,553        97           270.4
 The area counts each buffer at its routed size. The routing stage resized 1,691 of the clock tree
 stage's buffers and removed none.
 
-Scan shift paths
-----------------
+Scan shift paths in release 1.0
+-------------------------------
 
-The chains are stitched by location after the first global placement, so each flop's QN drives
+The chains were stitched by location after the first global placement, so each flop's QN drives
 the SI pin of the next flop along a serpentine walk through bands of rows 5.4 um high, with no
 logic in between. Hold is repaired with the scan enable free, so these paths are timed against the
 functional clock at both corners, and they are tightest at the fast one. There the 8 ps hold
@@ -84,9 +87,78 @@ another clock net, which is another leaf buffer of the tree or another clock gat
 did. The 6,716 scan buffers and the twelve that also serve a functional pin sit on 5,729 links, so
 many links have more than one buffer.
 
+Chains by clock net
+-------------------
+
+Release 1.1 keeps the stitch by location after global placement and stitches every chain again
+once the clock tree is built (``flow/scan_order.tcl``, described in the clocking document, section
+*Hold*). Each chain then takes all the flops of one clock net before it moves to the next. The
+clock stage's hold repair, which comes after the new stitch, sees only the new links. The same
+release gives each attribute store entry its own clock gate behind its buffer's gate, which adds
+288 gated clock nets with 6 or 22 flops each.
+
+The report now also counts the clock nets that hold scan flops and the links between them, and it
+fails above 1,500 scan-only buffers. The figures of release 1.1 come from ``make hold-report`` on the
+layout of commit 20d8e5c, which the release run rebuilt::
+
+  scan chains                                        16
+  clock nets that hold scan flops                    535
+  fewest links between clock nets                    519
+  links between clock nets                           533
+  scan-only buffers per link between clock nets      1.18
+  scan-only buffers, limit                           1500
+  hold-report: PASS: 627 scan-only hold buffers, limit 1500
+
+The same report on the release 1.0 layout, rebuilt from commit fc3b992, counts 306 clock nets and
+7,677 links between them, and fails::
+
+  hold-report: FAIL: 6716 scan-only hold buffers, limit 1500
+
+=================== ==================== ============ ============
+Class               Stage                Release 1.0  Release 1.1
+=================== ==================== ============ ============
+Scan shift only     Clock tree           5,812        410
+Scan shift only     Routing              904          217
+Functional          Clock tree           580          581
+Functional          Routing              231          243
+All                 Both                 7,527        1,451
+Area (um2)          Both                 626.0        123.0
+=================== ==================== ============ ============
+
+=================================== ============== ============== ========
+Scan link in release 1.1            Without hold   With hold      Total
+                                    buffer         buffer
+=================================== ============== ============== ========
+From a flop on the same clock net   14,275         0              14,275
+From a flop on another clock net    159            374            533
+From a scan input port              8              8              16
+All                                 14,442         382            14,824
+=================================== ============== ============== ========
+
+Each clock net after the first in a chain must be entered once, so 535 nets in 16 chains need at
+least 519 crossings. The order gives 533, because most of the 14 cuts between core chains fall
+inside a net. The count of clock nets is what limits the scan-only buffers now: 374 of the 533
+crossing links got a buffer, about 1.2 buffers for every crossing, against 0.87 in release 1.0. A
+query of the routed database finds 440 of the nets driven by leaf buffers of the tree and 95 by
+clock gates whose flops hang on them directly. Fewer scan buffers would need fewer clock nets,
+which the tree's leaf size sets, or an order of the nets by their clock arrival, which this release
+does not try.
+
+A layout of the same release with single-level entry gates, before the buffer gates were kept in
+front of them, had 680 clock nets and 676 crossings, of which 324 got a buffer, and 347 scan-only
+buffers. The two-level gates lengthen the attribute store's branches, and the register latencies
+at the slow corner then spread over 26.1 ps in place of 16.7 ps, which fits the higher share of
+crossings that need a buffer. The report does not time the crossings, so that reading is not
+proved.
+
+The planted fault ``scan_hold`` puts 1,501 more buffers, named as hold repair names its own, in
+front of scan inputs of a routed copy. On the release 1.1 layout the report then counts 2,120
+scan-only buffers and fails.
+
 What was not checked
 --------------------
 
 The report counts and classifies buffers by their connections. It runs no timing, so it gives
-neither the delay of each buffer nor the hold slack that a link would have without it. Figures of
-a later build will differ, and the report is meant to be run again on it.
+neither the delay of each buffer nor the hold slack that a link would have without it, nor the skew
+of each crossing. Figures of a later build will differ, and the report is meant to be run again on
+it.
