@@ -169,10 +169,14 @@ freeze for those reviews.
        enable in front of its D pin, behind one clock gate for each of the six buffers.
      - Minor
      - Each entry of the four attribute buffers and the two eta buffers has its own clock gate,
-       enabled by the decoded write, so the flops need no hold path (288 gates in place of six).
-       The bus register, the read selects and the read paths are unchanged. The store now takes
-       9,203 cells, and the design 48,771.
-     - Bench, coverage, mutants, equivalence, crossings and the clock gating checks of sign-off
+       enabled by the decoded index behind its buffer's gate, so the flops need no hold path (294
+       gates in place of six). Entry gates alone, each clocked every cycle, raised the logic power
+       to 24.48 mW. With the buffer gates kept in front of them, and the 224 read select copies,
+       which change once a slot, behind a gate of their own, it is 22.31 mW. The bus register and
+       the read paths are unchanged, and the selects load the same values in the same cycles. The
+       store now takes 8,923 cells, and the design 48,585.
+     - Bench (with assertions that the gated selects match ungated ones), coverage, mutants,
+       equivalence, crossings and the clock gating checks of sign-off
    * - DR-22
      - Release 1.0 has no sign-off bar on the cell area or the power that DR-20 and DR-21 save, so
        a later change could give the savings back unnoticed.

@@ -24,14 +24,14 @@ Unit                Instance         Cells at  Cells in  Area in 1.1   Flops   C
                                      freeze    1.1       (um2)         in 1.1  in 1.1
 =================== ================ ========= ========= ============= ======= ===========
 Edge engines (4)    ``u_engine[k]``  26,696    26,320    4,263.6       6,212   0
-Attribute store     ``u_attributes`` 17,472    9,203     1,981.8       5,055   288
-Cluster builder     ``u_builder``    5,900     5,248     934.0         1,760   48
-Merge unit          ``u_merge``      3,755     3,212     467.7         782     1
-Control             ``u_control``    2,600     2,538     380.3         649     10
-Pair sequencer      ``u_sequencer``  1,767     1,722     234.8         171     0
-Node loader         ``u_loader``     495       489       72.0          156     0
-Top level                            25        19        1.3           0       0
-Total                                58,710    48,751    8,335.6       14,785  347
+Attribute store     ``u_attributes`` 17,472    8,923     1,958.0       5,055   295
+Cluster builder     ``u_builder``    5,900     5,312     940.0         1,760   48
+Merge unit          ``u_merge``      3,755     3,203     467.0         782     1
+Control             ``u_control``    2,600     2,541     379.7         649     10
+Pair sequencer      ``u_sequencer``  1,767     1,773     237.4         171     0
+Node loader         ``u_loader``     495       493       72.1          156     0
+Top level                            25        20        1.4           0       0
+Total                                58,710    48,585    8,319.3       14,785  354
 =================== ================ ========= ========= ============= ======= ===========
 
 The four engines are one module. At the freeze each had 6,674 cells, 1,076.7 um2 and 1,564 flops,

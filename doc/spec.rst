@@ -353,7 +353,7 @@ Units
    * - ``u_attributes``
      - ``attribute_store``
      - Four buffers of 48 x (E_T, eta, phi) and two buffers of 48 eta values, in flip-flops,
-       each entry behind a clock gate of its own that the decoded write enables
+       each entry behind a clock gate of its own behind its buffer's gate, and the read selects
    * - ``u_sequencer``
      - ``pair_sequencer``
      - Pair walk, NUM_ENGINES pairs a cycle, and the issue registers
