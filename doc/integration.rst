@@ -2,15 +2,15 @@ Cluster refiner integration
 ===========================
 
 The cluster refiner is handed to the ASIC's top level as a hardened ASAP7 block of
-233.28 x 155.52 um, in release 1.0. Its south-east corner holds a 30 x 30 um keep-out for the
+233.28 x 155.52 um, in release 1.1. Its south-east corner holds a 30 x 30 um keep-out for the
 ASIC's PLL and its filter. This guide describes the views of the block and what your top level must
 respect to use them. The function is specified in *Cluster refiner specification*, the ports and
 registers in *Cluster refiner interface* and the layout in *Cluster refiner floorplan*.
 
 Every figure in this guide belongs to the release run, which is the layout that ``make signoff``
 builds from the release checkout, together with the views made from that layout and the run's
-sign-off report. That run gave SIGNOFF PASS. Figures that rest on the SRAM macros' views are marked
-as estimates, because those views are typical only.
+sign-off report. That run gave SIGNOFF PASS, and no check failed. Figures that rest on the SRAM
+macros' views are marked as estimates, because those views are typical only.
 
 Views
 -----
@@ -24,20 +24,20 @@ GDS, the netlist and the parasitics stay in ``build/flow/views/``.
 ===================== ========================== ====================== ======== ===================================
 View                  File                       Lands in               Size     Content
 ===================== ========================== ====================== ======== ===================================
-Layout                ``cluster_refiner.gds``    ``build/flow/views/``  113 MB   GDS of the final stage, with the
+Layout                ``cluster_refiner.gds``    ``build/flow/views/``  105 MB   GDS of the final stage, with the
                                                                                  cells' layouts merged. The SRAMs
                                                                                  are empty cells, which your GDS
                                                                                  merge must fill with their own
                                                                                  layouts.
 Abstract              ``cluster_refiner.lef``    ``build/flow/views/``  34 kB    Outline, signal pins, supply pins
                                                  and ``views/``                  and obstructions
-Netlist               ``cluster_refiner.v``      ``build/flow/views/``  14 MB    Routed netlist without taps and
+Netlist               ``cluster_refiner.v``      ``build/flow/views/``  12 MB    Routed netlist without taps and
                                                                                  fillers
-Timing model, SS      ``cluster_refiner_ss.lib`` ``build/flow/views/``  497 kB   One cell at 0.63 V and 100 C
+Timing model, SS      ``cluster_refiner_ss.lib`` ``build/flow/views/``  499 kB   One cell at 0.63 V and 100 C
                                                  and ``views/``
-Timing model, FF      ``cluster_refiner_ff.lib`` ``build/flow/views/``  502 kB   One cell at 0.77 V and 0 C
+Timing model, FF      ``cluster_refiner_ff.lib`` ``build/flow/views/``  504 kB   One cell at 0.77 V and 0 C
                                                  and ``views/``
-Parasitics, SS and FF ``cluster_refiner_*.spef`` ``build/flow/views/``  79 MB    Extraction of the routed wires with
+Parasitics, SS and FF ``cluster_refiner_*.spef`` ``build/flow/views/``  71 MB    Extraction of the routed wires with
                                                                         each     the platform's rules, for flat
                                                                                  timing with the netlist
 Constraints           ``cluster_refiner.sdc``    ``build/flow/views/``  43 kB    Functional mode, with the port
@@ -55,8 +55,8 @@ The platform has one set of extraction rules, so both SPEF files hold the same r
 capacitance. They are written at both corners so that each corner's timing reads its own file.
 The models and the constraints cover the functional mode only, in which ``scan_en`` is held at 0.
 The scan inputs keep their setup and hold arcs, but ``scan_en`` and ``htrans[0]``, which the
-design does not use, have no arcs. The area in the models (22,095.7 um2) is that of the cells and
-macros. The LEF gives the outline.
+design does not use, have no arcs. The area in the models (21,030.5 um2) is that of the standard
+cells without taps and fillers and of the macros. The LEF gives the outline.
 
 Each committed file begins with a comment line saying that ``make views`` generated it from the
 routed design. The sign-off run compares the committed files with the views that it rebuilds (see
@@ -73,30 +73,30 @@ each pin's exact position.
 ====== ===== ================================ ===================
 Edge   Layer Ports                            Span (um)
 ====== ===== ================================ ===================
-West   M4    ``node_data[27:0]``              y 75.47 to 80.17
-West   M4    ``node_valid``                   y 77.39
-West   M4    ``node_sof``                     y 80.08
-East   M4    ``cluster_data[31:0]``           y 40.04 to 132.40
-East   M4    ``cluster_first``                y 96.20
-East   M4    ``cluster_valid``                y 112.04
-North  M5    ``hrdata[31:0]``                 x 86.70 to 96.68
-North  M5    ``hwdata[31:0]``                 x 87.56 to 94.19
-North  M5    ``fab_rst_n``                    x 90.16
-North  M5    ``hwrite``                       x 91.21
-North  M5    ``haddr[11:0]``                  x 91.31 to 92.94
-North  M5    ``htrans[1:0]``                  x 92.17 (bit 1) and 103.21 (bit 0)
-North  M5    ``hsize[2:0]``                   x 92.27 to 93.32
-North  M5    ``hready``, ``hsel``             x 92.36 and 92.46
-North  M5    ``hreadyout``, ``hresp``         x 93.23 and 93.42
-North  M5    ``fab_clk``                      x 94.28
+West   M4    ``node_data[27:0]``              y 75.18 to 80.75
+West   M4    ``node_valid``                   y 76.04
+West   M4    ``node_sof``                     y 76.91
+East   M4    ``cluster_data[31:0]``           y 40.04 to 101.96
+East   M4    ``cluster_valid``                y 84.78
+East   M4    ``cluster_first``                y 84.97
+North  M5    ``hrdata[31:0]``                 x 86.70 to 94.86
+North  M5    ``hwdata[31:0]``                 x 88.24 to 94.28
+North  M5    ``haddr[11:0]``                  x 89.20 to 91.79
+North  M5    ``htrans[1:0]``                  x 90.54 (bit 1) and 103.21 (bit 0)
+North  M5    ``fab_rst_n``                    x 91.02
+North  M5    ``hready``, ``hsel``             x 91.60 and 92.08
+North  M5    ``hreadyout``, ``hresp``         x 91.88 and 91.98
+North  M5    ``hsize[2:0]``                   x 92.17 to 92.36
+North  M5    ``fab_clk``                      x 94.09
+North  M5    ``hwrite``                       x 94.96
 South  M5    ``core_clk``                     x 177.42
 South  M5    ``scan_in[15:0]``                x 177.52 to 178.96
-South  M5    ``scan_en``                      x 181.55
-South  M5    ``core_rst_n``                   x 197.58
+South  M5    ``scan_en``                      x 180.88
+South  M5    ``core_rst_n``                   x 185.87
 South  M5    ``scan_out[15:0]``               x 197.77 to 199.21
 ====== ===== ================================ ===================
 
-All 187 signal pins thus lie within y 75.47 to 80.17 on the west edge, y 40.04 to 132.40 on the
+All 187 signal pins thus lie within y 75.18 to 80.75 on the west edge, y 40.04 to 101.96 on the
 east edge, x 86.70 to 103.21 on the north edge and x 177.42 to 199.21 on the south edge.
 
 Keep-out
@@ -147,18 +147,18 @@ the pin with no driver on it.
 Clock      Corner Period  Tree, min  Tree, max  Register mean Skew       Budget register,
                                                                          early and late
 ========== ====== ======= ========== ========== ============= ========== =====================
-core_clk   SS     709     210.4      255.4      226.6         31.6       206.0 and 247.3
-core_clk   FF     709     129.6      165.7      142.5         29.1       130.4 and 154.5
-fab_clk    SS     2,857   146.1      167.1      156.5         8.6        145.2 and 167.7
-fab_clk    FF     2,857   87.8       100.0      94.3          7.9        88.0 and 100.6
+core_clk   SS     709     230.8      276.7      251.9         26.1       232.3 and 271.6
+core_clk   FF     709     137.6      172.7      155.0         18.2       143.3 and 166.6
+fab_clk    SS     2,857   147.0      167.6      156.6         9.2        142.8 and 170.5
+fab_clk    FF     2,857   88.3       99.8       94.7          5.8        87.1 and 102.3
 ========== ====== ======= ========== ========== ============= ========== =====================
 
 The tree figures come from the models, and the mean and the budget register from the sessions that
 wrote them. The skew comes from the route stage's clock report, which drives every input with a
-BUFx2 and so shows each latency later (core_clk 243.2 ps and fab_clk 171.6 ps mean at SS). The
-driver shifts the registers of a clock almost alike, so the spread is the block's own. The SRAM
-clock pins lie inside the register range at both corners, so the SRAMs' typical-only views do not
-widen it.
+BUFx2 and so shows each latency later (core_clk 267.9 ps and fab_clk 174.5 ps mean at SS). The
+driver shifts the registers of a clock almost alike, so the spread is the block's own. The skew
+counts the registers only. The latest SRAM clock pin lies 0.6 ps (SS) and 8.9 ps (FF) after the
+latest register, and the SRAM latencies are estimates, because the SRAMs' views are typical only.
 
 The sign-off run's clock check, which also drives the pins with a BUFx2, measures how far the
 registers at the ports lie from their clock's mean arrival. The table gives its figures in ps.
@@ -166,13 +166,13 @@ registers at the ports lie from their clock's mean arrival. The table gives its 
 ========== ====== ============= ================ ==================== ============
 Clock      Corner Mean arrival  Port registers   Farthest from mean   Limit
 ========== ====== ============= ================ ==================== ============
-core_clk   SS     242.5         94               13.0                 35.45
-core_clk   FF     150.1         94               11.8                 35.45
-fab_clk    SS     170.7         361              5.2                  142.85
-fab_clk    FF     101.0         361              4.9                  142.85
+core_clk   SS     268.1         94               7.1                  35.45
+core_clk   FF     163.0         94               4.9                  35.45
+fab_clk    SS     174.0         362              5.6                  142.85
+fab_clk    FF     102.9         362              3.1                  142.85
 ========== ====== ============= ================ ==================== ============
 
-The largest clock slew at a register pin in that run is 52.1 ps at the typical corner, against a
+The largest clock slew at a register pin in that run is 48.9 ps at the typical corner, against a
 limit of 60 ps.
 
 The clocks are asynchronous to each other. Balance your tree to each clock pin so that your
@@ -192,16 +192,16 @@ own timing does. That is the late arrival for a launch and the early one for a c
 ======================= ========= ========= ============= ============= ================ ================
 Ports                   Clock     Direction Budget -max   Budget -min   At pin, SS -max  At pin, FF -min
 ======================= ========= ========= ============= ============= ================ ================
-``node_*``              core_clk  In        280           0             527.3            130.4
-``cluster_*``           core_clk  Out       320           0             114.0            -154.5
-AHB-Lite inputs         fab_clk   In        1,400         0             1,567.7          88.0
-AHB-Lite outputs        fab_clk   Out       1,400         0             1,254.8          -100.6
-``scan_in[14:0]``       core_clk  In        280           0             527.3            130.4
-``scan_out[14:0]``      core_clk  Out       320           0             114.0            -154.5
-``scan_in[15]``         fab_clk   In        280           0             447.7            88.0
-``scan_out[15]``        fab_clk   Out       320           0             174.8            -100.6
-``core_rst_n``          core_clk  In        0             0             247.3            130.4
-``fab_rst_n``           fab_clk   In        0             0             167.7            88.0
+``node_*``              core_clk  In        280           0             551.6            143.3
+``cluster_*``           core_clk  Out       320           0             87.7             -166.6
+AHB-Lite inputs         fab_clk   In        1,400         0             1,570.5          87.1
+AHB-Lite outputs        fab_clk   Out       1,400         0             1,257.2          -102.3
+``scan_in[14:0]``       core_clk  In        280           0             551.6            143.3
+``scan_out[14:0]``      core_clk  Out       320           0             87.7             -166.6
+``scan_in[15]``         fab_clk   In        280           0             450.5            87.1
+``scan_out[15]``        fab_clk   Out       320           0             177.2            -102.3
+``core_rst_n``          core_clk  In        0             0             271.6            143.3
+``fab_rst_n``           fab_clk   In        0             0             170.5            87.1
 ======================= ========= ========= ============= ============= ================ ================
 
 All figures are in ps. The resets ``core_rst_n`` and ``fab_rst_n`` are asynchronous, and their
@@ -223,18 +223,18 @@ than its input path.
 =================== ========================= ========================= ================
 Pin                 SS (ps)                   FF (ps)                   Arc
 =================== ========================= ========================= ================
-``cluster_first``   351.4 to 422.8            206.4 to 243.1            Clock to output
-``cluster_valid``   351.4 to 419.6            204.1 to 240.0            Clock to output
-``cluster_data[0]`` 340.9 to 408.6            201.1 to 236.9            Clock to output
-``hreadyout``       297.2 to 347.6            164.8 to 189.0            Clock to output
-``hrdata[0]``       323.6 to 374.4            176.4 to 202.6            Clock to output
-``scan_out[0]``     405.5 to 469.9            243.0 to 281.4            Clock to output
-``node_sof``        -45.2 setup, 128.8 hold   -46.0 setup, 88.3 hold    Setup and hold
-``node_valid``      4.0 setup, 77.9 hold      -34.1 setup, 81.5 hold    Setup and hold
-``node_data[0]``    -21.4 setup, 100.6 hold   -44.7 setup, 88.6 hold    Setup and hold
-``hsel``            375.4 setup, 56.4 hold    179.4 setup, 51.7 hold    Setup and hold
-``hwdata[0]``       562.4 setup, 34.9 hold    268.1 setup, 37.8 hold    Setup and hold
-``scan_in[0]``      -50.3 setup, 132.5 hold   -52.6 setup, 96.2 hold    Setup and hold
+``cluster_first``   386.8 to 451.2            218.3 to 253.1            Clock to output
+``cluster_valid``   361.4 to 425.7            208.4 to 242.1            Clock to output
+``cluster_data[0]`` 354.4 to 418.0            205.7 to 238.9            Clock to output
+``hreadyout``       307.7 to 360.0            169.6 to 194.9            Clock to output
+``hrdata[0]``       368.1 to 422.8            197.0 to 225.8            Clock to output
+``scan_out[0]``     370.6 to 440.8            210.3 to 246.0            Clock to output
+``node_sof``        -9.4 setup, 109.8 hold    -38.6 setup, 87.8 hold    Setup and hold
+``node_valid``      -63.7 setup, 148.2 hold   -64.2 setup, 110.1 hold   Setup and hold
+``node_data[0]``    -45.2 setup, 130.0 hold   -60.4 setup, 107.5 hold   Setup and hold
+``hsel``            478.5 setup, 34.9 hold    219.7 setup, 41.6 hold    Setup and hold
+``hwdata[0]``       598.3 setup, 71.8 hold    265.9 setup, 53.2 hold    Setup and hold
+``scan_in[0]``      -66.9 setup, 150.3 hold   -65.6 setup, 112.2 hold   Setup and hold
 =================== ========================= ========================= ================
 
 The next table compares the worst port slacks in ps. The routed design is timed with the project's
@@ -244,17 +244,17 @@ model with the views' constraints alone. Setup is compared at SS and hold at FF.
 =================== =========== ========= ========= =========
 Ports               Check       Routed    Netlist   Model
 =================== =========== ========= ========= =========
-Node inputs         Setup, SS   156.7     156.7     156.7
-AHB-Lite inputs     Setup, SS   521.3     521.4     521.4
-Cluster outputs     Setup, SS   155.1     147.0     147.0
-AHB-Lite outputs    Setup, SS   1,121.4   1,109.8   1,109.4
-Node inputs         Hold, FF    18.2      18.2      18.2
-AHB-Lite inputs     Hold, FF    15.8      15.8      15.8
-Cluster outputs     Hold, FF    41.6      36.5      36.4
-AHB-Lite outputs    Hold, FF    58.4      53.5      53.4
+Node inputs         Setup, SS   145.8     145.8     145.8
+AHB-Lite inputs     Setup, SS   451.2     451.2     451.2
+Cluster outputs     Setup, SS   156.3     148.1     148.1
+AHB-Lite outputs    Setup, SS   1,134.9   1,127.4   1,127.0
+Node inputs         Hold, FF    25.3      25.2      25.2
+AHB-Lite inputs     Hold, FF    16.7      16.7      16.7
+Cluster outputs     Hold, FF    35.8      30.7      30.6
+AHB-Lite outputs    Hold, FF    61.4      56.6      56.5
 =================== =========== ========= ========= =========
 
-The outputs lose up to 12.0 ps at the pins, because the block credits the clock path that the
+The outputs lose up to 8.2 ps at the pins, because the block credits the clock path that the
 output register shares with the register that its budget counts from, and a budget at the pin
 cannot. The views are thus on the safe side there.
 
@@ -326,40 +326,44 @@ reading counters are in its section "Operation".
 Scan
 ----
 
-The block has 16 scan chains, which are stitched after global placement. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15
-holds the ``fab_clk`` flip-flops, so no chain crosses a clock domain. ``scan_en`` drives the SE pin
-of every scan flip-flop and every clock gate, so every gated clock runs while you shift. The table
-gives the chains of the routed design of the release run, as the scan chain trace found them and
-the scan shift simulation shifted them.
+The block has 16 scan chains. They are stitched after global placement and ordered again by clock
+net once the clock tree is built, so that each chain takes every flop of one clock net (the output
+of a leaf buffer or a clock gate) before it moves to the next. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15 holds the
+``fab_clk`` flip-flops, so no chain crosses a clock domain. ``scan_en`` drives the SE pin of every
+scan flip-flop and every clock gate, so every gated clock runs while you shift. The table gives the
+chains of the routed design of the release run, as the scan chain trace found them and the scan
+shift simulation shifted them.
 
 ====== ========= ======== ===============
 Chain  Clock     Flops    Inverts
 ====== ========= ======== ===============
-0      core_clk  956      No
-1      core_clk  961      Yes
-2      core_clk  957      Yes
-3      core_clk  960      No
-4      core_clk  956      No
-5      core_clk  958      No
-6      core_clk  968      No
-7      core_clk  961      Yes
-8      core_clk  956      No
-9      core_clk  956      No
-10     core_clk  958      No
-11     core_clk  960      No
-12     core_clk  956      No
-13     core_clk  956      No
-14     core_clk  955      Yes
+0      core_clk  959      Yes
+1      core_clk  959      Yes
+2      core_clk  959      Yes
+3      core_clk  959      Yes
+4      core_clk  959      Yes
+5      core_clk  959      Yes
+6      core_clk  959      Yes
+7      core_clk  959      Yes
+8      core_clk  959      Yes
+9      core_clk  959      Yes
+10     core_clk  959      No
+11     core_clk  959      Yes
+12     core_clk  959      Yes
+13     core_clk  959      Yes
+14     core_clk  946      Yes
 15     fab_clk   452      No
 ====== ========= ======== ===============
 
-The 15 core chains hold 14,374 flip-flops and lie within 13 flops (1.4%) of each other. The scan
+The 15 core chains hold 14,372 flip-flops and lie within 13 flops (1.4%) of each other. The scan
 flip-flops (SDFH) have only an inverted output, so each flop passes the inverse of its scan input
-on. The trace counts these inversions and any inverter on the links. It found that chains 1, 2, 7
-and 14, which hold an odd number of flops, invert the pattern from ``scan_in`` to ``scan_out``, and
-your patterns must allow for that. A full load takes 968 shift cycles, the length of chain 6, or
-9.68 us at 100 MHz.
+on. The trace counts these inversions and any inverter on the links. Chains 0 to 13 hold an odd
+number of flops and chain 14 an even number. The links of chains 10 and 14 pass through five
+inverters each, and those of every other chain through an even number. Chains 0 to 9 and 11 to 14
+therefore invert the pattern from ``scan_in`` to ``scan_out``, and your patterns must allow for
+that. Chain 10 does not invert, and neither does chain 15, which holds 452 flops. A full load takes
+959 shift cycles, the length of chains 0 to 13, or 9.59 us at 100 MHz.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz) from the tester. Every
 flip-flop of a chain shifts on the rising edge of its clock, and ``scan_out[k]`` changes after that
@@ -383,15 +387,15 @@ The specification limits the static IR drop to 2% per rail. The block and the to
 limit, because their drops add. The sign-off run's IR check feeds each rail as an ideal supply over
 the block's M9 pins (42 VDD and 43 VSS straps), so it measures the block's own drop, and the rest of
 the 2% is left for your grid from the bumps to those pins. The release run measured the drop at the
-typical corner (0.7 V) with the workload's activity, at 180.0 mW in all, which is about 257 mA on
+typical corner (0.7 V) with the workload's activity, at 179.2 mW in all, which is about 256 mA on
 each rail.
 
-===== =========== ================= ====================================== ================
-Rail  Limit       Block's drop      Worst point                            Left for the top
-===== =========== ================= ====================================== ================
-VDD   2% (14 mV)  0.74% (5.16 mV)   SRAM clock buffer, engine 3, south     1.26% (8.8 mV)
-VSS   2% (14 mV)  0.88% (6.18 mV)   SRAM clock buffer, engine 0, north     1.12% (7.8 mV)
-===== =========== ================= ====================================== ================
+===== =========== ================= ================================================== ================
+Rail  Limit       Block's drop      Worst point                                        Left for the top
+===== =========== ================= ================================================== ================
+VDD   2% (14 mV)  0.76% (5.29 mV)   Leaf clock buffer of engine 3 (x 110.9, y 55.9 um) 1.24% (8.7 mV)
+VSS   2% (14 mV)  0.88% (6.18 mV)   SRAM clock buffer of engine 0 (x 39.8, y 150.1 um) 1.12% (7.8 mV)
+===== =========== ================= ================================================== ================
 
 These figures are estimates, because the SRAMs have typical views only and draw most of the power.
 In the sign-off power the 20 SRAMs draw 156.9 mW, their Liberty power plus the 4 mW or 2 mW per
