@@ -14,7 +14,9 @@ overflow is that of the flow's own global route, in gcell edges, and DRC counts 
 violations. Area and cells leave out fillers too. The record *First routed layout* describes these
 runs, and the record *Power grid* the last two. The record *Release 1.0* describes the runs after the
 freeze: the removal of register bits that never change, the equivalence failure of a rebuilt
-cone at 409ff46 and the release run.
+cone at 409ff46 and the release run. The record *Release 1.1* describes the runs after release 1.0:
+the chains ordered by clock net, the attribute store's clock gates and the power goal. Runs marked
+"working tree" ran on uncommitted changes to the commit named.
 
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
@@ -45,4 +47,13 @@ Even row bound, cones rebuilt       409ff46           GDS        +19.7      0   
 Cones kept for the clone proof      d812f2d           GDS        +18.2      0          +3.6       0          0       11,072.7     69,641
 Whole sign-off, working tree        61e8a4a           Sign-off   +22.2      0          +4.0       0          0       11,072.7     69,641
 Release 1.0, clean checkout         bc9e796           Sign-off   +22.2      0          +4.0       0          0       11,072.7     69,641
+Chains by clock net, entry gates    7026c58           GDS        +20.9      0          +9.8       1          0       9,989.9      53,874
+Scan order keeps repair buffers     79ab23d           GDS        +13.1      0          +10.2      0          0       9,985.9      53,892
+Setup margin 15 ps on global routes 7e8c7a2           GDS        +25.7      0          +9.8       0          0       9,988.7      53,879
+Whole sign-off, two items failed    124a9d7           Sign-off   +27.9      0          +9.5       0          0       9,988.7      53,879
+Two-level attribute gates           e595f4e, working  GDS        +22.6      0          +10.6      1          0       9,991.7      53,987
+                                    tree
+Power recovery on global routes     e595f4e, working  GDS        +22.7      0          +10.2      1          0       9,991.7      53,987
+                                    tree
+Gated read selects                  28b718d           GDS        +28.2      0          +9.3       1          0       10,007.5     54,200
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
