@@ -11,6 +11,27 @@ minutes: the flow from synthesis to the merged GDS, the hand-off views, the whol
 TT and FF in both modes with ``--record``, and then the project's own checks. It gave SIGNOFF PASS,
 with every goal met, and every own check passed. The figures below come from that run.
 
+Release run
+-----------
+
+``make signoff`` then ran on a clean checkout of commit ffc6225, the release commit, with an empty
+home folder, in 37 minutes and 11 seconds. It printed::
+
+  SIGNOFF PASS cluster_refiner: 30 passed; not applicable: frozen, antenna, levels, record
+  hold-report: PASS: 627 scan-only hold buffers, limit 1500
+  scan_tb: PASS: 16 chains shift with their traced lengths and polarities
+  own-checks: PASS or listed
+
+Every figure of its report equals that of the working-tree run, and it wrote the same
+``runs/signoff.csv``. ``signoff run signoff/cluster_refiner.toml --release`` on the same build,
+with an empty home folder, took 31 minutes and printed::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS cluster_refiner: 31 passed; not applicable: frozen, antenna, levels
+
+``.ci/run`` on another clean clone of the release commit, with an empty home folder, passed in 13
+minutes and 26 seconds. It ran beside the ``--release`` run, which slowed both.
+
 Changes
 -------
 

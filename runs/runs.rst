@@ -56,4 +56,6 @@ Two-level attribute gates           e595f4e, working  GDS        +22.6      0   
 Power recovery on global routes     e595f4e, working  GDS        +22.7      0          +10.2      1          0       9,991.7      53,987
                                     tree
 Gated read selects                  28b718d           GDS        +28.2      0          +9.3       1          0       10,007.5     54,200
+Whole sign-off, working tree        20d8e5c           Sign-off   +30.9      0          +8.3       1          0       10,007.5     54,200
+Release 1.1, clean checkout         ffc6225           Sign-off   +30.9      0          +8.3       1          0       10,007.5     54,200
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
