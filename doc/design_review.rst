@@ -5,7 +5,10 @@ The plan of the cluster refiner was reviewed against the requirements before des
 and every finding below was fixed in the plan. DR-15 and DR-16 are cases that came up later and
 were handled in the same way. DR-17 to DR-19 come from a review of the signed-off design after the
 RTL freeze, and DR-20 to DR-22 from a review of release 1.0. Their RTL changes were made after the
-freeze for those reviews.
+freeze for those reviews. DR-23 is the fault that release 1.2 fixes as a functional ECO of the routed
+release 1.1 layout, and DR-24 to DR-26 come from a review of the changed start sequence, with only
+the requirements and the changed plan, in which fab and core resets were worked through each phase
+of the start and of the drain.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +187,40 @@ freeze for those reviews.
      - The sign-off configuration holds two goals: standard-cell area at most 10,500 um2, and the
        power less the SRAMs' below release 1.0's 23.05 mW.
      - Sign-off goals
+   * - DR-23
+     - RUN = 0 and then RUN = 1 are written while the core drains. The fab reset's third
+       ``fab_clk`` edge clears RUN and the configuration registers one or two ``core_clk`` cycles
+       before the drain ends. The core goes idle, still reads the synchronized RUN = 1, copies
+       threshold 0 and shifts 0 and arms. A ``node_sof`` before RUN = 0 arrives starts an event on
+       that copy, and 48 cluster words computed on a configuration that nobody wrote are sent. A
+       core leaving its own reset with RUN = 1 has the same window.
+     - Serious
+     - After the copy the core stays four cycles in ``SETTLE`` and arms only if RUN still reads 1.
+       A copy that caught a cleared value sees the cleared RUN by the fourth edge, because every
+       crossing path is held within one ``core_clk`` period. Made as an ECO of release 1.1.
+     - ``+test=fab_race``, ``+test=power_up``, equivalence of the ECO netlist with the patched RTL
+   * - DR-24
+     - With ``STATUS`` ``RUNNING`` driven from the copy on, a RUN = 1 that is cleared one transfer
+       later makes the core copy, settle and return to ``IDLE`` within 2.84 ns, and a ``fab_clk``
+       edge can catch ``RUNNING`` at 1 for a core that never armed.
+     - Minor
+     - ``RUNNING`` is driven from ``ARMED``, ``RUNNING`` and ``DRAINING`` alone. In ``SETTLE``
+       ``STATUS`` shows neither ``RUNNING`` nor ``IDLE``, so the guard stays closed.
+     - ``+test=run_control``, ``+test=fab_race``
+   * - DR-25
+     - The first draft of the change gave the ``node_sof`` that is certain to be taken as counted
+       from the ``fab_clk`` edge without the crossing delay and the synchronizer, and said that
+       ``STATUS`` shows ``RUNNING`` from the copy. Worked with the input register of ``node_sof``,
+       the figures were one edge apart from the state sequence.
+     - Minor
+     - The specification counts edges from the one that catches RUN, gives the copy (edge 3), the
+       arming (edge 7) and the first ``node_sof`` taken (cycle from edge 6), and a bound of eight
+       ``core_clk`` periods from the ``fab_clk`` edge.
+     - ``+test=fab_race`` (first taken ``node_sof``)
+   * - DR-26
+     - The plan gave no outcome when RUN = 0 reaches the armed core in the cycle of its first
+       ``node_sof``, a case in which two requests meet.
+     - Minor
+     - The event is taken and the latched RUN = 0 drains it, as in ``RUNNING``. The interface
+       document's table gives the case.
+     - ``+test=run_control``, ``+test=fab_race``

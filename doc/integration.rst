@@ -277,7 +277,7 @@ Core alone      ``cluster_valid`` and ``cluster_first`` fall to 0 within three `
                 ``READY`` 0 within four ``fab_clk`` cycles, and every access that needs the core
                 gets ERROR. The configuration registers, the staging word and the weight memories
                 keep their contents. When it ends, the core copies the configuration and goes idle, and if
-                RUN is 1 it starts again at the next ``node_sof``.
+                RUN is 1 it arms four cycles later and starts again at the first ``node_sof`` after that.
 Fab alone       Every register returns to its reset value, so RUN is 0 and the staging word is 0. A
                 transfer under way is abandoned, and while the slave is in reset ``hreadyout`` is 1,
                 ``hresp`` is 0 and no transfer is taken, so your master must drive IDLE. The core
@@ -294,9 +294,11 @@ bring-up checks. It holds both resets low for eight ``fab_clk`` cycles and relea
 ``core_clk`` cycles after the slave. The four-state simulation releases both at once and finds no
 control output unknown after reset. Releasing the core first was not simulated.
 
-Do not reset the fab domain alone while you start the core. A fab reset within about two
-``fab_clk`` cycles of the core taking RUN = 1 can leave the core with a configuration copy that
-mixes old and reset values, as the interface document's section "Fab reset" explains.
+You may reset the fab domain alone at any time, also while the core starts. The core never takes
+an event on a configuration other than the one that the registers held when RUN = 1 was written.
+It drains on the copy that it held before the reset, or goes idle, as the interface document's
+section "Fab reset" says. After the reset the registers hold their reset values, so write the
+configuration again before you write RUN = 1.
 
 The interface document's section "Where requests meet" gives the outcome of an access in the first
 cycle after each reset:

@@ -190,9 +190,13 @@ The node input has no back pressure. The upstream sends one event per slot, wher
 ``SLOT_LENGTH`` the slots are short and long in turn. The slot rules are given in the
 specification, section "Slot timing".
 
-Node inputs are taken only while the core is running. After you write RUN = 1, the first
-``node_sof`` that the core sees starts the slot counter, and that cycle is the start of the first
-slot. From then on, you must raise ``node_sof`` for exactly one cycle at every slot start. Its
+Node inputs are taken only while the core is running. After you write RUN = 1, the core copies
+the configuration and arms four ``core_clk`` cycles later, and the first ``node_sof`` that it sees
+then starts the slot counter. That cycle is the start of the first slot. A ``node_sof`` is certain
+to be taken in any ``core_clk`` cycle that begins 5.7 ns (eight ``core_clk`` periods) or more after
+the ``fab_clk`` edge that ends the data phase of the RUN = 1 write to an idle core. The
+specification, section "Configuration copy and fab reset", gives the exact edges. ``STATUS``
+shows ``RUNNING`` only once the core is armed. From then on, you must raise ``node_sof`` for exactly one cycle at every slot start. Its
 event's words follow with ``node_valid`` at 1, starting in the ``node_sof`` cycle or later and
 ending in the last cycle of the slot at the latest. ``node_valid`` can drop between words. The
 words of an event are numbered 0 to 47 in arrival order, and the upstream sends them sorted by
@@ -483,7 +487,8 @@ Starting and stopping
 
 After reset, wait until ``STATUS`` reads ``READY`` 1 and ``IDLE`` 1. Load the weights, write
 ``SHIFTS``, ``THRESHOLD`` and, if needed, ``SLOT_LENGTH``, and then write 1 to ``CONTROL``. The
-core copies the configuration, shows ``RUNNING``, and starts at the first ``node_sof`` that it sees.
+core copies the configuration, arms four ``core_clk`` cycles later and shows ``RUNNING``, and
+starts at the first ``node_sof`` that it sees then.
 
 To stop, write 0 to ``CONTROL``. The core takes no new event from the next slot start, and the
 events in flight go on and are sent. When the last of them has left, the core goes idle. Wait until
@@ -563,8 +568,8 @@ A core reset alone does the following:
 * The configuration registers, the staging word and the weight memories keep their contents.
 
 When ``core_rst_n`` rises, the core copies the configuration, goes idle and shows ``READY`` 1 and
-``IDLE`` 1. If RUN is 1, it copies the configuration again, arms, and starts a new slot count at
-the next ``node_sof``.
+``IDLE`` 1. If RUN is 1, it copies the configuration again, arms four cycles later, and starts a
+new slot count at the first ``node_sof`` after that.
 
 Fab reset
 ~~~~~~~~~
@@ -575,15 +580,17 @@ A fab reset alone does the following:
 * A transfer under way is abandoned. While the slave is in reset, ``hreadyout`` is 1 and ``hresp``
   is 0, and it takes no transfer. AHB-Lite requires the master to drive IDLE in this time.
 * The core sees RUN = 0. If it was running, it drains with the configuration that it copied, sends
-  the events in flight and goes idle. If it was armed, it goes idle.
+  the events in flight and goes idle. If it was settling or armed, it goes idle.
 * The weight memories keep their contents, and the node and cluster ports go on as above.
 * After the reset, a new request to the core waits until the core has dropped the acknowledge of a
   request that the reset cut short.
 
-Note that a fab reset within about two ``fab_clk`` cycles of the core taking RUN = 1 can reach the
-core while it copies the configuration, so that the copy mixes old values with reset values. The
-core then runs on that copy until it sees RUN = 0 and drains. To avoid it, do not reset the fab
-domain while you start the core, or clear RUN and wait for ``IDLE`` after such a reset.
+Whatever the timing of a fab reset, the core never takes an event on a configuration other than
+the one that ``SHIFTS``, ``THRESHOLD`` and ``SLOT_LENGTH`` held when RUN = 1 was written. After
+the reset it either drains on the copy that it held before the reset, or goes idle without taking
+an event. This holds at every point of a start: after a RUN = 1 write to an idle core, at the end
+of a drain with RUN already 1 again, and when the core leaves its own reset with RUN = 1. The
+specification derives it in section "Configuration copy and fab reset".
 
 Where requests meet
 -------------------
@@ -643,18 +650,28 @@ The table gives the outcome of every case in which two requests meet on one addr
        ``node_sof`` before that slot start is taken, and one at it or later is ignored. Near that
        point the order is free, and the ``EVENTS`` counter shows which happened.
    * - RUN = 1 while the core is idle
-     - The core copies the configuration, arms, and takes the first ``node_sof`` that it sees. A
-       ``node_sof`` near the RUN = 1 write is either the first event or ignored, so the order is
-       free.
-   * - RUN = 0 while the core is armed
+     - The core copies the configuration, arms four ``core_clk`` cycles later, and takes the first
+       ``node_sof`` that it sees. A ``node_sof`` near the RUN = 1 write is either the first event
+       or ignored, so the order is free. `Node input`_ gives the cycles.
+   * - Fab reset near the core's copy of the configuration (a RUN = 1 write to an idle core, the
+       end of a drain with RUN already 1 again, or the end of a core reset with RUN = 1)
+     - The core either drains on the copy that it held before the reset or goes idle without
+       taking an event. It never takes an event on a configuration other than the one that the
+       registers held when RUN = 1 was written.
+   * - RUN = 0 while the core is settling (the four cycles after its copy)
      - The core goes idle without taking an event.
+   * - RUN = 0 while the core is armed
+     - The core goes idle without taking an event, unless ``node_sof`` comes in the cycle in which
+       the core sees RUN = 0. That event is taken and sent, and the core then drains and goes
+       idle.
    * - RUN = 0 while the core is running
      - The core latches it and takes no new event from the next slot start. It drains, sends every
        event already taken, and goes idle. A ``node_sof`` at a slot start near the write is either
        the last event or ignored, so the order is free.
    * - RUN = 0 and then RUN = 1 before the core is idle
      - The core latches the RUN = 0, drains and goes idle. It then sees RUN = 1, copies the
-       configuration, arms and starts a new slot count at the next ``node_sof``.
+       configuration, arms four cycles later and starts a new slot count at the first
+       ``node_sof`` after that.
    * - RUN = 1 while the core is draining
      - Ignored until the core is idle, where it is honoured as above.
    * - RUN = 1 while the core is running

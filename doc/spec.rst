@@ -72,15 +72,21 @@ the slot start at the pins. Cycle numbers within a slot start at 0.
 Start, slot starts and sync errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core state is one of ``LOAD``, ``IDLE``, ``ARMED``, ``RUNNING`` and ``DRAINING``.
+The core state is one of ``LOAD``, ``IDLE``, ``SETTLE``, ``ARMED``, ``RUNNING`` and
+``DRAINING``.
 
 * After the core reset ends, the core is in ``LOAD`` for one cycle, copies the configuration
   (``SHIFTS``, ``THRESHOLD``, ``SLOT_LENGTH``) and goes to ``IDLE``.
 * In ``IDLE``, a RUN of 1 (as synchronized into the core) makes the core copy the configuration
-  and go to ``ARMED``.
+  and go to ``SETTLE``.
+* The core stays in ``SETTLE`` for four cycles and goes to ``ARMED`` at the end of the fourth if
+  RUN read 1 in all four, the read at the edge that arms included. A RUN of 0 in any of them
+  returns the core to ``IDLE``. ``node_sof`` is ignored in ``SETTLE``, and ``STATUS`` shows
+  neither ``RUNNING`` nor ``IDLE``. Section "Configuration copy and fab reset" gives the reason.
 * In ``ARMED``, the first ``node_sof`` starts the slot counter. That cycle is the start of slot 0
   (a short slot with an odd length) and the node_sof's event is taken. A RUN of 0 in ``ARMED``
-  returns the core to ``IDLE``.
+  returns the core to ``IDLE``, unless ``node_sof`` comes in the same cycle. That event is then
+  taken, and the RUN of 0, latched as in ``RUNNING``, drains the core at the next slot start.
 * In ``RUNNING``, at each slot start:
 
   - If ``node_sof`` is 1 at the slot start, the event is taken.
@@ -111,7 +117,7 @@ A node word is taken when ``node_valid`` is 1 in a slot whose event was taken, f
 start (the ``node_sof`` cycle) to the last cycle of the slot. Words are numbered in arrival order
 from 0. Words after the 48th in the slot are dropped and counted as node drops. ``node_sof`` with
 ``node_valid`` of 0 starts an event with no first word. Node words outside a taken event's slot
-(in ``IDLE``, ``ARMED`` before the first ``node_sof``, ``DRAINING``, after a sync error) are
+(in ``IDLE``, ``SETTLE``, ``ARMED`` before the first ``node_sof``, ``DRAINING``, after a sync error) are
 dropped without being counted. The node count ``n`` of an event is the number of words taken
 (0 to 48).
 
@@ -328,11 +334,56 @@ are not reset.
 
 A core reset alone loses the events in flight, stops the output at once and clears the counters.
 The configuration registers and the weight memories keep their contents. On leaving reset the
-core copies the configuration again, and if RUN is 1 it starts at the next ``node_sof``.
+core copies the configuration again, and if RUN is 1 it settles, arms and starts at the first
+``node_sof`` after that.
 
 A fab reset alone returns the registers to their reset values. RUN then reads 0 at the core, so the
 core drains with the configuration that it copied and goes to ``IDLE``. The weight memories keep
 their contents.
+
+Configuration copy and fab reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whatever the timing of a fab reset, the core never takes an event on a configuration other than
+the one that ``SHIFTS``, ``THRESHOLD`` and ``SLOT_LENGTH`` held when RUN = 1 was written. After
+the reset it either drains on the copy that it held before the reset, or goes to ``IDLE`` without
+taking an event. The four ``SETTLE`` cycles give this, as follows.
+
+The configuration crosses into the core without a synchronizer, and RUN crosses through two
+flip-flops. The slave refuses writes to the configuration while RUN is 1 or the core is not idle,
+so the configuration is static whenever the core can copy it, except at a fab reset. The reset
+synchronizer asserts the slave's reset at the second ``fab_clk`` edge after ``fab_rst_n`` falls,
+and the third edge clears RUN toward the core and the configuration registers together. Every
+path from ``fab_clk`` to ``core_clk`` is held within 709 ps, one ``core_clk`` period, so the
+cleared RUN reaches the synchronizer no later than one period after any cleared configuration bit
+reaches the copy. Take a copy at core edge C that catches a cleared or changing bit:
+
+* The synchronizer's first flip-flop holds 0 from edge C + 2 at the latest, even if it went
+  metastable at C + 1.
+* The second flip-flop holds 0 from edge C + 3, and the state logic reads RUN = 0 at edge C + 4,
+  the last of the four ``SETTLE`` cycles.
+* The core therefore returns to ``IDLE`` from that copy and never arms on it.
+
+A copy that no fab reset follows within these four cycles sees the configuration that was held
+when RUN = 1 was written, and a fab reset after the core has armed is seen as RUN = 0, so the core
+drains on that copy or goes idle from ``ARMED``. The same holds for the copy at the end of a drain
+with RUN already 1 again, and for the copies when the core leaves its own reset with RUN = 1. The
+bound does not depend on the clock ratio. Without ``SETTLE`` the core armed at the copy and read
+the cleared RUN up to four cycles later, so a ``node_sof`` in those cycles started an event on the
+reset values. The ratio (4.03 ``core_clk`` cycles to a ``fab_clk`` cycle) matters only in that a
+fab reset lasts at least five ``fab_clk`` cycles (14.3 ns, 20 ``core_clk`` cycles), so the RUN = 0
+that it causes lasts long enough for the synchronizer, and a RUN = 1 written after the reset
+reaches the core only after the core has read RUN = 0.
+
+``SETTLE`` delays the start by four ``core_clk`` cycles. RUN = 1 reaches the synchronizer at most
+709 ps after the ``fab_clk`` edge that ends the data phase of the RUN = 1 write, and the first
+flip-flop catches it at the next ``core_clk`` edge, or at the one after if it goes metastable. Call
+that edge 1. The state logic reads RUN = 1 and copies at edge 3, and the core arms at edge 7. The
+first input register takes ``node_sof`` one edge after the pin, so a ``node_sof`` in a cycle that
+begins at edge 6 or later is taken, and one in a cycle that begins at edge 5 or earlier is
+ignored. Release 1.1 took it from edge 2. Counted from the ``fab_clk`` edge, a ``node_sof`` is
+certain to be taken in any cycle that begins eight ``core_clk`` periods (5.7 ns) or more after it.
+``STATUS`` shows ``RUNNING`` from ``ARMED`` on.
 
 All crossings between the two domains are in the control unit. The interface document gives the
 outcome of every access that can meet a crossing.
