@@ -2,9 +2,10 @@
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real
 # folder behind build/equiv with every input in in/ below it.
-EQUIV_DIR = build/equiv
-EQUIV_NETLIST = $(FLOW_OUT)/route/cluster_refiner.v
-EQUIV_STAGES = $(FLOW_OUT)/synth/stages
+EQUIV_DIR ?= build/equiv
+EQUIV_NETLIST ?= $(FLOW_OUT)/route/cluster_refiner.v
+EQUIV_STAGES ?= $(FLOW_OUT)/synth/stages
+EQUIV_DESIGN ?= design.json
 EQUIV_THREADS ?= 8
 EQUIV_BUDGET_S ?= 1200
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -12,8 +13,8 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
   $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(addprefix $(EQUIV_LIB_DIR)/,fakeram7_64x256.lib fakeregfile_128x64.lib fakeram7_256x32.lib)
-EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(EQUIV_DESIGN)"))["clocks"]))')
 
 .PHONY: equiv
 
