@@ -204,18 +204,22 @@ of the start and of the drain.
        later makes the core copy, settle and return to ``IDLE`` within 2.84 ns, and a ``fab_clk``
        edge can catch ``RUNNING`` at 1 for a core that never armed.
      - Minor
-     - ``RUNNING`` is driven from ``ARMED``, ``RUNNING`` and ``DRAINING`` alone. In ``SETTLE``
-       ``STATUS`` shows neither ``RUNNING`` nor ``IDLE``, so the guard stays closed.
-     - ``+test=run_control``, ``+test=fab_race``
+     - None in the RTL. The core control makes ``READY`` from idle or running and holds it from
+       the end of the core reset on, so ``SETTLE`` must show one of the two, and ``IDLE`` would
+       open the guard on the configuration. A copy of the change that dropped ``SETTLE`` from
+       ``RUNNING`` failed every bench run on the assertion that ``READY`` falls only in reset. The
+       documents say that ``RUNNING`` covers ``SETTLE``.
+     - ``+test=power_up`` (``READY`` in ten reads after RUN = 1), the assertion on ``READY``
    * - DR-25
      - The first draft of the change gave the ``node_sof`` that is certain to be taken as counted
-       from the ``fab_clk`` edge without the crossing delay and the synchronizer, and said that
-       ``STATUS`` shows ``RUNNING`` from the copy. Worked with the input register of ``node_sof``,
-       the figures were one edge apart from the state sequence.
+       from the ``fab_clk`` edge without the crossing delay and the synchronizer, and
+       gave no figure for the starts at the end of a drain and of a core reset. Worked with the
+       input register of ``node_sof``, the figures were one edge apart from the state sequence.
      - Minor
      - The specification counts edges from the one that catches RUN, gives the copy (edge 3), the
        arming (edge 7) and the first ``node_sof`` taken (cycle from edge 6), and a bound of eight
-       ``core_clk`` periods from the ``fab_clk`` edge.
+       ``core_clk`` periods from the ``fab_clk`` edge, and the same figures for the starts at the
+       end of a drain and of a core reset.
      - ``+test=fab_race`` (first taken ``node_sof``)
    * - DR-26
      - The plan gave no outcome when RUN = 0 reaches the armed core in the cycle of its first

@@ -292,7 +292,9 @@ configuration (``SHIFTS``, ``THRESHOLD`` and ``SLOT_LENGTH``). Wait until ``STAT
 ``READY`` 1 and ``IDLE`` 1 before you load the weights. This is the order that the testbench's
 bring-up checks. It holds both resets low for eight ``fab_clk`` cycles and releases the core three
 ``core_clk`` cycles after the slave. The four-state simulation releases both at once and finds no
-control output unknown after reset. Releasing the core first was not simulated.
+control output unknown after reset. The testbench's power-up run releases the core first, six
+``fab_clk`` cycles before the slave, and finds the control outputs known, no event taken before
+RUN = 1 and the events after it correct.
 
 You may reset the fab domain alone at any time, also while the core starts. The core never takes
 an event on a configuration other than the one that the registers held when RUN = 1 was written.

@@ -192,16 +192,18 @@ specification, section "Slot timing".
 
 Node inputs are taken only while the core is running. After you write RUN = 1, the core copies
 the configuration and arms four ``core_clk`` cycles later, and the first ``node_sof`` that it sees
-then starts the slot counter. That cycle is the start of the first slot. A ``node_sof`` is certain
-to be taken in any ``core_clk`` cycle that begins 5.7 ns (eight ``core_clk`` periods) or more after
-the ``fab_clk`` edge that ends the data phase of the RUN = 1 write to an idle core. The
-specification, section "Configuration copy and fab reset", gives the exact edges. ``STATUS``
-shows ``RUNNING`` only once the core is armed. From then on, you must raise ``node_sof`` for exactly one cycle at every slot start. Its
-event's words follow with ``node_valid`` at 1, starting in the ``node_sof`` cycle or later and
-ending in the last cycle of the slot at the latest. ``node_valid`` can drop between words. The
-words of an event are numbered 0 to 47 in arrival order, and the upstream sends them sorted by
-falling E_T, which the block does not check. The node word format is given in the specification,
-section "Node words".
+then starts the slot counter. That cycle is the start of the first slot. From then on, you must
+raise ``node_sof`` for exactly one cycle at every slot start. Its event's words follow with
+``node_valid`` at 1, starting in the ``node_sof`` cycle or later and ending in the last cycle of the
+slot at the latest. ``node_valid`` can drop between words. The words of an event are numbered 0 to
+47 in arrival order, and the upstream sends them sorted by falling E_T, which the block does not
+check. The node word format is given in the specification, section "Node words".
+
+A ``node_sof`` is certain to be taken in any ``core_clk`` cycle that begins 5.7 ns (eight
+``core_clk`` periods) or more after the ``fab_clk`` edge that ends the data phase of the RUN = 1
+write to an idle core. The specification, section "Configuration copy and fab reset", gives the
+exact edges, and those of the starts at the end of a drain and of a core reset. ``STATUS`` shows
+``RUNNING`` from the copy on, up to four ``core_clk`` cycles before the core is armed.
 
 The block handles departures from this pattern as follows:
 
@@ -369,7 +371,7 @@ Registers
      - 1
      - ``RUNNING``
      - 0
-     - The core is armed, running or draining.
+     - The core is settling after its copy, armed, running or draining.
    * - ``STATUS``
      - 2
      - ``IDLE``

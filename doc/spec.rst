@@ -81,8 +81,9 @@ The core state is one of ``LOAD``, ``IDLE``, ``SETTLE``, ``ARMED``, ``RUNNING`` 
   and go to ``SETTLE``.
 * The core stays in ``SETTLE`` for four cycles and goes to ``ARMED`` at the end of the fourth if
   RUN read 1 in all four, the read at the edge that arms included. A RUN of 0 in any of them
-  returns the core to ``IDLE``. ``node_sof`` is ignored in ``SETTLE``, and ``STATUS`` shows
-  neither ``RUNNING`` nor ``IDLE``. Section "Configuration copy and fab reset" gives the reason.
+  returns the core to ``IDLE``. ``node_sof`` is ignored in ``SETTLE``. ``STATUS`` shows
+  ``RUNNING`` in ``SETTLE``, because ``READY`` is made from idle or running and must not fall.
+  Section "Configuration copy and fab reset" gives the reason for the four cycles.
 * In ``ARMED``, the first ``node_sof`` starts the slot counter. That cycle is the start of slot 0
   (a short slot with an odd length) and the node_sof's event is taken. A RUN of 0 in ``ARMED``
   returns the core to ``IDLE``, unless ``node_sof`` comes in the same cycle. That event is then
@@ -383,7 +384,16 @@ first input register takes ``node_sof`` one edge after the pin, so a ``node_sof`
 begins at edge 6 or later is taken, and one in a cycle that begins at edge 5 or earlier is
 ignored. Release 1.1 took it from edge 2. Counted from the ``fab_clk`` edge, a ``node_sof`` is
 certain to be taken in any cycle that begins eight ``core_clk`` periods (5.7 ns) or more after it.
-``STATUS`` shows ``RUNNING`` from ``ARMED`` on.
+
+The other two starts move by the same four cycles. With RUN already 1 at the end of a drain, a
+``node_sof`` in the sixth cycle after the slot start at the pins at which the core leaves
+``DRAINING``, or later, is taken. With RUN = 1 when a core reset ends, a ``node_sof`` in the cycle
+that begins at the sixth ``core_clk`` edge after the first edge after ``core_rst_n`` rises, or
+later, is taken. Release 1.1 took both two cycles after these points.
+
+``STATUS`` shows ``RUNNING`` from the copy on. It can therefore show ``RUNNING`` up to four
+``core_clk`` cycles before the core is armed, and briefly for a core that returns to ``IDLE`` from
+``SETTLE``, which only the status shows.
 
 All crossings between the two domains are in the control unit. The interface document gives the
 outcome of every access that can meet a crossing.
