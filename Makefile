@@ -80,13 +80,32 @@ $(FLOW_OUT)/route/cluster_refiner.odb: $(FLOW_OUT)/stamps/route.sha256
 $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 	@mkdir -p $(dir $@)
 	klayout -zz -r flow/final.py -rd def_path=$(FLOW_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
-	  -rd picture_path=doc/layout.png 2>&1 | tee $(FLOW_OUT)/final/final.log
+	  -rd picture_path=$(FLOW_OUT)/final/layout.png 2>&1 | tee $(FLOW_OUT)/final/final.log
+
+include eco/eco.mk
+
+# Layout that the checks, views and sign-off read: the ECO's, or the frozen flow's with ROUTED_OUT=$(FLOW_OUT)
+ROUTED_OUT ?= $(ECO_OUT)
+ifeq ($(ROUTED_OUT),$(ECO_OUT))
+SIGNOFF_CONFIG := signoff/cluster_refiner_eco.toml
+SIGNOFF_OUT := build/signoff/cluster_refiner_eco
+OWN_CHECK_DIR := $(ECO_OUT)/route
+XPROP_RTL := $(ECO_SRC)/rtl
+EQUIV_DESIGN := eco/design.json
+EQUIV_NETLIST := $(ECO_OUT)/route/cluster_refiner.v
+EQUIV_STAGES := $(ECO_OUT)/synth/stages
+EQUIV_DIR := $(ECO_OUT)/equiv
+else
+SIGNOFF_CONFIG := signoff/cluster_refiner.toml
+SIGNOFF_OUT := build/signoff/cluster_refiner
+OWN_CHECK_DIR := $(FLOW_OUT)/place
+endif
 
 # Hold buffers of the routed design by path class and stage, from the databases that the clock
 # tree and route stages have built. It builds nothing itself.
 HOLD_CTS_DB ?= $(FLOW_OUT)/cts/cluster_refiner.odb
-HOLD_ROUTE_DB ?= $(FLOW_OUT)/route/cluster_refiner.odb
-HOLD_REPORT ?= $(FLOW_OUT)/reports/hold_buffers.txt
+HOLD_ROUTE_DB ?= $(ROUTED_OUT)/route/cluster_refiner.odb
+HOLD_REPORT ?= $(ROUTED_OUT)/reports/hold_buffers.txt
 HOLD_SCAN_LIMIT ?= 1500
 
 .PHONY: hold-report
@@ -102,13 +121,13 @@ hold-report:
 
 # Hand-off views of the routed design, each timing corner in a session of its own, each view read
 # back in a fresh session
-VIEWS_OUT := $(FLOW_OUT)/views
-VIEWS_WORK := $(FLOW_OUT)/views_work
+VIEWS_OUT := $(ROUTED_OUT)/views
+VIEWS_WORK := $(ROUTED_OUT)/views_work
 VIEWS := $(addprefix $(VIEWS_OUT)/cluster_refiner,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef .sdc)
 VIEWS_CHECKS := $(addprefix $(VIEWS_WORK)/check_,lef.pass spef_ss.pass spef_ff.pass model_ss.pass model_ff.pass)
-views_abstract_inputs := $(FLOW_OUT)/route/cluster_refiner.odb flow/libraries.tcl flow/views_abstract.tcl \
+views_abstract_inputs := $(ROUTED_OUT)/route/cluster_refiner.odb flow/libraries.tcl flow/views_abstract.tcl \
   flow/views_title.tcl
-views_ss_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/views_corner.tcl flow/views_timing.tcl \
+views_ss_inputs := $(ROUTED_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/views_corner.tcl flow/views_timing.tcl \
   flow/views_title.tcl
 views_ss_settings := VIEWS_CORNER=ss
 views_ff_inputs := $(views_ss_inputs)
@@ -130,36 +149,36 @@ views-commit: views
 	cp $(addprefix $(VIEWS_OUT)/,$(VIEWS_COMMITTED)) views/
 	@echo "views-commit: $(VIEWS_COMMITTED) copied into views/"
 
-$(FLOW_OUT)/stamps/views_abstract.sha256 $(FLOW_OUT)/stamps/views_ss.sha256 \
-  $(FLOW_OUT)/stamps/views_ff.sha256: $(FLOW_OUT)/route/cluster_refiner.odb
-$(FLOW_OUT)/stamps/views_sdc.sha256: $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_WORK)/figures_ss.tcl \
+$(ROUTED_OUT)/stamps/views_abstract.sha256 $(ROUTED_OUT)/stamps/views_ss.sha256 \
+  $(ROUTED_OUT)/stamps/views_ff.sha256: $(ROUTED_OUT)/route/cluster_refiner.odb
+$(ROUTED_OUT)/stamps/views_sdc.sha256: $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_WORK)/figures_ss.tcl \
   $(VIEWS_WORK)/figures_ff.tcl
 
 # GDS of the final stage
-$(VIEWS_OUT)/cluster_refiner.gds: $(FLOW_OUT)/final/cluster_refiner.gds
+$(VIEWS_OUT)/cluster_refiner.gds: $(ROUTED_OUT)/final/cluster_refiner.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # Abstract with the keep-out free, and the netlist without taps and fillers
-$(VIEWS_OUT)/cluster_refiner.lef $(VIEWS_OUT)/cluster_refiner.v &: $(FLOW_OUT)/stamps/views_abstract.sha256
+$(VIEWS_OUT)/cluster_refiner.lef $(VIEWS_OUT)/cluster_refiner.v &: $(ROUTED_OUT)/stamps/views_abstract.sha256
 	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
-	$(call layout,flow/views_abstract.tcl,$(VIEWS_WORK)/abstract.log)
+	FLOW_OUT=$(ROUTED_OUT) $(call layout,flow/views_abstract.tcl,$(VIEWS_WORK)/abstract.log)
 
 # Parasitics and timing model of one corner, with the figures that the constraints and checks use
 $(VIEWS_OUT)/cluster_refiner_%.lib $(VIEWS_OUT)/cluster_refiner_%.spef $(VIEWS_WORK)/figures_%.tcl: \
-  $(FLOW_OUT)/stamps/views_%.sha256
+  $(ROUTED_OUT)/stamps/views_%.sha256
 	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
-	VIEWS_CORNER=$* $(call layout,flow/views_timing.tcl,$(VIEWS_WORK)/timing_$*.log)
+	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* $(call layout,flow/views_timing.tcl,$(VIEWS_WORK)/timing_$*.log)
 
 # Functional constraints with the port budgets resolved at the pins
-$(VIEWS_OUT)/cluster_refiner.sdc: $(FLOW_OUT)/stamps/views_sdc.sha256
-	VIEWS_CORNER=ss $(call layout,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc.log)
+$(VIEWS_OUT)/cluster_refiner.sdc: $(ROUTED_OUT)/stamps/views_sdc.sha256
+	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=ss $(call layout,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc.log)
 
 # Read the abstract back
 $(VIEWS_WORK)/check_lef.pass: $(VIEWS_OUT)/cluster_refiner.lef $(VIEWS_OUT)/cluster_refiner.v \
   flow/views_checks.tcl flow/views_check_lef.tcl
 	rm -f $@
-	$(call layout,flow/views_check_lef.tcl,$(VIEWS_WORK)/check_lef.log)
+	FLOW_OUT=$(ROUTED_OUT) $(call layout,flow/views_check_lef.tcl,$(VIEWS_WORK)/check_lef.log)
 	touch $@
 
 # Read the netlist, parasitics and constraints of one corner back, then its model
@@ -167,14 +186,14 @@ $(VIEWS_WORK)/check_spef_%.pass: $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_OUT)/clu
   $(VIEWS_OUT)/cluster_refiner.sdc $(VIEWS_WORK)/figures_%.tcl flow/views_corner.tcl flow/views_checks.tcl \
   flow/views_check_spef.tcl
 	rm -f $@
-	VIEWS_CORNER=$* $(call layout,flow/views_check_spef.tcl,$(VIEWS_WORK)/check_spef_$*.log)
+	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* $(call layout,flow/views_check_spef.tcl,$(VIEWS_WORK)/check_spef_$*.log)
 	touch $@
 
 $(VIEWS_WORK)/check_model_%.pass: $(VIEWS_OUT)/cluster_refiner_%.lib $(VIEWS_OUT)/cluster_refiner.lef \
   $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_OUT)/cluster_refiner.sdc $(VIEWS_WORK)/check_spef_%.pass \
   flow/views_corner.tcl flow/views_checks.tcl flow/views_check_model.tcl
 	rm -f $@
-	VIEWS_CORNER=$* $(call layout,flow/views_check_model.tcl,$(VIEWS_WORK)/check_model_$*.log)
+	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* $(call layout,flow/views_check_model.tcl,$(VIEWS_WORK)/check_model_$*.log)
 	touch $@
 
 FORCE:
@@ -183,20 +202,23 @@ include checks/sims.mk
 include checks/ci.mk
 
 # Sign-off runs and continuous integration
-SIGNOFF_CONFIG := signoff/cluster_refiner.toml
 SIGNOFF_THREADS ?= 8
 STRICT_CHECKS := route-gate equiv
 LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report scan-sim xprop-sim
 
-.PHONY: test early signoff own-checks check-routed-fanout check-routed-scan ci
+.PHONY: test test-frozen early signoff own-checks check-routed-fanout check-routed-scan ci
 
 # Run a project check; its failure passes only while signoff/pending lists the check's key
 listed = $(MAKE) --no-print-directory $(1) || \
   { grep -q "^$(1) " signoff/pending && echo "$(1): failed, listed in signoff/pending"; }
 
-# Bench, coverage and mutants of the RTL, with the locked limits
-test:
+# Bench, coverage and mutants of the patched RTL, with the locked limits
+test: eco-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/test
+
+# Bench of the frozen RTL of release 1.1
+test-frozen:
+	signoff run signoff/cluster_refiner.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/test_frozen
 
 # Constraints and taps of the placed design
 early: place
@@ -205,15 +227,15 @@ early: place
 
 # Fanout again after the clock tree and routing, whose repairs may add loads to the copies
 check-routed-fanout:
-	$(MAKE) --no-print-directory check-fanout CHECK_DIR=$(FLOW_OUT)/route
+	$(MAKE) --no-print-directory check-fanout CHECK_DIR=$(ROUTED_OUT)/route
 
 # Chains again after routing, since the clock tree stage orders them anew
 check-routed-scan:
-	python3 -B checks/floorplan.py $(FLOW_OUT)/route scan
+	python3 -B checks/floorplan.py $(ROUTED_OUT)/route scan
 
 # The project's own checks: the gate and the equivalence proof must pass, the target checks pass or are listed
-own-checks: route
-	@failed=""; \
+own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb
+	@export CHECK_DIR=$(OWN_CHECK_DIR); failed=""; \
 	for check in $(STRICT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -223,14 +245,16 @@ own-checks: route
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS or listed"
 
-# The whole sign-off on the routed and merged layout and the views, then the project's own checks
-signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/cluster_refiner
+# The whole sign-off on the routed and merged layout of the ECO and its views, then the project's own checks
+signoff: eco-final views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks
 
 # Continuous integration, the README's test command
 ci:
 	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory test-frozen
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory own-checks

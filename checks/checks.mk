@@ -42,5 +42,5 @@ fault-stage_spread:
 
 fault-scan_hold:
 	@mkdir -p $(FAULT_DIR)/scan_hold
-	FAULT_SOURCE=$(FLOW_OUT)/route FAULT_TARGET=$(FAULT_DIR)/scan_hold \
+	FAULT_SOURCE=$(ROUTED_OUT)/route FAULT_TARGET=$(FAULT_DIR)/scan_hold \
 	  $(call layout,checks/faults/scan_hold.tcl,$(FAULT_DIR)/scan_hold/fault.log)

@@ -1,7 +1,7 @@
 # Gates of continuous integration
 
 # The gate reads what the route stage has built and builds nothing itself.
-ROUTE_DIR ?= $(FLOW_OUT)/route
+ROUTE_DIR ?= $(ROUTED_OUT)/route
 GATE_SDC_DIR ?= constraints
 
 .PHONY: route-gate fault-route_gate
@@ -9,7 +9,7 @@ GATE_SDC_DIR ?= constraints
 # Say FAIL also when the gate stops on an error before its verdict
 route-gate:
 	@mkdir -p $(CHECK_LOG)
-	ROUTE_DIR=$(ROUTE_DIR) ROUTE_REPORT_DIR=$(FLOW_OUT)/reports GATE_SDC_DIR=$(GATE_SDC_DIR) \
+	ROUTE_DIR=$(ROUTE_DIR) ROUTE_REPORT_DIR=$(ROUTED_OUT)/reports GATE_SDC_DIR=$(GATE_SDC_DIR) \
 	  FLOW_THREADS=$(CHECK_THREADS) $(call layout,checks/route_gate.tcl,$(CHECK_LOG)/route_gate.log) || \
 	  { grep -qx "route-gate: FAIL" $(CHECK_LOG)/route_gate.log || echo "route-gate: FAIL: stopped on an error"; exit 1; }
 	@tail -n 1 $(CHECK_LOG)/route_gate.log | grep -qx "route-gate: PASS" || \

@@ -81,14 +81,17 @@ def check_outline(design, masters, units):
     core_area = core_width * core_height
     print(f"  core (bounding box of the rows) {core_width:.2f} x {core_height:.2f} um = {core_area:.1f} um2")
 
-    # Add up the cell and macro areas
-    areas = {"logic": 0.0, "physical": 0.0, "macro": 0.0}
-    counts = {"logic": 0, "physical": 0, "macro": 0}
+    # Add up the cell and macro areas. Fillers of a routed design only fill the rows that are left, so
+    # they count apart and not toward the utilization.
+    areas = {"logic": 0.0, "physical": 0.0, "macro": 0.0, "filler": 0.0}
+    counts = {"logic": 0, "physical": 0, "macro": 0, "filler": 0}
     for component in design.components.values():
         master = masters[component["master"]]
         if master.kind == "BLOCK":
             kind = "macro"
-        elif master.kind in ("CORE WELLTAP", "CORE SPACER") or master.kind.startswith("ENDCAP"):
+        elif master.kind == "CORE SPACER":
+            kind = "filler"
+        elif master.kind == "CORE WELLTAP" or master.kind.startswith("ENDCAP"):
             kind = "physical"
         else:
             kind = "logic"
@@ -97,9 +100,10 @@ def check_outline(design, masters, units):
     if not counts["logic"] or not counts["macro"]:
         fail("no standard cells or no macros in the DEF")
     placeable = core_area - KEEPOUT * KEEPOUT
-    utilization = 100.0 * sum(areas.values()) / placeable
-    print(f"  standard cells {counts['logic']} ({areas['logic']:.1f} um2), taps and fill {counts['physical']} "
-          f"({areas['physical']:.1f} um2), macros {counts['macro']} ({areas['macro']:.1f} um2)")
+    utilization = 100.0 * (areas["logic"] + areas["physical"] + areas["macro"]) / placeable
+    print(f"  standard cells {counts['logic']} ({areas['logic']:.1f} um2), taps {counts['physical']} "
+          f"({areas['physical']:.1f} um2), macros {counts['macro']} ({areas['macro']:.1f} um2), "
+          f"fillers {counts['filler']} ({areas['filler']:.1f} um2)")
     judge(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
           f"utilization {utilization:.1f}% of the core less the {KEEPOUT:.0f} x {KEEPOUT:.0f} um keep-out "
           f"({placeable:.1f} um2), outline fixed from {UTILIZATION_TARGET:.0f}%, "

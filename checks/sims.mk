@@ -7,10 +7,10 @@ CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7
 MACRO_MODELS := $(sort $(wildcard model/macros/*.sv))
 SIM_FAULT_DIR := build/checks/faults
 
-SCAN_NETLIST ?= $(FLOW_OUT)/route/cluster_refiner.v
-SCAN_DEF ?= $(FLOW_OUT)/route/cluster_refiner.def
+SCAN_NETLIST ?= $(ROUTED_OUT)/route/cluster_refiner.v
+SCAN_DEF ?= $(ROUTED_OUT)/route/cluster_refiner.def
 SCAN_OUT ?= build/scan
-XPROP_NETLIST ?= $(FLOW_OUT)/route/cluster_refiner.v
+XPROP_NETLIST ?= $(ROUTED_OUT)/route/cluster_refiner.v
 XPROP_RTL ?= rtl
 XPROP_OUT ?= build/xprop
 

@@ -40,23 +40,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement and ordered again by clock net once the clock tree is built"
 
-# Hand-off views, committed by make views-commit
-[[rebuilt]]
-committed = "views/cluster_refiner.lef"
-built = "build/flow/views/cluster_refiner.lef"
-
-[[rebuilt]]
-committed = "views/cluster_refiner_ss.lib"
-built = "build/flow/views/cluster_refiner_ss.lib"
-
-[[rebuilt]]
-committed = "views/cluster_refiner_ff.lib"
-built = "build/flow/views/cluster_refiner_ff.lib"
-
-[[rebuilt]]
-committed = "views/cluster_refiner.sdc"
-built = "build/flow/views/cluster_refiner.sdc"
-
 # Scan ports, and the functional ports in shift mode
 [[timing.port]]
 name = "scan_*"
@@ -157,29 +140,29 @@ needs = ["build/flow/place/cluster_refiner.odb", "build/flow/place/cluster_refin
 
 [[fault]]
 name = "scan_hold"
-build = "make fault-scan_hold && cp build/checks/faults/scan_hold/cluster_refiner.odb build/flow/route/cluster_refiner.odb"
-command = "make hold-report"
+build = "make fault-scan_hold ROUTED_OUT=build/flow && cp build/checks/faults/scan_hold/cluster_refiner.odb build/flow/route/cluster_refiner.odb"
+command = "make hold-report ROUTED_OUT=build/flow"
 says = "hold-report: FAIL: "
 needs = ["build/flow/route/cluster_refiner.odb", "build/flow/cts/cluster_refiner.odb"]
 
 [[fault]]
 name = "route_gate"
 build = "sed -i 's/get_ports scan_en\\]/get_ports scan_enable]/' constraints/func.sdc && grep -q 'get_ports scan_enable\\]' constraints/func.sdc"
-command = "make route-gate"
+command = "make route-gate ROUTED_OUT=build/flow"
 says = "FAIL unmatched constraints: 1"
 needs = ["build/flow/route/cluster_refiner.odb", "build/flow/route/cluster_refiner.spef", "build/flow/route/route.log", "build/flow/reports/route.drc.rpt"]
 
 [[fault]]
 name = "scan_sim"
-build = "make fault-scan_sim && cp build/checks/faults/scan_sim/cluster_refiner.v build/flow/route/cluster_refiner.v"
-command = "make scan-sim"
+build = "make fault-scan_sim ROUTED_OUT=build/flow && cp build/checks/faults/scan_sim/cluster_refiner.v build/flow/route/cluster_refiner.v"
+command = "make scan-sim ROUTED_OUT=build/flow"
 says = "chain 3 position 100"
 needs = ["build/flow/route/cluster_refiner.v", "build/flow/route/cluster_refiner.def"]
 
 [[fault]]
 name = "xprop_sim"
-build = "make fault-xprop_sim && cp build/checks/faults/xprop_sim/rtl/cluster_builder.sv rtl/cluster_builder.sv"
-command = "make xprop-sim-rtl"
+build = "make fault-xprop_sim ROUTED_OUT=build/flow && cp build/checks/faults/xprop_sim/rtl/cluster_builder.sv rtl/cluster_builder.sv"
+command = "make xprop-sim-rtl ROUTED_OUT=build/flow"
 says = "cluster_valid is unknown"
 
 # Netlist structure
