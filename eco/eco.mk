@@ -23,6 +23,7 @@ eco_synth_inputs := $(ECO_SRC)/ready tools/synthesis.tcl
 eco_synth_settings := NUM_ENGINES=$(NUM_ENGINES)
 eco_cone_inputs := $(ECO_NETLIST) flow/libraries.tcl eco/cone.tcl eco/registers.tcl
 eco_route_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(ECO_OUT)/cone/cone.tcl $(FLOW_COMMON) flow/corners.tcl \
+  flow/clock_report.tcl \
   flow/report_timing.tcl eco/eco.tcl
 eco_final_inputs := $(ECO_OUT)/route/cluster_refiner.def flow/final.py
 

@@ -379,6 +379,8 @@ read_spef -corner fast $out/cluster_refiner.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+source flow/clock_report.tcl
+write_clock_report $reports/route.clocks.txt
 source flow/report_timing.tcl
 write_timing_reports $reports/eco_units
 puts "eco: done"
