@@ -2,45 +2,47 @@ Cluster refiner integration
 ===========================
 
 The cluster refiner is handed to the ASIC's top level as a hardened ASAP7 block of
-233.28 x 155.52 um, in release 1.1. Its south-east corner holds a 30 x 30 um keep-out for the
+233.28 x 155.52 um, in release 1.2. Its south-east corner holds a 30 x 30 um keep-out for the
 ASIC's PLL and its filter. This guide describes the views of the block and what your top level must
 respect to use them. The function is specified in *Cluster refiner specification*, the ports and
 registers in *Cluster refiner interface* and the layout in *Cluster refiner floorplan*.
 
-Every figure in this guide belongs to the release run, which is the layout that ``make signoff``
-builds from the release checkout, together with the views made from that layout and the run's
-sign-off report. That run gave SIGNOFF PASS, and no check failed. Figures that rest on the SRAM
-macros' views are marked as estimates, because those views are typical only.
+Release 1.2 is a functional ECO on the routed layout of release 1.1. It adds 32 cells to the slot
+timer (three flops and 29 gates) and removes six, and leaves every other cell where it was. Every
+figure in this guide belongs to the release run of release 1.2, which is the ECO layout that
+``make signoff`` builds from the release checkout, together with the views made from that layout
+and the run's sign-off report. That run gave SIGNOFF PASS, and no check failed. Figures that rest
+on the SRAM macros' views are marked as estimates, because those views are typical only.
 
 Views
 -----
 
-``make views`` writes every view from the routed design into ``build/flow/views/`` and then reads
-all but the GDS back (see `Checks`_). ``make views-commit`` runs ``make views`` and copies the
-abstract, both timing models and the constraints into the repository's ``views/`` folder, where
-they are committed. You can therefore take those four files from a checkout without building. The
-GDS, the netlist and the parasitics stay in ``build/flow/views/``.
+``make views`` writes every view from the routed ECO layout into ``build/eco/views/`` and then
+reads all but the GDS back (see `Checks`_). ``make views-commit`` runs ``make views`` and copies
+the abstract, both timing models and the constraints into the repository's ``views/`` folder,
+where they are committed. You can therefore take those four files from a checkout without
+building. The GDS, the netlist and the parasitics stay in ``build/eco/views/``.
 
 ===================== ========================== ====================== ======== ===================================
 View                  File                       Lands in               Size     Content
 ===================== ========================== ====================== ======== ===================================
-Layout                ``cluster_refiner.gds``    ``build/flow/views/``  105 MB   GDS of the final stage, with the
+Layout                ``cluster_refiner.gds``    ``build/eco/views/``   105 MB   GDS of the final stage, with the
                                                                                  cells' layouts merged. The SRAMs
                                                                                  are empty cells, which your GDS
                                                                                  merge must fill with their own
                                                                                  layouts.
-Abstract              ``cluster_refiner.lef``    ``build/flow/views/``  34 kB    Outline, signal pins, supply pins
+Abstract              ``cluster_refiner.lef``    ``build/eco/views/``   34 kB    Outline, signal pins, supply pins
                                                  and ``views/``                  and obstructions
-Netlist               ``cluster_refiner.v``      ``build/flow/views/``  12 MB    Routed netlist without taps and
+Netlist               ``cluster_refiner.v``      ``build/eco/views/``   12 MB    Routed netlist without taps and
                                                                                  fillers
-Timing model, SS      ``cluster_refiner_ss.lib`` ``build/flow/views/``  499 kB   One cell at 0.63 V and 100 C
+Timing model, SS      ``cluster_refiner_ss.lib`` ``build/eco/views/``   499 kB   One cell at 0.63 V and 100 C
                                                  and ``views/``
-Timing model, FF      ``cluster_refiner_ff.lib`` ``build/flow/views/``  504 kB   One cell at 0.77 V and 0 C
+Timing model, FF      ``cluster_refiner_ff.lib`` ``build/eco/views/``   504 kB   One cell at 0.77 V and 0 C
                                                  and ``views/``
-Parasitics, SS and FF ``cluster_refiner_*.spef`` ``build/flow/views/``  71 MB    Extraction of the routed wires with
+Parasitics, SS and FF ``cluster_refiner_*.spef`` ``build/eco/views/``   71 MB    Extraction of the routed wires with
                                                                         each     the platform's rules, for flat
                                                                                  timing with the netlist
-Constraints           ``cluster_refiner.sdc``    ``build/flow/views/``  43 kB    Functional mode, with the port
+Constraints           ``cluster_refiner.sdc``    ``build/eco/views/``   43 kB    Functional mode, with the port
                                                  and ``views/``                  budgets given at the pins
 ===================== ========================== ====================== ======== ===================================
 
@@ -55,7 +57,7 @@ The platform has one set of extraction rules, so both SPEF files hold the same r
 capacitance. They are written at both corners so that each corner's timing reads its own file.
 The models and the constraints cover the functional mode only, in which ``scan_en`` is held at 0.
 The scan inputs keep their setup and hold arcs, but ``scan_en`` and ``htrans[0]``, which the
-design does not use, have no arcs. The area in the models (21,030.5 um2) is that of the standard
+design does not use, have no arcs. The area in the models (21,033.3 um2) is that of the standard
 cells without taps and fillers and of the macros. The LEF gives the outline.
 
 Each committed file begins with a comment line saying that ``make views`` generated it from the
@@ -147,18 +149,20 @@ the pin with no driver on it.
 Clock      Corner Period  Tree, min  Tree, max  Register mean Skew       Budget register,
                                                                          early and late
 ========== ====== ======= ========== ========== ============= ========== =====================
-core_clk   SS     709     230.8      276.7      251.9         26.1       232.3 and 271.6
-core_clk   FF     709     137.6      172.7      155.0         18.2       143.3 and 166.6
-fab_clk    SS     2,857   147.0      167.6      156.6         9.2        142.8 and 170.5
+core_clk   SS     709     230.8      276.7      251.9         26.1       227.8 and 276.1
+core_clk   FF     709     137.6      172.7      155.0         18.2       141.2 and 168.7
+fab_clk    SS     2,857   147.0      167.6      156.6         9.1        142.8 and 170.5
 fab_clk    FF     2,857   88.3       99.8       94.7          5.8        87.1 and 102.3
 ========== ====== ======= ========== ========== ============= ========== =====================
 
 The tree figures come from the models, and the mean and the budget register from the sessions that
-wrote them. The skew comes from the route stage's clock report, which drives every input with a
-BUFx2 and so shows each latency later (core_clk 267.9 ps and fab_clk 174.5 ps mean at SS). The
-driver shifts the registers of a clock almost alike, so the spread is the block's own. The skew
-counts the registers only. The latest SRAM clock pin lies 0.6 ps (SS) and 8.9 ps (FF) after the
-latest register, and the SRAM latencies are estimates, because the SRAMs' views are typical only.
+wrote them. The skew comes from the clock report that the ECO writes for its routed layout
+(``build/eco/reports/route.clocks.txt``, as the route stage does for the frozen one), which
+drives every input with a BUFx2 and so shows each latency later (core_clk 267.9 ps and fab_clk
+174.5 ps mean at SS). The driver shifts the registers of a clock almost alike, so the
+spread is the block's own. The skew counts the registers only. The latest SRAM clock pin lies
+0.6 ps (SS) and 8.9 ps (FF) after the latest register, and the SRAM latencies are estimates,
+because the SRAMs' views are typical only.
 
 The sign-off run's clock check, which also drives the pins with a BUFx2, measures how far the
 registers at the ports lie from their clock's mean arrival. The table gives its figures in ps.
@@ -192,15 +196,15 @@ own timing does. That is the late arrival for a launch and the early one for a c
 ======================= ========= ========= ============= ============= ================ ================
 Ports                   Clock     Direction Budget -max   Budget -min   At pin, SS -max  At pin, FF -min
 ======================= ========= ========= ============= ============= ================ ================
-``node_*``              core_clk  In        280           0             551.6            143.3
-``cluster_*``           core_clk  Out       320           0             87.7             -166.6
+``node_*``              core_clk  In        280           0             556.1            141.2
+``cluster_*``           core_clk  Out       320           0             92.2             -168.7
 AHB-Lite inputs         fab_clk   In        1,400         0             1,570.5          87.1
 AHB-Lite outputs        fab_clk   Out       1,400         0             1,257.2          -102.3
-``scan_in[14:0]``       core_clk  In        280           0             551.6            143.3
-``scan_out[14:0]``      core_clk  Out       320           0             87.7             -166.6
+``scan_in[14:0]``       core_clk  In        280           0             556.1            141.2
+``scan_out[14:0]``      core_clk  Out       320           0             92.2             -168.7
 ``scan_in[15]``         fab_clk   In        280           0             450.5            87.1
 ``scan_out[15]``        fab_clk   Out       320           0             177.2            -102.3
-``core_rst_n``          core_clk  In        0             0             271.6            143.3
+``core_rst_n``          core_clk  In        0             0             276.1            141.2
 ``fab_rst_n``           fab_clk   In        0             0             170.5            87.1
 ======================= ========= ========= ============= ============= ================ ================
 
@@ -229,7 +233,7 @@ Pin                 SS (ps)                   FF (ps)                   Arc
 ``hreadyout``       307.7 to 360.0            169.6 to 194.9            Clock to output
 ``hrdata[0]``       368.1 to 422.8            197.0 to 225.8            Clock to output
 ``scan_out[0]``     370.6 to 440.8            210.3 to 246.0            Clock to output
-``node_sof``        -9.4 setup, 109.8 hold    -38.6 setup, 87.8 hold    Setup and hold
+``node_sof``        -10.3 setup, 111.2 hold   -39.2 setup, 88.6 hold    Setup and hold
 ``node_valid``      -63.7 setup, 148.2 hold   -64.2 setup, 110.1 hold   Setup and hold
 ``node_data[0]``    -45.2 setup, 130.0 hold   -60.4 setup, 107.5 hold   Setup and hold
 ``hsel``            478.5 setup, 34.9 hold    219.7 setup, 41.6 hold    Setup and hold
@@ -244,13 +248,13 @@ model with the views' constraints alone. Setup is compared at SS and hold at FF.
 =================== =========== ========= ========= =========
 Ports               Check       Routed    Netlist   Model
 =================== =========== ========= ========= =========
-Node inputs         Setup, SS   145.8     145.8     145.8
+Node inputs         Setup, SS   142.2     142.2     142.2
 AHB-Lite inputs     Setup, SS   451.2     451.2     451.2
-Cluster outputs     Setup, SS   156.3     148.1     148.1
+Cluster outputs     Setup, SS   151.8     143.6     143.6
 AHB-Lite outputs    Setup, SS   1,134.9   1,127.4   1,127.0
-Node inputs         Hold, FF    25.3      25.2      25.2
+Node inputs         Hold, FF    23.1      23.1      23.1
 AHB-Lite inputs     Hold, FF    16.7      16.7      16.7
-Cluster outputs     Hold, FF    35.8      30.7      30.6
+Cluster outputs     Hold, FF    33.7      28.6      28.5
 AHB-Lite outputs    Hold, FF    61.4      56.6      56.5
 =================== =========== ========= ========= =========
 
@@ -348,7 +352,7 @@ Chain  Clock     Flops    Inverts
 3      core_clk  959      Yes
 4      core_clk  959      Yes
 5      core_clk  959      Yes
-6      core_clk  959      Yes
+6      core_clk  962      No
 7      core_clk  959      Yes
 8      core_clk  959      Yes
 9      core_clk  959      Yes
@@ -360,14 +364,17 @@ Chain  Clock     Flops    Inverts
 15     fab_clk   452      No
 ====== ========= ======== ===============
 
-The 15 core chains hold 14,372 flip-flops and lie within 13 flops (1.4%) of each other. The scan
-flip-flops (SDFH) have only an inverted output, so each flop passes the inverse of its scan input
-on. The trace counts these inversions and any inverter on the links. Chains 0 to 13 hold an odd
-number of flops and chain 14 an even number. The links of chains 10 and 14 pass through five
-inverters each, and those of every other chain through an even number. Chains 0 to 9 and 11 to 14
-therefore invert the pattern from ``scan_in`` to ``scan_out``, and your patterns must allow for
-that. Chain 10 does not invert, and neither does chain 15, which holds 452 flops. A full load takes
-959 shift cycles, the length of chains 0 to 13, or 9.59 us at 100 MHz.
+The ECO put its three new flops into chain 6, between two flops of their own clock net, by
+cutting one link, so chain 6 is three flops longer than in release 1.1 and the order of every
+other flop is unchanged. The 15 core chains hold 14,375 flip-flops and lie within 16 flops (1.7%)
+of each other. The scan flip-flops (SDFH) have only an inverted output, so each flop passes the
+inverse of its scan input on. The trace counts these inversions and any inverter on the links.
+Chains 0 to 5 and 7 to 13 hold an odd number of flops, and chains 6 and 14 an even number. The
+links of chains 10 and 14 pass through five inverters each, and those of every other chain through
+an even number. Chains 0 to 5, 7 to 9 and 11 to 14 therefore invert the pattern from ``scan_in``
+to ``scan_out``, and your patterns must allow for that. Chains 6 and 10 do not invert, and neither
+does chain 15, which holds 452 flops. A full load takes 962 shift cycles, the length of chain 6, or
+9.62 us at 100 MHz.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz) from the tester. Every
 flip-flop of a chain shifts on the rising edge of its clock, and ``scan_out[k]`` changes after that
