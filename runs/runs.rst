@@ -15,8 +15,10 @@ violations. Area and cells leave out fillers too. The record *First routed layou
 runs, and the record *Power grid* the last two. The record *Release 1.0* describes the runs after the
 freeze: the removal of register bits that never change, the equivalence failure of a rebuilt
 cone at 409ff46 and the release run. The record *Release 1.1* describes the runs after release 1.0:
-the chains ordered by clock net, the attribute store's clock gates and the power goal. Runs marked
-"working tree" ran on uncommitted changes to the commit named.
+the chains ordered by clock net, the attribute store's clock gates and the power goal. The record
+*Release 1.2* describes the functional ECO on the routed layout of release 1.1. Its rows give the
+ECO layout, whose overflow is release 1.1's, since the ECO's incremental global route added no
+congestion marker. Runs marked "working tree" ran on uncommitted changes to the commit named.
 
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
@@ -58,4 +60,6 @@ Power recovery on global routes     e595f4e, working  GDS        +22.7      0   
 Gated read selects                  28b718d           GDS        +28.2      0          +9.3       1          0       10,007.5     54,200
 Whole sign-off, working tree        20d8e5c           Sign-off   +30.9      0          +8.3       1          0       10,007.5     54,200
 Release 1.1, clean checkout         ffc6225           Sign-off   +30.9      0          +8.3       1          0       10,007.5     54,200
+ECO, flow timing                    06abf69           ECO        +28.2      0          +9.3       1          0       10,010.3     54,226
+Whole sign-off of the ECO           edc7ecf           Sign-off   +30.9      0          +8.3       1          0       10,010.3     54,226
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========

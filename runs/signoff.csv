@@ -15,3 +15,19 @@ cluster_refiner,setup_slack_ns,0.030931
 cluster_refiner,synth_cells,48585
 cluster_refiner,timed_endpoints,63528
 cluster_refiner,wire_length_um,465133
+cluster_refiner_eco,bench_event_latency_cycles,1692
+cluster_refiner_eco,bench_pair_cycles,282
+cluster_refiner_eco,cell_area_um2,10010.3
+cluster_refiner_eco,core_area_um2,34618.8
+cluster_refiner_eco,die_area_um2,36279.7
+cluster_refiner_eco,excepted_endpoints,5668
+cluster_refiner_eco,exceptions,10
+cluster_refiner_eco,hold_slack_ns,0.008256
+cluster_refiner_eco,logic_power_mw,22.3156
+cluster_refiner_eco,max_delays_ns,3.566
+cluster_refiner_eco,period_ns,0.709
+cluster_refiner_eco,power_mw,179.225
+cluster_refiner_eco,setup_slack_ns,0.030931
+cluster_refiner_eco,synth_cells,48554
+cluster_refiner_eco,timed_endpoints,63540
+cluster_refiner_eco,wire_length_um,465253
