@@ -220,11 +220,14 @@ of the start and of the drain.
        arming (edge 7) and the first ``node_sof`` taken (cycle from edge 6), and a bound of eight
        ``core_clk`` periods from the ``fab_clk`` edge, and the same figures for the starts at the
        end of a drain and of a core reset.
-     - ``+test=fab_race`` (first taken ``node_sof``)
+     - ``+test=power_up`` (a ``node_sof`` at the fifth edge after the RUN = 1 write ignored, one
+       at the seventh taken), ``+test=fab_race`` (the first ``node_sof`` taken after a drain and
+       after a core reset)
    * - DR-26
      - The plan gave no outcome when RUN = 0 reaches the armed core in the cycle of its first
        ``node_sof``, a case in which two requests meet.
      - Minor
      - The event is taken and the latched RUN = 0 drains it, as in ``RUNNING``. The interface
        document's table gives the case.
-     - ``+test=run_control``, ``+test=fab_race``
+     - ``+test=fab_race``, which sweeps the arrival of RUN = 0 across the cycles around the first
+       ``node_sof`` that the core can take

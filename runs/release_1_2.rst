@@ -7,13 +7,39 @@ core could then take an event on it. The fix is a functional ECO on the routed l
 1.1, whose RTL, constraints, flow scripts and synthesis script stay frozen, so that ``make`` still
 rebuilds that layout exactly. Everything else is unchanged.
 
-``make signoff`` ran on commit edc7ecf, with only this record uncommitted, in 34 minutes and 35
-seconds: with the frozen flow and the ECO already built, it ran the whole sign-off of the ECO
+``make signoff`` ran on commit f91e550, with only documents and the CI script's package list
+changed in the working tree, in 34 minutes and 35 seconds: with the frozen flow and the ECO already built, it ran the whole sign-off of the ECO
 configuration (``signoff/cluster_refiner_eco.toml``) at SS, TT and FF in both modes with
 ``--record``, and then the project's own checks on the ECO layout. It gave SIGNOFF PASS, with every
 goal met, and every own check passed. The figures below come from that run. The ECO layout of
 that run and that of a later ``make eco`` after the clock report was added are byte for byte the
 same.
+
+Release run
+-----------
+
+``make signoff`` then ran on a clean checkout of commit 729daa2, the release commit, with an empty
+home folder, in 39 minutes and 24 seconds: the frozen flow from synthesis to the routed layout of
+release 1.1, the ECO, its GDS and views, the whole sign-off of the ECO configuration with
+``--record``, and the own checks. It printed::
+
+  SIGNOFF PASS cluster_refiner_eco: 31 passed; not applicable: antenna, levels, record
+  hold-report: PASS: 627 scan-only hold buffers, limit 1500
+  scan_tb: PASS: 16 chains shift with their traced lengths and polarities
+  own-checks: PASS or listed
+
+Every figure of its report equals that of the working-tree run but the bench's simulation time,
+and it wrote the same ``runs/signoff.csv``, so the checkout stayed clean. ``signoff run
+signoff/cluster_refiner_eco.toml --release`` on the same build, with an empty home folder, took 35
+minutes and printed::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS cluster_refiner_eco: 32 passed; not applicable: antenna, levels
+
+``.ci/run`` on another clean clone of the release commit, with an empty home folder, passed in 16
+minutes and 2 seconds, against 13 minutes and 26 seconds for release 1.1. It now also runs the bench
+of the frozen RTL, the ECO and the own checks on the ECO layout, and it ran beside the
+``--release`` run, which slowed both.
 
 The failing case
 ----------------
@@ -160,8 +186,9 @@ Bench, RTL simulation           10.9 s (9     14.3 s (11
 Coverage, lines and branches    99.5%, 99.3%  99.5%, 99.3%
 Mutants, all and control        93.3%, 95.0%  93.3%, 95.0%
 Layout build                    3 min         3 min frozen, 40 s ECO
-``make signoff``                37 min 11 s   34 min 35 s,
-                                (clean)       layouts built
+``make signoff``, clean         37 min 11 s   39 min 24 s
+checkout
+CI (``.ci/run``), clean clone   13 min 26 s   16 min 2 s
 =============================== ============= =============
 
 The synthesized count is that of the patched RTL's own synthesis, which is the ECO's

@@ -61,5 +61,6 @@ Gated read selects                  28b718d           GDS        +28.2      0   
 Whole sign-off, working tree        20d8e5c           Sign-off   +30.9      0          +8.3       1          0       10,007.5     54,200
 Release 1.1, clean checkout         ffc6225           Sign-off   +30.9      0          +8.3       1          0       10,007.5     54,200
 ECO, flow timing                    06abf69           ECO        +28.2      0          +9.3       1          0       10,010.3     54,226
-Whole sign-off of the ECO           edc7ecf           Sign-off   +30.9      0          +8.3       1          0       10,010.3     54,226
+Whole sign-off, working tree        f91e550           Sign-off   +30.9      0          +8.3       1          0       10,010.3     54,226
+Release 1.2, clean checkout         729daa2           Sign-off   +30.9      0          +8.3       1          0       10,010.3     54,226
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
