@@ -8,6 +8,10 @@ SHELL := /bin/bash
 
 FLOW_THREADS ?= 8
 NUM_ENGINES ?= 4
+
+# The layout is closed at the 1.6 GHz grade's core_clk period, in ps, and signed off at both grades
+CORE_PERIOD ?= 625
+export CORE_PERIOD
 FLOW_OUT := build/flow
 FLOW_NETLIST := $(FLOW_OUT)/synth/cluster_refiner.v
 export FLOW_THREADS FLOW_OUT FLOW_NETLIST
@@ -27,7 +31,11 @@ final: $(FLOW_OUT)/final/cluster_refiner.gds
 
 # Stage inputs and settings
 synth_inputs := $(RTL) $(CONSTRAINTS) tools/synthesis.tcl
-synth_settings := NUM_ENGINES=$(NUM_ENGINES)
+synth_settings := NUM_ENGINES=$(NUM_ENGINES) CORE_PERIOD=$(CORE_PERIOD)
+floorplan_settings := CORE_PERIOD=$(CORE_PERIOD)
+place_settings := CORE_PERIOD=$(CORE_PERIOD)
+cts_settings := CORE_PERIOD=$(CORE_PERIOD)
+route_settings := CORE_PERIOD=$(CORE_PERIOD)
 floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
 place_inputs := $(FLOW_OUT)/floorplan/cluster_refiner.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
@@ -40,7 +48,7 @@ final_inputs := $(FLOW_OUT)/route/cluster_refiner.def flow/final.py
 
 # Stamp each stage by the content of its inputs, so that it is redone only when one of them changes.
 # The stamp keeps its date while the content stays the same.
-$(FLOW_OUT)/stamps/%.sha256: FORCE
+$(FLOW_OUT)/stamps/%.sha256 build/eco/stamps/%.sha256: FORCE
 	@mkdir -p $(dir $@)
 	@{ sha256sum $($*_inputs); echo "$($*_settings) $(tool_versions)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
@@ -82,24 +90,47 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 	klayout -zz -r flow/final.py -rd def_path=$(FLOW_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
 	  -rd picture_path=$(FLOW_OUT)/final/layout.png 2>&1 | tee $(FLOW_OUT)/final/final.log
 
-include eco/eco.mk
-
-# Layout that the checks, views and sign-off read: the ECO's, or the frozen flow's with ROUTED_OUT=$(FLOW_OUT)
+# Timing ECO on the routed layout: the last setup and hold repairs with extracted parasitics, placed
+# and routed incrementally. Its layout, in the route stage's form, is the one that the checks, views
+# and sign-off read.
+ECO_OUT := build/eco
 ROUTED_OUT ?= $(ECO_OUT)
-ifeq ($(ROUTED_OUT),$(ECO_OUT))
-SIGNOFF_CONFIG := signoff/cluster_refiner_eco.toml
-SIGNOFF_OUT := build/signoff/cluster_refiner_eco
-OWN_CHECK_DIR := $(ECO_OUT)/route
-XPROP_RTL := $(ECO_SRC)/rtl
-EQUIV_DESIGN := eco/design.json
-EQUIV_NETLIST := $(ECO_OUT)/route/cluster_refiner.v
-EQUIV_STAGES := $(ECO_OUT)/synth/stages
-EQUIV_DIR := $(ECO_OUT)/equiv
-else
-SIGNOFF_CONFIG := signoff/cluster_refiner.toml
-SIGNOFF_OUT := build/signoff/cluster_refiner
-OWN_CHECK_DIR := $(FLOW_OUT)/place
-endif
+eco_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl \
+  flow/clock_report.tcl flow/report_timing.tcl flow/route_report.tcl
+eco_settings := CORE_PERIOD=$(CORE_PERIOD)
+eco_final_inputs := $(ECO_OUT)/route/cluster_refiner.def flow/final.py
+
+.PHONY: eco eco-final
+
+eco: $(ECO_OUT)/route/cluster_refiner.odb
+eco-final: $(ECO_OUT)/final/cluster_refiner.gds
+
+$(FLOW_OUT)/stamps/eco.sha256: $(FLOW_OUT)/route/cluster_refiner.odb
+$(FLOW_OUT)/stamps/eco_final.sha256: $(ECO_OUT)/route/cluster_refiner.odb
+
+$(ECO_OUT)/route/cluster_refiner.odb: $(FLOW_OUT)/stamps/eco.sha256
+	@mkdir -p $(ECO_OUT)/route $(ECO_OUT)/reports
+	ECO_OUT=$(ECO_OUT) $(call layout,flow/eco.tcl,$(ECO_OUT)/route/route.log)
+
+$(ECO_OUT)/route/cluster_refiner.def $(ECO_OUT)/route/cluster_refiner.v $(ECO_OUT)/route/cluster_refiner.spef: \
+  $(ECO_OUT)/route/cluster_refiner.odb
+
+# GDS merged with the cells' layouts, and the layout picture of the release
+$(ECO_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/eco_final.sha256
+	@mkdir -p $(dir $@)
+	klayout -zz -r flow/final.py -rd def_path=$(ECO_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
+	  -rd picture_path=doc/layout.png 2>&1 | tee $(ECO_OUT)/final/final.log
+
+# Sign-off configurations of the two grades, which judge the same layout, and the design file of the
+# 1.6 GHz grade, generated from design.json with only the core_clk period changed
+SIGNOFF_CONFIGS := signoff/cluster_refiner.toml signoff/cluster_refiner_1600.toml
+OWN_CHECK_DIR := $(ROUTED_OUT)/route
+EQUIV_NETLIST := $(ROUTED_OUT)/route/cluster_refiner.v
+
+design_1600.json: design.json
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  [clock.update(period_ns=0.625, target_ns=0.625) for clock in design["clocks"] if clock["port"] == "core_clk"]; \
+	  json.dump(design, sys.stdout, indent=2); print()' > $@
 
 # Hold buffers of the routed design by path class and stage, from the databases that the clock
 # tree and route stages have built. It builds nothing itself.
@@ -123,7 +154,7 @@ hold-report:
 # back in a fresh session
 VIEWS_OUT := $(ROUTED_OUT)/views
 VIEWS_WORK := $(ROUTED_OUT)/views_work
-VIEWS := $(addprefix $(VIEWS_OUT)/cluster_refiner,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef .sdc)
+VIEWS := $(addprefix $(VIEWS_OUT)/cluster_refiner,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _1410.sdc _1600.sdc)
 VIEWS_CHECKS := $(addprefix $(VIEWS_WORK)/check_,lef.pass spef_ss.pass spef_ff.pass model_ss.pass model_ff.pass)
 views_abstract_inputs := $(ROUTED_OUT)/route/cluster_refiner.odb flow/libraries.tcl flow/views_abstract.tcl \
   flow/views_title.tcl
@@ -142,7 +173,7 @@ views: $(VIEWS) $(VIEWS_CHECKS)
 
 # Copy the abstract, the models and the constraints into views/ for the commit. The sign-off run
 # compares them with the views just built. GDS, netlist and SPEF stay in the build only.
-VIEWS_COMMITTED := $(addprefix cluster_refiner,.lef _ss.lib _ff.lib .sdc)
+VIEWS_COMMITTED := $(addprefix cluster_refiner,.lef _ss.lib _ff.lib _1410.sdc _1600.sdc)
 
 views-commit: views
 	@mkdir -p views
@@ -170,9 +201,13 @@ $(VIEWS_OUT)/cluster_refiner_%.lib $(VIEWS_OUT)/cluster_refiner_%.spef $(VIEWS_W
 	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
 	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* $(call layout,flow/views_timing.tcl,$(VIEWS_WORK)/timing_$*.log)
 
-# Functional constraints with the port budgets resolved at the pins
-$(VIEWS_OUT)/cluster_refiner.sdc: $(ROUTED_OUT)/stamps/views_sdc.sha256
-	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=ss $(call layout,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc.log)
+# Functional constraints of each grade with the port budgets resolved at the pins
+grade_period_1410 := 709
+grade_period_1600 := 625
+
+$(VIEWS_OUT)/cluster_refiner_%.sdc: $(ROUTED_OUT)/stamps/views_sdc.sha256
+	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=ss VIEWS_GRADE=$* CORE_PERIOD=$(grade_period_$*) \
+	  $(call layout,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
 
 # Read the abstract back
 $(VIEWS_WORK)/check_lef.pass: $(VIEWS_OUT)/cluster_refiner.lef $(VIEWS_OUT)/cluster_refiner.v \
@@ -183,14 +218,14 @@ $(VIEWS_WORK)/check_lef.pass: $(VIEWS_OUT)/cluster_refiner.lef $(VIEWS_OUT)/clus
 
 # Read the netlist, parasitics and constraints of one corner back, then its model
 $(VIEWS_WORK)/check_spef_%.pass: $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_OUT)/cluster_refiner_%.spef \
-  $(VIEWS_OUT)/cluster_refiner.sdc $(VIEWS_WORK)/figures_%.tcl flow/views_corner.tcl flow/views_checks.tcl \
+  $(VIEWS_OUT)/cluster_refiner_1600.sdc $(VIEWS_WORK)/figures_%.tcl flow/views_corner.tcl flow/views_checks.tcl \
   flow/views_check_spef.tcl
 	rm -f $@
 	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* $(call layout,flow/views_check_spef.tcl,$(VIEWS_WORK)/check_spef_$*.log)
 	touch $@
 
 $(VIEWS_WORK)/check_model_%.pass: $(VIEWS_OUT)/cluster_refiner_%.lib $(VIEWS_OUT)/cluster_refiner.lef \
-  $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_OUT)/cluster_refiner.sdc $(VIEWS_WORK)/check_spef_%.pass \
+  $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_OUT)/cluster_refiner_1600.sdc $(VIEWS_WORK)/check_spef_%.pass \
   flow/views_corner.tcl flow/views_checks.tcl flow/views_check_model.tcl
 	rm -f $@
 	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* $(call layout,flow/views_check_model.tcl,$(VIEWS_WORK)/check_model_$*.log)
@@ -206,23 +241,28 @@ SIGNOFF_THREADS ?= 8
 STRICT_CHECKS := route-gate equiv
 LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report scan-sim xprop-sim
 
-.PHONY: test test-frozen early signoff own-checks check-routed-fanout check-routed-scan ci
+.PHONY: test early signoff own-checks check-routed-fanout check-routed-scan check-design-grades ci
 
 # Run a project check; its failure passes only while signoff/pending lists the check's key
 listed = $(MAKE) --no-print-directory $(1) || \
   { grep -q "^$(1) " signoff/pending && echo "$(1): failed, listed in signoff/pending"; }
 
-# Bench, coverage and mutants of the patched RTL, with the locked limits
-test: eco-sources
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/test
+# Bench at both grades, with coverage and mutants at 1.6 GHz, whose configuration has every bench
+test: check-design-grades
+	signoff run signoff/cluster_refiner_1600.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/test_1600
+	signoff run signoff/cluster_refiner.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/test
 
-# Bench of the frozen RTL of release 1.1
-test-frozen:
-	signoff run signoff/cluster_refiner.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/test_frozen
+# Fail when the design file of the 1.6 GHz grade is not the one that design.json gives
+check-design-grades:
+	@$(MAKE) --no-print-directory -B design_1600.json DESIGN_GRADE_CHECK=1 >/dev/null
+	@git diff --quiet -- design_1600.json || { echo "check-design-grades: FAIL: design_1600.json differs from design.json"; \
+	  git diff --stat -- design_1600.json; exit 1; }
+	@echo "check-design-grades: PASS"
 
-# Constraints and taps of the placed design
+# Constraints and taps of the placed design, at the grade that the layout closes
 early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_OUT)/place/cluster_refiner.def \
+	signoff run signoff/cluster_refiner_1600.toml -j $(SIGNOFF_THREADS) --early $(FLOW_OUT)/place/cluster_refiner.def \
 	  --out build/signoff/early
 
 # Fanout again after the clock tree and routing, whose repairs may add loads to the copies
@@ -245,15 +285,20 @@ own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS or listed"
 
-# The whole sign-off on the routed and merged layout of the ECO and its views, then the project's own checks
+# The whole sign-off of both grades on the one routed and merged layout and its views, one run at a
+# time, then the project's own checks
 signoff: eco-final views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory own-checks
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(SIGNOFF_THREADS) --record --out build/signoff/$$name || failed="$$failed $$name"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi
 
 # Continuous integration, the README's test command
 ci:
 	$(MAKE) --no-print-directory test
-	$(MAKE) --no-print-directory test-frozen
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory eco

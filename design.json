@@ -77,7 +77,9 @@
       "+test=run_control +seed=6",
       "+test=registers +seed=7",
       "+test=core_reset +seed=8",
-      "+test=fab_reset +seed=9"
+      "+test=fab_reset +seed=9",
+      "+test=fab_race +seed=10",
+      "+test=power_up +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

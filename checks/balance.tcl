@@ -1,8 +1,8 @@
 # Engine stage balance at the slow corner
 
 set place_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/flow/place"}]
-set period 709.0
-set limit 106.0
+set period [expr {double($::env(CORE_PERIOD))}]
+set limit [expr {0.15 * $period}]
 puts "balance check of $place_dir/cluster_refiner.odb, functional mode, slow corner"
 
 proc finish {passed message} {

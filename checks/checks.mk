@@ -21,11 +21,16 @@ check-placed:
 check-floorplan check-slvt check-fanout: check-%:
 	python3 -B checks/$*.py $(CHECK_DIR)
 
-# Say FAIL also when the timing script stops on an error before its verdict
+# Balance at the period of each grade, 709 and 625 ps. Say FAIL also when the timing script stops on an
+# error before its verdict.
+BALANCE_PERIODS := 709 625
+
 check-balance:
 	@mkdir -p $(CHECK_LOG)
-	@FLOW_THREADS=$(CHECK_THREADS) $(call layout,checks/balance.tcl,$(CHECK_LOG)/balance.log) || \
-	  { grep -q "^check-balance: FAIL" $(CHECK_LOG)/balance.log || echo "check-balance: FAIL: stopped on an error"; exit 1; }
+	@for period in $(BALANCE_PERIODS); do \
+	  CORE_PERIOD=$$period FLOW_THREADS=$(CHECK_THREADS) $(call layout,checks/balance.tcl,$(CHECK_LOG)/balance_$$period.log) || \
+	    { grep -q "^check-balance: FAIL" $(CHECK_LOG)/balance_$$period.log || echo "check-balance: FAIL: stopped on an error"; exit 1; }; \
+	done
 
 # Planted faults, each a damaged copy of the placed design for one check to fail on
 def_faults := keepout_cell macro_mirror pin_side signal_layer scan_end slvt_cells fanout_loads

@@ -1,6 +1,7 @@
 # Cluster refiner clocks and interfaces
 
-# Times in ps and loads in fF. The mode file sets the periods and the scan port budgets first.
+# Times in ps and loads in fF. The mode file sets the periods, the functional core period and the scan
+# port budgets first.
 
 # Create clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -68,7 +69,7 @@ set_output_delay {*}$fab -max $scan_output_budget [get_ports {scan_out[15]}]
 # delays only give the pins a clock. Hold is not checked, because the pins are asynchronous.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fab 0 [get_ports fab_rst_n]
-set_max_delay 709 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_functional_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2857 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
@@ -78,11 +79,11 @@ set_false_path -hold -from [get_ports fab_rst_n]
 # Bound fab to core paths (RUN, request, held weight and configuration data) by one core period, so that
 # held data settles before the request has passed its synchronizer. The clocks are asynchronous, so hold
 # is not checked.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_functional_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Bound core to fab paths (status, acknowledge, read-back and counter snapshots) by one core period as
 # well, far inside the two fab cycles of the acknowledge synchronizer. The clocks are asynchronous, so
 # hold is not checked.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_functional_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -8,7 +8,7 @@ source $work/figures_$corner.tcl
 read_physical_views
 read_verilog $views/cluster_refiner.v
 link_design cluster_refiner
-read_sdc $views/cluster_refiner.sdc
+read_sdc $views/cluster_refiner_1600.sdc
 read_spef $views/cluster_refiner_$corner.spef
 
 # Check that every driver with a load has its parasitics. A driver whose net has no load has no

@@ -59,7 +59,8 @@ rename set_output_delay {}
 rename set_input_delay_at_pin set_input_delay
 rename set_output_delay_at_pin set_output_delay
 
-# Write the constraints
-write_sdc -no_timestamp $views/cluster_refiner.sdc
-title_view $views/cluster_refiner.sdc sdc "Cluster refiner functional constraints"
-puts "views: cluster_refiner.sdc written"
+# Write the constraints of the grade, whose core_clk period CORE_PERIOD gives
+set grade $::env(VIEWS_GRADE)
+write_sdc -no_timestamp $views/cluster_refiner_$grade.sdc
+title_view $views/cluster_refiner_$grade.sdc sdc "Cluster refiner functional constraints, core_clk $::env(CORE_PERIOD) ps"
+puts "views: cluster_refiner_$grade.sdc written"

@@ -14,6 +14,16 @@ package refiner_model;
   localparam int COUNTER_LIMIT = 65535;
   localparam int MAX_PAIRS = MAX_NODES * (MAX_NODES - 1) / 2;
 
+  // Starts of the core, in pin cycles of core_clk. The first node_sof that the core can take comes
+  // two cycles plus the SETTLE cycles after the pin slot start that ends a drain, and as many after
+  // the first core_clk edge after core_rst_n rises. The copy of the configuration is two cycles
+  // before that node_sof, as the core arms four cycles after the copy and the slot timer sees
+  // node_sof two cycles after the pin.
+  localparam int SETTLE_CYCLES = 4;
+  localparam int DRAIN_START_CYCLES = 2 + SETTLE_CYCLES;
+  localparam int RESET_START_CYCLES = 2 + SETTLE_CYCLES;
+  localparam int COPY_LEAD_CYCLES = 2;
+
   typedef int feature_t[6];
 
   typedef struct {
@@ -288,6 +298,9 @@ package refiner_model;
 
   // Expected event at the pins. The output cycle is final once output_known is 1, from the start
   // of the event's S3 slot on, because a re-phase at the end of S0, S1 or S2 can still move it.
+  // The event is computed on the configuration that the fab registers held when the RUN = 1 of its
+  // start was written, never on one that a fab reset left. An optional event is one that the core
+  // may or may not take, because a fab reset cleared RUN near its node_sof.
   class expected_event;
     longint sof_cycle;
     bit taken;
@@ -295,10 +308,14 @@ package refiner_model;
     longint output_cycle;
     bit output_known;
     int age;
+    int configuration;
+    bit optional;
+    int later_sync_errors;
   endclass
 
   typedef enum int {
     TRACK_IDLE,
+    TRACK_SETTLE,
     TRACK_ARMED,
     TRACK_RUNNING,
     TRACK_DRAINING
@@ -315,6 +332,7 @@ package refiner_model;
     bit core_active;
     track_state_t state;
     expected_event expected[$];
+    int configuration;
 
     // slot timer
     protected longint next_start;
@@ -328,6 +346,13 @@ package refiner_model;
     protected bit decision_pending;
     protected bit pending_valid;
     protected node_t pending_data;
+    protected int start_configuration;
+    protected int settle_left;
+
+    // RUN cleared by a fab reset, until RUN = 1 is written again
+    protected bit run_lost;
+    protected longint run_lost_from;
+    protected longint run_lost_by;
 
     // event in S0 and events in S1 to S3
     protected expected_event loading;
@@ -339,6 +364,9 @@ package refiner_model;
       num_engines = engines;
       reset();
       cycle = 0;
+      configuration = -1;
+      start_configuration = -1;
+      run_lost = 0;
     endfunction
 
     // Core reset: the state, the counters and every event not yet on the output are lost.
@@ -361,6 +389,7 @@ package refiner_model;
       start_requested = 0;
       decision_pending = 0;
       dropping = 0;
+      settle_left = 0;
     endfunction
 
     function int short_length();
@@ -372,13 +401,66 @@ package refiner_model;
     endfunction
 
     // A start during a drain waits for the end of the drain, as RUN is not seen until the core is idle.
-    function void start();
+    // From idle the core arms at once, so call it only once STATUS shows RUNNING.
+    function void start(int written_configuration);
+      start_configuration = written_configuration;
+      run_lost = 0;
       case (state)
-        TRACK_IDLE: state = TRACK_ARMED;
+        TRACK_IDLE: begin
+          state = TRACK_ARMED;
+          configuration = start_configuration;
+        end
         TRACK_DRAINING: start_requested = 1;
         TRACK_RUNNING: start_requested = stop_requested;
         default: ;
       endcase
+    endfunction
+
+    // RUN = 1 written to an idle core: a node_sof before the cycle ahead of first_cycle is ignored,
+    // and one from first_cycle on is taken. The cycle between is free, so give it no node_sof.
+    function void start_from(longint first_cycle, int written_configuration);
+      start_configuration = written_configuration;
+      run_lost = 0;
+      if (state == TRACK_IDLE) begin
+        settle(int'(first_cycle - cycle));
+      end
+    endfunction
+
+    // The core leaves its reset with the RUN = 1 last written, unless a fab reset has cleared it
+    // since. first_edge is the cycle that begins at the first core_clk edge after core_rst_n rises.
+    function void leave_core_reset(longint first_edge, int written_configuration);
+      start_configuration = written_configuration;
+      if (!run_lost || cycle <= run_lost_by) begin
+        settle(int'(first_edge + RESET_START_CYCLES - cycle));
+      end
+    endfunction
+
+    // A fab reset clears RUN, and the core sees RUN = 0 in one of the pin cycles from first to last.
+    // A running core stops at the next slot start. A start, under way or still to come from a core
+    // reset, may take one event whose node_sof comes by last, optional from first on, and none after.
+    function void lose_run(longint first, longint last);
+      if (state == TRACK_RUNNING) begin
+        stop_requested = 1;
+      end
+      run_lost = 1;
+      run_lost_from = first;
+      run_lost_by = last;
+    endfunction
+
+    // Undo the counts of an optional event that did not leave
+    function void withdraw(expected_event dropped);
+      events--;
+      sync_errors -= dropped.later_sync_errors;
+    endfunction
+
+    protected function void settle(int cycles);
+      configuration = start_configuration;
+      if (cycles <= 0) begin
+        state = TRACK_ARMED;
+      end else begin
+        state = TRACK_SETTLE;
+        settle_left = cycles;
+      end
     endfunction
 
     // A stop applies to the first slot start at or after the next stepped cycle.
@@ -436,6 +518,9 @@ package refiner_model;
       loading = new();
       loading.sof_cycle = start_cycle;
       loading.taken = taken;
+      loading.configuration = configuration;
+      loading.optional = 0;
+      loading.later_sync_errors = 0;
       loading.output_known = 0;
       loading.output_cycle = start_cycle + 2 * slot_length;
       if (taken) begin
@@ -504,6 +589,9 @@ package refiner_model;
       // Drop a stray node_sof and the words after it in this slot
       if (sof) begin
         sync_errors++;
+        if (loading != null && loading.optional) begin
+          loading.later_sync_errors++;
+        end
         dropping = 1;
         return;
       end
@@ -518,20 +606,49 @@ package refiner_model;
       begin_slot(cycle, !slot_short);
       drain_slots++;
       if (drain_slots == 4) begin
-        state = start_requested ? TRACK_ARMED : TRACK_IDLE;
+        if (start_requested) begin
+          settle(DRAIN_START_CYCLES - 1);
+        end else begin
+          state = TRACK_IDLE;
+        end
         start_requested = 0;
       end
     endfunction
 
+    // First node_sof of a start. Once a fab reset has cleared RUN the core stops at the next slot
+    // start, and the event is optional from the first cycle in which the core may see RUN = 0.
+    protected function void take_first(bit valid, node_t data);
+      state = TRACK_RUNNING;
+      core_active = 1;
+      begin_slot(cycle, 1);
+      open_event(cycle, 1);
+      if (run_lost) begin
+        loading.optional = (cycle >= run_lost_from);
+        stop_requested = 1;
+      end
+      take_word(valid, data);
+    endfunction
+
     function void step(bit sof, bit valid, node_t data);
+
+      // Drop a start once the core has certainly seen RUN = 0
+      if (run_lost && cycle > run_lost_by) begin
+        start_requested = 0;
+        if (state == TRACK_SETTLE || state == TRACK_ARMED) begin
+          state = TRACK_IDLE;
+        end
+      end
+
       case (state)
+        TRACK_SETTLE: begin
+          settle_left--;
+          if (settle_left == 0) begin
+            state = TRACK_ARMED;
+          end
+        end
         TRACK_ARMED: begin
           if (sof) begin
-            state = TRACK_RUNNING;
-            core_active = 1;
-            begin_slot(cycle, 1);
-            open_event(cycle, 1);
-            take_word(valid, data);
+            take_first(valid, data);
           end
         end
         TRACK_RUNNING: step_running(sof, valid, data);

@@ -1,32 +1,10 @@
-# Cluster refiner sign-off configuration, functional ECO of release 1.2
-include = "signoff/cluster_refiner.limits.toml"
-design = "eco/design.json"
+# Cluster refiner sign-off, the part that both grades share: one layout, netlist and set of views
 patience = 3
 
 [files]
-synth = "build/eco/synth/cluster_refiner.v"
+synth = "build/flow/synth/cluster_refiner.v"
 def = "build/eco/route/cluster_refiner.def"
 gds = "build/eco/final/cluster_refiner.gds"
-
-# The routed layout of release 1.1, which the ECO changes
-[frozen]
-start = "build/flow/route/cluster_refiner.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# Six gates of the old next-state logic of IDLE, ARMED and the status flops that nothing reads once
-# the cones are replaced, swept by the ECO; and the three new flops (the SETTLE state flop and the
-# settle count) on the leaf of the slot timer's other state flops.
-except = ["u_loader._0557_", "u_loader._0562_", "u_loader._0563_", "u_loader._0565_", "u_loader._0566_",
-  "u_loader._0776_", "u_loader.u_timer.state[5]$_SDFF_PP0_", "u_loader.u_timer.settle_count[0]$_SDFF_PP0_",
-  "u_loader.u_timer.settle_count[1]$_SDFF_PP0_"]
-reason = "the removed cells are the dead gates of the replaced next-state cones, and the added sinks are the flops that the patch adds to the slot timer"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -66,8 +44,12 @@ committed = "views/cluster_refiner_ff.lib"
 built = "build/eco/views/cluster_refiner_ff.lib"
 
 [[rebuilt]]
-committed = "views/cluster_refiner.sdc"
-built = "build/eco/views/cluster_refiner.sdc"
+committed = "views/cluster_refiner_1410.sdc"
+built = "build/eco/views/cluster_refiner_1410.sdc"
+
+[[rebuilt]]
+committed = "views/cluster_refiner_1600.sdc"
+built = "build/eco/views/cluster_refiner_1600.sdc"
 
 # Scan ports, and the functional ports in shift mode
 [[timing.port]]
@@ -98,49 +80,10 @@ modes = ["shift"]
 input_ns = [0.0, 1.4]
 output_ns = [0.0, 1.4]
 
-# Targets of release 1.1 kept: cell area, and the power of the logic without the SRAMs
+# Standard cell area of the one layout, in the outline of release 1.2
 [[goal]]
 figure = "cell_area_um2"
-max = 10500
-
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 23.0
-
-# Targets of the ECO: a small change of the routed layout, and timing close to release 1.1's
-# (setup +30.9 ps at the slow corner, hold +8.3 ps at the fast one)
-[[goal]]
-figure = "cells_added"
-max = 200
-
-[[goal]]
-figure = "cells_removed"
-max = 200
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1000
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.025
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.025
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.006
-
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min = 0.006
+max = 11000
 
 # Planted faults of the project's own checks. Each build damages the copy's own file in place, so that the
 # same command passes on the clean copy and fails on the damaged one.
@@ -223,10 +166,9 @@ needs = ["build/eco/route/cluster_refiner.v", "build/eco/route/cluster_refiner.d
 
 [[fault]]
 name = "xprop_sim"
-build = "make fault-xprop_sim && cp build/checks/faults/xprop_sim/rtl/cluster_builder.sv build/eco/src/rtl/cluster_builder.sv"
+build = "make fault-xprop_sim && cp build/checks/faults/xprop_sim/rtl/cluster_builder.sv rtl/cluster_builder.sv"
 command = "make xprop-sim-rtl"
 says = "cluster_valid is unknown"
-needs = ["build/eco/src/rtl/cluster_builder.sv"]
 
 # Netlist structure
 [[allow]]

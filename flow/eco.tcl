@@ -1,0 +1,157 @@
+# Cluster refiner timing ECO
+
+source flow/corners.tcl
+read_db $::env(FLOW_OUT)/route/cluster_refiner.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_wire_values
+set_layers
+set out $::env(ECO_OUT)/route
+set reports $::env(ECO_OUT)/reports
+file mkdir $out $reports
+set block [ord::get_db_block]
+
+# Time both corners with the route stage's extracted parasitics
+read_spef -corner slow $::env(FLOW_OUT)/route/cluster_refiner.spef
+read_spef -corner fast $::env(FLOW_OUT)/route/cluster_refiner.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Note every cell with its master and placement, and every net with its pins, before the repair
+set start_status [dict create]
+set start_master [dict create]
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_master [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Repair setup and hold with the extracted parasitics. The margins are those of the route stage,
+# whose slack after extraction came within a few ps of the sign-off's: 15 ps of setup covers the
+# change from estimated to routed wires of the new cells, and 5 ps of hold the fast corner's spread.
+# Keep each cone's logic as it is, so that register clones stay plain copies for the equivalence proof.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 15 -skip_pin_swap
+repair_timing -hold -hold_margin 5
+
+# Legalize the new and resized cells with every other cell locked
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_status $name]} {
+    lappend changed_cells $name
+  } elseif {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $name
+    $inst setPlacementStatus PLACED
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement -verbose
+puts "eco: [llength $changed_cells] cells added or resized"
+
+# Route again every net whose pins changed, or that joins a new, resized or moved cell
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
+foreach name $changed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $touched] nets routed again"
+
+# Check antennas, and repair those found
+set antenna_nets [check_antennas -report_file $reports/eco.antennas.txt]
+if {$antenna_nets > 0} {
+  repair_antennas
+  check_antennas -report_file $reports/eco.antennas.txt
+}
+
+# Route in detail with the route stage's layers and adjustments
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.2
+set_global_routing_layer_adjustment M7 0.2
+set violations $reports/route.drc.rpt
+detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+puts "eco: detailed route done"
+
+# Fill the rows again and join every supply pin
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# Save the layout, and the netlist without taps and fillers
+write_db $out/cluster_refiner.odb
+write_def $out/cluster_refiner.def
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $out/cluster_refiner.v
+
+# Extract parasitics and time both corners with them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/cluster_refiner.spef
+read_spef -corner slow $out/cluster_refiner.spef
+read_spef -corner fast $out/cluster_refiner.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+source flow/clock_report.tcl
+write_clock_report $reports/route.clocks.txt
+source flow/report_timing.tcl
+write_timing_reports $reports/eco_units
+source flow/route_report.tcl
+write_route_summary $reports/route.summary.txt $::env(FLOW_OUT)/reports/route.congestion.rpt $violations
+puts "eco: done"
