@@ -27,7 +27,8 @@ estimate_parasitics -placement
 # so they end or start none.
 set stage_banks {
   "layer-1 rows" {g_hidden.u_partial.*}
-  "layer-1 sums" {hidden_sum late_weights late_triples}
+  "layer-1 sums" {g_sum.u_sum.*}
+  "requantize" {g_quantize.* late_weights late_triples}
   "layer-2 rows" {u_output.*}
   "edge write" {write_count last_store even_edge edge_drop edge_count read_select g_edges.u_edges.u_macro}
 }
@@ -189,7 +190,7 @@ lassign [lindex $sorted end] high_engine high_stage high
 set spread [expr {$high - $low}]
 puts [format "worst stage engine %s %s %.1f ps, best stage engine %s %s %.1f ps" \
   $low_engine $low_stage $low $high_engine $high_stage $high]
-puts [format "spread %.1f ps over %d stages, limit %.0f ps (15%% of %.0f ps)" $spread [llength $results] $limit $period]
+puts [format "spread %.1f ps over %d stages, limit %.2f ps (15%% of %.0f ps)" $spread [llength $results] $limit $period]
 if {[llength $unknown]} {
   finish 0 ": engine banks in no stage: [join $unknown {, }]"
 }

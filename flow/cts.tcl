@@ -37,12 +37,12 @@ dict for {name iterms} $macro_pins {
 }
 puts "cts: [dict size $macro_pins] SRAMs with a clock buffer of their own"
 
-# Build both trees from LVT buffers, the flops' Vt
+# Build both trees from LVT buffers, the flops' Vt, to the skew target of the 1.6 GHz grade
 set_cts_config -apply_ndr half
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew 40 \
+  -max_skew 35 \
   -max_slew 70
 puts "cts: trees built"
 

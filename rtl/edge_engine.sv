@@ -32,10 +32,11 @@ module edge_engine
   output logic [255:0] weight_read_data
 );
 
-  // Carry-save levels ahead of the registers of the second and fourth stages, which set the
-  // balance of the stages
-  localparam int HIDDEN_LEVELS = 4;
-  localparam int OUTPUT_LEVELS = 2;
+  // Carry-save levels ahead of the registers of the second and fifth stages, and the low bits of the
+  // layer-1 sums added in the third stage, which set the balance of the stages
+  localparam int HIDDEN_LEVELS = 3;
+  localparam int HIDDEN_LOW_BITS = 12;
+  localparam int OUTPUT_LEVELS = 3;
 
   // local configuration copies
   logic [3:0]           shift1_local;
@@ -83,24 +84,26 @@ module edge_engine
     accept_all <= (threshold_local == 8'h80);
   end
 
-  // pair pipeline
-  logic [5:1]      pair_valid;
-  logic [5:1]      pair_parity;
-  logic [5:1][5:0] pair_i;
-  logic [5:1][5:0] pair_j;
+  // pair pipeline, one register per engine stage
+  localparam int LAST = ENGINE_LATENCY;
+
+  logic [LAST:1]      pair_valid;
+  logic [LAST:1]      pair_parity;
+  logic [LAST:1][5:0] pair_i;
+  logic [LAST:1][5:0] pair_j;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_valid <= '0;
     end else begin
-      pair_valid <= {pair_valid[4:1], issue_valid};
+      pair_valid <= {pair_valid[LAST-1:1], issue_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_parity <= {pair_parity[4:1], issue_parity};
-    pair_i <= {pair_i[4:1], issue_i};
-    pair_j <= {pair_j[4:1], issue_j};
+    pair_parity <= {pair_parity[LAST-1:1], issue_parity};
+    pair_i <= {pair_i[LAST-1:1], issue_i};
+    pair_j <= {pair_j[LAST-1:1], issue_j};
   end
 
   // weight memory, shared by issue and the control port
@@ -196,11 +199,11 @@ module edge_engine
     end
   end
 
-  // layer-2 weights, carried to the fourth stage
-  logic [2:1][3:0][7:0] output_weights;
+  // layer-2 weights, carried to the fifth stage
+  logic [3:1][3:0][7:0] output_weights;
 
   always_ff @(posedge clk) begin
-    output_weights <= {output_weights[1], weight_read_data[192 +: 32]};
+    output_weights <= {output_weights[2:1], weight_read_data[192 +: 32]};
   end
 
   // Stage 2: layer-1 rows and their first carry-save levels
@@ -223,38 +226,33 @@ module edge_engine
 
   assign hidden_offset = offsets[0];
 
-  // Stage 3: finish the layer-1 sums
-  logic [3:0][19:0] layer1_sum;
+  // Stages 3 and 4: finish the layer-1 sums, the low bits in stage 3
   logic [3:0][19:0] hidden_sum;
-  logic [3:0][7:0]  late_weights;
-  logic [3:0][9:0]  late_triples;
 
   for (genvar h = 0; h < 4; h++) begin : g_sum
     engine_row_sum #(
       .ROWS         (17),
       .WIDTH        (20),
-      .EARLY_LEVELS (HIDDEN_LEVELS)
+      .EARLY_LEVELS (HIDDEN_LEVELS),
+      .LOW_BITS     (HIDDEN_LOW_BITS)
     ) u_sum (
+      .clk          (clk),
       .partial_rows (early_rows[h]),
-      .sum          (layer1_sum[h])
+      .sum          (hidden_sum[h])
     );
   end
 
-  // stage 3 registers, with three times each layer-2 weight
-  always_ff @(posedge clk) begin
-    hidden_sum <= layer1_sum;
-    late_weights <= output_weights[2];
-    for (int h = 0; h < 4; h++) begin
-      late_triples[h] <= {output_weights[2][h][7], output_weights[2][h], 1'b0} + {{2{output_weights[2][h][7]}}, output_weights[2][h]};
-    end
-  end
+  // Stage 4: requantize layer 1 and recode it into multiplier digits
+  localparam logic [2:0][4:0] HIDDEN_LIVE = {5'b00011, 5'b11111, 5'b11111};
 
-  // Stage 4: requantize layer 1 and form the layer-2 rows
   logic [3:0][6:0]       hidden;
   logic [3:0][2:0][4:0]  hidden_digits;
-  logic [12:0][23:0]     final_rows;
+  logic [3:0][7:0]       late_weights;
+  logic [3:0][9:0]       late_triples;
 
   for (genvar h = 0; h < 4; h++) begin : g_quantize
+    logic [2:0][4:0] digits;
+
     engine_quantize u_quantize (
       .sum           (hidden_sum[h]),
       .coarse_select (coarse_shift[h]),
@@ -265,9 +263,30 @@ module edge_engine
 
     engine_booth_digits u_digits (
       .value  (hidden[h]),
-      .digits (hidden_digits[h])
+      .digits (digits)
+    );
+
+    // Hold the digit bits that can be 1. The top digit of a seven-bit value is 0, 1 or 2.
+    engine_live_register #(
+      .WIDTH (15),
+      .LIVE  (HIDDEN_LIVE)
+    ) u_hidden (
+      .clk      (clk),
+      .data_in  (digits),
+      .data_out (hidden_digits[h])
     );
   end
+
+  // stage 4 registers of the layer-2 weights, with three times each
+  always_ff @(posedge clk) begin
+    late_weights <= output_weights[3];
+    for (int h = 0; h < 4; h++) begin
+      late_triples[h] <= {output_weights[3][h][7], output_weights[3][h], 1'b0} + {{2{output_weights[3][h][7]}}, output_weights[3][h]};
+    end
+  end
+
+  // Stage 5: layer-2 rows and their first carry-save levels
+  logic [12:0][23:0] final_rows;
 
   engine_output_partial #(
     .LEVELS (OUTPUT_LEVELS)
@@ -281,7 +300,7 @@ module edge_engine
     .offset       (output_offset)
   );
 
-  // Stage 5: sign of the layer-2 sum decides the pair
+  // Stage 6: sign of the layer-2 sum decides the pair
   logic [23:0] output_sum;
   logic        accept;
 
@@ -290,11 +309,12 @@ module edge_engine
     .WIDTH        (24),
     .EARLY_LEVELS (OUTPUT_LEVELS)
   ) u_sum (
+    .clk          (clk),
     .partial_rows (final_rows),
     .sum          (output_sum)
   );
 
-  assign accept = pair_valid[5] & (accept_all | ~output_sum[23]);
+  assign accept = pair_valid[LAST] & (accept_all | ~output_sum[23]);
 
   // edge count and write position
   logic [EDGE_BITS-1:0] write_count;
@@ -322,7 +342,7 @@ module edge_engine
   end
 
   assign store = accept & ~full;
-  assign edge_word = {pair_j[5], pair_i[5]};
+  assign edge_word = {pair_j[LAST], pair_i[LAST]};
 
   // The count takes each store one cycle late, so that the late accept drives one register and the
   // write enables. The edges stored so far are the count plus the store of the last cycle.
@@ -366,7 +386,7 @@ module edge_engine
 
     // The address follows the parity of the last stage, not the late accept, so that it stays off
     // the critical path. The merge unit never reads the memory that the engine writes.
-    assign writing = pair_valid[5] & (pair_parity[5] == 1'(memory));
+    assign writing = pair_valid[LAST] & (pair_parity[LAST] == 1'(memory));
     assign reading = edge_read & (slot_index[0] == 1'(memory));
     assign write_enable = writing & store;
     assign address = writing ? 8'(stored >> 1) : edge_read_address;

@@ -11,7 +11,7 @@ package refiner_pkg;
   // pipeline offsets in core cycles
   localparam int INPUT_REGISTERS = 2;
   localparam int LOAD_DELAY = 4;
-  localparam int ENGINE_LATENCY = 5;
+  localparam int ENGINE_LATENCY = 6;
   localparam int MERGE_LATENCY = 4;
   localparam int OUTPUT_LEAD = 3;
 

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set moved {}
 foreach inst [$block getInsts] {
-  if {[regexp {^g_engine\[0\]\.u_engine/hidden_sum\[0\]} [string map {\\ {}} [$inst getName]]]} {
+  if {[regexp {^g_engine\[0\]\.u_engine/g_sum\[0\]\.u_sum\.g_split\.low_sum\[0\]} [string map {\\ {}} [$inst getName]]]} {
     $inst setLocation [expr {[$die xMax] - [ord::microns_to_dbu 10]}] [expr {[$die yMax] - [ord::microns_to_dbu 10]}]
     set moved [$inst getName]
     break
