@@ -43,12 +43,47 @@ foreach net [$block getNets] {
   }
 }
 
+# Put a buffer back between each input port and the logic that a repair joined to it directly,
+# since the top level drives each port with one buffer load in mind. An output port that no buffer
+# drives stops the stage.
+remove_fillers
+global_route -start_incremental
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic_pins {}
+  set driver_masters {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      lappend driver_masters [$master getName]
+    } elseif {![string match BUF* [$master getName]]} {
+      lappend logic_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    foreach master $driver_masters {
+      if {![string match BUF* $master]} {
+        error "eco: output port [$bterm getName] is driven by $master, not a buffer"
+      }
+    }
+  } elseif {[llength $logic_pins]} {
+    set name [$bterm getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $logic_pins \
+      -buffer_name "eco_port_buffer" -net_name "eco_port_net"
+    incr port_buffers
+    puts "eco: buffer put between port $name and [llength $logic_pins] logic pins"
+  }
+}
+puts "eco: $port_buffers port buffers put back"
+
 # Repair setup and hold with the extracted parasitics. The margins are those of the route stage,
 # whose slack after extraction came within a few ps of the sign-off's: 15 ps of setup covers the
 # change from estimated to routed wires of the new cells, and 5 ps of hold the fast corner's spread.
 # Keep each cone's logic as it is, so that register clones stay plain copies for the equivalence proof.
-remove_fillers
-global_route -start_incremental
 repair_timing -setup -setup_margin 15 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 

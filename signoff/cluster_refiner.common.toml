@@ -24,6 +24,12 @@ model = ["model/macros/fakeram7_256x32.sv"]
 top = "guard_tb"
 files = ["tests/guard/guard_tb.sv"]
 
+# A third bench for the 1.6 GHz schedule: sustained events at SLOT_LENGTH 800, every word against the
+# model, the 1,600-cycle latency and the issue cycles. It runs at each configuration's period.
+[[extra_bench]]
+top = "slot800_tb"
+files = ["model/refiner_model.sv", "tb/refiner_stimulus.sv", "tests/slot800/slot800_tb.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
