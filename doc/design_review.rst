@@ -8,7 +8,11 @@ RTL freeze, and DR-20 to DR-22 from a review of release 1.0. Their RTL changes w
 freeze for those reviews. DR-23 is the fault that release 1.2 fixes as a functional ECO of the routed
 release 1.1 layout, and DR-24 to DR-26 come from a review of the changed start sequence, with only
 the requirements and the changed plan, in which fab and core resets were worked through each phase
-of the start and of the drain.
+of the start and of the drain. DR-G1 to DR-G5 come from a review of the plan for the 1.6 GHz grade,
+with only the requirements, that plan and the sign-off limits of both grades, in which the grade's
+schedule, budgets, area and power were worked through. DR-27 to DR-32 come from a review of the
+1.6 GHz plan as changed for the six-stage engine, done by one reviewer given only the requirements
+and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +235,119 @@ of the start and of the drain.
        document's table gives the case.
      - ``+test=fab_race``, which sweeps the arrival of RUN = 0 across the cycles around the first
        ``node_sof`` that the core can take
+   * - DR-G1
+     - The bench runs ``SLOT_LENGTH`` at its reset value 846. That is 423-cycle slots, or 10.6
+       bunch crossings at 1.6 GHz, so the 400-cycle slot of the 10-crossing schedule and its
+       1,600-cycle latency would be signed off without ever being run.
+     - Serious
+     - The main bench stays as it is and keeps its 282 and 1,692 cycles in both grades, and it
+       already runs full merges at the 389-cycle minimum slot. A second bench runs the sustained
+       workload at ``SLOT_LENGTH`` 800 and checks every word, the 1,600-cycle latency and the issue
+       cycles. The documents state that ``SLOT_LENGTH`` is written before RUN in that schedule.
+     - The 400-cycle bench (``tests/slot800``) in the 1.6 GHz configuration
+   * - DR-G2
+     - The power budget scaled the 1.41 GHz figure by the clock ratio of 1.135 for the 10-crossing
+       schedule. At 10 crossings events come 1.20 times as often as at 1.41 GHz, so the budget
+       mixed the clock rate with the event rate.
+     - Minor
+     - The budget is stated for the main bench's workload, whose slot is fixed in cycles, so power
+       scales with the clock alone. That gives 22.32 mW x 1.6 / 1.41 = 25.3 mW, and at most 27.9 mW
+       with 10% for the deeper pipeline and faster cells (24.5 mW at 1.41 GHz). The rise of the
+       event-driven part at 400-cycle slots is given as an estimate.
+     - The logic power goals of both sign-off configurations
+   * - DR-G3
+     - The plan let the engine grow to the 12-cycle latency limit, seven stages more. One stage
+       holds about 181 bits in each engine, 264 um2 of scan flops over four engines, so seven need
+       about 1,850 um2 against the 990 um2 between release 1.2's 10,010 um2 and the 11,000 um2
+       allowed.
+     - Minor
+     - One added stage is planned (an engine latency of 6), and at most two fit with their clock
+       and hold buffers. As built, the stage holds 199 bits in each engine, or 796 flops and
+       290 um2 of scan flops over four engines.
+     - The cell area goal
+   * - DR-G4
+     - Comparing the table entries in parallel was planned to shorten the label loop, but the
+       lower label must still reach every matching entry in the same cycle, so the loop keeps its
+       depth.
+     - Minor
+     - The loop keeps its one-cycle update. Its slack at 709 ps is read from the release 1.2
+       sign-off report first. It needs +84 ps there to meet 625 ps as it is, and what it lacks
+       beyond that comes from SLVT cells and sizing in the loop, or from a restructured table that
+       still updates in one cycle.
+     - The sign-off slack of the 1.6 GHz configuration and the run record of the label loop
+   * - DR-G5
+     - Two budget rows were loose. The stage balance allowed 94 ps, where 15% of 625 ps is
+       93.75 ps, and the register-to-register budget left out the 10% derate on macro arcs,
+       about 22 ps on the SRAM clock-to-output.
+     - Minor
+     - Both rows are corrected in the specification, and the balance check takes 15% of the
+       grade's period.
+     - The stage-balance check at 93.75 ps and the sign-off slack
+   * - DR-27
+     - The engine pipeline cut into six stages was worked through: the issue and merge schedules
+       with ``E = 6`` for two, three and four engines at the minimum, odd, 400-cycle and reset
+       slot lengths, the edge memory parity, the start and the drain with the longer engine, the
+       latencies of 1,600 and 1,692 cycles, and the widths of the network rows, counters and
+       registers. No fault was found.
+     - None
+     - None needed.
+     - The main bench, coverage and mutants on the six-stage RTL, the stage-balance check at
+       709 ps and 625 ps, the setup slack of the 1.6 GHz sign-off
+   * - DR-28
+     - The grid's load at 625 ps took the cells at the 27.9 mW logic power goal, which is scaled
+       from release 1.2's 22.32 mW, while the grid counts 23.5 mW of cells at 709 ps. Scaled by
+       the clock with 10% added, that is 29.3 mW, so the block draws 207.4 mW and 296 mA on each
+       rail, not 206.0 mW and 294 mA. The rise by 423 / 400 of the power that follows the events,
+       in the 400-cycle schedule, was left out.
+     - Minor
+     - The grid's load scales its own 23.5 mW. The floorplan states that sign-off takes power and
+       drop from the main bench's workload at 423-cycle slots, and bounds the 400-cycle schedule
+       at 216.2 mW and a drop of about 1.2%. The grid design stands.
+     - Floorplan document, section *Power grid*
+   * - DR-29
+     - ``SLOT_LENGTH`` 779, and a re-phase lengthens a short slot t to 390 cycles, so slot t + 1
+       runs 389. The events whose S0, S2 or S3 slot is t keep 1,558 cycles and only the event
+       whose S1 slot is t takes 1,559, but the interface gave one more cycle for a re-phase in any
+       of the four slots.
+     - Minor
+     - The interface says that a re-phase adds one cycle only to the event whose S1 slot it
+       lengthens, as the specification does.
+     - Interface document, section *Cluster output*
+   * - DR-30
+     - The grade table gave the 1.6 GHz schedule with no engine count. With two engines and
+       ``E = 6``, ``SLOT_LENGTH_MIN`` is 2 x (4 + 564 + 6 + 1) = 1,150, so a write of 800 gets
+       ERROR, and the reset value 1,269 gives 634.5-cycle slots, 15.9 crossings at 1.6 GHz. The
+       rise from 1,148 to 1,150 with two engines was not stated.
+     - Minor
+     - Both rows of the grade table hold for three or four engines. The specification states
+       that two engines have no 1.6 GHz schedule in this release, and that ``SLOT_LENGTH_MIN``
+       is 1,150 with two engines.
+     - The ``SLOT_LENGTH_MIN`` check of the interface's write rule, covered by the bench's
+       ``SLOT_LENGTH`` write tests in ``+test=registers``, with the four engines of the build.
+       Two engines are not simulated.
+   * - DR-31
+     - The specification said that the node inputs pass two input registers before the slot logic
+       sees them. Counted that way, a ``node_sof`` in the cycle from edge 5 after RUN is caught
+       reaches the slot logic in the first ``ARMED`` cycle and is taken, against the stated
+       "edge 5 or earlier is ignored", and the starts after a drain and a core reset shift the
+       same way. The RTL registers ``node_sof`` once and decides the slot start from that
+       register, which gives the stated figures.
+     - Minor
+     - The specification states that ``node_sof`` passes one input register, that the core state
+       in the cycle in which the register holds it decides whether it is taken, and that the state
+       logic reads RUN from the synchronizer with no further register. The edges of all three
+       starts are derived from these, and the figures stay.
+     - ``+test=power_up`` (a ``node_sof`` at the fifth edge after the RUN = 1 write ignored, one
+       at the seventh taken)
+   * - DR-32
+     - The interface gave three ``core_clk`` cycles from the fall of ``core_rst_n`` to the cut of
+       the output slot, which holds only without path delay and metastability, as in simulation.
+       The pin may reach its synchronizer up to one period after it falls, and the first
+       flip-flop can go metastable at the first edge.
+     - Minor
+     - The interface gives four cycles in the device and the third edge in simulation, and the
+       specification derives both. The first flip-flop holds the reset from the second edge at
+       the latest, because the pin's path is held within one period, so the output registers
+       clear at the fourth edge, one cycle inside the five that the review proposed.
+     - ``+test=core_reset``, which runs without delays and checks that the outputs are 0 from the
+       third edge after the fall

@@ -10,14 +10,21 @@ input pins. The attribute store, the merge unit and the cluster builder fill the
 the output registers sit at the east edge above the keep-out. The scripts ``flow/floorplan.tcl``,
 ``flow/macros.tcl``, ``flow/pins.tcl`` and ``flow/pdn.tcl`` apply the sizes derived here.
 
+One layout serves both speed grades. It is closed at the 1.6 GHz period of 625 ps and signed off
+at 709 ps as well, so that it drops into the place of the 1.41 GHz block. The outline (233.28 x
+155.52 um), the keep-out, and every pin with its edge, layer and order stay as they are in release
+1.2. The macro placement, the power grid and the clock tree are derived again for 625 ps. Every
+measured figure below was taken at 709 ps, on release 1.2 or on the earlier run that the text
+names, and the figures at 625 ps are derived from them.
+
 Areas
 -----
 
-The table gives the synthesized netlist by unit at the slow corner. The outline was derived from
-the netlist of the five-stage engine at the RTL freeze (the run record *Engine count and outline*
-names the commit). Release 1.1 gives each attribute store entry a clock gate of its own (design
-review DR-21), and its netlist is given beside the freeze netlist. Cell areas are Liberty areas of
-standard cells. The macros are counted separately by their LEF outlines.
+The table gives the synthesized netlist by unit at the slow corner, with the 709 ps constraints. The
+outline was derived from the netlist of the five-stage engine at the RTL freeze (the run record
+*Engine count and outline* names the commit). Release 1.1 gives each attribute store entry a clock
+gate of its own (design review DR-21), and its netlist is given beside the freeze netlist. Cell
+areas are Liberty areas of standard cells. The macros are counted separately by their LEF outlines.
 
 =================== ================ ========= ========= ============= ======= ===========
 Unit                Instance         Cells at  Cells in  Area in 1.1   Flops   Clock gates
@@ -85,6 +92,16 @@ Utilization after placement    64.4%                 Placed cells and macros
 The placement adds port buffers, tie cells and repair buffers (62,398 cells and 10,445.1 um2 in
 all) and 5,537 tap and end cells, which bring the utilization to 64.9%.
 
+The 1.6 GHz grade keeps this outline. Its engine has one more stage. The plan estimated it at 181
+bits in each engine, or 724 scan flops and 264 um2 over four engines. In synthesis each engine has
+1,752 flops against 1,553 before, so the stage holds 199 bits in each engine, or 796 scan flops and
+290 um2 over four engines. The sign-off goal for the grade allows at most 11,000 um2 of standard
+cells, which leaves 989.7 um2 above the 10,010.3 um2 of release 1.2. The plan judged that at most
+two added stages fit there with their clock and hold buffers. Three stages would take 792 um2 of
+flops by the plan's estimate and 870 um2 as built, which leaves 198 um2 or 119 um2 for those
+buffers. At the goal the cells and macros fill (11,000 + 11,280.5) / (34,618.8 - 900) = 66.1% of
+the core less the keep-out.
+
 Keep-out
 --------
 
@@ -95,6 +112,10 @@ pin lies on the south edge east of x = 201.28 um or on the east edge below y = 3
 
 Engine bands
 ------------
+
+The bands below are those of release 1.2 at 709 ps. Their widths and heights depend only on the
+macros and the outline, so the arithmetic holds at 625 ps, where the macro placement is derived
+again.
 
 Four weight memories of 46.8 um cannot stand in one column of a 151.2 um core, and four engine
 columns of about 50 um with a south row of small memories leave no room east of them. The engines
@@ -138,15 +159,17 @@ The orientations are listed in band order: weights, node i, node j, edge 0 and e
 macros are flush with the top of the core within one step of 2.16 um, and the south macros are
 flush with its bottom. The middle of the die thus runs from y = 48.98 um to 105.84 um, or 56.9 um.
 
-The AHB gap is 19.44 um wide (45 steps of 0.432 um). It takes the 88 AHB-Lite, clock and reset
-pins and the wires from them down to the control unit, and it is the pin channel of edge memory 1
-of engine 0 and of the weight memory of engine 1.
+The AHB gap is 19.29 um wide (85.69 to 104.98 um). Engine 1 starts 45 steps of 0.432 um
+(19.44 um) after the derived end of band 0, and snapping each macro to the nearest step narrows
+the gap between the placed macros by 0.15 um. The gap takes the 88 AHB-Lite, clock and reset pins
+and the wires from them down to the control unit, and it is the pin channel of edge memory 1 of
+engine 0 and of the weight memory of engine 1.
 
 Regions
 -------
 
-The table gives the rows of each region and the cell area that placement put there. The channels
-include the pockets beside the shorter node and edge memories.
+The table gives the rows of each region and the cell area that placement put there at 709 ps.
+The channels include the pockets beside the shorter node and edge memories.
 
 ==================== =============================== =========== =========== =======================================
 Region               Span (um)                       Rows (um2)  Cells (um2) Main units
@@ -190,7 +213,8 @@ Pins
 ----
 
 Pins lie on M4 on the west and east edges and on M5 on the north and south edges. Each group is
-held to the span between the bands that its logic faces.
+held to the span between the bands that its logic faces. The placed positions are those of release
+1.2, and the 625 ps layout keeps them.
 
 ============ ================================================== =========================== ==============
 Edge         Ports                                              Allowed span (um)           Placed (um)
@@ -207,29 +231,49 @@ Power grid
 ----------
 
 The grid is sized for the power that sign-off counts at the typical corner, 180.4 mW at 0.7 V, or
-258 mA on each rail. The 20 SRAMs draw 156.9 mW of it, which is their Liberty power plus the 4 mW
-or 2 mW per macro that the specification gives for IR analysis. The standard cells draw the other
-23.5 mW. The specification allows a static drop of 2% per rail (14 mV), and the grid is designed
-for 1.5% (10.5 mV).
+258 mA on each rail, at 709 ps. The 20 SRAMs draw 156.9 mW of it, which is their Liberty power
+plus the 4 mW or 2 mW per macro that the specification gives for IR analysis. The standard cells
+draw the other 23.5 mW. The specification allows a static drop of 2% per rail (14 mV), and the
+grid is designed for 1.5% (10.5 mV).
+
+At 625 ps every load draws more. The Liberty power of the SRAMs and the power of the cells rise
+with the clock by 1.6 / 1.41 = 1.135, and the sign-off configuration of the 1.6 GHz grade scales
+the macros' full-rate power by the same factor, to 4.54 mW per weight memory and 2.27 mW per
+other macro. The grid scales its own 23.5 mW of cells by the clock to 26.7 mW, and allows 10% more
+for the added stage and faster cells, or 29.3 mW. The SRAMs then draw 108.9 x 1.135 + 54.5 =
+178.1 mW, and the block 207.4 mW in all, or 296 mA on each rail. The logic power goal of the grade
+(27.9 mW) is scaled in the same way from the 22.32 mW of release 1.2, and it bounds the sign-off
+figure, not the grid's load.
+
+Sign-off takes the power, and the drop at that power, from the main bench's workload, simulated on
+the final netlist at the grade's period. That workload runs at the reset value of ``SLOT_LENGTH``,
+with 423-cycle slots, in both grades. The 1.6 GHz schedule sends an event every 400 cycles, so the
+power that follows the events rises by up to 423 / 400 = 1.0575 there. Applied to all but the
+macros' full-rate figures, the factor gives at most (123.6 + 29.3) x 1.0575 + 54.5 = 216.2 mW, or
+309 mA on each rail. The grid is designed for the sign-off load, and the estimate below checks it
+against this one.
 
 Sign-off feeds each rail over its block pins on M9. Every M9 strap is a pin over its whole length,
 so M9 is an ideal supply, and the drop builds up from M8 down to the cells' rails and the SRAMs'
 M4 supply pins. The loads differ in current density by a factor of 30, as the table shows.
 
-======================== ========== =========== ================
-Load                     Power (mW) Area (um2)  Density (mA/um2)
-======================== ========== =========== ================
-``fakeregfile_128x64``   9.72       281         0.049
-``fakeram7_256x32``      5.92       351         0.024
-``fakeram7_64x256``      7.94       1,556       0.007
-Busiest cell window      0.14       117         0.0017
-======================== ========== =========== ================
+======================== ========== =========== ================ ============ ================
+Load                     Power at   Area (um2)  Density at       Power at     Density at
+                         709 ps                 709 ps           625 ps       625 ps
+                         (mW)                   (mA/um2)         (mW)         (mA/um2)
+======================== ========== =========== ================ ============ ================
+``fakeregfile_128x64``   9.72       281         0.049            11.03        0.056
+``fakeram7_256x32``      5.92       351         0.024            6.72         0.027
+``fakeram7_64x256``      7.94       1,556       0.007            9.01         0.008
+Busiest cell window      0.14       117         0.0017           0.18         0.0021
+======================== ========== =========== ================ ============ ================
 
 The cell window is 10.8 um square. A strap of width w on a metal of sheet resistance R that feeds a
 strip P wide, from feeds F apart on the layer above, drops J P F\ :sup:`2` R / 8w at its middle for
 a current density J. Sign-off takes 0.463 ohm per square on M5, 0.38 on M6 and 0.401 on M7 to M9.
 The register file is therefore the load that sets the pitches over the macros, and the table gives
-each layer's share of its drop by that rule.
+each layer's share of its drop by that rule at 709 ps. Every drop scales with the current, so at
+625 ps each share is about 1.135 times as large.
 
 =========== ======== ============ ========== ================================ ===============
 Layer       Width    Pitch (um)   Direction  Use                              Drop (mV)
@@ -273,15 +317,23 @@ sits off the row grid and the first row beyond it would otherwise reach no strap
 to M7 and from M8 to M9 use cut pitches of 0.078 um and 0.114 um, because the default via arrays
 break the spacing rules of those cut layers. No supply shape enters the keep-out.
 
-Sign-off measured a drop of 0.72% (5.0 mV) on VDD and 0.88% (6.2 mV) on VSS, both at root buffers
-of the SRAM clocks in the north pin channels. The register files drop 4.9 mV, as derived above, and
-the cells in the middle of the die 2 to 5 mV. The run record *Power grid* gives the runs.
+In the run that fixed the grid, sign-off measured a drop of 0.72% (5.0 mV) on VDD and 0.88% (6.2 mV)
+on VSS, both at root buffers of the SRAM clocks in the north pin channels. The register files drop
+4.9 mV, as derived above, and the cells in the middle of the die 2 to 5 mV. The run record *Power
+grid* gives the runs. Release 1.2 at 709 ps drops 0.88% at most, on VSS.
+
+Scaled by 1.135 for the SRAMs and by up to 1.25 for the cells, the same grid drops about 1.0% to
+1.1% on VSS at 625 ps and the register files about 5.6 mV. In the 400-cycle schedule the drop is at
+most 1.0575 times that, about 1.2% and 5.9 mV. These are estimates from the 709 ps run, within the
+grid's design figure of 1.5% and the limit of 2%. The grid derived for the 625 ps layout is measured
+by the sign-off run of the 1.6 GHz configuration, on the main bench's workload.
 
 Scan
 ----
 
 After the floorplan every DFFHQNx flop is replaced by the SDFHx flop of the same size and Vt, with
-its SE pin on ``scan_en``. Both cells have only an inverted output, so the functional logic keeps its
-polarity. After global placement the flops are stitched by location into 16 chains. Chains 0 to 14
-share the 14,414 core_clk flops equally (961 flops, the last 960) and chain 15 takes the 469 fab_clk
-flops. No chain ends on the first stage of a synchronizer.
+its SE pin on ``scan_en``. Both cells have only an inverted output, so the functional logic keeps
+its polarity. After global placement the flops are stitched by location into 16 chains. In the
+five-stage netlist at the freeze, chains 0 to 14 share the 14,414 core_clk flops equally (961 flops,
+the last 960) and chain 15 takes the 469 fab_clk flops. The 796 flops of the added engine stage
+lengthen the core chains by about 53 flops each. No chain ends on the first stage of a synchronizer.

@@ -4,9 +4,13 @@ Cluster refiner interface
 The cluster refiner takes a stream of node words on its west edge, one event per slot, and sends
 one slot of 48 cluster words per event on its east edge. You configure it, load its weights and
 read its counters through a 32-bit AHB-Lite slave on the north edge. The node and cluster ports run
-on ``core_clk`` (1.41 GHz) and the AHB-Lite slave on ``fab_clk`` (350 MHz). The two clocks are
-asynchronous, and each has its own reset. What the block computes is given in the *Cluster refiner
+on ``core_clk`` and the AHB-Lite slave on ``fab_clk`` (350 MHz). The two clocks are asynchronous,
+and each has its own reset. What the block computes is given in the *Cluster refiner
 specification*. This document gives what you see at the pins and registers.
+
+The block comes in two speed grades with one layout, ``core_clk`` at 1.41 GHz (709 ps) and at
+1.6 GHz (625 ps). The ports, the registers and their behaviour are the same in both. Only the
+slot length that you write for the system schedule differs, as `Node input`_ describes.
 
 Ports
 -----
@@ -25,7 +29,7 @@ Ports
      - 1
      - clock
      - South
-     - Core clock, 709 ps in functional mode and 10 ns in shift mode
+     - Core clock, 709 ps or 625 ps by grade in functional mode and 10 ns in shift mode
    * - ``core_rst_n``
      - in
      - 1
@@ -164,7 +168,9 @@ sit above it. The block has no pin along the keep-out. ``HBURST`` and ``HPROT`` 
 because the slave needs neither.
 
 Every node input goes straight into a register, and every cluster output and AHB-Lite output comes
-from a register. The pins are timed against these external delays:
+from a register. The pins are timed against these external delays, which are the same in both
+grades. The block keeps the rest of the period, less 21 ps of setup uncertainty, for its own path
+between the pin and the register.
 
 .. list-table::
    :header-rows: 1
@@ -172,23 +178,57 @@ from a register. The pins are timed against these external delays:
    * - Ports
      - Clock
      - External delay
+     - Inside the block at 709 ps
+     - Inside the block at 625 ps
    * - ``node_*``
      - ``core_clk``
      - 280 ps input delay
+     - 408 ps
+     - 324 ps
    * - ``cluster_*``
      - ``core_clk``
      - 320 ps output delay
+     - 368 ps
+     - 284 ps
    * - ``h*``
      - ``fab_clk``
      - 1.4 ns input delay and 1.4 ns output delay
+     - 1,436 ps
+     - 1,436 ps
 
 Node input
 ----------
 
 The node input has no back pressure. The upstream sends one event per slot, where a slot lasts
-``SLOT_LENGTH / 2`` cycles of ``core_clk`` (423 cycles at reset with three or four engines). With an odd
-``SLOT_LENGTH`` the slots are short and long in turn. The slot rules are given in the
-specification, section "Slot timing".
+``SLOT_LENGTH / 2`` cycles of ``core_clk``. With an odd ``SLOT_LENGTH`` the slots are short and
+long in turn. The slot rules are given in the specification, section "Slot timing".
+
+The system schedule of each grade sets the slot length. With three or four engines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Slot
+     - ``SLOT_LENGTH``
+     - Event latency
+   * - 1.41 GHz
+     - 423 cycles (12 bunch crossings)
+     - 846, the reset value
+     - 1,692 cycles
+   * - 1.6 GHz
+     - 400 cycles (10 bunch crossings)
+     - 800, which you must write
+     - 1,600 cycles
+
+The reset value of ``SLOT_LENGTH`` is 846 in both grades. In the 1.6 GHz schedule, write 800 to
+``SLOT_LENGTH`` before you write RUN = 1. The write is guarded, so it gets ERROR once RUN is 1, and
+a fab reset returns the register to 846, so write it again after each fab reset. If the core runs
+at 846 under a 400-cycle upstream, ``node_sof`` comes away from the slot starts and sync errors
+are counted.
+
+With two engines the 1.41 GHz schedule runs at the reset value 1,269, and this release has no
+1.6 GHz schedule. The specification, section "Minimum slot length", gives the reason.
 
 Node inputs are taken only while the core is running. After you write RUN = 1, the core copies
 the configuration and arms four ``core_clk`` cycles later, and the first ``node_sof`` that it sees
@@ -199,11 +239,12 @@ slot at the latest. ``node_valid`` can drop between words. The words of an event
 47 in arrival order, and the upstream sends them sorted by falling E_T, which the block does not
 check. The node word format is given in the specification, section "Node words".
 
-A ``node_sof`` is certain to be taken in any ``core_clk`` cycle that begins 5.7 ns (eight
-``core_clk`` periods) or more after the ``fab_clk`` edge that ends the data phase of the RUN = 1
-write to an idle core. The specification, section "Configuration copy and fab reset", gives the
-exact edges, and those of the starts at the end of a drain and of a core reset. ``STATUS`` shows
-``RUNNING`` from the copy on, up to four ``core_clk`` cycles before the core is armed.
+A ``node_sof`` is certain to be taken in any ``core_clk`` cycle that begins eight ``core_clk``
+periods (5.7 ns at 1.41 GHz, 5.0 ns at 1.6 GHz) or more after the ``fab_clk`` edge that ends the
+data phase of the RUN = 1 write to an idle core. The specification, section "Configuration copy and
+fab reset", gives the exact edges, and those of the starts at the end of a drain and of a core
+reset. ``STATUS`` shows ``RUNNING`` from the copy on, up to four ``core_clk`` cycles before the core
+is armed.
 
 The block handles departures from this pattern as follows:
 
@@ -238,9 +279,10 @@ Every taken event, and every empty event while the core is running, leaves as on
 specification, section "Cluster words".
 
 Word 0 of an event is on the pins exactly ``2 x SLOT_LENGTH`` cycles after the cycle in which its
-``node_sof`` was 1 at the pins (1,692 cycles at reset with three or four engines, 2,538 with two). For an
-empty event the same count runs from the slot start at which ``node_sof`` was missing. A re-phase
-that lengthens one of the four slots that the event spends in S0 to S3 adds one cycle. In steady
+``node_sof`` was 1 at the pins. That is 1,692 cycles at the reset value 846 with three or four
+engines (2,538 at 1,269 with two), and 1,600 cycles at 800 in the 1.6 GHz schedule. For an empty
+event the same count runs from the slot start at which ``node_sof`` was missing. A re-phase adds
+one cycle only to the event whose S1 slot it lengthens. In steady
 operation, word 0 of an event therefore leaves in the cycle in which the ``node_sof`` of the event
 four slots later arrives.
 
@@ -488,9 +530,9 @@ Starting and stopping
 ~~~~~~~~~~~~~~~~~~~~~
 
 After reset, wait until ``STATUS`` reads ``READY`` 1 and ``IDLE`` 1. Load the weights, write
-``SHIFTS``, ``THRESHOLD`` and, if needed, ``SLOT_LENGTH``, and then write 1 to ``CONTROL``. The
-core copies the configuration, arms four ``core_clk`` cycles later and shows ``RUNNING``, and
-starts at the first ``node_sof`` that it sees then.
+``SHIFTS``, ``THRESHOLD`` and, if needed, ``SLOT_LENGTH`` (800 in the 1.6 GHz schedule), and then
+write 1 to ``CONTROL``. The core copies the configuration, arms four ``core_clk`` cycles later and
+shows ``RUNNING``, and starts at the first ``node_sof`` that it sees then.
 
 To stop, write 0 to ``CONTROL``. The core takes no new event from the next slot start, and the
 events in flight go on and are sent. When the last of them has left, the core goes idle. Wait until
@@ -511,8 +553,9 @@ one write transfer:
    states, and then goes on as usual.
 
 If the fab side sees ``READY`` at 0 while a request transfer waits, the transfer ends with ERROR.
-The number of wait states depends on the phase of the two clocks. At the nominal periods a commit
-takes 7 or 8 and a read-back or snapshot 4 or 5. A commit raises its request three ``fab_clk``
+The number of wait states depends on the phase of the two clocks. At 1.41 GHz a commit takes 7 or
+8 and a read-back or snapshot 4 or 5. At 1.6 GHz the core's part of the handshake is shorter, so
+the counts are at most these. A commit raises its request three ``fab_clk``
 cycles after it takes the ring, so that a fab reset arriving with it abandons the commit rather
 than writing a wrong ring.
 Other registers are not held while ``BUSY`` is 1.
@@ -561,8 +604,9 @@ Core reset
 
 A core reset alone does the following:
 
-* ``cluster_valid`` and ``cluster_first`` fall to 0 within three ``core_clk`` cycles after
-  ``core_rst_n`` falls, even in the middle of an output slot. The events in flight are lost.
+* ``cluster_valid`` and ``cluster_first`` fall to 0 within four ``core_clk`` cycles after
+  ``core_rst_n`` falls, even in the middle of an output slot. In simulation, without delays, they
+  fall at the third ``core_clk`` edge after it. The events in flight are lost.
 * Node inputs are ignored and count nothing until the core runs again.
 * The counters in the core are cleared. The counter registers keep the last snapshot.
 * ``STATUS`` shows ``READY`` 0, ``RUNNING`` 0 and ``IDLE`` 0 within four ``fab_clk`` cycles.
@@ -681,7 +725,8 @@ The table gives the outcome of every case in which two requests meet on one addr
    * - Fab reset while the core is running
      - Same as RUN = 0 while the core is running.
    * - Core reset while an output slot streams
-     - The slot is cut off within three ``core_clk`` cycles and is not sent again.
+     - The slot is cut off within four ``core_clk`` cycles, as `Core reset`_ gives, and is not sent
+       again.
    * - Read directly after a write to the same register
      - Returns the written value.
 
@@ -702,7 +747,7 @@ synthesis, and until then ``scan_out`` is tied to 0.
      - ``fab_clk``
    * - ``func``
      - 0
-     - 709 ps
+     - 709 ps or 625 ps, by grade
      - 2.857 ns
    * - ``shift``
      - 1

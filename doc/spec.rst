@@ -4,8 +4,37 @@ Cluster refiner specification
 The cluster refiner (``cluster_refiner``) takes the proto-clusters of one barrel region for
 each event, scores every pair of them with a small INT8 network, joins the pairs that score at
 or above a threshold into clusters, and sends one fixed slot of 48 cluster words per event. It is
-a flat ASAP7 block. The core runs on ``core_clk`` at 1.41 GHz (709 ps) and a 32-bit AHB-Lite
-slave runs on ``fab_clk`` at 350 MHz (2.857 ns). The two clocks are asynchronous.
+a flat ASAP7 block. The core runs on ``core_clk`` and a 32-bit AHB-Lite slave runs on ``fab_clk``
+at 350 MHz (2.857 ns). The two clocks are asynchronous.
+
+The block comes in two speed grades, which share one layout. The layout is closed at the shorter
+period and signed off at both. Each grade has its own system schedule, in which the upstream sends
+one event per slot. With three or four engines the schedules are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk`` period
+     - Slot of the schedule
+     - ``SLOT_LENGTH``
+     - Event latency
+   * - 1.41 GHz, with three or four engines
+     - 709 ps
+     - 423 cycles, 12 bunch crossings
+     - 846 (reset value)
+     - 1,692 cycles (1.20 us)
+   * - 1.6 GHz, with three or four engines
+     - 625 ps
+     - 400 cycles, 10 bunch crossings
+     - 800 (written before RUN)
+     - 1,600 cycles (1.00 us)
+
+At 1.6 GHz a bunch crossing lasts 40 cycles, so an event every 10 crossings lets the system spread
+its events over 10 ASICs instead of 12. With two engines the 1.41 GHz schedule sends an event every
+18 crossings (634.5 cycles, ``SLOT_LENGTH`` 1,269 at reset). Two engines have no 1.6 GHz schedule,
+as section "Minimum slot length" explains. Everything below holds in both grades unless a figure
+is given for each.
 
 The number of edge engines is the top-level parameter ``NUM_ENGINES`` (2 to 4, five SRAM macros
 per engine). It is four, the value whose placed cell count came nearest the planned 80,000 at the
@@ -54,20 +83,28 @@ Slot timing
 Slot length
 ~~~~~~~~~~~
 
-The slot length register ``SLOT_LENGTH`` counts half cycles of ``core_clk``. Its reset value is
-846 (423 cycles, 12 bunch crossings) with three or four engines and 1,269 (634.5 cycles, 18
-crossings) with two. An even length gives slots of ``SLOT_LENGTH / 2`` cycles. An odd length gives
-slots of ``floor(SLOT_LENGTH / 2)`` (short) and ``ceil(SLOT_LENGTH / 2)`` (long) cycles in turn,
-starting with a short slot. Any four consecutive slots in an unbroken alternation therefore last
-exactly ``2 x SLOT_LENGTH`` cycles.
+The slot length register ``SLOT_LENGTH`` counts half cycles of ``core_clk``. Its reset value is 846
+(423 cycles, 12 bunch crossings at 1.41 GHz) with three or four engines and 1,269 (634.5 cycles, 18
+crossings at 1.41 GHz) with two. The reset value is the same in both grades. An even length gives
+slots of ``SLOT_LENGTH / 2`` cycles. An odd length gives slots of ``floor(SLOT_LENGTH / 2)`` (short)
+and ``ceil(SLOT_LENGTH / 2)`` (long) cycles in turn, starting with a short slot. Any four
+consecutive slots in an unbroken alternation therefore last exactly ``2 x SLOT_LENGTH`` cycles.
+
+In the 1.6 GHz schedule the fab side must write 800 to ``SLOT_LENGTH`` before it writes RUN = 1,
+and again after every fab reset, which returns the register to 846. A core started at 846 under a
+400-cycle upstream sees ``node_sof`` away from its slot starts and counts sync errors.
 
 Internal slot time
 ~~~~~~~~~~~~~~~~~~
 
-The node inputs pass two input registers before the slot logic sees them, so the slot timer looks
-at ``node_sof`` two cycles after the pin and can also see the pin value of the following cycle.
-All internal slot positions below count from the internal slot start, which is two cycles after
-the slot start at the pins. Cycle numbers within a slot start at 0.
+``node_valid`` and ``node_data`` pass two input registers, and ``node_sof`` passes one. The slot
+timer reads the register of ``node_sof`` in the cycle after the pin, decides the slot start in that
+cycle from its own state, and registers the decision. The internal slot start is therefore two
+cycles after the slot start at the pins, in the cycle in which the slot's first word leaves the
+second input register. Whether a ``node_sof`` is taken, ignored or counted as a sync error depends
+on the core state in the cycle in which its register holds it, one cycle after the pin. All
+internal slot positions below count from the internal slot start. Cycle numbers within a slot
+start at 0.
 
 Start, slot starts and sync errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,17 +114,19 @@ The core state is one of ``LOAD``, ``IDLE``, ``SETTLE``, ``ARMED``, ``RUNNING`` 
 
 * After the core reset ends, the core is in ``LOAD`` for one cycle, copies the configuration
   (``SHIFTS``, ``THRESHOLD``, ``SLOT_LENGTH``) and goes to ``IDLE``.
-* In ``IDLE``, a RUN of 1 (as synchronized into the core) makes the core copy the configuration
-  and go to ``SETTLE``.
+* In ``IDLE``, a RUN of 1 makes the core copy the configuration and go to ``SETTLE``. The state
+  logic reads RUN from the second flip-flop of its synchronizer, with no further register.
 * The core stays in ``SETTLE`` for four cycles and goes to ``ARMED`` at the end of the fourth if
   RUN read 1 in all four, the read at the edge that arms included. A RUN of 0 in any of them
   returns the core to ``IDLE``. ``node_sof`` is ignored in ``SETTLE``. ``STATUS`` shows
   ``RUNNING`` in ``SETTLE``, because ``READY`` is made from idle or running and must not fall.
   Section "Configuration copy and fab reset" gives the reason for the four cycles.
-* In ``ARMED``, the first ``node_sof`` starts the slot counter. That cycle is the start of slot 0
-  (a short slot with an odd length) and the node_sof's event is taken. A RUN of 0 in ``ARMED``
-  returns the core to ``IDLE``, unless ``node_sof`` comes in the same cycle. That event is then
-  taken, and the RUN of 0, latched as in ``RUNNING``, drains the core at the next slot start.
+* In ``ARMED``, the first ``node_sof`` that its register holds while the core is ``ARMED`` starts
+  the slot counter, and the core goes to ``RUNNING``. The cycle of that ``node_sof`` at the pins is
+  the start of slot 0 (a short slot with an odd length), and its event is taken. A RUN of 0 in
+  ``ARMED`` returns the core to ``IDLE``, unless the register holds a ``node_sof`` in the same
+  cycle. That event is then taken, and the RUN of 0, latched as in ``RUNNING``, drains the core at
+  the next slot start.
 * In ``RUNNING``, at each slot start:
 
   - If ``node_sof`` is 1 at the slot start, the event is taken.
@@ -105,11 +144,12 @@ The core state is one of ``LOAD``, ``IDLE``, ``SETTLE``, ``ARMED``, ``RUNNING`` 
 * A node word in the cycle of a slot start that is then re-phased belongs to the lengthened slot,
   so it is the last word of the previous event (or a node drop if that event already has 48).
 * The core latches every RUN of 0 that it sees while it is in ``RUNNING``, and acts on it from the
-  following cycle. At the next slot start it goes to ``DRAINING`` and takes no new event. ``node_sof`` is then ignored without a sync
-  error. The events in flight go on through their stages and are sent. After the output slot of
-  the last event has ended the core goes to ``IDLE``. A RUN of 1 during ``DRAINING`` is not seen
-  until the core is ``IDLE``, where it copies the configuration again. The core therefore never
-  runs on a configuration older than the last time it was idle.
+  following cycle. At the next slot start it goes to ``DRAINING`` and takes no new event.
+  ``node_sof`` is then ignored without a sync error. The events in flight go on through their
+  stages and are sent. After the output slot of the last event has ended the core goes to
+  ``IDLE``. A RUN of 1 during ``DRAINING`` is not seen until the core is ``IDLE``, where it copies
+  the configuration again. The core therefore never runs on a configuration older than the last
+  time it was idle.
 
 Node words
 ~~~~~~~~~~
@@ -118,9 +158,9 @@ A node word is taken when ``node_valid`` is 1 in a slot whose event was taken, f
 start (the ``node_sof`` cycle) to the last cycle of the slot. Words are numbered in arrival order
 from 0. Words after the 48th in the slot are dropped and counted as node drops. ``node_sof`` with
 ``node_valid`` of 0 starts an event with no first word. Node words outside a taken event's slot
-(in ``IDLE``, ``SETTLE``, ``ARMED`` before the first ``node_sof``, ``DRAINING``, after a sync error) are
-dropped without being counted. The node count ``n`` of an event is the number of words taken
-(0 to 48).
+(in ``IDLE``, ``SETTLE``, ``ARMED`` before the first ``node_sof``, ``DRAINING``, after a sync
+error) are dropped without being counted. The node count ``n`` of an event is the number of words
+taken (0 to 48).
 
 Node word format:
 
@@ -156,8 +196,8 @@ Edge engines
 Each engine reads node i from node memory A, node j from node memory B and the weight set of ring
 ``eta_i`` from its weight memory in the issue cycle, and writes the pair, if it is accepted, into
 its edge memory exactly ``E`` cycles after the issue cycle. ``E`` is the engine latency, the same
-in every engine and at most 12. Its value is given by the RTL package constant
-``ENGINE_LATENCY``.
+in every engine and at most 12. It is 6, one more than in release 1.2, and is given by the RTL
+package constant ``ENGINE_LATENCY``.
 
 Features, each a signed INT8:
 
@@ -260,14 +300,15 @@ Output and latency
 
 Every taken event, and every empty event while ``RUNNING``, is sent as a slot of 48 words:
 ``cluster_valid`` is 1 for 48 consecutive cycles, with ``cluster_first`` on word 0. The design
-absorbs its two input registers and its output register by reading the output buffer three cycles
-before the scheduled end of the event's S3 slot. Word 0 of an event is therefore on
-``cluster_data`` at the pins after the lengths of its S0, S1 and S2 slots as they ran, plus the
-length of its S3 slot as scheduled at the S3 slot start, counted from the event's ``node_sof`` at
-the pin. In an unbroken alternation that is exactly ``2 x SLOT_LENGTH`` cycles (1,692 cycles at
-reset). A re-phase lengthens one short slot and shortens the next, so it changes the latency only
-of the event whose S1 slot it lengthens, which comes one cycle later. An empty event counts from
-its slot start.
+absorbs the two cycles from the pins to the internal slot start and its output register by reading
+the output buffer three cycles before the scheduled end of the event's S3 slot. Word 0 of an event
+is therefore on ``cluster_data`` at the pins after the lengths of its S0, S1 and S2 slots as they
+ran, plus the length of its S3 slot as scheduled at the S3 slot start, counted from the event's
+``node_sof`` at the pin. In an unbroken
+alternation that is exactly ``2 x SLOT_LENGTH`` cycles (1,692 cycles at the reset value 846, and
+1,600 cycles at 800 in the 1.6 GHz schedule). A re-phase lengthens one short slot and shortens the
+next, so it changes the latency only of the event whose S1 slot it lengthens, which comes one cycle
+later. An empty event counts from its slot start.
 
 Minimum slot length
 ~~~~~~~~~~~~~~~~~~~
@@ -276,8 +317,15 @@ A slot must hold the issue and the engine latency of S1 and the merge schedule o
 smallest slot in cycles is ``max(D + ceil(1128 / NUM_ENGINES) + E + 1, M + 384 + 1)``, where M is
 the merge unit's latency from the slot start to the first table update. ``SLOT_LENGTH_MIN`` is
 twice that, so that the short slot of an odd length also holds it. A write below it gets an ERROR
-response. With ``D = 4``, ``E = 5`` and ``M = 4`` the merge schedule sets it for three and four
-engines.
+response. With ``D = 4``, ``E = 6`` and ``M = 4`` the merge schedule sets it for three and four
+engines, so the added engine stage leaves ``SLOT_LENGTH_MIN`` at 778 there. The 400-cycle slot of
+the 1.6 GHz schedule is 11 cycles longer than the merge schedule.
+
+With two engines the issue schedule sets it, and the added stage raises it from 1,148 in release
+1.2 to 1,150. ``BUILD`` reads 1,150 there, and writes of 1,148 and 1,149 get ERROR. The 800 of the
+1.6 GHz schedule lies far below it, and the reset value 1,269 gives slots of 634.5 cycles, or 15.9
+bunch crossings at 1.6 GHz, which fit no schedule. Two engines therefore have no 1.6 GHz schedule
+in this release.
 
 .. list-table::
    :header-rows: 1
@@ -287,15 +335,15 @@ engines.
      - Merge schedule (cycles)
      - ``SLOT_LENGTH_MIN`` (half cycles)
    * - 2
-     - 574
+     - 575
      - 389
-     - 1,148
+     - 1,150
    * - 3
-     - 386
+     - 387
      - 389
      - 778
    * - 4
-     - 292
+     - 293
      - 389
      - 778
 
@@ -333,10 +381,15 @@ asynchronous at the pin. Each is synchronized by two flip-flops into its domain,
 synchronous reset, since the ASAP7 scan flip-flops have no asynchronous reset. Datapath registers
 are not reset.
 
-A core reset alone loses the events in flight, stops the output at once and clears the counters.
-The configuration registers and the weight memories keep their contents. On leaving reset the
-core copies the configuration again, and if RUN is 1 it settles, arms and starts at the first
-``node_sof`` after that.
+A core reset alone loses the events in flight, cuts off the output slot on the pins (the interface
+document gives the cycles) and clears the counters. The pin reaches its synchronizer within one
+``core_clk`` period. The first flip-flop can go metastable at the first edge after ``core_rst_n``
+falls, but it holds the reset from the second edge at the latest. The second flip-flop then holds
+it from the third, and the registers with a synchronous reset, the output registers among them,
+clear at the fourth. In simulation without delays the first flip-flop takes the reset at the
+first edge, and the output registers clear at the third. The configuration registers and the
+weight memories keep their contents. On leaving reset the core copies the configuration again,
+and if RUN is 1 it settles, arms and starts at the first ``node_sof`` after that.
 
 A fab reset alone returns the registers to their reset values. RUN then reads 0 at the core, so the
 core drains with the configuration that it copied and goes to ``IDLE``. The weight memories keep
@@ -351,13 +404,13 @@ the reset it either drains on the copy that it held before the reset, or goes to
 taking an event. The four ``SETTLE`` cycles give this, as follows.
 
 The configuration crosses into the core without a synchronizer, and RUN crosses through two
-flip-flops. The slave refuses writes to the configuration while RUN is 1 or the core is not idle,
-so the configuration is static whenever the core can copy it, except at a fab reset. The reset
-synchronizer asserts the slave's reset at the second ``fab_clk`` edge after ``fab_rst_n`` falls,
-and the third edge clears RUN toward the core and the configuration registers together. Every
-path from ``fab_clk`` to ``core_clk`` is held within 709 ps, one ``core_clk`` period, so the
-cleared RUN reaches the synchronizer no later than one period after any cleared configuration bit
-reaches the copy. Take a copy at core edge C that catches a cleared or changing bit:
+flip-flops. The slave refuses writes to the configuration while RUN is 1 or the core is not idle, so
+the configuration is static whenever the core can copy it, except at a fab reset. The reset
+synchronizer asserts the slave's reset at the second ``fab_clk`` edge after ``fab_rst_n`` falls, and
+the third edge clears RUN toward the core and the configuration registers together. Every path from
+``fab_clk`` to ``core_clk`` is held within one ``core_clk`` period of the grade (709 ps or 625 ps),
+so the cleared RUN reaches the synchronizer no later than one period after any cleared configuration
+bit reaches the copy. Take a copy at core edge C that catches a cleared or changing bit:
 
 * The synchronizer's first flip-flop holds 0 from edge C + 2 at the latest, even if it went
   metastable at C + 1.
@@ -365,31 +418,38 @@ reaches the copy. Take a copy at core edge C that catches a cleared or changing 
   the last of the four ``SETTLE`` cycles.
 * The core therefore returns to ``IDLE`` from that copy and never arms on it.
 
-A copy that no fab reset follows within these four cycles sees the configuration that was held
-when RUN = 1 was written, and a fab reset after the core has armed is seen as RUN = 0, so the core
-drains on that copy or goes idle from ``ARMED``. The same holds for the copy at the end of a drain
-with RUN already 1 again, and for the copies when the core leaves its own reset with RUN = 1. The
-bound does not depend on the clock ratio. Without ``SETTLE`` the core armed at the copy and read
-the cleared RUN up to four cycles later, so a ``node_sof`` in those cycles started an event on the
-reset values. The ratio (4.03 ``core_clk`` cycles to a ``fab_clk`` cycle) matters only in that a
-fab reset lasts at least five ``fab_clk`` cycles (14.3 ns, 20 ``core_clk`` cycles), so the RUN = 0
-that it causes lasts long enough for the synchronizer, and a RUN = 1 written after the reset
-reaches the core only after the core has read RUN = 0.
+A copy that no fab reset follows within these four cycles sees the configuration that was held when
+RUN = 1 was written, and a fab reset after the core has armed is seen as RUN = 0, so the core drains
+on that copy or goes idle from ``ARMED``. The same holds for the copy at the end of a drain with RUN
+already 1 again, and for the copies when the core leaves its own reset with RUN = 1. The bound does
+not depend on the clock ratio. Without ``SETTLE`` the core armed at the copy and read the cleared
+RUN up to four cycles later, so a ``node_sof`` in those cycles started an event on the reset values.
+The ratio (4.03 ``core_clk`` cycles to a ``fab_clk`` cycle at 1.41 GHz, 4.57 at 1.6 GHz) matters
+only in that a fab reset lasts at least five ``fab_clk`` cycles (14.3 ns, at least 20 ``core_clk``
+cycles), so the RUN = 0 that it causes lasts long enough for the synchronizer, and a RUN = 1 written
+after the reset reaches the core only after the core has read RUN = 0.
 
 ``SETTLE`` delays the start by four ``core_clk`` cycles. RUN = 1 reaches the synchronizer at most
-709 ps after the ``fab_clk`` edge that ends the data phase of the RUN = 1 write, and the first
-flip-flop catches it at the next ``core_clk`` edge, or at the one after if it goes metastable. Call
-that edge 1. The state logic reads RUN = 1 and copies at edge 3, and the core arms at edge 7. The
-first input register takes ``node_sof`` one edge after the pin, so a ``node_sof`` in a cycle that
-begins at edge 6 or later is taken, and one in a cycle that begins at edge 5 or earlier is
-ignored. Release 1.1 took it from edge 2. Counted from the ``fab_clk`` edge, a ``node_sof`` is
-certain to be taken in any cycle that begins eight ``core_clk`` periods (5.7 ns) or more after it.
+one ``core_clk`` period after the ``fab_clk`` edge that ends the data phase of the RUN = 1 write,
+and the first flip-flop catches it at the next ``core_clk`` edge, or at the one after if it goes
+metastable. Call that edge 1. The second flip-flop holds RUN = 1 from edge 2, the state logic reads
+it in the cycle from edge 2 and copies at edge 3, and the core arms at edge 7 after four ``SETTLE``
+cycles. The register of ``node_sof`` takes the pin at the end of the pin's cycle, so a
+``node_sof`` in the cycle that begins at edge 6 is in the register in the first ``ARMED`` cycle and
+is taken, and one in a cycle that begins at edge 5 or earlier is in the register while the core
+settles and is ignored. Release 1.1 took it from edge 2. Counted from the ``fab_clk`` edge, a
+``node_sof`` is certain to be taken in any cycle that begins eight ``core_clk`` periods or more
+after it (5.7 ns at 1.41 GHz and 5.0 ns at 1.6 GHz).
 
-The other two starts move by the same four cycles. With RUN already 1 at the end of a drain, a
-``node_sof`` in the sixth cycle after the slot start at the pins at which the core leaves
-``DRAINING``, or later, is taken. With RUN = 1 when a core reset ends, a ``node_sof`` in the cycle
-that begins at the sixth ``core_clk`` edge after the first edge after ``core_rst_n`` rises, or
-later, is taken. Release 1.1 took both two cycles after these points.
+The other two starts move by the same four cycles. With RUN already 1 at the end of a drain, call
+the edge that begins the slot start at the pins edge 0. The slot timer reads the register of
+``node_sof`` in the cycle from edge 1 and leaves ``DRAINING`` at edge 2, the core copies at edge 3
+and arms at edge 7 as above, so a ``node_sof`` in the sixth cycle after that slot start, or later,
+is taken. With RUN = 1 when a core reset ends, call edge 1 the edge at which the first flip-flop of
+the reset synchronizer catches ``core_rst_n`` at 1, which in simulation is the first edge after it
+rises. The core leaves reset at edge 2, copies from ``LOAD`` at edge 3 and from ``IDLE`` at edge 4,
+and arms at edge 8, so a ``node_sof`` in a cycle that begins at edge 7 or later is taken. Release
+1.1 took both from two cycles after edge 0 and edge 1.
 
 ``STATUS`` shows ``RUNNING`` from the copy on. It can therefore show ``RUNNING`` up to four
 ``core_clk`` cycles before the core is armed, and briefly for a core that returns to ``IDLE`` from
@@ -437,18 +497,87 @@ The floorplan document gives the size of each unit in cells, area and flops.
 Timing
 ------
 
-Every register-to-register path of the core meets 709 ps at the slow corner (SS, 0.63 V, 100 C)
-with 21 ps of setup uncertainty and a 5% derate early and late, 10% on the SRAM macros, whose
-views are typical only. Hold is met at the slow and the fast corner with 8 ps of uncertainty. The
-port budgets are those of the interface document.
+Every register-to-register path of the core meets the grade's ``core_clk`` period at the slow
+corner (SS, 0.63 V, 100 C) with 21 ps of setup uncertainty and a 5% derate early and late, 10% on
+the SRAM macros, whose views are typical only. Hold is met at the slow and the fast corner with
+8 ps of uncertainty. Setup at 709 ps has 84 ps more than at 625 ps and hold does not depend on
+the period, so a layout that meets 625 ps also meets 709 ps.
+
+The external delays at the ports are the same in picoseconds in both grades, and the interface
+document gives them. The table gives the time that each budget leaves inside the block. OCV stands
+for the 5% derate on the cells and wires of the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 1.41 GHz (709 ps)
+     - 1.6 GHz (625 ps)
+   * - Register to register
+     - 709 - 21 = 688 ps, less OCV
+     - 625 - 21 = 604 ps, less OCV
+   * - Register to register from an SRAM output
+     - 688 ps less OCV, in which the 10% derate on the SRAM clock-to-output takes about 22 ps
+     - 604 ps less OCV, in which the 10% derate on the SRAM clock-to-output takes about 22 ps
+   * - Node input, pin to the first register
+     - 709 - 280 - 21 = 408 ps, less OCV
+     - 625 - 280 - 21 = 324 ps, less OCV
+   * - Cluster output, clock pin to the port
+     - 709 - 320 - 21 = 368 ps, less OCV
+     - 625 - 320 - 21 = 284 ps, less OCV
+   * - Crossings between ``fab_clk`` and ``core_clk`` in either direction, and ``core_rst_n`` to
+       its synchronizer
+     - 709 ps
+     - 625 ps
+   * - Spread of the engine stage slacks
+     - 106.35 ps
+     - 93.75 ps
+
+The label table's read, compare and write stay in one cycle in both grades, so the next edge
+reads the updated table. Pipelining cannot shorten this loop. Its delay does not change with the
+period, so it meets 625 ps unchanged if its slack at 709 ps is at least 709 - 625 = 84 ps. The
+sign-off of release 1.2 at 709 ps gives the loop +91.2 ps, on the path from bit 4 to bit 2 of
+table entry 23 (``u_merge``, ``g_label[23]``). By that count it meets 625 ps with 7 ps to spare.
+The sign-off of the 1.6 GHz layout at 625 ps measures it.
 
 An engine stage is the logic between two register banks of one engine, the read from the weight
-and node memories included. The engine has five: the memory read into the multiplier digits and
-the layer-1 constant, the layer-1 partial-product rows, the layer-1 sums, requantization with the
-layer-2 rows, and the sign of the layer-2 sum into the edge-memory write. The worst setup slacks of
-all twenty engine stages lie within 106 ps (15% of the period) of each other. The path from the
-sequencer's issue registers to the memory addresses starts outside the engine, so it is reported
-beside the engine stages but is not one of them.
+and node memories included. The engine has six stages (``E = 6``), one more than in release 1.2,
+and computes the same function in the same order. The stages are cut by delay rather than by
+operation, so the layer-1 sum and the layer-2 rows each span a register bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Logic
+     - Registers at its end
+   * - 1, read
+     - Weight and node memory read, feature digits, three times each layer-1 weight, bias row
+     - Digit copies, layer-1 weights and triples, bias row, layer-2 weights
+   * - 2, layer-1 rows
+     - Layer-1 partial products and three carry-save levels, 17 rows to 6
+     - Six rows of each hidden unit
+   * - 3, layer-1 sums
+     - Three carry-save levels to 2 rows, and the sum of their low 12 bits
+     - Low sum and carry, high bits of both rows
+   * - 4, requantize
+     - High 8 bits of the layer-1 sum, requantization with ReLU, radix-8 digits, three times each
+       layer-2 weight
+     - Layer-2 digits, weights and triples
+   * - 5, layer-2 rows
+     - Layer-2 partial products and three carry-save levels, 13 rows to 4
+     - Four layer-2 rows
+   * - 6, edge write
+     - Sign of the layer-2 sum, accept, edge count and edge memory write
+     - Edge memories, edge count
+
+Two groups of fields pass banks without logic between them. The pair (i, j, the event's parity and
+the valid bit) passes every bank from the issue to the edge write of stage 6. The layer-2 weights,
+taken in bank 1, pass banks 2 and 3 to stage 4, which forms their triples.
+
+The worst setup slacks of all 24 engine stages lie within 15% of the period of each other. The
+path from the sequencer's issue registers to the memory addresses starts outside the engine, so it
+is reported beside the engine stages but is not one of them.
 
 The registers of the weight word, the shifts, the threshold and slot control drive at most 24
 sinks each. Placement duplicates the registers that synthesis leaves with more, and each copy is
