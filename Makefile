@@ -36,7 +36,7 @@ floorplan_settings := CORE_PERIOD=$(CORE_PERIOD)
 place_settings := CORE_PERIOD=$(CORE_PERIOD)
 cts_settings := CORE_PERIOD=$(CORE_PERIOD)
 route_settings := CORE_PERIOD=$(CORE_PERIOD)
-floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
 place_inputs := $(FLOW_OUT)/floorplan/cluster_refiner.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
   flow/clone_registers.tcl flow/report_timing.tcl
