@@ -286,12 +286,14 @@ own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb
 	echo "own-checks: PASS or listed"
 
 # The whole sign-off of both grades on the one routed and merged layout and its views, one run at a
-# time, then the project's own checks
+# time, then the project's own checks. A release run adds --release to the flags.
+SIGNOFF_FLAGS ?= --record
+
 signoff: eco-final views
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  signoff run $$config -j $(SIGNOFF_THREADS) --record --out build/signoff/$$name || failed="$$failed $$name"; \
+	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$name || failed="$$failed $$name"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi

@@ -19,6 +19,91 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Raise the Vt of logic cells whose paths have slack to spare, SLVT to LVT and then LVT to RVT, to
+# cut leakage. The setup repairs reach their slack with fast cells wherever they are free, and many of
+# those cells keep far more slack than they need. A swap keeps the footprint and the pins, so no wire
+# moves. Each pass swaps the cells with at least its threshold of setup slack, then takes back the
+# swaps with the least slack until no path is under the setup margin.
+proc worst_output_slack {inst {with_inputs 0}} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] && !($with_inputs && [$iterm isInputSignal])} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {[$iterm isOutputSignal]} {
+        return -1e9
+      }
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc raise_vt {from to threshold margin {cells logic}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp "^(.+)_ASAP7_75t_$from\$" $master -> base]} {
+      continue
+    }
+    set flop [regexp {^SDFH} $base]
+    if {$cells eq "flops" ? !$flop : [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILLER|DECAP)} $base]} {
+      continue
+    }
+    set twin "${base}_ASAP7_75t_$to"
+    if {[$db findMaster $twin] eq "NULL"} {
+      continue
+    }
+    if {[worst_output_slack $inst $flop] < $threshold} {
+      continue
+    }
+    lappend swapped [list [$inst getName] $master $twin]
+  }
+  foreach swap $swapped {
+    lassign $swap name master twin
+    replace_cell $name $twin
+  }
+  set kept [llength $swapped]
+  set rounds 0
+  while {[sta::worst_slack -max] < $margin && $rounds < 50} {
+    incr rounds
+    set back {}
+    set rest {}
+    foreach swap $swapped {
+      set slack [worst_output_slack [$block findInst [lindex $swap 0]] 1]
+      if {$slack < $margin + 5} {
+        lappend back $swap
+      } else {
+        lappend rest $swap
+      }
+    }
+    if {![llength $back]} {
+      break
+    }
+    foreach swap $back {
+      replace_cell [lindex $swap 0] [lindex $swap 1]
+    }
+    set swapped $rest
+  }
+  puts [format "eco: %d $cells cells from %s to %s Vt (threshold %s ps), %d taken back, worst setup %.1f ps" \
+    [llength $swapped] $from $to $threshold [expr {$kept - [llength $swapped]}] [sta::worst_slack -max]]
+}
+
+raise_vt SL L 40 15
+raise_vt L R 60 15
+
+# Give the scan flops with slack to spare on both sides the RVT twin, whose clock pin draws less
+# internal power; the flops are most of the logic power. Their clock pins stay on the same tree.
+raise_vt L R 40 15 flops
+
 # Note every cell with its master and placement, and every net with its pins, before the repair
 set start_status [dict create]
 set start_master [dict create]
