@@ -20,6 +20,12 @@ the chains ordered by clock net, the attribute store's clock gates and the power
 ECO layout, whose overflow is release 1.1's, since the ECO's incremental global route added no
 congestion marker. Runs marked "working tree" ran on uncommitted changes to the commit named.
 
+The record *Release 2.0* describes the runs of the 1.6 GHz grade, all at 625 ps: the release 1.2
+RTL, the two cuts of the six-stage engine, the two fixes for a port that a repair had joined to
+logic, and the pins at release 1.2's positions. From the last timing ECO on, the rows give the ECO
+layout. Their placed hold is that of the flow's placement report, and their overflow counts gcell
+edges over the adjusted capacity, all of them with free tracks.
+
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
@@ -63,4 +69,13 @@ Release 1.1, clean checkout         ffc6225           Sign-off   +30.9      0   
 ECO, flow timing                    06abf69           ECO        +28.2      0          +9.3       1          0       10,010.3     54,226
 Whole sign-off, working tree        f91e550           Sign-off   +30.9      0          +8.3       1          0       10,010.3     54,226
 Release 1.2, clean checkout         729daa2           Sign-off   +30.9      0          +8.3       1          0       10,010.3     54,226
+Release 1.2 RTL at 625 ps           38520ec           Placement  +9.0       0          +28.8      not run    not run 9,782.2      53,299
+Release 1.2 RTL at 625 ps           38520ec           GDS        +24.6      0          +11.9      0          0       10,111.0     55,445
+Six stages, first cut               61e0073 with      Placement  -13.3      -49.0      +22.3      not run    not run 9,972.2      53,031
+                                    engine edits
+Six stages, final cut               88f8acf           GDS        +19.5      0          +11.2      2          0       10,345.7     54,950
+Port nets kept from repair          b29cfc1 with      GDS        +22.5      0          +11.5      2          0       10,364.0     55,168
+                                    cts edit
+Port buffer put back by the ECO     b29cfc1           GDS        +19.5      0          +11.2      2          0       10,345.8     54,951
+Pins at release 1.2's positions     50e795d           GDS        +23.4      0          +12.2      2          0       10,331.8     54,729
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
