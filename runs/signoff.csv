@@ -1,20 +1,36 @@
 name,figure,value
 cluster_refiner,bench_event_latency_cycles,1692
 cluster_refiner,bench_pair_cycles,282
-cluster_refiner,cell_area_um2,10007.5
+cluster_refiner,cell_area_um2,10328.7
 cluster_refiner,core_area_um2,34618.8
 cluster_refiner,die_area_um2,36279.7
 cluster_refiner,excepted_endpoints,5668
 cluster_refiner,exceptions,10
-cluster_refiner,hold_slack_ns,0.008256
-cluster_refiner,logic_power_mw,22.3083
+cluster_refiner,hold_slack_ns,0.012773
+cluster_refiner,logic_power_mw,23.769
 cluster_refiner,max_delays_ns,3.566
 cluster_refiner,period_ns,0.709
-cluster_refiner,power_mw,179.217
-cluster_refiner,setup_slack_ns,0.030931
-cluster_refiner,synth_cells,48585
-cluster_refiner,timed_endpoints,63528
-cluster_refiner,wire_length_um,465133
+cluster_refiner,power_mw,180.679
+cluster_refiner,setup_slack_ns,0.107174
+cluster_refiner,synth_cells,49144
+cluster_refiner,timed_endpoints,66524
+cluster_refiner,wire_length_um,477552
+cluster_refiner_1600,bench_event_latency_cycles,1692
+cluster_refiner_1600,bench_pair_cycles,282
+cluster_refiner_1600,cell_area_um2,10328.7
+cluster_refiner_1600,core_area_um2,34618.8
+cluster_refiner_1600,die_area_um2,36279.7
+cluster_refiner_1600,excepted_endpoints,5668
+cluster_refiner_1600,exceptions,10
+cluster_refiner_1600,hold_slack_ns,0.012773
+cluster_refiner_1600,logic_power_mw,26.7739
+cluster_refiner_1600,max_delays_ns,3.482
+cluster_refiner_1600,period_ns,0.625
+cluster_refiner_1600,power_mw,204.451
+cluster_refiner_1600,setup_slack_ns,0.023174
+cluster_refiner_1600,synth_cells,49144
+cluster_refiner_1600,timed_endpoints,66524
+cluster_refiner_1600,wire_length_um,477552
 cluster_refiner_eco,bench_event_latency_cycles,1692
 cluster_refiner_eco,bench_pair_cycles,282
 cluster_refiner_eco,cell_area_um2,10010.3
