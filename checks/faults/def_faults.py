@@ -7,6 +7,9 @@ import sys
 NAME = "cluster_refiner.def"
 PLACED = re.compile(r"\+ PLACED \( (-?\d+) (-?\d+) \) (\w+)")
 
+# Pins are placed at fixed positions, so their status may be either
+PIN_PLACED = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
+
 
 def section(lines, name):
     start = next(index for index, line in enumerate(lines) if line.startswith(name + " "))
@@ -55,8 +58,9 @@ def pin_side(lines):
     width, _ = die(lines)
     for index, line in enumerate(lines):
         if line.strip().startswith("- node_data[0] "):
-            position = next(offset for offset in range(index, index + 8) if "+ PLACED" in lines[offset])
-            lines[position] = PLACED.sub(lambda match: f"+ PLACED ( {width - 42} {match.group(2)} ) N", lines[position])
+            position = next(offset for offset in range(index, index + 8) if PIN_PLACED.search(lines[offset]))
+            lines[position] = PIN_PLACED.sub(
+                lambda match: f"+ {match.group(1)} ( {width - 42} {match.group(3)} ) N", lines[position])
             return "moved node_data[0] to the east edge"
 
 
