@@ -8,6 +8,77 @@ at both grades: ``signoff/cluster_refiner.toml`` with the specification's 1.41 G
 ``signoff/cluster_refiner_1600.toml`` with the same limits at 625 ps and the scaled macro power.
 The constraints take the grade's period from ``CORE_PERIOD``, and every other input is shared.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit 024027c, the release
+commit, with an empty home folder. It built the layout once, from synthesis through the timing ECO
+and its GDS, and the views (5 minutes), then ran the whole sign-off of each configuration with
+``--release`` at SS, TT and FF in both modes, one after the other, and then the project's own
+checks. It printed::
+
+  SIGNOFF PASS cluster_refiner: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS cluster_refiner_1600: 31 passed; not applicable: frozen, antenna, levels
+  hold-report: PASS: 531 scan-only hold buffers, limit 1500
+  scan_tb: PASS: 16 chains shift with their traced lengths and polarities
+  own-checks: PASS or listed
+
+The whole command took 76 minutes and 41 seconds, of which the 1.41 GHz run took 32 minutes and
+the 1.6 GHz run 36. A release run compares the figures with
+``runs/signoff.csv`` and cannot write it, so the file was written before, from the working tree at
+the same layout, by runs of the checks that give its figures (``--only bench, size, placement,
+routing, constrained, exceptions, slack, power, goals --record`` on each configuration). The record
+check passed in both release runs (18 of 18 items), and the checkout stayed clean. Every figure of
+the two reports equals that of the working tree's runs.
+
+An earlier release run, on commit 0e888d5 with ``--release --record``, stopped at once, because a
+release run may not record. The next, on commit a8a2a51, passed every check of the 1.41 GHz
+configuration but one item of ``faults``::
+
+  error pin_side: the fault's build failed, which is no catch
+
+The planted fault that moves ``node_data[0]`` to the east edge looked for the pin's position as
+``PLACED``, and the pins are now ``FIXED`` at release 1.2's positions. The fault's script now takes
+either, ``check-floorplan`` fails on the damaged copy (``FAIL pins off their side: 1``) and passes
+on the clean one, and that run was stopped before its 1.6 GHz half.
+
+``.ci/run`` on a clean clone of commit 0e888d5 with an empty home folder passed in 20 minutes and
+28 seconds, beside the first release run. The commits after it change the faults' script, the
+record and documents only.
+
+Release 1.2 against release 2.0
+-------------------------------
+
+Release 1.2's figures are those of its release run, and at 625 ps those of a sign-off timing run
+(``--only slack``) of its rebuilt layout with the constraints of this release. Release 2.0's are
+those of its release run. Power is at TT on the main bench's workload, and the IR drop is the worse
+of the two rails.
+
+=================================== ================ ================ ================ ================
+Figure                              1.2 at 709 ps    2.0 at 709 ps    1.2 at 625 ps    2.0 at 625 ps
+=================================== ================ ================ ================ ================
+Setup, func, SS (ps)                +30.9            +107.2           -53.1            +23.2
+Setup, func, TT / FF (ps)           +142.7 / +199.9  +206.5 / +241.7  +58.7 / +115.9   +122.5 / +157.7
+Setup, shift, SS / TT / FF (ps)     +238.7 / +314.0  +199.9 / +294.9  +154.7 / +230.0  +115.9 / +210.9
+                                    / +356.1         / +340.6         / +272.1         / +256.6
+Hold, func and shift, SS / TT / FF  +20.3 / +15.8 /  +35.2 / +22.2 /  +20.3 / +15.8 /  +35.2 / +22.2 /
+(ps)                                +8.3             +12.8            +8.3             +12.8
+Routed standard cells               54,226           54,688           54,226           54,688
+Cell area (um2)                     10,010.3         10,328.7         10,010.3         10,328.7
+SLVT share of the cells             4.6%             5.2%             4.6%             5.2%
+Engine latency (cycles)             5                6                5                6
+Power in all (mW)                   179.22           180.68           not run          204.45
+SRAMs (mW)                          156.91           156.91           not run          177.68
+Logic: registers (mW)               14.39            15.18            not run          17.16
+Logic: clock tree (mW)              5.91             6.71             not run          7.61
+Logic: combinational (mW)           2.01             1.88             not run          2.00
+Logic: leakage (mW)                 2.67             2.63             not run          2.63
+Logic power (mW)                    22.32            23.77            not run          26.77
+Static IR drop                      0.88%            0.88% (6.19 mV)  not run          1.00% (7.02 mV)
+Wire length (um)                    465,253          477,552          465,253          477,552
+Sign-off run with --release         35 min           32 min           not run          36 min
+=================================== ================ ================ ================ ================
+
 Paths of release 1.2 by unit
 ----------------------------
 
@@ -33,7 +104,9 @@ Node loader                 +132.1     ``node_sof`` to ``first_sof``
 =========================== ========== ===========================================================
 
 Each path needs 84 ps more slack at 709 ps than at 625 ps to meet 625 ps as it stands. By that
-count the engines lacked about 53 ps and the label table loop had 7 ps to spare. The flow's own
+count the engines lacked about 53 ps and the label table loop had 7 ps to spare. Sign-off timing of
+the same layout with this release's constraints at 625 ps bore that out: -53.1 ps on the same
+engine 3 path, with 624 of 31,686 endpoints missing. The flow's own
 timing of that layout read +28.2 ps, 2.7 ps below the sign-off's.
 
 Attempts

@@ -20,10 +20,10 @@ the chains ordered by clock net, the attribute store's clock gates and the power
 ECO layout, whose overflow is release 1.1's, since the ECO's incremental global route added no
 congestion marker. Runs marked "working tree" ran on uncommitted changes to the commit named.
 
-The record *Release 2.0* describes the runs of the 1.6 GHz grade, all at 625 ps: the release 1.2
-RTL, the two cuts of the six-stage engine, the two fixes for a port that a repair had joined to
-logic, and the pins at release 1.2's positions. From the last timing ECO on, the rows give the ECO
-layout. Their placed hold is that of the flow's placement report, and their overflow counts gcell
+The record *Release 2.0* describes the runs of the 1.6 GHz grade, all closed at 625 ps: the
+release 1.2 RTL, the two cuts of the six-stage engine, the two fixes for a port that a repair had
+joined to logic, the pins at release 1.2's positions, the Vt raise and the release runs at both
+grades. From the first timing ECO on, the rows give the ECO layout. Their placed hold is that of the flow's placement report, and their overflow counts gcell
 edges over the adjusted capacity, all of them with free tracks.
 
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
@@ -78,4 +78,9 @@ Port nets kept from repair          b29cfc1 with      GDS        +22.5      0   
                                     cts edit
 Port buffer put back by the ECO     b29cfc1           GDS        +19.5      0          +11.2      2          0       10,345.8     54,951
 Pins at release 1.2's positions     50e795d           GDS        +23.4      0          +12.2      2          0       10,331.8     54,729
+Vt raised by slack in the ECO       a124eb6           GDS        +17.6      0          +13.0      2          0       10,328.7     54,688
+Release 2.0 at 709 ps, clean        024027c           Sign-off   +107.2     0          +12.8      2          0       10,328.7     54,688
+checkout
+Release 2.0 at 625 ps, clean        024027c           Sign-off   +23.2      0          +12.8      2          0       10,328.7     54,688
+checkout
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
