@@ -27,7 +27,9 @@ The slacks are those of the sign-off timing at each grade (``--only slack,electr
 extracted parasitics, 5% OCV and the specification's uncertainties, in both modes. The figures in
 this guide come from the working tree at the release commit: the views that ``make views`` built
 from the timing ECO stage's layout with the logs of their checks, the clock report of that layout,
-and sign-off runs of single checks (``--only``) at each grade, as each section says. Figures that
+and sign-off runs of single checks (``--only``) at each grade, as each section says. The release run
+of both configurations on a clean checkout of the release commit gave the same sign-off figures
+(run record *Release 2.0*). Figures that
 rest on the SRAM macros' views are marked as estimates, because those views are typical only.
 
 Views
