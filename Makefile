@@ -38,11 +38,11 @@ cts_settings := CORE_PERIOD=$(CORE_PERIOD)
 route_settings := CORE_PERIOD=$(CORE_PERIOD)
 floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
-place_inputs := $(FLOW_OUT)/floorplan/cluster_refiner.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-  flow/clone_registers.tcl flow/report_timing.tcl
-cts_inputs := $(FLOW_OUT)/place/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/scan_order.tcl \
-  flow/clock_report.tcl flow/report_timing.tcl
-route_inputs := $(FLOW_OUT)/cts/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl \
+place_inputs := $(FLOW_OUT)/floorplan/cluster_refiner.odb $(FLOW_COMMON) flow/place.tcl flow/units.tcl \
+  flow/spares.tcl flow/scan_stitch.tcl flow/clone_registers.tcl flow/report_timing.tcl
+cts_inputs := $(FLOW_OUT)/place/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/units.tcl \
+  flow/scan_order.tcl flow/clock_report.tcl flow/report_timing.tcl
+route_inputs := $(FLOW_OUT)/cts/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl flow/units.tcl \
   flow/clock_report.tcl flow/report_timing.tcl flow/route_report.tcl
 final_inputs := $(FLOW_OUT)/route/cluster_refiner.def flow/final.py
 
@@ -95,7 +95,7 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 # and sign-off read.
 ECO_OUT := build/eco
 ROUTED_OUT ?= $(ECO_OUT)
-eco_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl \
+eco_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl flow/units.tcl \
   flow/clock_report.tcl flow/report_timing.tcl flow/route_report.tcl
 eco_settings := CORE_PERIOD=$(CORE_PERIOD)
 eco_final_inputs := $(ECO_OUT)/route/cluster_refiner.def flow/final.py

@@ -53,9 +53,74 @@ source flow/scan_order.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+source flow/units.tcl
+set_unit_margin $unit_margin
 estimate_parasitics -placement
 source flow/clock_report.tcl
 write_clock_report $reports/cts_tree.txt
+
+# Hang an SRAM's own clock buffer one level up the tree where that puts its pins further inside the
+# register range at both corners. The tree builder balances the buffer's input with the registers,
+# so the SRAM pins come one buffer delay after them. One level up, the buffer stands in place of a
+# leaf buffer.
+proc latency_range {pins corner} {
+  set latencies {}
+  foreach pin $pins {
+    set latency [clock_pin_latency $pin core_clk $corner]
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  if {![llength $latencies]} {
+    error "cts: no clock latency at [llength $pins] pins at the $corner corner"
+  }
+  return [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+set register_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {![get_property [get_property $pin instance] is_memory]} {
+    lappend register_pins $pin
+  }
+}
+set register_range [dict create]
+foreach corner {slow fast} {
+  dict set register_range $corner [latency_range $register_pins $corner]
+}
+proc range_margin {pins} {
+  global register_range
+  set margin inf
+  foreach corner {slow fast} {
+    lassign [latency_range $pins $corner] earliest latest
+    lassign [dict get $register_range $corner] low high
+    set margin [expr {min($margin, $earliest - $low, $high - $latest)}]
+  }
+  return $margin
+}
+set raised 0
+dict for {name iterms} $macro_pins {
+  set pins [lmap iterm $iterms {get_pins "$name/[[$iterm getMTerm] getName]"}]
+  set margin [range_margin $pins]
+  set input [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  set input [$input findITerm A]
+  set leaf_net [$input getNet]
+  set leaf_driver [[$leaf_net getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    continue
+  }
+  $input connect [[$leaf_driver findITerm A] getNet]
+  estimate_parasitics -placement
+  set raised_margin [range_margin $pins]
+  if {$raised_margin > $margin} {
+    incr raised
+    set margin $raised_margin
+  } else {
+    $input connect $leaf_net
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s %.1f ps inside the register range" $name $margin]
+}
+puts "cts: $raised SRAM clock buffers hung one level up"
+write_clock_report $reports/cts_sram.txt
 
 # Repair setup and hold at both corners, then legalize
 # Keep each cone's logic as it is. Rebuilt cones gave a register clone its own feedback, so that

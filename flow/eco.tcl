@@ -5,6 +5,8 @@ read_db $::env(FLOW_OUT)/route/cluster_refiner.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+source flow/units.tcl
+set_unit_margin $unit_margin
 set_wire_values
 set_layers
 set out $::env(ECO_OUT)/route
@@ -19,11 +21,107 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Size each SRAM's own clock buffer so that the SRAM's clock pins lie furthest inside the register
+# range at both corners. The routed tree moves the latencies by up to about 10 ps from those that the
+# clock tree stage judged on estimated wires. A new size keeps the buffer's nets and their parasitics.
+# No size is taken that slows the pins' clock edge beyond 60 ps at the slow corner, against the
+# clocking document's 70 ps.
+source flow/clock_report.tcl
+proc latency_range {pins corner} {
+  set latencies {}
+  foreach pin $pins {
+    set latency [clock_pin_latency $pin core_clk $corner]
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  if {![llength $latencies]} {
+    error "eco: no clock latency at [llength $pins] pins at the $corner corner"
+  }
+  return [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+set register_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {![get_property [get_property $pin instance] is_memory]} {
+    lappend register_pins $pin
+  }
+}
+set sram_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict lappend sram_clocks [$inst getName] $iterm
+    }
+  }
+}
+set register_range [dict create]
+foreach corner {slow fast} {
+  dict set register_range $corner [latency_range $register_pins $corner]
+}
+proc range_margin {pins} {
+  global register_range
+  set margin inf
+  foreach corner {slow fast} {
+    lassign [latency_range $pins $corner] earliest latest
+    lassign [dict get $register_range $corner] low high
+    set margin [expr {min($margin, $earliest - $low, $high - $latest)}]
+  }
+  return $margin
+}
+proc worst_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
+set sram_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set sram_slew_limit 60
+set resized 0
+dict for {name iterms} $sram_clocks {
+  set pins [lmap iterm $iterms {get_pins "$name/[[$iterm getMTerm] getName]"}]
+  set clock_net [[lindex $iterms 0] getNet]
+  set buffer [[$clock_net getFirstOutput] getInst]
+  set start [[$buffer getMaster] getName]
+  if {![regexp {^BUF} $start] || [llength [$clock_net getITerms]] != [llength $pins] + 1} {
+    continue
+  }
+  set best $start
+  set best_margin [range_margin $pins]
+  foreach size $sram_buffer_sizes {
+    set master ${size}_ASAP7_75t_L
+    if {$master eq $start} {
+      continue
+    }
+    replace_cell [$buffer getName] $master
+    set margin [range_margin $pins]
+    if {$margin > $best_margin && [worst_slew $pins] <= $sram_slew_limit} {
+      set best $master
+      set best_margin $margin
+    }
+  }
+  replace_cell [$buffer getName] $best
+  if {$best ne $start} {
+    incr resized
+  }
+  puts [format "eco: %s clock buffer %s, %.1f ps inside the register range, slew %.1f ps" $name $best \
+    $best_margin [worst_slew $pins]]
+}
+puts "eco: $resized SRAM clock buffers resized"
+
 # Raise the Vt of logic cells whose paths have slack to spare, SLVT to LVT and then LVT to RVT, to
 # cut leakage. The setup repairs reach their slack with fast cells wherever they are free, and many of
 # those cells keep far more slack than they need. A swap keeps the footprint and the pins, so no wire
 # moves. Each pass swaps the cells with at least its threshold of setup slack, then takes back the
-# swaps with the least slack until no path is under the setup margin.
+# swaps with the least slack until no path is under the setup margin. The spares and the cells of
+# the listed units keep their Vt, since a metal-only change cannot swap a cell later and the listed
+# units keep their setup room for such changes.
+set keep_vt [dict create]
+dict for {name unit} [assign_units] {
+  if {$unit in [listed_units]} {
+    dict set keep_vt $name 1
+  }
+}
+puts "eco: [dict size $keep_vt] cells of the listed units keep their Vt"
 proc worst_output_slack {inst {with_inputs 0}} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
@@ -46,10 +144,14 @@ proc worst_output_slack {inst {with_inputs 0}} {
 }
 
 proc raise_vt {from to threshold margin {cells logic}} {
+  global keep_vt
   set block [ord::get_db_block]
   set db [ord::get_db]
   set swapped {}
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [dict exists $keep_vt [$inst getName]]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {![regexp "^(.+)_ASAP7_75t_$from\$" $master -> base]} {
       continue
@@ -274,4 +376,6 @@ source flow/report_timing.tcl
 write_timing_reports $reports/eco_units
 source flow/route_report.tcl
 write_route_summary $reports/route.summary.txt $::env(FLOW_OUT)/reports/route.congestion.rpt $violations
+clear_unit_margin
+write_unit_room $reports/eco.units.txt
 puts "eco: done"

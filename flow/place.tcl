@@ -18,8 +18,13 @@ file mkdir $out $reports
 global_placement -timing_driven -density 0.72
 puts "place: global placement done"
 
+source flow/spares.tcl
+write_spare_report $reports/spares.txt
 source flow/scan_stitch.tcl
 source flow/clone_registers.tcl
+
+# Ask for the setup room of metal-only changes in the listed units
+set_unit_margin $unit_margin
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
@@ -41,3 +46,5 @@ write_def $out/cluster_refiner.def
 estimate_parasitics -placement
 source flow/report_timing.tcl
 write_timing_reports $reports/place
+clear_unit_margin
+write_unit_room $reports/place.units.txt

@@ -7,6 +7,8 @@ read_sdc constraints/func.sdc
 
 # Free the scan enable, so that repair sees the shift paths too
 unset_case_analysis [get_ports scan_en]
+source flow/units.tcl
+set_unit_margin $unit_margin
 
 # Set wire values and layers
 set_wire_values
@@ -125,3 +127,5 @@ source flow/report_timing.tcl
 write_timing_reports $reports/route_units
 source flow/route_report.tcl
 write_route_summary $reports/route.summary.txt $congestion $violations
+clear_unit_margin
+write_unit_room $reports/route.units.txt

@@ -1,0 +1,401 @@
+# Spare cell groups
+
+# Every group has the same 17 LVT cells in abutted rows, three rows of 3.1 um or, in a narrow
+# channel, six rows of 1.4 um, the tie cell in the middle. The names give the group's site column
+# and row and the cell's kind and number, spare_<column>_<row>_<kind><n>.
+source flow/units.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [ord::microns_to_dbu 1.0]
+set layouts {
+  wide {
+    {flop0 SDFHx1 flop1 SDFHx1}
+    {inv0 INVx2 buf0 BUFx2 nand0 NAND2x1 nor0 NOR2x1 tie0 TIELOx1 inv1 INVx2 buf1 BUFx2 nand1 NAND2x1 nor1 NOR2x1}
+    {aoi210 AOI21x1 oai210 OAI21x1 aoi220 AOI22x1 oai220 OAI22x1 xor0 XOR2x1 maj0 MAJx2}
+  }
+  tall {
+    {flop0 SDFHx1}
+    {flop1 SDFHx1}
+    {xor0 XOR2x1 aoi220 AOI22x1 inv0 INVx2}
+    {nor0 NOR2x1 nor1 NOR2x1 tie0 TIELOx1 buf1 BUFx2 inv1 INVx2}
+    {oai220 OAI22x1 aoi210 AOI21x1 oai210 OAI21x1}
+    {maj0 MAJx2 nand0 NAND2x1 nand1 NAND2x1 buf0 BUFx2}
+  }
+}
+set grid_pitch 25.0
+set reach 23.0
+set listed_reach 9.0
+set search_radius 12.0
+set region_bin 5.0
+set region_cells 4
+
+# Measure the footprint of each layout
+set layout_width [dict create]
+dict for {layout group_rows} $layouts {
+  set group_width 0
+  foreach cells $group_rows {
+    set width 0
+    foreach {kind master} $cells {
+      incr width [[$db findMaster ${master}_ASAP7_75t_L] getWidth]
+    }
+    set group_width [expr {max($group_width, $width)}]
+  }
+  dict set layout_width $layout $group_width
+}
+
+# Find the rows by height, each with its spans
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+set site [lindex [lindex [dict get $rows [lindex $row_ys 0]] 0] 3]
+if {[llength $row_ys] != ([lindex $row_ys end] - [lindex $row_ys 0]) / $row_height + 1} {
+  error "spares: the rows do not stand one row height apart"
+}
+set core [$block getCoreArea]
+
+# Note what a group may not overlap, row by row: fixed cells, macros with the halo that cut their
+# rows, and placement blockages such as the keep-out
+set row_obstacles [dict create]
+proc add_obstacle {x_min y_min x_max y_max} {
+  global row_obstacles row_ys row_height
+  set first [expr {max(0, ($y_min - [lindex $row_ys 0]) / $row_height)}]
+  set last [expr {min([llength $row_ys] - 1, ($y_max - 1 - [lindex $row_ys 0]) / $row_height)}]
+  for {set r $first} {$r <= $last} {incr r} {
+    dict lappend row_obstacles $r [list $x_min $x_max]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    add_obstacle [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  add_obstacle [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Tell whether a footprint of a layout with its lower left corner at x on row index r is free
+proc footprint_free {layout x r} {
+  global rows row_ys layouts layout_width row_obstacles
+  set group_rows [dict get $layouts $layout]
+  set group_width [dict get $layout_width $layout]
+  if {$r < 0 || $r + [llength $group_rows] > [llength $row_ys]} {
+    return 0
+  }
+  for {set level 0} {$level < [llength $group_rows]} {incr level} {
+    set y [lindex $row_ys [expr {$r + $level}]]
+    set inside 0
+    foreach span [dict get $rows $y] {
+      lassign $span low high orient spacing
+      if {$x >= $low && $x + $group_width <= $high && ($x - $low) % $spacing == 0} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+    if {[dict exists $row_obstacles [expr {$r + $level}]]} {
+      foreach interval [dict get $row_obstacles [expr {$r + $level}]] {
+        if {$x < [lindex $interval 1] && $x + $group_width > [lindex $interval 0]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Find the free footprint nearest to a point, in database units, in the wide layout or else the
+# tall one, or nothing within the radius
+proc free_spot {x y} {
+  global row_ys search_radius dbu core layouts layout_width row_height site
+  set radius [expr {int($search_radius * $dbu)}]
+  foreach layout {wide tall} {
+    set half_height [expr {[llength [dict get $layouts $layout]] * $row_height / 2}]
+    set left [expr {$x - [dict get $layout_width $layout] / 2}]
+    set best ""
+    set best_distance inf
+    for {set r 0} {$r < [llength $row_ys]} {incr r} {
+      set dy [expr {abs([lindex $row_ys $r] + $half_height - $y)}]
+      if {$dy > $radius} {
+        continue
+      }
+      for {set step 0} {$step <= $radius / $site} {incr step} {
+        foreach sign {1 -1} {
+          set try [expr {[$core xMin] + (($left - [$core xMin]) / $site + $sign * $step) * $site}]
+          set distance [expr {abs($try - $left) + $dy}]
+          if {$distance >= $best_distance} {
+            continue
+          }
+          if {[footprint_free $layout $try $r]} {
+            set best [list $layout $try $r]
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return ""
+}
+
+# Place one group with its lower left corner at x on row index r, tie its inputs low and put its
+# flops on the clock's root net and the scan enable. The flop outputs get nets for the chains.
+set groups {}
+proc place_group {layout x r clock} {
+  global block db layouts layout_width row_ys rows row_height groups core site
+  set group_rows [dict get $layouts $layout]
+  set group_width [dict get $layout_width $layout]
+  set column [expr {($x - [$core xMin]) / $site}]
+  set prefix spare_${column}_$r
+  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set cells {}
+  for {set level 0} {$level < [llength $group_rows]} {incr level} {
+    set y [lindex $row_ys [expr {$r + $level}]]
+    set orient [lindex [lindex [dict get $rows $y] 0] 2]
+    set at $x
+    foreach {kind master} [lindex $group_rows $level] {
+      set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] ${prefix}_$kind]
+      $inst setOrient $orient
+      $inst setLocation $at $y
+      $inst setPlacementStatus FIRM
+      incr at [[$inst getMaster] getWidth]
+      lappend cells $inst
+    }
+  }
+  set clock_net [[$block findBTerm $clock] getNet]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match TIELO* $master]} {
+      [$inst findITerm L] connect $tie_net
+      $inst setDoNotTouch 1
+    } elseif {[string match SDFH* $master]} {
+      [$inst findITerm D] connect $tie_net
+      [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm SE] connect $scan_enable
+      [$inst findITerm QN] connect [odb::dbNet_create $block [$inst getName]_qn]
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setDoNotTouch 1
+    }
+  }
+  $tie_net setDoNotTouch 1
+  set top [expr {[lindex $row_ys $r] + [llength $group_rows] * $row_height}]
+  add_obstacle $x [lindex $row_ys $r] [expr {$x + $group_width}] $top
+  set center [list [expr {$x + $group_width / 2}] [expr {([lindex $row_ys $r] + $top) / 2}]]
+  lappend groups [list $prefix {*}$center $clock $layout]
+  return $center
+}
+
+# Note every logic cell's center and unit
+set cell_units [assign_units]
+set listed [listed_units]
+set cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![is_logic_cell $inst] || [string match spare_* $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set unit [expr {[dict exists $cell_units $name] ? [dict get $cell_units $name] : ""}]
+  lappend cells [list $x $y 0 $unit]
+}
+proc unit_clock {unit} {
+  return [expr {$unit eq "ahb_slave" ? "fab_clk" : "core_clk"}]
+}
+
+# A unit's region is made of the bins of 5 um in which it has the most cells, and at least four.
+# Cells of a listed unit inside its region get the short reach, and every other cell the long one.
+set bin [expr {int($region_bin * $dbu)}]
+set bin_counts [dict create]
+foreach cell $cells {
+  lassign $cell x y limit unit
+  if {$unit ne ""} {
+    dict incr bin_counts "[expr {$x / $bin}],[expr {$y / $bin}] $unit"
+  }
+}
+set bin_owner [dict create]
+dict for {key count} $bin_counts {
+  lassign $key square unit
+  if {$count >= $region_cells && (![dict exists $bin_owner $square] || [lindex [dict get $bin_owner $square] 1] < $count)} {
+    dict set bin_owner $square [list $unit $count]
+  }
+}
+set unit_points [dict create]
+set index 0
+foreach cell $cells {
+  lassign $cell x y limit unit
+  set square "[expr {$x / $bin}],[expr {$y / $bin}]"
+  set inside [expr {$unit ne "" && [dict exists $bin_owner $square] && [lindex [dict get $bin_owner $square] 0] eq $unit}]
+  if {$inside} {
+    dict lappend unit_points $unit [list $x $y]
+  }
+  lset cells $index 2 [expr {int(($inside && $unit in $listed ? $listed_reach : $reach) * $dbu)}]
+  incr index
+}
+
+# Keep each cell's distance to its nearest group as groups are placed
+set nearest [lrepeat [llength $cells] inf]
+proc note_group {center} {
+  global cells nearest
+  lassign $center group_x group_y
+  set index 0
+  foreach cell $cells {
+    set distance [expr {abs([lindex $cell 0] - $group_x) + abs([lindex $cell 1] - $group_y)}]
+    if {$distance < [lindex $nearest $index]} {
+      lset nearest $index $distance
+    }
+    incr index
+  }
+}
+proc place_near {x y clock why} {
+  global dbu
+  set spot [free_spot $x $y]
+  if {$spot eq ""} {
+    puts [format "spares: no free spot near %.1f %.1f um (%s)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $why]
+    return 0
+  }
+  note_group [place_group {*}$spot $clock]
+  return 1
+}
+
+# Put two groups inside every unit's region, one at the median of each half of its cells along the
+# region's longer side
+dict for {unit points} $unit_points {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set middle [expr {[llength $part] / 2}]
+    set x [lindex [lsort -integer [lmap point $part {lindex $point 0}]] $middle]
+    set y [lindex [lsort -integer [lmap point $part {lindex $point 1}]] $middle]
+    place_near $x $y [unit_clock $unit] "unit $unit"
+  }
+}
+set unit_groups [llength $groups]
+
+# Fill a grid over the rows where no group lies within one pitch of a grid point, taking the clock
+# of the nearest cell's unit
+proc nearest_unit {x y} {
+  global cells
+  set best inf
+  set unit ""
+  foreach cell $cells {
+    set distance [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set unit [lindex $cell 3]
+    }
+  }
+  return $unit
+}
+set pitch [expr {int($grid_pitch * $dbu)}]
+set saved_radius $search_radius
+set search_radius [expr {$grid_pitch / 2}]
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    set covered 0
+    foreach group $groups {
+      lassign $group name group_x group_y
+      if {abs($group_x - $x) + abs($group_y - $y) <= $pitch} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      place_near $x $y [unit_clock [nearest_unit $x $y]] "grid"
+    }
+  }
+}
+set search_radius $saved_radius
+set grid_groups [expr {[llength $groups] - $unit_groups}]
+
+# Add groups for the cells farthest beyond their reach, such as those in channels between macros,
+# until every cell is in reach or has no free spot near it. Each group goes from the farthest cell
+# toward the middle of the cells near it that are out of reach too, by at most two thirds of the
+# reach, so that it takes in as many of them as it can.
+set given_up {}
+while {1} {
+  set worst 0
+  set worst_index -1
+  set index 0
+  foreach cell $cells distance $nearest {
+    set excess [expr {$distance - [lindex $cell 2]}]
+    if {$excess > $worst && $index ni $given_up} {
+      set worst $excess
+      set worst_index $index
+    }
+    incr index
+  }
+  if {$worst_index < 0} {
+    break
+  }
+  lassign [lindex $cells $worst_index] x y limit unit
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach cell $cells distance $nearest {
+    lassign $cell cell_x cell_y cell_limit
+    if {$cell_limit == $limit && $distance > $cell_limit && abs($cell_x - $x) + abs($cell_y - $y) <= 2 * $limit} {
+      incr sum_x $cell_x
+      incr sum_y $cell_y
+      incr count
+    }
+  }
+  set dx [expr {$sum_x / $count - $x}]
+  set dy [expr {$sum_y / $count - $y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set scale [expr {$length > 2 * $limit / 3 ? 2.0 * $limit / 3 / $length : 1.0}]
+  set target_x [expr {int($x + $scale * $dx)}]
+  set target_y [expr {int($y + $scale * $dy)}]
+  if {![place_near $target_x $target_y [unit_clock $unit] "reach of a $unit cell"] ||
+      [lindex $nearest $worst_index] > $limit} {
+    lappend given_up $worst_index
+  }
+}
+set reach_groups [expr {[llength $groups] - $unit_groups - $grid_groups}]
+
+# Report the groups and the worst reach, overall and in each listed unit's region
+set worst_reach [dict create all 0]
+foreach cell $cells distance $nearest {
+  lassign $cell x y limit unit
+  dict set worst_reach all [expr {max([dict get $worst_reach all], $distance)}]
+  if {$unit in $listed && $limit < int($reach * $dbu)} {
+    set old [expr {[dict exists $worst_reach $unit] ? [dict get $worst_reach $unit] : 0}]
+    dict set worst_reach $unit [expr {max($old, $distance)}]
+  }
+}
+proc write_spare_report {path} {
+  global groups unit_groups grid_groups reach_groups given_up worst_reach dbu
+  set report [open $path w]
+  puts $report [format "%d groups (%d in units, %d on the grid, %d for reach), %d cells, %d cells beyond reach" \
+    [llength $groups] $unit_groups $grid_groups $reach_groups [expr {17 * [llength $groups]}] [llength $given_up]]
+  dict for {unit distance} $worst_reach {
+    puts $report [format "worst reach at placement %-16s %5.1f um" $unit [expr {$distance / double($dbu)}]]
+  }
+  puts $report [format "%-20s %-6s %8s %8s %s" group layout "x (um)" "y (um)" clock]
+  foreach group $groups {
+    lassign $group name x y clock layout
+    puts $report [format "%-20s %-6s %8.2f %8.2f %s" $name $layout [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $clock]
+  }
+  close $report
+  set channel [open $path]
+  puts "spares: [gets $channel]"
+  close $channel
+}
