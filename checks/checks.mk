@@ -7,18 +7,18 @@ CHECK_LOG := build/checks
 FAULT_DIR := build/checks/faults
 export CHECK_DIR
 
-.PHONY: check-placed check-floorplan check-slvt check-fanout check-balance
+.PHONY: check-placed check-floorplan check-slvt check-fanout check-spares check-balance
 
 # Run every check, then fail if any of them failed
 check-placed:
 	@failed=""; \
-	for check in floorplan slvt fanout balance; do \
+	for check in floorplan slvt fanout spares balance; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-placed: FAIL:$$failed"; exit 1; fi; \
 	echo "check-placed: PASS"
 
-check-floorplan check-slvt check-fanout: check-%:
+check-floorplan check-slvt check-fanout check-spares: check-%:
 	python3 -B checks/$*.py $(CHECK_DIR)
 
 # Balance at the period of each grade, 709 and 625 ps. Say FAIL also when the timing script stops on an
@@ -33,7 +33,8 @@ check-balance:
 	done
 
 # Planted faults, each a damaged copy of the placed design for one check to fail on
-def_faults := keepout_cell macro_mirror pin_side signal_layer scan_end slvt_cells fanout_loads
+def_faults := keepout_cell macro_mirror pin_side signal_layer scan_end slvt_cells fanout_loads spare_group \
+  spare_output
 
 .PHONY: $(addprefix fault-,$(def_faults) stage_spread scan_hold)
 

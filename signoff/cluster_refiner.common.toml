@@ -143,6 +143,20 @@ says = "over: g_engine[0].u_engine/late_weights[0]"
 needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
 
 [[fault]]
+name = "spare_group"
+build = "make fault-spare_group && cp build/checks/faults/spare_group/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-spares"
+says = "FAIL merge cells in its region beyond 10 um of a complete group"
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
+
+[[fault]]
+name = "spare_output"
+build = "make fault-spare_output && cp build/checks/faults/spare_output/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-spares"
+says = "FAIL spare outputs driving logic: 1"
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
+
+[[fault]]
 name = "stage_spread"
 build = "make fault-stage_spread && cp build/checks/faults/stage_spread/cluster_refiner.odb build/flow/place/cluster_refiner.odb"
 command = "make check-balance"

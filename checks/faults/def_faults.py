@@ -9,6 +9,9 @@ PLACED = re.compile(r"\+ PLACED \( (-?\d+) (-?\d+) \) (\w+)")
 
 # Pins are placed at fixed positions, so their status may be either
 PIN_PLACED = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
+COMPONENT_PLACED = re.compile(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
+SPARE_CELL = re.compile(r"(spare_\d+_\d+)_[a-z]\w*\d")
+REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 
 
 def section(lines, name):
@@ -123,8 +126,81 @@ def fanout_loads(lines):
     return f"moved {len(taken)} loads onto g_engine[0].u_engine/late_weights[0]"
 
 
+# Take out the spare group nearest to the middle of the slot timer's registers, with its pins in NETS
+def spare_group(lines):
+    start, end = section(lines, "COMPONENTS")
+    timer = []
+    groups = {}
+    for index in range(start, end):
+        words = lines[index].split()
+        place = COMPONENT_PLACED.search(lines[index])
+        if len(words) < 3 or words[0] != "-" or not place:
+            continue
+        name = words[1].replace("\\", "")
+        point = (int(place.group(2)), int(place.group(3)))
+        spare = SPARE_CELL.fullmatch(name)
+        if spare:
+            groups.setdefault(spare.group(1), []).append((index, point))
+        elif name.startswith("u_loader/u_timer.") and REGISTER.match(words[2]):
+            timer.append(point)
+    if not timer or not groups:
+        return None
+    middle_x = sum(x for x, _ in timer) / len(timer)
+    middle_y = sum(y for _, y in timer) / len(timer)
+
+    def distance(cells):
+        xs = [x for _, (x, _) in cells]
+        ys = [y for _, (_, y) in cells]
+        return abs((min(xs) + max(xs)) / 2 - middle_x) + abs((min(ys) + max(ys)) / 2 - middle_y)
+
+    group = min(sorted(groups), key=lambda name: distance(groups[name]))
+    removed = {index for index, _ in groups[group]}
+
+    # Drop the group's pins from every net, and the nets left with no pin
+    pin = re.compile(r"\( " + group + r"_[a-z]\w* \S+ \) ?")
+    emptied = 0
+    for first, last in statements(lines, "NETS"):
+        if not any(group + "_" in lines[index] for index in range(first, last + 1)):
+            continue
+        for index in range(first, last + 1):
+            lines[index] = pin.sub("", lines[index])
+        if "( " not in " ".join(lines[first:last + 1]).split(" + ")[0]:
+            removed.update(range(first, last + 1))
+            emptied += 1
+    for name, count in (("COMPONENTS", len(groups[group])), ("NETS", emptied)):
+        header = next(index for index, line in enumerate(lines) if line.startswith(name + " "))
+        total = int(lines[header].split()[1])
+        lines[header] = f"{name} {total - count} ;"
+    lines[:] = [line for index, line in enumerate(lines) if index not in removed]
+    return f"removed {group}, {len(groups[group])} cells, and {emptied} nets left without pins, " \
+        f"{distance(groups[group]) / 1000:.1f} um from the middle of {len(timer)} slot timer registers"
+
+
+# Let one spare NAND2 drive the net of a register's D input
+def spare_output(lines):
+    start, end = section(lines, "COMPONENTS")
+    masters = {}
+    for index in range(start, end):
+        words = lines[index].split()
+        if len(words) > 2 and words[0] == "-":
+            masters[words[1]] = words[2]
+    spare = next((name for name, master in masters.items()
+                  if SPARE_CELL.fullmatch(name) and master.startswith("NAND2")), None)
+    if spare is None:
+        return None
+    for first, last in statements(lines, "NETS"):
+        text = " ".join(lines[first:last + 1])
+        for component in re.findall(r"\( (\S+) D \)", text):
+            if not component.startswith("spare_") and REGISTER.match(masters.get(component, "")):
+                net = lines[first].split()[1]
+                lines[first] = lines[first].replace(f"- {net} ", f"- {net} ( {spare} Y ) ", 1)
+                return f"connected {spare} Y to net {net}, which drives {component} D"
+    return None
+
+
 FAULTS = {function.__name__: function for function in
-          (keepout_cell, macro_mirror, pin_side, signal_layer, scan_end, slvt_cells, fanout_loads)}
+          (keepout_cell, macro_mirror, pin_side, signal_layer, scan_end, slvt_cells, fanout_loads, spare_group,
+           spare_output)}
 
 
 def main():
