@@ -177,17 +177,33 @@ def assign_units(design, masters, units, logic):
         master = masters[components[name]["master"]]
         return master.kind.startswith("BLOCK") or bool(sequential.match(master.name))
 
-    # Note the cells that a port drives, such as the port buffers, which belong to no unit
-    port_cells = set()
+    # Note the cells that a port drives directly or through buffers, such as the port buffers,
+    # which belong to no unit
+    nets_driven = {}
     for net in design.nets.values():
-        if not any(component == "PIN" for component, _ in net["connections"]):
-            continue
         for component, pin in net["connections"]:
             if component == "PIN":
                 continue
             info = masters[components[component]["master"]].pins.get(pin)
-            if info is not None and info["use"] not in SUPPLY_USES and info["direction"] in ("INPUT", "INOUT"):
+            if info is not None and info["direction"] in ("OUTPUT", "INOUT"):
+                nets_driven.setdefault(component, []).append(net)
+    port_cells = set()
+    port_nets = [net for net in design.nets.values()
+                 if any(component == "PIN" for component, _ in net["connections"])]
+    while port_nets:
+        following = []
+        for net in port_nets:
+            for component, pin in net["connections"]:
+                if component == "PIN" or component in port_cells:
+                    continue
+                master = masters[components[component]["master"]]
+                info = master.pins.get(pin)
+                if info is None or info["use"] in SUPPLY_USES or info["direction"] not in ("INPUT", "INOUT"):
+                    continue
                 port_cells.add(component)
+                if master.name.startswith("BUF"):
+                    following.extend(nets_driven.get(component, []))
+        port_nets = following
 
     # Note every component's signal inputs and every net's drivers
     inputs = {}
