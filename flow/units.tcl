@@ -35,20 +35,11 @@ proc is_logic_cell {inst} {
   return [expr {[$master getType] ni {CORE_WELLTAP CORE_SPACER BLOCK ENDCAP} && ![$master isBlock]}]
 }
 
-# Tell the cells that a port drives directly or through buffers, such as the port buffers, which
-# belong to the port's budget and to no unit
+# Tell the cells that a port drives, such as the port buffers, which belong to the port's budget
+# and to no unit
 proc is_port_cell {inst} {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
-        [is_port_cell [$driver getInst]]} {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
       return 1
     }
   }
