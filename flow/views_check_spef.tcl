@@ -44,9 +44,10 @@ judge [expr {![llength $gaps]}] "check_setup finds nothing[listing found $gaps]"
 # its launch and capture registers share with the budget's register, and the pins cannot.
 puts "slacks of the views against the routed design"
 set delay [expr {$corner eq "ss" ? "max" : "min"}]
-set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+set slack [internal_slack $delay]
 set routed $worst_slack($corner,$delay)
-judge [expr {abs($slack - $routed) <= 1.0}] [format "worst %s slack: views %.1f ps, routed %.1f ps" $delay $slack $routed]
+judge [expr {abs($slack - $routed) <= 1.0}] [format "worst %s slack between registers: views %.1f ps, routed %.1f ps" \
+  $delay $slack $routed]
 dict for {key slack} [port_slacks] {
   if {[lindex $key end] ne $delay} {
     continue

@@ -70,3 +70,13 @@ proc port_slacks {} {
   }
   return $slacks
 }
+
+# Worst slack in ps of the paths from register to register. Port paths are judged apart, because the
+# hand-off constraints resolve their budgets at one register and may read up to 25 ps lower.
+proc internal_slack {delay} {
+  set paths [find_timing_paths -path_delay $delay -from [all_registers] -to [all_registers] -sort_by_slack]
+  if {![llength $paths]} {
+    error "views: no $delay path from register to register"
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}

@@ -19,8 +19,8 @@ read_view_constraints timing_$corner
 read_spef $views/cluster_refiner_$corner.spef
 
 # Record each clock's mean register latency and the early and late arrival at the register that
-# the port budgets count from, for the hand-off constraints, and the worst and port slacks, for
-# their check
+# the port budgets count from, for the hand-off constraints, and the worst slack between registers
+# and the port slacks, for their check
 set channel [open $work/figures_$corner.tcl w]
 foreach clock {core_clk fab_clk} {
   set reference [lindex [at_mean_arrival $clock] end]
@@ -37,9 +37,9 @@ foreach clock {core_clk fab_clk} {
     $clock $mean [get_full_name $reference] $early $late]
 }
 foreach delay {max min} {
-  set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+  set slack [internal_slack $delay]
   puts $channel [list set worst_slack($corner,$delay) [format %.1f $slack]]
-  puts [format "views: worst %s slack %.1f ps" $delay $slack]
+  puts [format "views: worst %s slack between registers %.1f ps" $delay $slack]
 }
 dict for {key slack} [port_slacks] {
   puts $channel [list set port_slack($corner,[join $key ,]) [format %.1f $slack]]
