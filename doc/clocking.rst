@@ -77,6 +77,13 @@ its latency with the registers. You should not let the builder see the SRAM pins
 because a builder may put them on a tree of their own, clocked well apart from the registers that
 exchange data with them. The two clock pins of a register file share one buffer.
 
+The builder balances the buffer's input with the registers, so the SRAM pins come one buffer delay
+after them. Since release 2.1 the clock tree stage hangs an SRAM's buffer one level up the tree
+where that puts its pins further inside the register range at both corners, and the ECO stage
+sizes each SRAM's buffer on extracted parasitics for the same aim, without letting the pins' slew
+pass 60 ps at the slow corner. The spare flops of release 2.1 are sinks of the ungated tree like
+every other register (run record *Release 2.1*).
+
 The builder balances each gated branch against the ungated ones. A clock gate is therefore clocked
 earlier than the registers, by the delay of the branch behind it (up to 200 ps on core_clk, for a
 buffer gate of the attribute store, and 105 ps on fab_clk in the 709 ps layout, by the tree

@@ -351,3 +351,160 @@ and the changed plan.
        clear at the fourth edge, one cycle inside the five that the review proposed.
      - ``+test=core_reset``, which runs without delays and checks that the outputs are 0 from the
        third edge after the fall
+
+Spare cells
+-----------
+
+DR-S1 to DR-S6 come from a review of the plan for the spare cells of release 2.1, by one reviewer
+given only the requirements, the plan and the sign-off limits of both grades. The reviewer worked
+the spares through in operation, in a later metal-only change and against the budgets. Every
+finding was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-S1
+     - The 80 spare flops had their clock pins on a tie net. The timing tool's constraint check
+       lists each of them as an unclocked register in both modes, so the route gate reads 160
+       constraint gaps, and sign-off's constrained check fails in CI's early run and in both
+       configurations.
+     - Serious
+     - Before the clock tree is built, each spare flop's clock pin goes on the ungated root net of
+       its clock (``core_clk``, or ``fab_clk`` for the groups in or nearest the AHB slave), and its
+       D is tied low. It is then a clocked flop that holds 0.
+     - The route gate, sign-off's constrained check in both configurations
+   * - DR-S2
+     - The stitching, register cloning and chain ordering steps and the floorplan, scan chain and
+       hold report checks take every scan flop as chained. With 80 spare flops off the chains the
+       place stage stops on a clock net that reaches no clock pin, and the checks fail with 15,613
+       of 15,693 flops on chains.
+     - Serious
+     - The spare flops are stitched into the chains of their clock like every other flop, which
+       keeps the core chains within their 10% balance.
+     - The scan shift simulation through every chain (``make scan-sim``), the chain count of
+       ``make check-floorplan``, ``make check-spares``
+   * - DR-S3
+     - An RVT spare NAND2 18 um away adds about 60 ps at SS to a control path. At 625 ps the block
+       has +23.2 ps, the merge unit outside the label loop about 0 and the label loop 7 ps, and the
+       Vt pass of the timing ECO takes every path with room down to 15 ps, which a metal-only
+       change cannot undo. A change in the control logic thus loses the 1.6 GHz grade.
+     - Serious
+     - LVT spares. The slot timer, the merge unit outside the label loop, the pair sequencer, the
+       control unit and the cluster builder's control keep at least 50 ps at 625 ps, are left
+       alone by the Vt pass and have groups within about 10 um. Where a unit does not reach 50 ps,
+       its worst slack is recorded as its room. The label loop and the engine datapaths take no
+       spare gate at 625 ps.
+     - The unit room reports (``eco.units.txt``), the per-unit slack table of the release run
+       record, the reach of ``make check-spares``
+   * - DR-S4
+     - The plan counted 19 cells in a group that held 18, and gave 25 nW of RVT leakage a group
+       against 2.4 nW.
+     - Minor
+     - 17 cells with one tie cell for all 33 tied pins (about 32 fF, and the kit sets no
+       capacitance limit on the tie cell), 2.2 um2 a group, LVT, about 1 uW of leakage for 40
+       groups.
+     - The cell area goal, the spare table of the release run record
+   * - DR-S5
+     - A 25 um grid has a half-diagonal of 18 um but a routed reach of 25 um each way. Over the
+       19,531 um2 of rows it gives about 31 groups, misses compact regions such as the slot timer
+       (about 11 um square) and the label table, and leaves channels between macros up to 44 um
+       from a group.
+     - Minor
+     - Two groups in every unit's region first, then the grid. The reach is stated as routed
+       distance, 25 um and 10 um in the control units, and channels with logic get groups of
+       their own.
+     - The worst reach and the group count per unit region of ``make check-spares``
+   * - DR-S6
+     - A power script of the project's own, reading the 400-cycle bench's activity with extracted
+       parasitics, would repeat sign-off's power check. Sign-off takes its workload from the main
+       bench, whose slot is 423 cycles.
+     - Minor
+     - None. The logic power at 400-cycle slots stays an estimate, restated with the spare flops.
+     - None. The README and the integration notes list it as an estimate.
+
+DR-S7 to DR-S14 come from a review of what release 2.1 changed beyond that plan: the exact units
+and regions, a group count of about 90 where the plan estimated 35 to 45, the six-row layout for
+the channels, the setup uncertainty that gives the listed units their room, and the treatment of
+the SRAM clock buffers. One reviewer was given only the requirements and the changed plan, and
+recomputed its figures from the kit's views. The group size (2.216 um2), the 33 tied pins, the spare
+totals, the chain lengths and the power of the spare flops (about 0.25 mW at 1.6 GHz before the
+leaf wires) checked out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-S7
+     - The changed plan gave the six-row layout as rows of at most 1.4 um, which is 25 sites. The
+       15 gates and the tie cell take 102 sites, more than four rows of 25 hold.
+     - Serious
+     - The plan's figure was wrong, not the flow's layout: its rows are 26 sites (1.404 um) and
+       pack as XOR, AOI22 and INV, then two NOR, the tie cell, BUF and INV, then OAI22, AOI21 and
+       OAI21, then MAJ, two NAND and BUF. The floorplan document gives 1.404 um.
+     - The mix check of ``make check-spares``, sign-off's placement check
+   * - DR-S8
+     - The SRAM clock pin loads its buffer with about 25 fF, so the buffer takes 35 to 75 ps at SS.
+       Taking the buffer out puts 25 fF on a leaf net, whose slew then rises to about 124 ps and
+       whose registers move by 14 to 30 ps.
+     - Serious
+     - Taking the buffer out was tried in one clock tree run and gave 123 ps of slew at an SRAM
+       clock pin, as the finding says, and was dropped. The buffer stays. The clock tree stage
+       hangs it one level up where that puts the pins further inside the register range, and the
+       ECO stage sizes it on extracted parasitics with the pins' slew held to 60 ps.
+     - The flow's clock report of the ECO stage, sign-off's timing and electrical checks
+   * - DR-S9
+     - The group has no AND2, OR2 or MUX2 and the flops have only QN, so many changes need two
+       levels, about 55 ps at SS before any wire, above the 50 ps of room.
+     - Minor
+     - No change to the group, which is the plan's. The room is recorded per unit, and every
+       listed unit keeps more than 60 ps, so a two-level change fits there. The integration notes
+       give the figure.
+     - The unit room report of the ECO stage and the release run record
+   * - DR-S10
+     - Cells added after the groups are fixed, such as hold buffers and register copies, were
+       never measured against the reach.
+     - Minor
+     - The flow aims at 9 um for the listed units, 1 um inside the reach. The spare check runs on
+       the routed layout too, among the project's checks, and measures every logic cell there,
+       repair buffers and register copies included. A reach pass on free sites after legalization
+       was tried and is not in this release (run record *Release 2.1*).
+     - ``make check-spares`` on the placed and the routed layout (``make own-checks``)
+   * - DR-S11
+     - Register copies made during a repair session would miss the extra uncertainty of their
+       original, and 45 ps on a 5 ps margin leaves nothing for the step from the flow's parasitics
+       to sign-off's.
+     - Minor
+     - The uncertainty is set by register name after the copies are made in the place stage and at
+       the start of every later session, and copies keep their original's name. The route and ECO
+       stages repair with 15 ps, and the room is measured on the extracted parasitics.
+     - The unit room reports of the route and ECO stages
+   * - DR-S12
+     - A change in an engine or the label loop takes a 35 ps gate, so an engine path at +3 ps at
+       625 ps goes to about -32 ps, and the budget table's "both grades" does not hold for it.
+     - Minor
+     - Stated: such a change is signed off at 1.41 GHz only, and the 1.6 GHz grade is closed again
+       in a new base release.
+     - The floorplan document and the integration notes
+   * - DR-S13
+     - In a flat netlist where only registers keep hierarchical names, a combinational cell's
+       module is unknown, so the unit rule cannot be applied.
+     - Minor
+     - None needed. Synthesis keeps the module in every cell's name (``u_merge/_4931_``), and only
+       the sub-units inside a module are told apart by register names.
+     - The unit tables of the unit room reports
+   * - DR-S14
+     - The cell area of about 10,550 um2 was given both with and without the spares.
+     - Minor
+     - The documents give both figures.
+     - The README and the release run record

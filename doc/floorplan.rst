@@ -227,6 +227,133 @@ South        ``core_clk``, ``core_rst_n``, ``scan_en``,         x 177.41 to 199.
              ``scan_in``, ``scan_out``
 ============ ================================================== =========================== ==============
 
+Spare cells
+-----------
+
+Release 2.1 places groups of spare cells across the logic, so that a later release can change the
+function by metal alone. Such a change keeps every cell, filler, tap and pin where it is, with the
+same master, and may change only wires and vias on M1 to M7. It cannot resize a cell or change its
+Vt, so every spare is an LVT cell from the start. A group holds 17 cells with 2.216 um2 of cell
+area:
+
+=================================== ========== ===============================================
+Cell                                Count      Use
+=================================== ========== ===============================================
+``INVx2``                           2          Inversion, buffering
+``BUFx2``                           2          Buffering, hold delay in series
+``NAND2x1``, ``NOR2x1``             2 each     Any two-input function
+``AOI21x1``, ``OAI21x1``            1 each     Muxing and enable terms
+``AOI22x1``, ``OAI22x1``            1 each     Muxing and enable terms
+``XOR2x1``                          1          Compare bits
+``MAJx2``                           1          Count bits
+``SDFHx1``                          2          New state
+``TIELOx1``                         1          Ties the group's inputs low
+=================================== ========== ===============================================
+
+The cells of a group abut in three rows, the flops in the bottom row, at most 3.078 um long. In
+the channels between macros the rows are 58 sites (3.132 um) long with their end caps, too short
+for that, and the same cells stand in six rows of 26 sites (1.404 um). The script
+``flow/spares.tcl`` places the groups, and ``flow/units.tcl`` divides the logic into units for it.
+
+The netlist is flat, but synthesis keeps each cell's module in its name (``u_merge/_4931_``), and
+only registers tell the parts of a module apart. A unit takes the registers that match its patterns
+and no pattern of an earlier unit in the table. It then takes the logic in the fan-in of those
+registers that no earlier unit took, through cells of its own module or of the top level, up to
+registers, macros and ports. Scan and clock pins end the walk, and so do the cells that a port
+drives, which belong to the port's budget. The placed-design check also leaves out the cells that a
+port drives through buffers, such as a port buffer that the ECO stage puts in front of another. The rest of a module's logic
+goes to the module's last unit in the table. The label table comes before the merge unit, so that
+the merge unit holds only the logic outside the label loop.
+
+A unit's region is made of the 5 um bins, counted from the die origin, in which the unit has more
+cells than any other unit, and at least four. The listed units are those in which a functional
+change is likeliest, and they get a shorter reach and a setup margin, as described below. The
+register counts are those of the place stage's report ``build/flow/reports/place.units.txt``.
+
+==================== ================================================= ========== =========
+Unit                 Registers                                         Count      Listed
+==================== ================================================= ========== =========
+``slot_timer``       ``u_loader/u_timer.*``                            73         Yes
+``loader``           ``u_loader/*``                                    103
+``label_table``      ``u_merge/g_label*``                              450
+``merge``            ``u_merge/*``                                     333        Yes
+``sequencer``        ``u_sequencer/*``                                 171        Yes
+``ahb_slave``        ``u_control/u_slave.*``                           449        Yes
+``control_core``     ``u_control/*``                                   210        Yes
+``builder_data``     ``g_buffer``, ``cluster_data`` and the ``quad_``  1,721
+                     and ``part_`` energy, count and seed registers
+                     of ``u_builder``
+``builder_control``  ``u_builder/*``                                   87         Yes
+``attributes``       ``u_attributes/*``                                5,350
+``engine_0``         ``g_engine[0].u_engine/*``                        1,755
+``engine_1``         ``g_engine[1].u_engine/*``                        1,755
+``engine_2``         ``g_engine[2].u_engine/*``                        1,755
+``engine_3``         ``g_engine[3].u_engine/*``                        1,755
+==================== ================================================= ========== =========
+
+The reach of a cell is the Manhattan distance, as a wire is routed, from the middle of the cell to
+the middle of the nearest complete group. Every logic cell must lie within 25 um of a group. A cell
+of a listed unit that lies in its unit's region must lie within 10 um, because the wire of a change
+there adds delay against the setup room described below.
+
+The groups are placed after global placement, in three steps:
+
+#. Every unit's region gets two groups inside it. Its cells are split in two halves along the
+   region's longer side, and a group goes to the median of each half.
+#. A grid of 25 um pitch is laid over the core, and a group goes to every grid point that has no
+   group within one pitch.
+#. A group goes near the cell farthest beyond its reach, shifted toward the other cells out of
+   reach near it, such as the cells in the channels between macros. This is repeated until every
+   cell is in reach or has no free place near it.
+
+The third step aims at 23 um, and at 9 um for the cells of a listed unit in its region, to leave
+room for the moves of legalization. Each group takes the nearest free place within 12 um of its
+point (12.5 um on the grid), in the three-row layout if one fits and in the six-row layout
+otherwise. A free place is clear of fixed cells, of the macros and the halos that cut their rows,
+and of the keep-out. The groups are then fixed, before scan stitching, the timing repair and
+legalization.
+
+One ``TIELOx1`` in each group ties 33 pins low, which are every input of the group's gates and the
+D pins of both flops. The gate outputs are left open. The gates, the tie cell and the tie net are
+``dont_touch``, so that repair neither uses nor removes them. The flops are not, because a
+``dont_touch`` flop stops the clock tree builder, and the ECO stage leaves their Vt alone by name.
+
+The spare flops are clocked scan flops that hold 0. Before the clock tree is built, the clock pin
+of each goes on the ungated root net of ``core_clk``, or of ``fab_clk`` for the groups in or
+nearest the AHB slave, and the tree then reaches it like any other register. Note that a flop with
+a tied clock would be an unclocked register to the timing checks. D is tied low, SE is on
+``scan_en``, and the flops are stitched into the chains of their clock like every other flop.
+
+Every spare cell is named ``spare_<column>_<row>_<kind><n>``. The column and row are the site
+column and the row index of the group's lower left corner, counted from the lower left corner of
+the core. The kind is one of ``inv``, ``buf``, ``nand``, ``nor``, ``aoi21``, ``oai21``, ``aoi22``,
+``oai22``, ``xor``, ``maj``, ``flop`` and ``tie``, and n is a single digit (``spare_545_336_nand1``,
+for example). Scripts and checks find the spares by this name.
+
+A gate added at the end of an existing path, with its wire, costs about 40 ps at SS for an LVT gate
+10 um away. The registers of the listed units therefore get 45 ps more setup uncertainty on their
+clock pins, in the repair sessions of the place, clock tree, route and ECO stages only. With the
+repair's own setup margin of 5 ps to 15 ps, repair then aims at 50 ps to 60 ps of slack there, so
+that at least 50 ps remain at 625 ps at SS. Sign-off and the unit reports (``*.units.txt``) read
+the constraints without the added uncertainty. The other timing reports of these stages are
+written before it is taken back, so their slack at the listed units' registers is 45 ps lower. The
+Vt pass of the ECO stage leaves the cells of the listed units and every spare alone. Where a listed
+unit does not reach 50 ps, its worst slack at 625 ps is the room that a metal-only change has
+there.
+
+The label loop and the engine datapaths take no spare gate at 625 ps. A change there is signed off
+at 1.41 GHz, and the 1.6 GHz grade is then closed again in a new base release.
+
+A later change connects spares by wires and vias on M1 to M7 and nothing else. You must not move,
+add, remove or swap any cell, filler or tap, including the spares, and you must not change any pin.
+A gate input taken into the change is cut from the tie net, and the output of a gate that the
+change uses drives its new load. The placed-design check of the spares (``make check-spares``)
+holds the placed or routed design to the group mix, two groups in every unit's region, the reach,
+the ties, the open outputs and the connections of the spare flops.
+
+The run record *Release 2.1* gives the groups, cells, area, reach and chain lengths as built, and
+the setup room of each listed unit. The integration notes list the groups.
+
 Power grid
 ----------
 

@@ -504,6 +504,131 @@ share left for your grid is on the safe side. If every current of the block rose
 the 400-cycle schedule, the drop on VSS would rise to 1.06% (7.4 mV). That figure is scaled from
 the run and was not measured.
 
+Spare cells
+-----------
+
+Release 2.1 carries 90 groups of spare cells for later changes by metal alone. Each group holds
+two SDFHx1 scan flops, two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one each of AOI21x1,
+OAI21x1, AOI22x1, OAI22x1, XOR2x1 and MAJx2, and one TIELOx1, all LVT. The cells are named
+``spare_<column>_<row>_<kind><n>``, where the column and row are those of the group's lower left
+site. The floorplan document, section *Spare cells*, describes how the groups are placed.
+
+Every gate input and both flops' D pins are on the group's tie net, and the gate outputs are open.
+The flops are clocked by the ungated ``core_clk`` tree (``fab_clk`` for the groups marked so),
+their scan enable is ``scan_en``, and they lie in the scan chains like every other flop, so each
+holds 0 in operation and shifts in scan. A metal-only change may use these cells by rewiring their
+pins on M1 to M7: cut a gate input from the tie net and join it to a signal, join a gate output to
+its new load, or take a flop's D from the tie net and its QN into the logic while it keeps its
+clock and chain. It must not move, add, remove or swap any cell, filler or tap, and must not change
+a pin. The listed units keep at least 65 ps of setup at 625 ps at SS (run record *Release 2.1*), so
+a change of one or two gates fits there at both grades. A change in the label loop or an engine
+datapath is signed off at 1.41 GHz only.
+
+The table gives the groups as the place stage's report (``build/flow/reports/spares.txt``) lists
+them, with the middle of each group.
+
+======================== ====== ======== ======== ========
+Group                    Layout x (um)   y (um)   Clock
+======================== ====== ======== ======== ========
+spare_545_336            wide      33.13    93.28 core_clk
+spare_980_360            wide      56.62    99.77 core_clk
+spare_1746_368           wide      97.98   101.92 core_clk
+spare_2496_361           wide     138.48   100.03 core_clk
+spare_575_220            wide      34.75    61.97 core_clk
+spare_998_202            wide      57.59    57.10 core_clk
+spare_1597_226           wide      89.94    63.59 core_clk
+spare_2191_214           wide     122.01    60.34 core_clk
+spare_3566_214           wide     196.26    60.34 core_clk
+spare_3390_355           wide     186.76    98.42 core_clk
+spare_3137_240           wide     173.10    67.36 core_clk
+spare_3236_200           wide     178.44    56.56 core_clk
+spare_3867_289           wide     212.52    80.59 core_clk
+spare_3985_363           wide     218.89   100.58 core_clk
+spare_1919_278           wide     107.33    77.62 core_clk
+spare_1615_300           wide      90.91    83.56 core_clk
+spare_1388_314           wide      78.65    87.34 fab_clk
+spare_1329_352           wide      75.47    97.61 fab_clk
+spare_155_279            wide      12.07    77.89 core_clk
+spare_572_276            wide      34.59    77.08 core_clk
+spare_2205_290           wide     122.77    80.86 core_clk
+spare_2246_281           wide     124.98    78.44 core_clk
+spare_2715_197           wide     150.31    55.76 core_clk
+spare_2585_226           wide     143.29    63.59 core_clk
+spare_2993_185           wide     165.32    52.52 core_clk
+spare_2967_224           wide     163.92    63.05 core_clk
+spare_2552_275           wide     141.51    76.81 core_clk
+spare_2627_299           wide     145.56    83.30 core_clk
+spare_655_45             wide      39.07    14.71 core_clk
+spare_1144_43            tall      64.64    14.58 core_clk
+spare_1607_43            tall      89.64    14.58 core_clk
+spare_2533_43            tall     139.64    14.58 core_clk
+spare_2996_43            tall     164.65    14.58 core_clk
+spare_3444_45            wide     189.68    14.71 core_clk
+spare_3696_43            tall     202.45    14.58 core_clk
+spare_203_181            wide      14.66    51.44 core_clk
+spare_666_137            wide      39.66    39.55 core_clk
+spare_2055_181           wide     114.67    51.44 core_clk
+spare_2518_137           wide     139.67    39.55 core_clk
+spare_3907_137           wide     214.68    39.55 core_clk
+spare_2981_323           wide     164.67    89.78 core_clk
+spare_203_373            wide      14.66   103.28 core_clk
+spare_666_415            wide      39.66   114.61 core_clk
+spare_2055_373           wide     114.67   103.28 core_clk
+spare_655_508            wide      39.07   139.72 core_clk
+spare_1144_506           tall      64.64   139.59 core_clk
+spare_1592_508           wide      89.67   139.72 core_clk
+spare_2738_506           tall     150.71   139.59 core_clk
+spare_3490_508           wide     192.16   139.72 core_clk
+spare_1807_553           wide     101.28   151.88 core_clk
+spare_1614_113           tall      90.02    33.48 core_clk
+spare_1320_231           wide      74.98    64.94 core_clk
+spare_2848_356           wide     157.49    98.69 core_clk
+spare_1713_475           wide      96.20   130.81 core_clk
+spare_4181_335           wide     229.47    93.02 core_clk
+spare_3490_433           wide     192.16   119.47 core_clk
+spare_2559_421           wide     141.88   116.23 core_clk
+spare_2911_421           wide     160.89   116.23 core_clk
+spare_1248_374           wide      71.09   103.55 core_clk
+spare_4046_225           wide     222.18    63.31 core_clk
+spare_2979_102           tall     163.73    30.51 core_clk
+spare_1214_328           wide      69.25    91.12 fab_clk
+spare_3202_498           tall     175.77   137.43 core_clk
+spare_1585_348           wide      89.29    96.53 fab_clk
+spare_2784_292           wide     154.03    81.41 core_clk
+spare_2916_171           wide     161.16    48.73 core_clk
+spare_3122_163           wide     172.29    46.58 core_clk
+spare_2439_294           wide     135.41    81.94 core_clk
+spare_3003_257           wide     165.86    71.95 core_clk
+spare_4113_427           wide     225.80   117.86 core_clk
+spare_1374_387           wide      77.89   107.06 core_clk
+spare_1766_302           wide      99.06    84.11 core_clk
+spare_2774_316           wide     153.50    87.89 core_clk
+spare_2684_237           wide     148.63    66.56 core_clk
+spare_2539_207           wide     140.81    58.45 core_clk
+spare_2966_163           wide     163.86    46.58 core_clk
+spare_3476_157           wide     191.40    44.95 core_clk
+spare_1276_299           wide      72.60    83.30 fab_clk
+spare_2843_209           wide     157.22    58.99 core_clk
+spare_2509_254           wide     139.19    71.14 core_clk
+spare_2108_278           wide     117.53    77.62 core_clk
+spare_1306_163           wide      74.22    46.58 core_clk
+spare_1527_327           wide      86.16    90.86 fab_clk
+spare_3443_278           wide     189.62    77.62 core_clk
+spare_2655_271           wide     147.07    75.73 core_clk
+spare_1215_355           wide      69.31    98.42 fab_clk
+spare_2608_154           wide     144.53    44.15 core_clk
+spare_2381_271           wide     132.27    75.73 core_clk
+spare_3260_169           wide     179.74    48.20 core_clk
+spare_1459_360           wide      82.48    99.77 fab_clk
+======================== ====== ======== ======== ========
+
+The spare flops draw 0.30 mW of the logic power at 1.41 GHz in sign-off's power run on the main
+bench's workload. In the 1.6 GHz schedule of 400-cycle slots, the logic power was estimated at
+27.87 mW for release 2.0. The spare flops add about 0.34 mW there, since their clock pins draw
+power in every cycle at any slot length, which gives about 28.2 mW, above the 27.9 mW that the goal
+sets for the main bench's workload. This is an estimate and was not simulated, and the 1.6 GHz
+sign-off of release 2.1's layout, which measures the main bench's workload, was not run.
+
 Checks
 ------
 

@@ -83,4 +83,7 @@ Release 2.0 at 709 ps, clean        024027c           Sign-off   +107.2     0   
 checkout
 Release 2.0 at 625 ps, clean        024027c           Sign-off   +23.2      0          +12.8      2          0       10,328.7     54,688
 checkout
+Spares, first layout                b8ee3c3           GDS        +18.9      0          +10.1      0          0       10,505.3     55,978
+Spares at 709 ps, working           b8ee3c3           Sign-off   +104.9     0          +9.8       0          0       10,505.3     55,978
+Reach pass after legalization       working tree      GDS        +0.6       0          +9.9       1          0       10,597.4     56,611
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========

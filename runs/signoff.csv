@@ -1,20 +1,20 @@
 name,figure,value
 cluster_refiner,bench_event_latency_cycles,1692
 cluster_refiner,bench_pair_cycles,282
-cluster_refiner,cell_area_um2,10328.7
+cluster_refiner,cell_area_um2,10505.3
 cluster_refiner,core_area_um2,34618.8
 cluster_refiner,die_area_um2,36279.7
 cluster_refiner,excepted_endpoints,5668
 cluster_refiner,exceptions,10
-cluster_refiner,hold_slack_ns,0.012773
-cluster_refiner,logic_power_mw,23.769
+cluster_refiner,hold_slack_ns,0.009812
+cluster_refiner,logic_power_mw,24.0846
 cluster_refiner,max_delays_ns,3.566
 cluster_refiner,period_ns,0.709
-cluster_refiner,power_mw,180.679
-cluster_refiner,setup_slack_ns,0.107174
+cluster_refiner,power_mw,180.996
+cluster_refiner,setup_slack_ns,0.104919
 cluster_refiner,synth_cells,49144
-cluster_refiner,timed_endpoints,66524
-cluster_refiner,wire_length_um,477552
+cluster_refiner,timed_endpoints,66884
+cluster_refiner,wire_length_um,480453
 cluster_refiner_1600,bench_event_latency_cycles,1692
 cluster_refiner_1600,bench_pair_cycles,282
 cluster_refiner_1600,cell_area_um2,10328.7
