@@ -144,6 +144,8 @@ What was not run
 * The project's own checks ran on the working tree at this layout (``make own-checks``): the route
   gate passed (+11.3 ps setup, +10.1 ps hold at 625 ps), equivalence passed (16 s), check-placed
   passed with 3.0% SLVT cells and a stage spread of 47.5 ps (release 2.0: 27.2 ps; limits 106.35
-  and 93.75 ps), and so did check-spares and the fanout check.
+  and 93.75 ps), and so did check-spares and the fanout check. The hold report counted 551
+  scan-only hold buffers (release 2.0: 531, limit 1,500), the scan shift simulation passed through
+  all 16 chains and the four-state simulation passed. Every own check passed.
 * The flow's unit walk stops at the cells that a port drives directly, and the spare check also
   at those behind port buffers. The two are to be made equal in the flow.
