@@ -4,8 +4,10 @@ Release 2.1
 Release 2.1 is a new implementation of release 2.0's RTL, bench and model, unchanged, in the same
 outline and pins, with spare cells for later metal-only changes. The layout is closed at 625 ps
 and judged at both grades as before. This record gives the layout of commit b8ee3c3's flow, the
-runs that shaped it, and what is still open. Release 2.1 is not yet signed off: one whole sign-off
-of the 1.41 GHz configuration was run on this layout, the 1.6 GHz one and the release run were not.
+runs that shaped it, and what is still open. Release 2.1 is not yet signed off: on the working
+tree, the whole 1.6 GHz sign-off gave SIGNOFF PASS and the whole 1.41 GHz one failed one planted
+fault's expected line, fixed since and not run again; the release run on a clean checkout was not
+run.
 
 Spares as built
 ---------------
@@ -108,6 +110,13 @@ and was stopped in the 1.6 GHz one, because the flow scripts were being changed:
   SIGNOFF FAIL cluster_refiner (not signed off): 29 passed; failed: faults; not applicable:
   frozen, antenna, levels, record
 
+Later, on the same layout with the fault's expected line fixed and the committed views, the whole
+1.6 GHz configuration ran alone with ``--record`` (38 min, beside a CI run)::
+
+  SIGNOFF PASS cluster_refiner_1600: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its faults check passed all 14 planted faults, the two spare faults included.
+
 Structure, constrained, equivalence, electrical, placement, routing, DRC, LVS, slack, crossings,
 power and IR passed with the spares in place and nothing listed to hide them. The one failed item
 was the planted scan-shift fault: of its two damages, the swap of two flops in chain 3 went unseen
@@ -115,20 +124,21 @@ because the two flops' expected bits were equal, and the bench prints its first 
 them from the cut in chain 9. The fault's expected line now names the cut. The swap shows that the
 scan bench sees a reordering only where the moved flops' bits differ.
 
-============================ ============== ============== ==========================
-Figure                       2.0 at 709 ps  2.1 at 709 ps  Source
-============================ ============== ============== ==========================
-Setup, func, SS              +107.2 ps      +104.9 ps      Sign-off slack
-Hold, FF                     +12.8 ps       +9.8 ps        Sign-off slack
-Logic power, TT              23.77 mW       24.08 mW       Sign-off power (goal 24.5)
-Total power                  180.68 mW      181.00 mW      Sign-off power
-IR drop                      0.88%          0.93%          Sign-off ir
-Wire length                  477,552 um     480,453 um     Sign-off routing
-Cells                        54,688         55,978         Placed, spares included
-Cell area                    10,328.7 um2   10,505.3 um2   Spares included
-Setup at 625 ps, flow        +17.6 ps       +18.9 ps       ECO stage's report
-Hold at 625 ps, flow, FF     +13.0 ps       +10.1 ps       ECO stage's report
-============================ ============== ============== ==========================
+==================== ============ ============ ============ ============ ==================
+Figure               2.0, 709 ps  2.1, 709 ps  2.0, 625 ps  2.1, 625 ps  Source
+==================== ============ ============ ============ ============ ==================
+Setup, func, SS      +107.2 ps    +104.9 ps    +23.2 ps     +20.9 ps     Sign-off slack
+Hold, FF             +12.8 ps     +9.8 ps      +12.8 ps     +9.8 ps      Sign-off slack
+Logic power, TT      23.77 mW     24.08 mW     26.77 mW     27.13 mW     Sign-off power
+Total power          180.68 mW    181.00 mW    204.45 mW    204.80 mW    Sign-off power
+IR drop              0.88%        0.93%        1.00%        1.05%        Sign-off ir
+Wire length          477,552 um   480,453 um   the same     the same     Sign-off routing
+Cells                54,688       55,978       the same     the same     Spares included
+Cell area            10,328.7 um2 10,505.3 um2 the same     the same     Spares included
+==================== ============ ============ ============ ============ ==================
+
+The power goals are 24.5 mW and 27.9 mW. Setup at 625 ps lost 2.3 ps and hold 3.0 ps against
+release 2.0, both under the 5 ps that would call for reading the cause from the paths.
 
 The spare flops draw 0.30 mW of the 1.41 GHz logic power (the sign-off's instance power). The
 global route has no gcell edge over capacity (release 2.0: two), and the detailed route has no
@@ -138,9 +148,11 @@ the whole LEF is unchanged.
 What was not run
 ----------------
 
-* The 1.6 GHz sign-off of this layout, and the release run on a clean checkout. The 1.6 GHz logic
-  power with the spare flops is therefore not measured; 2.0's 26.77 mW plus the 0.34 mW that the
-  spare flops would draw at 1.6 GHz gives about 27.1 mW, an estimate.
+* The release run on a clean checkout, and the 1.41 GHz sign-off again after the fault's expected
+  line was fixed. No tag release-2.1 was made.
+* ``.ci/run`` on a clean clone of commit 7ba1bbd with an empty home folder passed in 15 minutes and
+  42 seconds; its route gate read the same slack as the working tree (+11.3 and +10.1 ps), so the
+  clean build gave the same layout.
 * The project's own checks ran on the working tree at this layout (``make own-checks``): the route
   gate passed (+11.3 ps setup, +10.1 ps hold at 625 ps), equivalence passed (16 s), check-placed
   passed with 3.0% SLVT cells and a stage spread of 47.5 ps (release 2.0: 27.2 ps; limits 106.35

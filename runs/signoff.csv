@@ -17,20 +17,20 @@ cluster_refiner,timed_endpoints,66884
 cluster_refiner,wire_length_um,480453
 cluster_refiner_1600,bench_event_latency_cycles,1692
 cluster_refiner_1600,bench_pair_cycles,282
-cluster_refiner_1600,cell_area_um2,10328.7
+cluster_refiner_1600,cell_area_um2,10505.3
 cluster_refiner_1600,core_area_um2,34618.8
 cluster_refiner_1600,die_area_um2,36279.7
 cluster_refiner_1600,excepted_endpoints,5668
 cluster_refiner_1600,exceptions,10
-cluster_refiner_1600,hold_slack_ns,0.012773
-cluster_refiner_1600,logic_power_mw,26.7739
+cluster_refiner_1600,hold_slack_ns,0.009812
+cluster_refiner_1600,logic_power_mw,27.1261
 cluster_refiner_1600,max_delays_ns,3.482
 cluster_refiner_1600,period_ns,0.625
-cluster_refiner_1600,power_mw,204.451
-cluster_refiner_1600,setup_slack_ns,0.023174
+cluster_refiner_1600,power_mw,204.804
+cluster_refiner_1600,setup_slack_ns,0.020919
 cluster_refiner_1600,synth_cells,49144
-cluster_refiner_1600,timed_endpoints,66524
-cluster_refiner_1600,wire_length_um,477552
+cluster_refiner_1600,timed_endpoints,66884
+cluster_refiner_1600,wire_length_um,480453
 cluster_refiner_eco,bench_event_latency_cycles,1692
 cluster_refiner_eco,bench_pair_cycles,282
 cluster_refiner_eco,cell_area_um2,10010.3
