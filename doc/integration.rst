@@ -668,5 +668,6 @@ SRAM models are typical only, so every figure that involves an SRAM is an estima
 not compared with the sign-off run's own timing, and no flat timing of the block inside the ASIC
 was run. The views describe the functional mode only. The abstract has no antenna figures, because
 the platform's LEF states no antenna rules. The scan shift simulation (``make scan-sim``) shifted
-every chain of this layout with its traced length and polarity and passed, in the project's own
+every chain of this layout with its traced length and polarity, read every flop in its traced place
+in 17 passes (random bits, each bit of the flop's index, all zeros) and passed, in the project's own
 checks that followed the Vt passes.

@@ -121,8 +121,14 @@ Structure, constrained, equivalence, electrical, placement, routing, DRC, LVS, s
 power and IR passed with the spares in place and nothing listed to hide them. The one failed item
 was the planted scan-shift fault: of its two damages, the swap of two flops in chain 3 went unseen
 because the two flops' expected bits were equal, and the bench prints its first 40 errors, all of
-them from the cut in chain 9. The fault's expected line now names the cut. The swap shows that the
-scan bench sees a reordering only where the moved flops' bits differ.
+them from the cut in chain 9. The swap showed that the scan bench saw a reordering only where the
+moved flops' bits differed. The bench now shifts 17 passes: random bits, whose scan outputs are
+judged as before, then one pass for each of 15 bits of every flop's index among all chained flops,
+then all zeros, and it reads every flop at the end of each pass. Two flops that exchange places
+then differ from the trace in at least one pass. On the same damaged netlist it reported the
+chain 3 swap in passes 2, 3, 5 and 6 (``chain 3: 2 flops wrong in some pass``) besides the cut,
+and the fault's expected line now names the swap. On the layout's netlist it passed all 17 passes
+(9 s).
 
 ==================== ============ ============ ============ ============ ==================
 Figure               2.0, 709 ps  2.1, 709 ps  2.0, 625 ps  2.1, 625 ps  Source

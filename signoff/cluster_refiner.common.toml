@@ -181,7 +181,7 @@ needs = ["build/eco/route/cluster_refiner.odb", "build/eco/route/cluster_refiner
 name = "scan_sim"
 build = "make fault-scan_sim && cp build/checks/faults/scan_sim/cluster_refiner.v build/eco/route/cluster_refiner.v"
 command = "make scan-sim"
-says = "chain 9: first known bit after"
+says = "chain 3: 2 flops wrong in some pass"
 needs = ["build/eco/route/cluster_refiner.v", "build/eco/route/cluster_refiner.def"]
 
 [[fault]]

@@ -44,25 +44,35 @@ module scan_tb;
 
   `include "chains.svh"
 
-  // Shift a little over the longest chain, so that every chain shows at least 64 known bits
+  // Each pass shifts a little over the longest chain, so that every chain shows at least 64 known bits.
+  // Pass 0 shifts random bits, and its scan outputs are judged. Passes 1 to CODE_BITS load every flop
+  // with one bit of its index among all chained flops, and the last pass loads all zeros, so that two
+  // flops that exchange places, in one chain or across two, differ from the trace in at least one pass
+  // (by a code bit, or by the inversion that the all-zero pass shows).
   localparam int CYCLES = LONGEST + 100;
   localparam int WINDOW = 64;
   localparam int CORE_CHAINS = CHAINS - 1;
+  localparam int CODE_BITS = 15;
+  localparam int PASSES = CODE_BITS + 2;
+  localparam int TOTAL = PASSES * CYCLES;
+  localparam int SHOWN = 3;
 
-  bit   pattern  [CHAINS][CYCLES + 2];
+  bit   pattern  [CHAINS][TOTAL + 2];
   logic captured [CHAINS][CYCLES + 1];
+  int   wrong_passes [CHAINS][LONGEST];
   int   errors = 0;
+  int   passes_read = 0;
   bit   core_done = 1'b0;
   bit   fab_done = 1'b0;
 
-  // Run each clock for exactly CYCLES rising edges, fab_clk a quarter period behind
+  // Run each clock for exactly TOTAL rising edges, fab_clk a quarter period behind
   initial begin
-    repeat (2 * CYCLES) #(HALF_PERIOD) core_clk = ~core_clk;
+    repeat (2 * TOTAL) #(HALF_PERIOD) core_clk = ~core_clk;
   end
 
   initial begin
     #(HALF_PERIOD / 2);
-    repeat (2 * CYCLES) #(HALF_PERIOD) fab_clk = ~fab_clk;
+    repeat (2 * TOTAL) #(HALF_PERIOD) fab_clk = ~fab_clk;
   end
 
   function automatic void report(string message);
@@ -72,7 +82,25 @@ module scan_tb;
     end
   endfunction
 
-  // Draw each chain's input bits from a 32-bit LFSR with a seed of its own
+  // Index of a flop among all chained flops, chain by chain
+  function automatic int flop_index(int chain, int position);
+    int index = position;
+    for (int earlier = 0; earlier < chain; earlier++) begin
+      index += CHAIN_LENGTH[earlier];
+    end
+    return index;
+  endfunction
+
+  // Bit that the flop at a position must see at its own input when a pass ends (before its inversion)
+  function automatic bit code_bit(int pass, int chain, int position);
+    if (pass > CODE_BITS || position >= CHAIN_LENGTH[chain]) begin
+      return 1'b0;
+    end
+    return flop_index(chain, position) >> (pass - 1);
+  endfunction
+
+  // Pass 0: each chain's bits from a 32-bit LFSR with a seed of its own. Later passes: in the cycle that
+  // leaves a bit at a position when the pass ends, drive that position's code bit
   function automatic void make_patterns();
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic [31:0] lfsr = 32'h1d87_2b41 ^ (32'h9e37_79b9 * (chain + 1));
@@ -80,36 +108,51 @@ module scan_tb;
         pattern[chain][cycle] = lfsr[0];
         lfsr = lfsr[0] ? (lfsr >> 1) ^ 32'h8020_0003 : lfsr >> 1;
       end
+      for (int pass = 1; pass < PASSES; pass++) begin
+        for (int cycle = pass * CYCLES + 1; cycle <= (pass + 1) * CYCLES; cycle++) begin
+          pattern[chain][cycle] = code_bit(pass, chain, (pass + 1) * CYCLES - cycle);
+        end
+      end
+      pattern[chain][TOTAL + 1] = 1'b0;
     end
   endfunction
 
   // Sample the outputs after a rising edge and drive the bits for the next one
   function automatic void step(int first, int last, int cycle);
     for (int chain = first; chain <= last; chain++) begin
-      captured[chain][cycle] = scan_out[chain];
+      if (cycle <= CYCLES) begin
+        captured[chain][cycle] = scan_out[chain];
+      end
       scan_in[chain] = pattern[chain][cycle + 1];
     end
   endfunction
 
   initial begin : core_shift
     @(negedge core_clk);
-    for (int cycle = 1; cycle <= CYCLES; cycle++) begin
+    for (int cycle = 1; cycle <= TOTAL; cycle++) begin
       step(0, CORE_CHAINS - 1, cycle);
-      if (cycle % 200 == 0) begin
-        $display("scan_tb: core_clk shift cycle %0d of %0d", cycle, CYCLES);
+      if (cycle % 2000 == 0) begin
+        $display("scan_tb: core_clk shift cycle %0d of %0d", cycle, TOTAL);
       end
-      if (cycle < CYCLES) begin
+      if (cycle < TOTAL) begin
         @(negedge core_clk);
       end
     end
     core_done = 1'b1;
   end
 
+  // The falling edge of fab_clk after a pass's last rising edge lies between that core_clk edge and the
+  // next, so every flop then holds the pass's last bits
   initial begin : fab_shift
+    logic [LONGEST-1:0] state [CHAINS];
     @(negedge fab_clk);
-    for (int cycle = 1; cycle <= CYCLES; cycle++) begin
+    for (int cycle = 1; cycle <= TOTAL; cycle++) begin
       step(CORE_CHAINS, CHAINS - 1, cycle);
-      if (cycle < CYCLES) begin
+      if (cycle % CYCLES == 0) begin
+        read_flops(state);
+        check_flops(cycle / CYCLES - 1, state);
+      end
+      if (cycle < TOTAL) begin
         @(negedge fab_clk);
       end
     end
@@ -182,20 +225,55 @@ module scan_tb;
              inverts ? "inverted" : "not inverted", wrong);
   endfunction
 
-  // Judge every flop against the bit that it must hold after the last edge
-  function automatic void check_flops(const ref logic [LONGEST-1:0] state [CHAINS]);
+  function automatic string pass_name(int pass);
+    if (pass == 0) return "random bits";
+    if (pass <= CODE_BITS) return $sformatf("index bit %0d", pass - 1);
+    return "all zeros";
+  endfunction
+
+  // Judge every flop against the bit that it must hold after the last edge of a pass
+  function automatic void check_flops(int pass, const ref logic [LONGEST-1:0] state [CHAINS]);
     int wrong = 0;
+    int last = (pass + 1) * CYCLES;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      int shown = 0;
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
-        logic expected = pattern[chain][CYCLES - position] ^ FLOP_INVERTS[chain][position];
+        logic expected = pattern[chain][last - position] ^ FLOP_INVERTS[chain][position];
         if (state[chain][position] !== expected) begin
           wrong++;
-          report($sformatf("chain %0d position %0d (%0s) holds %b, expected %b", chain, position,
-                           flop_name(chain, position), state[chain][position], expected));
+          wrong_passes[chain][position]++;
+          if (shown < SHOWN) begin
+            shown++;
+            $display("scan_tb: error: pass %0d (%0s): chain %0d position %0d (%0s) holds %b, expected %b", pass,
+                     pass_name(pass), chain, position, flop_name(chain, position), state[chain][position], expected);
+          end
         end
       end
     end
-    $display("scan_tb: %0d flops read in chain order, %0d hold a wrong or unknown bit", total_flops(), wrong);
+    if (wrong) begin
+      errors++;
+    end
+    passes_read++;
+    $display("scan_tb: pass %2d (%0s): %0d flops read in chain order, %0d hold a wrong or unknown bit", pass,
+             pass_name(pass), total_flops(), wrong);
+  endfunction
+
+  // Sum up, chain by chain, the flops that held a wrong bit in any pass
+  function automatic void summarize_flops();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int flops = 0;
+      int first = -1;
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        if (wrong_passes[chain][position]) begin
+          flops++;
+          if (first < 0) first = position;
+        end
+      end
+      if (flops) begin
+        report($sformatf("chain %0d: %0d flops wrong in some pass, the first at position %0d (%0s) in %0d of %0d passes",
+                         chain, flops, first, flop_name(chain, first), wrong_passes[chain][first], PASSES));
+      end
+    end
   endfunction
 
   function automatic int total_flops();
@@ -207,29 +285,33 @@ module scan_tb;
   endfunction
 
   initial begin : main
-    logic [LONGEST-1:0] state [CHAINS];
-
     // Shift the patterns through all chains at once
     make_patterns();
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = pattern[chain][1];
     end
-    $display("scan_tb: scan_en 1, both clocks at %0.1f ns, %0d cycles through %0d chains of %0d flops",
-             2 * HALF_PERIOD, CYCLES, CHAINS, total_flops());
+    if (total_flops() > (1 << CODE_BITS)) begin
+      report($sformatf("%0d chained flops need more than %0d code bits", total_flops(), CODE_BITS));
+    end
+    $display("scan_tb: scan_en 1, both clocks at %0.1f ns, %0d passes of %0d cycles through %0d chains of %0d flops",
+             2 * HALF_PERIOD, PASSES, CYCLES, CHAINS, total_flops());
     wait (core_done && fab_done);
     #(HALF_PERIOD);
 
-    // Check the outputs, then the flops in chain order
+    // Check the outputs of the first pass, then sum up the flops of every pass
     for (int chain = 0; chain < CHAINS; chain++) begin
       check_output(chain);
     end
-    read_flops(state);
-    check_flops(state);
+    if (passes_read != PASSES) begin
+      report($sformatf("%0d of %0d passes read", passes_read, PASSES));
+    end
+    summarize_flops();
 
     if (errors) begin
       $error("scan_tb: FAIL: %0d errors", errors);
     end else begin
-      $display("scan_tb: PASS: %0d chains shift with their traced lengths and polarities", CHAINS);
+      $display("scan_tb: PASS: %0d chains shift with their traced lengths and polarities, every flop in its traced place in %0d passes",
+               CHAINS, PASSES);
     end
     $finish;
   end
