@@ -4,10 +4,9 @@ Release 2.1
 Release 2.1 is a new implementation of release 2.0's RTL, bench and model, unchanged, in the same
 outline and pins, with spare cells for later metal-only changes. The layout is closed at 625 ps
 and judged at both grades as before. This record gives the layout of commit b8ee3c3's flow, the
-runs that shaped it, and what is still open. Release 2.1 is not yet signed off: on the working
-tree, the whole 1.6 GHz sign-off gave SIGNOFF PASS and the whole 1.41 GHz one failed one planted
-fault's expected line, fixed since and not run again; the release run on a clean checkout was not
-run.
+runs that shaped it, the release run and what is still open. Release 2.1 is signed off: the release
+run on a clean checkout of commit 1c7e768, the release commit (tag release-2.1), gave SIGNOFF PASS
+on both configurations, and every project check passed.
 
 Spares as built
 ---------------
@@ -101,34 +100,55 @@ of the cells, 100 global-route rounds (which cleared one overflowed gcell edge o
 +0.6 ps of flow setup slack at 625 ps, one gcell edge over capacity and a listed unit's cell at
 14.7 um, so the layout of commit b8ee3c3 stays.
 
-Sign-off of this layout
------------------------
+Release run
+-----------
 
-``make signoff`` on the working tree at this layout ran the whole 1.41 GHz configuration (34 min)
-and was stopped in the 1.6 GHz one, because the flow scripts were being changed::
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit 1c7e768, the release
+commit, in a folder beside the locked files, with an empty home folder (92 min 52 s). It built the
+layout from synthesis through the timing ECO and its GDS, and the views (6 minutes), then ran the
+whole sign-off of each configuration with ``--release`` at SS, TT and FF in both modes, one after
+the other, and then the project's own checks. It printed::
 
-  SIGNOFF FAIL cluster_refiner (not signed off): 29 passed; failed: faults; not applicable:
-  frozen, antenna, levels, record
+  SIGNOFF PASS cluster_refiner: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS cluster_refiner_1600: 31 passed; not applicable: frozen, antenna, levels
+  route-gate: PASS              (setup +11.3 ps, hold +10.1 ps at 625 ps)
+  equiv: PASS in 31 s
+  check-placed: PASS            (floorplan, SLVT 1,684 of 55,978 cells, 3.0%; fanout; spares;
+                                 stage spread 47.5 ps, limits 106.35 and 93.75 ps)
+  hold-report: PASS: 551 scan-only hold buffers, limit 1500
+  scan_tb: PASS: 16 chains shift with their traced lengths and polarities, every flop in its
+           traced place in 17 passes
+  xprop-sim: PASS
+  own-checks: PASS or listed
+  exit 0
 
-Later, on the same layout with the fault's expected line fixed and the committed views, the whole
-1.6 GHz configuration ran alone with ``--record`` (38 min, beside a CI run)::
+In both configurations the lock check passed (the bench, stimulus, model and limits files equal the
+locked ones), the faults check passed all 14 planted faults (the two spare faults and the scan
+shift fault's chain 3 swap included), and the record check passed 18 of 18 figures against
+``runs/signoff.csv``. The build's routed DEF and both timing models were byte-identical to those of
+the working tree, whose figures the record holds. The figures below are those of the release run.
 
-  SIGNOFF PASS cluster_refiner_1600: 30 passed; not applicable: frozen, antenna, levels, record
+An earlier start of the same command, in a clean checkout outside the project's usual folder,
+passed the 1.41 GHz configuration with the lock check not applicable (30 passed), because the
+locked files were not beside it; it was stopped and run again as above.
 
-Its faults check passed all 14 planted faults, the two spare faults included.
+Before the release, on the working tree at this layout, a whole 1.41 GHz run failed one item, the
+planted scan shift fault: of its two damages, the swap of two flops in chain 3 went unseen because
+the two flops' expected bits were equal, and the bench printed its first 40 errors, all of them
+from the cut in chain 9. The swap showed that the scan bench saw a reordering only where the moved
+flops' bits differed. The bench now shifts 17 passes: random bits, whose scan outputs are judged
+as before, then one pass for each of 15 bits of every flop's index among all chained flops, then
+all zeros, and it reads every flop at the end of each pass. Two flops that exchange places then
+differ from the trace in at least one pass. On the same damaged netlist it reported the chain 3
+swap in passes 2, 3, 5 and 6 (``chain 3: 2 flops wrong in some pass``) besides the cut, and the
+fault's expected line names the swap. A whole 1.6 GHz run on the working tree with ``--record``
+(30 passed; the record check not applicable, as in any recording run) wrote the 1.6 GHz figures of the record.
 
 Structure, constrained, equivalence, electrical, placement, routing, DRC, LVS, slack, crossings,
-power and IR passed with the spares in place and nothing listed to hide them. The one failed item
-was the planted scan-shift fault: of its two damages, the swap of two flops in chain 3 went unseen
-because the two flops' expected bits were equal, and the bench prints its first 40 errors, all of
-them from the cut in chain 9. The swap showed that the scan bench saw a reordering only where the
-moved flops' bits differed. The bench now shifts 17 passes: random bits, whose scan outputs are
-judged as before, then one pass for each of 15 bits of every flop's index among all chained flops,
-then all zeros, and it reads every flop at the end of each pass. Two flops that exchange places
-then differ from the trace in at least one pass. On the same damaged netlist it reported the
-chain 3 swap in passes 2, 3, 5 and 6 (``chain 3: 2 flops wrong in some pass``) besides the cut,
-and the fault's expected line now names the swap. On the layout's netlist it passed all 17 passes
-(9 s).
+power and IR passed with the spares in place and nothing listed to hide them.
+
+Release 2.0 against release 2.1
+-------------------------------
 
 ==================== ============ ============ ============ ============ ==================
 Figure               2.0, 709 ps  2.1, 709 ps  2.0, 625 ps  2.1, 625 ps  Source
@@ -140,10 +160,17 @@ Total power          180.68 mW    181.00 mW    204.45 mW    204.80 mW    Sign-of
 IR drop              0.88%        0.93%        1.00%        1.05%        Sign-off ir
 Wire length          477,552 um   480,453 um   the same     the same     Sign-off routing
 Cells                54,688       55,978       the same     the same     Spares included
+Cells, no spares     54,688       54,448       the same     the same     Spares left out
 Cell area            10,328.7 um2 10,505.3 um2 the same     the same     Spares included
+Cell area, no spares 10,328.7 um2 10,305.8 um2 the same     the same     Spares left out
+SLVT share           5.2%         3.0%         the same     the same     check-slvt
+Scan-only hold bufs  531          551          the same     the same     hold-report
+Stage spread         27.2 ps      47.5 ps      27.2 ps      47.5 ps      check-balance
 ==================== ============ ============ ============ ============ ==================
 
-The power goals are 24.5 mW and 27.9 mW. Setup at 625 ps lost 2.3 ps and hold 3.0 ps against
+The power goals are 24.5 mW and 27.9 mW, the area goal 11,000 um2, the SLVT limit 35%, the hold
+buffer goal 1,500 and the spread limits 106.35 and 93.75 ps. The setup room of the listed units is
+in the section above. Setup at 625 ps lost 2.3 ps and hold 3.0 ps against
 release 2.0, both under the 5 ps that would call for reading the cause from the paths.
 
 The spare flops draw 0.30 mW of the 1.41 GHz logic power (the sign-off's instance power). The
@@ -151,19 +178,15 @@ global route has no gcell edge over capacity (release 2.0: two), and the detaile
 violation. The abstract's 189 PIN sections equal release 2.0's, compared section by section, and
 the whole LEF is unchanged.
 
-What was not run
-----------------
+What was not run, and what stays open
+-------------------------------------
 
-* The release run on a clean checkout, and the 1.41 GHz sign-off again after the fault's expected
-  line was fixed. No tag release-2.1 was made.
+* The 400-cycle logic power at 1.6 GHz with the spare flops was estimated (about 28.2 mW, above
+  the 27.9 mW that the goal sets for the main bench's workload), not simulated.
+* The earliest SRAM clock pin comes 3.6 ps before the earliest register at SS; the latest lies
+  inside the register range at SS and FF, as the goal asks.
 * ``.ci/run`` on a clean clone of commit 7ba1bbd with an empty home folder passed in 15 minutes and
-  42 seconds; its route gate read the same slack as the working tree (+11.3 and +10.1 ps), so the
-  clean build gave the same layout.
-* The project's own checks ran on the working tree at this layout (``make own-checks``): the route
-  gate passed (+11.3 ps setup, +10.1 ps hold at 625 ps), equivalence passed (16 s), check-placed
-  passed with 3.0% SLVT cells and a stage spread of 47.5 ps (release 2.0: 27.2 ps; limits 106.35
-  and 93.75 ps), and so did check-spares and the fanout check. The hold report counted 551
-  scan-only hold buffers (release 2.0: 531, limit 1,500), the scan shift simulation passed through
-  all 16 chains and the four-state simulation passed. Every own check passed.
+  42 seconds; later commits change the scan bench, its fault's expected line, the record and
+  documents.
 * The flow's unit walk stops at the cells that a port drives directly, and the spare check also
   at those behind port buffers. The two are to be made equal in the flow.

@@ -24,7 +24,9 @@ The record *Release 2.0* describes the runs of the 1.6 GHz grade, all closed at 
 release 1.2 RTL, the two cuts of the six-stage engine, the two fixes for a port that a repair had
 joined to logic, the pins at release 1.2's positions, the Vt raise and the release runs at both
 grades. From the first timing ECO on, the rows give the ECO layout. Their placed hold is that of the flow's placement report, and their overflow counts gcell
-edges over the adjusted capacity, all of them with free tracks.
+edges over the adjusted capacity, all of them with free tracks. The record *Release 2.1* describes
+the spare cells' layout, a later trial that was not kept, and the sign-off and release runs of
+release 2.1 at both grades.
 
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
@@ -86,4 +88,10 @@ checkout
 Spares, first layout                b8ee3c3           GDS        +18.9      0          +10.1      0          0       10,505.3     55,978
 Spares at 709 ps, working           b8ee3c3           Sign-off   +104.9     0          +9.8       0          0       10,505.3     55,978
 Reach pass after legalization       working tree      GDS        +0.6       0          +9.9       1          0       10,597.4     56,611
+Spares at 625 ps, working           b8ee3c3           Sign-off   +20.9      0          +9.8       0          0       10,505.3     55,978
+tree
+Release 2.1 at 709 ps, clean        1c7e768           Sign-off   +104.9     0          +9.8       0          0       10,505.3     55,978
+checkout
+Release 2.1 at 625 ps, clean        1c7e768           Sign-off   +20.9      0          +9.8       0          0       10,505.3     55,978
+checkout
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
