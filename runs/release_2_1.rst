@@ -186,7 +186,7 @@ What was not run, and what stays open
 * The earliest SRAM clock pin comes 3.6 ps before the earliest register at SS; the latest lies
   inside the register range at SS and FF, as the goal asks.
 * ``.ci/run`` on a clean clone of commit a8f15da, the records after the release commit, with an
-  empty home folder passed in 21 minutes and 7 seconds (on commit 7ba1bbd it had taken 15 minutes
-  and 42 seconds, before the scan bench's 17 passes and beside no other run).
+  empty home folder passed in 21 minutes and 7 seconds, alone on the machine. On commit 7ba1bbd it
+  had passed in 15 minutes and 42 seconds; the difference was not traced.
 * The flow's unit walk stops at the cells that a port drives directly, and the spare check also
   at those behind port buffers. The two are to be made equal in the flow.
