@@ -129,10 +129,24 @@ def merge_clones(body):
     return ";".join(kept), len(removed)
 
 
+def rename_instances(body, renames):
+    # Give a register the name of the RTL register that it implements, where a metal-only change made
+    # it from a spare flop whose own name nothing in the RTL can match
+    for old, new in renames:
+        pattern = re.compile(r"^(\s*[A-Za-z_]\w*\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        body, count = pattern.subn(lambda match: match.group(1) + new + match.group(2), body)
+        if count != 1:
+            sys.exit(f"equiv netlist: {count} instances named {old}, where exactly one must be")
+        print(f"equiv netlist: {old} renamed {new}")
+    return body
+
+
 def main():
     if len(sys.argv) < 5:
-        sys.exit("usage: equiv_netlist.py NETLIST TOP OUTPUT PORT...")
-    source, top, target, ports = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+        sys.exit("usage: equiv_netlist.py NETLIST TOP OUTPUT PORT... [INSTANCE=NEW_NAME...]")
+    source, top, target = sys.argv[1], sys.argv[2], sys.argv[3]
+    ports = [item for item in sys.argv[4:] if "=" not in item]
+    renames = [tuple(item.split("=", 1)) for item in sys.argv[4:] if "=" in item]
     with open(source) as handle:
         text = handle.read()
     header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S | re.M)
@@ -140,6 +154,7 @@ def main():
         sys.exit(f"equiv netlist: no module {top}")
     end = text.find("endmodule", header.end())
     new_header, body = remove_ports(header, text[header.end():end], top, ports)
+    body = rename_instances(body, renames)
     body, clones = merge_clones(body)
     with open(target, "w") as handle:
         handle.write(text[:header.start()] + new_header + body + text[end:])
