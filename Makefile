@@ -91,10 +91,11 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 	  -rd picture_path=$(FLOW_OUT)/final/layout.png 2>&1 | tee $(FLOW_OUT)/final/final.log
 
 # Timing ECO on the routed layout: the last setup and hold repairs with extracted parasitics, placed
-# and routed incrementally. Its layout, in the route stage's form, is the one that the checks, views
-# and sign-off read.
+# and routed incrementally. Its layout is release 2.1's, on which release 2.2's metal-only change
+# (eco/eco.mk) is made; the checks, views and sign-off read the changed layout.
 ECO_OUT := build/eco
-ROUTED_OUT ?= $(ECO_OUT)
+METAL_OUT := build/metal
+ROUTED_OUT ?= $(METAL_OUT)
 eco_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl flow/units.tcl \
   flow/clock_report.tcl flow/report_timing.tcl flow/route_report.tcl
 eco_settings := CORE_PERIOD=$(CORE_PERIOD)
@@ -115,20 +116,20 @@ $(ECO_OUT)/route/cluster_refiner.odb: $(FLOW_OUT)/stamps/eco.sha256
 $(ECO_OUT)/route/cluster_refiner.def $(ECO_OUT)/route/cluster_refiner.v $(ECO_OUT)/route/cluster_refiner.spef: \
   $(ECO_OUT)/route/cluster_refiner.odb
 
-# GDS merged with the cells' layouts, and the layout picture of the release
+# GDS merged with the cells' layouts, and the layout picture of release 2.1
 $(ECO_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/eco_final.sha256
 	@mkdir -p $(dir $@)
 	klayout -zz -r flow/final.py -rd def_path=$(ECO_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
-	  -rd picture_path=doc/layout.png 2>&1 | tee $(ECO_OUT)/final/final.log
+	  -rd picture_path=$(ECO_OUT)/final/layout.png 2>&1 | tee $(ECO_OUT)/final/final.log
 
-# Sign-off configurations of the two grades, which judge the same layout, and the design file of the
-# 1.6 GHz grade, generated from design.json with only the core_clk period changed
-SIGNOFF_CONFIGS := signoff/cluster_refiner.toml signoff/cluster_refiner_1600.toml
+# Sign-off configurations of release 2.2 at both grades, which judge the same changed layout, and the
+# design files of the 1.6 GHz grade, generated with only the core_clk period changed
+SIGNOFF_CONFIGS := signoff/cluster_refiner_eco.toml signoff/cluster_refiner_eco_1600.toml
 OWN_CHECK_DIR := $(ROUTED_OUT)/route
 EQUIV_NETLIST := $(ROUTED_OUT)/route/cluster_refiner.v
 
-design_1600.json: design.json
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+design_1600.json eco/design_1600.json: %design_1600.json: %design.json
+	python3 -c 'import json, sys; design = json.load(open("$<")); \
 	  [clock.update(period_ns=0.625, target_ns=0.625) for clock in design["clocks"] if clock["port"] == "core_clk"]; \
 	  json.dump(design, sys.stdout, indent=2); print()' > $@
 
@@ -235,11 +236,26 @@ FORCE:
 include checks/checks.mk
 include checks/sims.mk
 include checks/ci.mk
+include eco/eco.mk
 
 # Sign-off runs and continuous integration
 SIGNOFF_THREADS ?= 8
 STRICT_CHECKS := route-gate equiv
 LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report scan-sim xprop-sim
+
+# On the changed layout of release 2.2, the checks also compare its base with release 2.1's digest and
+# its abstract's pins with release 2.1's, take the used spares from the list, prove the layout against
+# the patched RTL and run the four-state test on it
+ifeq ($(ROUTED_OUT),$(METAL_OUT))
+STRICT_CHECKS += base-digest-result pins-compare
+OWN_SPARES_USED := eco/spare_cells.txt
+OWN_CHECK_NEEDS := $(METAL_SRC)/ready
+XPROP_RTL := $(METAL_SRC)/rtl
+EQUIV_DESIGN := eco/design.json
+EQUIV_STAGES := $(METAL_OUT)/synth/stages
+EQUIV_RENAME := $(METAL_FLAG_RENAME)
+EQUIV_VIA := $(METAL_NETLIST)
+endif
 
 .PHONY: test early signoff own-checks check-routed-fanout check-routed-scan check-design-grades ci
 
@@ -247,17 +263,20 @@ LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report 
 listed = $(MAKE) --no-print-directory $(1) || \
   { grep -q "^$(1) " signoff/pending && echo "$(1): failed, listed in signoff/pending"; }
 
-# Bench at both grades, with coverage and mutants at 1.6 GHz, whose configuration has every bench
-test: check-design-grades
-	signoff run signoff/cluster_refiner_1600.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
+# Bench of the patched design at both grades, with coverage and mutants at 1.6 GHz, whose configuration
+# has every bench
+test: check-design-grades metal-sources
+	signoff run signoff/cluster_refiner_eco_1600.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/test_1600
-	signoff run signoff/cluster_refiner.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/test
+	signoff run signoff/cluster_refiner_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/test
 
 # Fail when the design file of the 1.6 GHz grade is not the one that design.json gives
 check-design-grades:
-	@$(MAKE) --no-print-directory -B design_1600.json DESIGN_GRADE_CHECK=1 >/dev/null
+	@$(MAKE) --no-print-directory -B design_1600.json eco/design_1600.json DESIGN_GRADE_CHECK=1 >/dev/null
 	@git diff --quiet -- design_1600.json || { echo "check-design-grades: FAIL: design_1600.json differs from design.json"; \
 	  git diff --stat -- design_1600.json; exit 1; }
+	@git ls-files --error-unmatch eco/design_1600.json >/dev/null 2>&1 && git diff --quiet -- eco/design_1600.json || \
+	  { echo "check-design-grades: FAIL: eco/design_1600.json is not committed as eco/design.json gives it"; exit 1; }
 	@echo "check-design-grades: PASS"
 
 # Constraints and taps of the placed design, at the grade that the layout closes
@@ -274,8 +293,8 @@ check-routed-scan:
 	python3 -B checks/floorplan.py $(ROUTED_OUT)/route scan
 
 # The project's own checks: the gate and the equivalence proof must pass, the target checks pass or are listed
-own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb
-	@export CHECK_DIR=$(OWN_CHECK_DIR); failed=""; \
+own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb $(OWN_CHECK_NEEDS)
+	@export CHECK_DIR=$(OWN_CHECK_DIR) SPARES_USED=$(OWN_SPARES_USED); failed=""; \
 	for check in $(STRICT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -289,7 +308,7 @@ own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb
 # time, then the project's own checks. A release run adds --release to the flags.
 SIGNOFF_FLAGS ?= --record
 
-signoff: eco-final views
+signoff: metal-final views
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
@@ -304,4 +323,5 @@ ci:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory metal-final
 	$(MAKE) --no-print-directory own-checks

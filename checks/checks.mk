@@ -7,6 +7,11 @@ CHECK_LOG := build/checks
 FAULT_DIR := build/checks/faults
 export CHECK_DIR
 
+# Spare cells that a metal-only change uses, one "role cell" a line. Leave it empty for release 2.1's
+# layout, and give eco/spare_cells.txt for the changed one.
+SPARES_USED ?=
+export SPARES_USED
+
 .PHONY: check-placed check-floorplan check-slvt check-fanout check-spares check-balance
 
 # Run every check, then fail if any of them failed
@@ -36,10 +41,14 @@ check-balance:
 def_faults := keepout_cell macro_mirror pin_side signal_layer scan_end slvt_cells fanout_loads spare_group \
   spare_output
 
-.PHONY: $(addprefix fault-,$(def_faults) stage_spread scan_hold)
+.PHONY: $(addprefix fault-,$(def_faults) stage_spread scan_hold spare_unlisted)
 
 $(addprefix fault-,$(def_faults)): fault-%:
 	python3 -B checks/faults/def_faults.py $* $(CHECK_DIR) $(FAULT_DIR)/$*
+
+# Leave the first cell out of a copy of the change's spare list
+fault-spare_unlisted:
+	python3 -B checks/faults/spare_list.py spare_unlisted eco/spare_cells.txt $(FAULT_DIR)/spare_unlisted
 
 fault-stage_spread:
 	@mkdir -p $(FAULT_DIR)/stage_spread

@@ -17,6 +17,9 @@ PLAIN_BUFFER = re.compile(r"^(BUF|HB\d)")
 SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z]\w*?\d)")
 SUPPLY_USES = ("POWER", "GROUND")
 EXAMPLES = 4
+USED_LIST_VARIABLE = "SPARES_USED"
+MAX_USED_FLOPS = 2
+MAX_USED_GATES = 20
 
 failures = []
 
@@ -29,6 +32,16 @@ def judge(what, problems):
         failures.append(what)
     else:
         print(f"  ok   {what}: 0")
+
+
+def judge_limit(what, names, limit):
+    """Print a count against its limit, with a few examples when it is over."""
+    if len(names) > limit:
+        examples = ", ".join(names[:EXAMPLES]) + (", ..." if len(names) > EXAMPLES else "")
+        print(f"  FAIL {what}: {len(names)}, more than {limit} ({examples})")
+        failures.append(what)
+    else:
+        print(f"  ok   {what}: {len(names)}, at most {limit}")
 
 
 def tcl_list(text):
@@ -266,6 +279,30 @@ def assign_units(design, masters, units, logic):
     return assigned
 
 
+def plural(count, noun):
+    return f"{count} {noun}{'' if count == 1 else 's'}"
+
+
+def read_used_list(path):
+    """Read the spares that a metal-only change uses, one 'role cell' a line, with '#' comments."""
+    used = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2:
+            fail(f"unparsed line {number} of {path}: {line.strip()!r}")
+        role, cell = words
+        if cell in used:
+            fail(f"{path} lists {cell} twice")
+        if role in used.values():
+            fail(f"{path} gives the role {role} twice")
+        used[cell] = role
+    if not used:
+        fail(f"no cells listed in {path}")
+    return used
+
+
 def main():
     place_dir = sys.argv[1] if len(sys.argv) > 1 else "build/flow/place"
     path = os.path.join(place_dir, "cluster_refiner.def")
@@ -279,6 +316,13 @@ def main():
     gate_kinds = [kind for kind in plan if kind not in tie_kinds + flop_kinds]
     if len(tie_kinds) != 1 or not flop_kinds or not gate_kinds:
         fail(f"the group plan has {len(tie_kinds)} tie cells, {len(flop_kinds)} flops and {len(gate_kinds)} gates")
+
+    # Read the cells that a change uses, when a list is given
+    used_path = os.environ.get(USED_LIST_VARIABLE, "")
+    listed_cells = read_used_list(used_path) if used_path else {}
+    changed = bool(listed_cells)
+    if changed:
+        print(f"used spare cells listed in {used_path}: {len(listed_cells)}")
 
     # Read the design and the kit's views
     design = Design(path)
@@ -297,6 +341,10 @@ def main():
 
     def center_of(box):
         return (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+
+    def signal_pins(name, direction):
+        return [pin for pin, info in master_of(name).pins.items()
+                if info["direction"] == direction and info["use"] not in SUPPLY_USES]
 
     # Sort the components into spares and logic cells
     groups = {}
@@ -346,12 +394,100 @@ def main():
     if not complete:
         fail("no complete spare group")
 
-    # Measure each complete group's center
+    # Measure each placed group's center
     group_centers = {}
-    for group, cells in sorted(complete.items()):
+    for group, cells in sorted(groups.items()):
+        if not all(components[name]["status"] for name in cells.values()):
+            continue
         boxes = [box_of(name) for name in cells.values()]
         group_centers[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                                 (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+    # Find each group's tie net
+    tie_nets = {}
+    for group, cells in groups.items():
+        tie = cells.get(tie_kinds[0])
+        outputs = signal_pins(tie, "OUTPUT") if tie else []
+        tie_nets[group] = (nets.get((tie, outputs[0])), (tie, outputs[0])) if outputs else (None, None)
+
+    def source_port(net, passes):
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            if len(drivers.get(net, [])) != 1:
+                return None
+            component, pin = drivers[net][0]
+            if component == "PIN":
+                return pin
+            master = master_of(component)
+            inputs = signal_pins(component, "INPUT")
+            if not passes.match(master.name) or len(inputs) != 1:
+                return None
+            net = nets.get((component, inputs[0]))
+        return None
+
+    def scan_ends(net):
+        """Follow a flop output through buffers and inverters, as the chains are traced, to what it drives."""
+        ends = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in loads.get(current, []):
+                if component != "PIN" and BUFFER_MASTER.match(master_of(component).name):
+                    stack.extend(nets[(component, name)] for name in signal_pins(component, "OUTPUT")
+                                 if (component, name) in nets)
+                else:
+                    ends.append((component, pin))
+        return ends
+
+    def is_scan_link(end):
+        return (end[0] == "PIN" and SCAN_OUT_PORT.match(end[1])) or (end[0] != "PIN" and end[1] == "SI")
+
+    # Note what connects each spare gate and flop beyond its ties and chain
+    spare_of = {}
+    connected = {}
+    for group, cells in groups.items():
+        tie_net = tie_nets[group][0]
+        for kind, name in cells.items():
+            notes = []
+            if kind in gate_kinds:
+                for pin in signal_pins(name, "INPUT"):
+                    net = nets.get((name, pin))
+                    if net and net != tie_net:
+                        notes.append(f"{pin} on {net}")
+                for pin in signal_pins(name, "OUTPUT"):
+                    net = nets.get((name, pin))
+                    if net and len(design.nets[net]["connections"]) > 1:
+                        notes.append(f"{pin} drives {plural(len(design.nets[net]['connections']) - 1, 'pin')}")
+            elif kind in flop_kinds:
+                net = nets.get((name, "D"))
+                if net and net != tie_net:
+                    notes.append(f"D on {net}")
+                others = [end for end in scan_ends(nets.get((name, "QN"))) if not is_scan_link(end)] \
+                    if nets.get((name, "QN")) else []
+                if others:
+                    notes.append(f"QN reaches {plural(len(others), 'pin')} off the chain")
+            else:
+                continue
+            spare_of[name] = (group, kind)
+            connected[name] = notes
+
+    def is_used(name):
+        """A gate is used when an input leaves the tie net or its output drives, a flop when D leaves it."""
+        group, kind = spare_of[name]
+        if kind in flop_kinds:
+            net = nets.get((name, "D"))
+            return bool(net) and net != tie_nets[group][0]
+        return bool(connected[name])
+
+    used_cells = sorted(name for name, notes in connected.items() if notes)
+    used_groups = {spare_of[name][0] for name in used_cells} | \
+        {spare_of[name][0] for name in listed_cells if name in spare_of}
+    complete_after = {group: cells for group, cells in complete.items() if group not in used_groups}
 
     # Find each unit's region from its logic cells' bins
     print("units and their regions")
@@ -377,61 +513,138 @@ def main():
     for square, (unit, _) in owners.items():
         regions.setdefault(unit, set()).add(square)
 
-    # Count the groups in each unit's region
+    # Count the complete groups in each unit's region, before and after the change
     group_squares = {group: square_of(*center) for group, center in group_centers.items()}
     unit_cells = {}
     for name, unit in unit_of.items():
         unit_cells[unit] = unit_cells.get(unit, 0) + 1
     listed = [unit for unit, _, is_listed in units["table"] if is_listed]
     short = []
-    print(f"  {'unit':16s} {'listed':6s} {'cells':>6s} {'bins':>5s} {'groups':>6s}")
+    short_after = []
+    print(f"  {'unit':16s} {'listed':6s} {'cells':>6s} {'bins':>5s} {'groups':>6s}" +
+          (f" {'after':>5s}" if changed else ""))
     for unit, _, is_listed in units["table"]:
         region = regions.get(unit, set())
-        inside = [group for group, square in group_squares.items() if square in region]
+        inside = [group for group in complete if group_squares[group] in region]
+        inside_after = [group for group in inside if group in complete_after]
         mark = "yes" if is_listed else ""
-        print(f"  {unit:16s} {mark:6s} {unit_cells.get(unit, 0):6d} {len(region):5d} {len(inside):6d}")
+        print(f"  {unit:16s} {mark:6s} {unit_cells.get(unit, 0):6d} {len(region):5d} {len(inside):6d}" +
+              (f" {len(inside_after):5d}" if changed else ""))
         if len(inside) < 2:
             short.append(f"{unit} {len(inside)}")
-    judge("units with fewer than two complete groups in their region", short)
+        if len(inside_after) < 2:
+            short_after.append(f"{unit} {len(inside_after)}")
+    if changed:
+        judge("units with fewer than two complete groups in their region at release 2.1", short)
+        print(f"  units with fewer than two complete groups in their region after the change: {len(short_after)}" +
+              (f" ({', '.join(short_after)})" if short_after else ""))
+    else:
+        judge("units with fewer than two complete groups in their region", short)
+
+    # Judge the list of used cells and say where each used group lies
+    if changed:
+        print("used spare cells")
+        missing = sorted(name for name in listed_cells if name not in components)
+        foreign = sorted(name for name in listed_cells if name in components and name not in spare_of)
+        unused = sorted(f"{name} ({listed_cells[name]})" for name in listed_cells
+                        if name in spare_of and not is_used(name))
+        unlisted = [f"{name} with {' and '.join(connected[name])}" for name in used_cells if name not in listed_cells]
+        undriven = []
+        for name in sorted(listed_cells):
+            if name not in spare_of:
+                continue
+            pins = signal_pins(name, "INPUT") if spare_of[name][1] in gate_kinds else ["D"]
+            undriven += [f"{name}/{pin}" for pin in pins if not drivers.get(nets.get((name, pin)))]
+        used_flops = [name for name in used_cells if spare_of[name][1] in flop_kinds]
+        used_gates = [name for name in used_cells if spare_of[name][1] in gate_kinds]
+
+        def where(group):
+            """Name the unit region that holds a group's center, or else the two nearest regions."""
+            if group not in group_centers:
+                return "not placed"
+            x, y = group_centers[group]
+            owner = owners.get(square_of(x, y))
+            if owner:
+                return f"in {owner[0]}"
+            distances = []
+            for unit, squares in regions.items():
+                nearest = min(max(0, origin_x + column * bin_size - x, x - origin_x - (column + 1) * bin_size) +
+                              max(0, origin_y + row * bin_size - y, y - origin_y - (row + 1) * bin_size)
+                              for column, row in squares)
+                distances.append((nearest / dbu, unit))
+            nearest = [f"{unit} ({distance:.1f} um)" for distance, unit in sorted(distances)[:2]]
+            return "between " + " and ".join(nearest)
+
+        print(f"  used {plural(len(used_flops), 'flop')} and {plural(len(used_gates), 'gate')} "
+              f"in {plural(len(used_groups), 'group')}")
+        print(f"  {'group':16s} {'cells used':48s} where")
+        for group in sorted(used_groups):
+            kinds = [kind for kind, name in sorted(groups[group].items()) if name in used_cells or name in listed_cells]
+            print(f"  {group:16s} {' '.join(kinds):48s} {where(group)}")
+        judge("listed cells missing from the layout", missing)
+        judge("listed cells that are no spare gate or flop", foreign)
+        judge("listed spare cells left unused", unused)
+        judge("spare cells connected but not listed", unlisted)
+        judge("used spare inputs without a driver", undriven)
+        judge_limit("used spare flops", used_flops, MAX_USED_FLOPS)
+        judge_limit("used spare gates", used_gates, MAX_USED_GATES)
 
     # Measure every logic cell's reach to the nearest complete group
+    def measure_reach(centers):
+        worst = {"all": (0.0, "")}
+        over = []
+        over_listed = {unit: [] for unit in listed}
+        in_region = {unit: 0 for unit in listed}
+        for name, (x, y) in logic_centers.items():
+            reach = min(abs(x - group_x) + abs(y - group_y) for group_x, group_y in centers) / dbu
+            if reach > worst["all"][0]:
+                worst["all"] = (reach, name)
+            if reach > REACH:
+                over.append((reach, name))
+            unit = unit_of.get(name)
+            if unit in in_region and owners.get(square_of(x, y), ("",))[0] == unit:
+                in_region[unit] += 1
+                if reach > worst.get(unit, (0.0, ""))[0]:
+                    worst[unit] = (reach, name)
+                if reach > LISTED_REACH:
+                    over_listed[unit].append((reach, name))
+        return worst, over, over_listed, in_region
+
     print("reach to the nearest complete group")
-    centers = list(group_centers.values())
-    worst = {"all": (0.0, "")}
-    over = []
-    over_listed = {unit: [] for unit in listed}
-    in_region = {unit: 0 for unit in listed}
-    for name, (x, y) in logic_centers.items():
-        reach = min(abs(x - group_x) + abs(y - group_y) for group_x, group_y in centers) / dbu
-        if reach > worst["all"][0]:
-            worst["all"] = (reach, name)
-        if reach > REACH:
-            over.append((reach, name))
-        unit = unit_of.get(name)
-        if unit in in_region and owners.get(square_of(x, y), ("",))[0] == unit:
-            in_region[unit] += 1
-            if reach > worst.get(unit, (0.0, ""))[0]:
-                worst[unit] = (reach, name)
-            if reach > LISTED_REACH:
-                over_listed[unit].append((reach, name))
-    print(f"  worst overall {worst['all'][0]:.1f} um at {worst['all'][1]} (limit {REACH:g} um)")
-    for unit in listed:
-        reach, name = worst.get(unit, (0.0, "none"))
-        print(f"  worst in {unit:16s} {reach:5.1f} um over {in_region[unit]:5d} cells in its region, at {name} "
-              f"(limit {LISTED_REACH:g} um)")
-    judge(f"logic cells beyond {REACH:g} um of a complete group",
+    worst, over, over_listed, in_region = measure_reach([group_centers[group] for group in complete])
+    if changed:
+        if not complete_after:
+            fail("no complete spare group after the change")
+        worst_after, over_after, over_listed_after, _ = measure_reach(
+            [group_centers[group] for group in complete_after])
+        print(f"  {'cells':16s} {'count':>6s} {'limit':>6s} {'release 2.1':>12s} {'after':>6s} {'beyond':>6s}  "
+              f"worst after the change")
+        rows = [("all", len(logic_centers), REACH, over_after)] + \
+            [(unit, in_region[unit], LISTED_REACH, over_listed_after[unit]) for unit in listed]
+        for unit, count, limit, beyond in rows:
+            before = worst.get(unit, (0.0, "none"))[0]
+            after, name = worst_after.get(unit, (0.0, "none"))
+            print(f"  {unit:16s} {count:6d} {limit:6.1f} {before:12.1f} {after:6.1f} {len(beyond):6d}  {name}")
+        print("  reach in um, a unit counts its cells in its own region, beyond counts the cells past the limit "
+              "after the change")
+        print("  release 2.1 counts every group complete and is held to the limits, the reach after the change "
+              "is reported only")
+    else:
+        print(f"  worst overall {worst['all'][0]:.1f} um at {worst['all'][1]} (limit {REACH:g} um)")
+        for unit in listed:
+            reach, name = worst.get(unit, (0.0, "none"))
+            print(f"  worst in {unit:16s} {reach:5.1f} um over {in_region[unit]:5d} cells in its region, at {name} "
+                  f"(limit {LISTED_REACH:g} um)")
+    era = " at release 2.1" if changed else ""
+    judge(f"logic cells beyond {REACH:g} um of a complete group{era}",
           [f"{name} {reach:.1f} um" for reach, name in sorted(over, reverse=True)])
     for unit in listed:
-        judge(f"{unit} cells in its region beyond {LISTED_REACH:g} um of a complete group",
+        judge(f"{unit} cells in its region beyond {LISTED_REACH:g} um of a complete group{era}",
               [f"{name} {reach:.1f} um" for reach, name in sorted(over_listed[unit], reverse=True)])
 
-    # Check the tie nets and the open outputs of the gates
+    # Check the tie nets and the open outputs of the gates that the change leaves alone
     print("tie nets and gate outputs")
-    tie_nets = {}
-    for group, cells in groups.items():
-        tie = cells.get(tie_kinds[0])
-        outputs = [pin for pin, info in master_of(tie).pins.items() if info["direction"] == "OUTPUT"] if tie else []
-        tie_nets[group] = (nets.get((tie, outputs[0])), (tie, outputs[0])) if outputs else (None, None)
+    scope = "unlisted " if changed else ""
     off_tie = []
     tie_strays = []
     driving = []
@@ -440,11 +653,12 @@ def main():
         own = {}
         for kind, name in cells.items():
             if kind in gate_kinds:
-                own.update({(name, pin): "input" for pin, info in master_of(name).pins.items()
-                            if info["direction"] == "INPUT" and info["use"] not in SUPPLY_USES})
+                own.update({(name, pin): "input" for pin in signal_pins(name, "INPUT")})
             elif kind in flop_kinds:
                 own[(name, "D")] = "input"
         for (name, pin) in own:
+            if name in listed_cells:
+                continue
             if tie_net is None or nets.get((name, pin)) != tie_net:
                 off_tie.append(f"{name}/{pin} on {nets.get((name, pin)) or 'no net'}")
         if tie_net is not None:
@@ -453,56 +667,21 @@ def main():
                     tie_strays.append(f"{tie_net} reaches {'/'.join(connection)}")
         for kind in gate_kinds:
             name = cells.get(kind)
-            if not name:
+            if not name or name in listed_cells:
                 continue
-            for pin, info in master_of(name).pins.items():
+            for pin in signal_pins(name, "OUTPUT"):
                 net = nets.get((name, pin))
-                if info["direction"] == "OUTPUT" and net and len(design.nets[net]["connections"]) > 1:
+                if net and len(design.nets[net]["connections"]) > 1:
                     others = len(design.nets[net]["connections"]) - 1
                     driving.append(f"{name}/{pin} on net {net} with {others} other pins")
-    judge("spare inputs off their group's tie net", off_tie)
+    judge(f"{scope}spare inputs off their group's tie net", off_tie)
     judge("tie net pins outside their own group's inputs", tie_strays)
-    judge("spare outputs driving logic", driving)
+    judge(f"{scope}spare outputs driving logic", driving)
 
     # Follow the flops' clock and scan enable back to their ports, and the outputs to the chains
     print("spare flops")
-
-    def source_port(net, passes):
-        seen = set()
-        while net and net not in seen:
-            seen.add(net)
-            if len(drivers.get(net, [])) != 1:
-                return None
-            component, pin = drivers[net][0]
-            if component == "PIN":
-                return pin
-            master = master_of(component)
-            inputs = [name for name, info in master.pins.items()
-                      if info["direction"] == "INPUT" and info["use"] not in SUPPLY_USES]
-            if not passes.match(master.name) or len(inputs) != 1:
-                return None
-            net = nets.get((component, inputs[0]))
-        return None
-
-    def scan_ends(net):
-        """Follow a flop output through buffers and inverters, as the chains are traced, to what it drives."""
-        ends = []
-        stack = [net]
-        seen = set()
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for component, pin in loads.get(current, []):
-                if component != "PIN" and BUFFER_MASTER.match(master_of(component).name):
-                    stack.extend(nets[(component, name)] for name, info in master_of(component).pins.items()
-                                 if info["direction"] == "OUTPUT" and (component, name) in nets)
-                else:
-                    ends.append((component, pin))
-        return ends
-
     flop_problems = []
+    used_flop_problems = []
     per_clock = {}
     for group, cells in sorted(groups.items()):
         tie_net = tie_nets[group][0]
@@ -510,8 +689,9 @@ def main():
             name = cells.get(kind)
             if not name:
                 continue
+            is_listed = name in listed_cells
             notes = []
-            if tie_net is None or nets.get((name, "D")) != tie_net:
+            if not is_listed and (tie_net is None or nets.get((name, "D")) != tie_net):
                 notes.append("D off the tie net")
             clock = source_port(nets.get((name, "CLK")), BUFFER_MASTER)
             if clock in CLOCK_PORTS:
@@ -521,15 +701,24 @@ def main():
             if source_port(nets.get((name, "SE")), PLAIN_BUFFER) != SCAN_ENABLE_PORT:
                 notes.append(f"SE not from {SCAN_ENABLE_PORT} through buffers")
             ends = scan_ends(nets.get((name, "QN"))) if nets.get((name, "QN")) else []
-            good = [end for end in ends if (end[0] == "PIN" and SCAN_OUT_PORT.match(end[1])) or
-                    (end[0] != "PIN" and end[1] == "SI")]
-            if not ends or len(good) != len(ends):
+            links = [end for end in ends if is_scan_link(end)]
+            if is_listed:
+                # Allow new loads on a used flop's QN beside exactly one scan link
+                if len(links) != 1:
+                    notes.append(f"QN on {len(links)} scan inputs or scan_out")
+                print(f"  {name} ({listed_cells[name]}): D on {nets.get((name, 'D')) or 'no net'}, "
+                      f"QN to {plural(len(links), 'scan link')} and {plural(len(ends) - len(links), 'other pin')}")
+            elif not ends or len(links) != len(ends):
                 notes.append("QN not on a scan input or scan_out")
             if not drivers.get(nets.get((name, "SI"))):
                 notes.append("SI undriven")
             if notes:
-                flop_problems.append(f"{name} {', '.join(notes)}")
-    judge("spare flops off the tie net, clock, scan enable or chain", flop_problems)
+                (used_flop_problems if is_listed else flop_problems).append(f"{name} {', '.join(notes)}")
+    if changed:
+        judge("unlisted spare flops off the tie net, clock, scan enable or chain", flop_problems)
+        judge("used spare flops off their clock, scan enable or chain", used_flop_problems)
+    else:
+        judge("spare flops off the tie net, clock, scan enable or chain", flop_problems)
 
     # Keep the spares out of the macro halos and the keep-out
     print("macro halos and keep-out")
@@ -551,8 +740,15 @@ def main():
     # Sum up
     area = sum(master_of(name).width * master_of(name).height for name in spare_cells)
     clocks = ", ".join(f"{count} on {clock}" for clock, count in sorted(per_clock.items())) or "none clocked"
-    print(f"summary: {len(complete)} of {len(groups)} groups complete, {len(spare_cells)} spare cells, "
-          f"{area:.1f} um2, flops {clocks}, worst reach {worst['all'][0]:.1f} um")
+    if changed:
+        print(f"summary: {len(complete_after)} of {len(groups)} groups complete after the change "
+              f"({len(complete)} at release 2.1), {len(spare_cells)} spare cells, {area:.1f} um2, flops {clocks}, "
+              f"used {plural(len(used_flops), 'flop')} and {plural(len(used_gates), 'gate')}, "
+              f"worst reach {worst['all'][0]:.1f} um at release 2.1 and {worst_after['all'][0]:.1f} um "
+              f"after the change")
+    else:
+        print(f"summary: {len(complete)} of {len(groups)} groups complete, {len(spare_cells)} spare cells, "
+              f"{area:.1f} um2, flops {clocks}, worst reach {worst['all'][0]:.1f} um")
     print(f"failed items: {len(failures)}")
     return not failures
 

@@ -83,7 +83,7 @@ module xprop_tb;
   endfunction
 
   // Note one sample of an output, and its value while the pins hold reset
-  function automatic void sample(string name, logic value, bit in_reset, logic reset_value);
+  function automatic void sample(string name, logic [31:0] value, bit in_reset, logic [31:0] reset_value);
     if (!samples.exists(name)) begin
       samples[name] = 0;
       unknowns[name] = 0;
@@ -98,7 +98,7 @@ module xprop_tb;
       unknowns[name]++;
     end else if (in_reset && value !== reset_value) begin
       if (wrong_in_reset[name] == 0) begin
-        report($sformatf("%0s is %b in reset, expected %b", name, value, reset_value));
+        report($sformatf("%0s is %h in reset, expected %h", name, value, reset_value));
       end
       wrong_in_reset[name]++;
     end
@@ -112,6 +112,11 @@ module xprop_tb;
       in_reset = core_release_edge < 0;
       sample("cluster_valid", cluster_valid, in_reset, 1'b0);
       sample("cluster_first", cluster_first, in_reset, 1'b0);
+    end
+
+    // The output word has no reset of its own and is cleared two edges after the read state
+    if (core_edges >= SETTLE_EDGES + 2 && !finished) begin
+      sample("cluster_data", cluster_data, core_release_edge < 0, 32'd0);
     end
   end
 
@@ -186,11 +191,11 @@ module xprop_tb;
     // List every output that was checked
     $display("xprop_tb: outputs checked between the edges of their clock up to %0d core_clk cycles after reset",
              RUN_CORE_CYCLES);
-    $display("xprop_tb: cluster_valid and cluster_first from the third core_clk edge in reset");
+    $display("xprop_tb: cluster_valid and cluster_first from the third core_clk edge in reset, cluster_data from the fifth");
     $display("xprop_tb: hreadyout and hresp from the sixth fab_clk edge in reset");
     $display("xprop_tb: scan_out not checked, since in functional mode it shows unreset datapath flops");
-    $display("xprop_tb: in reset cluster_valid and cluster_first must be 0, hreadyout 1 and hresp 0");
-    names = '{"cluster_valid", "cluster_first", "hreadyout", "hresp"};
+    $display("xprop_tb: in reset cluster_valid, cluster_first and cluster_data must be 0, hreadyout 1 and hresp 0");
+    names = '{"cluster_valid", "cluster_first", "cluster_data", "hreadyout", "hresp"};
     foreach (names[index]) begin
       string name;
       name = names[index];
@@ -205,7 +210,7 @@ module xprop_tb;
     if (errors) begin
       $error("xprop_tb: FAIL: %0d errors", errors);
     end else begin
-      $display("xprop_tb: PASS: no control output unknown from reset on");
+      $display("xprop_tb: PASS: no control output and no cluster word unknown from reset on");
     end
     $finish;
   end
