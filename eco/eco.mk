@@ -101,3 +101,18 @@ fault-xprop_flag:
 	  new = "{edges_dropped, reading ? read_data[30:0] : 31'"'"'d0}"; \
 	  sys.exit("fault-xprop_flag: no output term") if text.count(old) != 1 else open(sys.argv[2], "w").write(text.replace(old, new))' \
 	  $(METAL_SRC)/rtl/cluster_builder.sv build/checks/faults/xprop_flag/cluster_builder.sv
+
+# Worst setup slack at the slow corner and hold slack at the fast corner through each changed net, in
+# release 2.1's layout and in the changed one, at the closure period
+.PHONY: metal-slack
+
+metal-slack: $(METAL_ROUTE)
+	grep '^flag: route again' $(METAL_OUT)/route/route.log | awk '{ print $$4 }' > $(METAL_OUT)/reports/changed_nets.txt
+	for layout in $(ECO_OUT) $(METAL_OUT); do \
+	  SLACK_OUT=$$layout SLACK_NETS=$(METAL_OUT)/reports/changed_nets.txt \
+	    SLACK_REPORT=$(METAL_OUT)/reports/net_slack_$$(basename $$layout).txt \
+	    $(call layout,eco/net_slack.tcl,$(METAL_OUT)/reports/net_slack_$$(basename $$layout).log) > /dev/null; \
+	done
+	{ echo "net                                      2.1 setup 2.1 hold  2.2 setup 2.2 hold"; \
+	  paste $(METAL_OUT)/reports/net_slack_eco.txt $(METAL_OUT)/reports/net_slack_metal.txt | \
+	  awk '{ printf "%-40s %9s %8s %10s %8s\n", $$1, $$2, $$3, $$5, $$6 }'; } | tee $(METAL_OUT)/reports/net_slack.txt
