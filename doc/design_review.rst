@@ -508,3 +508,163 @@ leaf wires) checked out.
      - Minor
      - The documents give both figures.
      - The README and the release run record
+
+Edges-dropped flag
+------------------
+
+DR-M1 to DR-M7 come from a review of the plan for the edges-dropped flag of release 2.2, a
+metal-only change on the routed layout of release 2.1. One reviewer, given only the requirements and
+the plan, worked the change through concrete cases. Every finding was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-M1
+     - Event A drops edges in S2. The next slot holds no event that writes the drop count in S2,
+       but a word 0 still leaves for it in S3, carrying A's flag.
+     - Serious
+     - The flag register takes the drop count together with the stage valid bit of S3, which was
+       the count's write enable in S2, so a slot whose event wrote no count gets 0. This costs one
+       gate.
+     - ``+test=edges_dropped``: after dropping events, an event with no node word, a slot with no
+       ``node_sof`` (an empty event), a ``node_sof`` one cycle late, a stray ``node_sof`` (a sync
+       error) and a restart of the core
+   * - DR-M2
+     - The register of ``cluster_data[31]`` has a constant D and no reset, which synthesis
+       normally removes, so the change would find no register to drive. Release 2.1 keeps bits
+       31:30 as registers and its SS timing model has a clock arc on ``cluster_data[31]``, so the
+       case does not arise there.
+     - Serious, in part
+     - The change script finds the register by query and stops if it is missing.
+     - The register query of the change script, which stops unless exactly one register matches,
+       and the frozen comparison of both sign-off configurations of the change
+   * - DR-M3
+     - The frozen comparison holds the change only against a rebuilt start. If a tool or setting
+       differs from release 2.1's, one cell can legalize elsewhere, and the change passes against
+       its own start while the GDS would need new base masks.
+     - Serious
+     - A committed digest of release 2.1's base (every instance's name, master, place and
+       orientation, and a hash of each base layer of the GDS), made by a committed script from the
+       build of the release commit, is compared with the rebuilt start before the change and with
+       the result after it. Any difference fails the flow.
+     - The digest comparisons before and after the change, seen failing on a copy of the start
+       with one logic cell moved by one site (planted fault ``base_digest``)
+   * - DR-M4
+     - The change takes about 15 gates, seven of them NOR-type, and empties two or three groups
+       near the merge unit and the builder, so the reach of release 2.1 no longer holds there.
+     - Minor
+     - The reach after the change is reported overall and in the listed units, beside release
+       2.1's, and is not held to its limits. The gates are taken from several groups where that
+       keeps a complete group within reach.
+     - The spare check of the changed layout, which gives 87 of 90 groups complete, a worst reach
+       of 26.6 um (23.4 um in release 2.1), and the listed units unchanged at 6.0 to 9.8 um
+   * - DR-M5
+     - The flag was to be checked against the design's own ``MERGE_EDGE_DROPS``. An off-by-one in
+       the drop count moves counter and flag together and passes.
+     - Minor
+     - The model sets the flag from its own count of accepted edges (more than 384), and the
+       bench checks the flag against the model and, as a second check, against the event's rise
+       of ``MERGE_EDGE_DROPS``.
+     - ``+test=edges_dropped``: events of exactly 384 and 385 accepted edges, and drops of 1 to
+       512 that set each bit of the drop count
+   * - DR-M6
+     - The bench cases lacked what the requirements ask of every reset: each reset alone in
+       mid-traffic, and an access in the first cycle after each reset ends.
+     - Minor
+     - A core reset and a fab reset, each alone in traffic after dropping events, a
+       ``MERGE_EDGE_DROPS`` read in the first cycle after each reset ends, and a slot re-phase
+       among dropping events were added.
+     - ``+test=edges_dropped``
+   * - DR-M7
+     - A flag register declared in ``u_merge`` or ``u_builder`` synthesizes under that prefix and
+       cannot match the top-level ``spare_*`` name of the flop that implements it.
+     - Minor
+     - The flag register (``edges_dropped``) is declared in the top level. The project's own
+       proof maps the spare flop (``spare_2552_275_flop0``) to it by name, taken from the list of
+       used spares.
+     - Both equivalence proofs of the changed layout, sign-off's and the project's own
+
+DR-M8 to DR-M11 record where the change as built departs from the plan. The changed plan went to
+one reviewer, given only the requirements and that plan, who found the four points sound in logic
+and polarity and reported DR-M12 to DR-M15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-M8
+     - The ten drop count bits, taken from the registers' QN outputs, are joined by six NAND
+       functions and two NOR2. A group holds two NAND2, so the NAND2 of three groups would be
+       needed.
+     - Minor
+     - Two of the NAND functions are an AOI21 with B left tied low and an OAI21 with A2 left tied
+       low, so that the gates that join the drop count come from two groups.
+     - Review of the changed plan: sound
+   * - DR-M9
+     - With the gates taken only from groups in the merge unit's region, the merge cells in that
+       region lay 10.4 to 15.0 um from the nearest complete group after the change, beyond the
+       10 um of a listed unit.
+     - Minor
+     - One of the three groups, ``spare_2552_275``, lies in a bin that the spare check gives to the
+       sequencer, 7 um from the drop count registers. The merge unit keeps its reach of 8.5 um and
+       the sequencer its 9.8 um.
+     - Review of the changed plan: sound
+   * - DR-M10
+     - The output start taken from its register's own QN put a long wire on that net and slowed
+       the builder's read path, which the register also drives, by 58 ps at 625 ps SS. A spare
+       buffer beside the register still cost 12 ps.
+     - Minor
+     - A spare inverter on the net of the INVx3 beside the register takes the output start, and
+       its complement goes to the NOR2 that drives bit 31 of the output register. The read path
+       through that net keeps 13.8 ps at 625 ps SS in the flow's timing (25.0 ps in release 2.1),
+       and the block's worst setup path is elsewhere and unchanged.
+     - Review of the changed plan: sound
+   * - DR-M11
+     - The project's own proof of the patched RTL against the changed layout's netlist in one step
+       ended undecided.
+     - Serious
+     - The proof runs in two steps: the patched RTL against the synthesized patched netlist, and
+       that netlist against the changed layout's netlist.
+     - Review of the changed plan: sound
+   * - DR-M12
+     - If the stage valid bits shift one cycle after the slot start, bit 3 still belongs to the
+       event leaving S3 when the flag is taken. A dropping event after a slot with no event, or
+       the first event after a reset, would then leave with a flag of 0.
+     - Serious, if so
+     - None needed: the slot timer shifts the stage valid bits at the same edge that raises the
+       slot start, so bit 3 belongs to the event entering S3. The bench shows it.
+     - ``+test=edges_dropped``: the first event after arming in the re-phase part drops 64 edges
+       after slots with no event, and the first event after the core reset drops one edge
+   * - DR-M13
+     - ``spare_2552_275`` is not between the merge unit's and the builder's regions, and the reach
+       of the other listed units was not given.
+     - Minor
+     - The spare check reports the reach of every listed unit before and after the change; all
+       six keep release 2.1's figures. The departure from the rule stays recorded as DR-M9.
+     - The spare check of the changed layout
+   * - DR-M14
+     - The setup room of a unit counts its endpoints, not the nets that its registers drive, so it
+       did not bound the cost of a tap on ``output_start``.
+     - Minor
+     - The worst setup and hold slack through every changed net is reported for release 2.1's
+       layout and the changed one (``make metal-slack``), and the sign-off slack of both grades is
+       compared with release 2.1's.
+     - The run record of release 2.2
+   * - DR-M15
+     - Sink counts of the tapped registers, the slew and load of the long flag net and hold on the
+       three new D paths were not reported.
+     - Minor
+     - The fanout check, the sign-off electrical check and the new paths' report of the change
+       script give them.
+     - The run record of release 2.2

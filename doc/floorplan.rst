@@ -351,6 +351,13 @@ change uses drives its new load. The placed-design check of the spares (``make c
 holds the placed or routed design to the group mix, two groups in every unit's region, the reach,
 the ties, the open outputs and the connections of the spare flops.
 
+After a change, you give the check the list of used spares in ``SPARES_USED``, and
+``make own-checks`` passes ``eco/spare_cells.txt`` on the changed layout of release 2.2. The check then
+requires every listed cell to be in use, at most two flops and 20 gates in all, and every other
+spare on its ties with an open output as before. A group that gave cells is no longer complete, so
+the check reports the reach after the change in one table beside that of release 2.1, overall and
+in the listed units, and does not hold it to the limits.
+
 The run record *Release 2.1* gives the groups, cells, area, reach and chain lengths as built, and
 the setup room of each listed unit. The integration notes list the groups.
 

@@ -630,6 +630,65 @@ sets for the main bench's workload. This is an estimate and was not simulated. O
 workload, the 1.6 GHz sign-off of release 2.1's layout measured 27.13 mW, 0.36 mW above release
 2.0's 26.77 mW.
 
+Release 2.2
+-----------
+
+Release 2.2 adds the edges-dropped flag to the cluster stream, by metal alone on the routed layout
+of release 2.1, in both grades. The ports are those of release 2.1. Bit 31 of word 0 of each output
+slot, on ``cluster_data[31]`` in the cycle in which ``cluster_first`` is 1, is 1 when the merge unit
+dropped at least one accepted edge of that event (more than 384), so that its clusters may be
+incomplete. The member count now takes bits 29:24, and bit 30 of every word and bit 31 of words 1
+to 47 are 0. If your logic reads the count as bits 31:24, as release 2.1 allowed, mask bit 31 of
+word 0. The specification gives the flag in sections "Cluster words" and "Edges-dropped flag", and
+the interface document in section "Cluster output".
+
+The change adds, removes, moves and resizes no cell, and only wires and vias on M2 to M7 change.
+It wires one spare flop and 13 spare gates of three groups and routes 32 nets again, 13 new ones
+and 19 whose pins changed. The list ``eco/spare_cells.txt`` names the cells with their roles:
+
+========================= ========= ==================================================================
+Cell                      Kind      Output
+========================= ========= ==================================================================
+``spare_2552_275_nand0``  NAND2     Bit 0 or 1 of the drop count set, from the registers' QN outputs
+``spare_2552_275_nand1``  NAND2     Bit 2 or 3 set
+``spare_2585_226_nand0``  NAND2     Bit 4 or 5 set
+``spare_2585_226_nand1``  NAND2     Bit 6 or 7 set
+``spare_2585_226_aoi210`` AOI21     Bit 8 or 9 set, as a NAND2 with B tied low
+``spare_2552_275_nor0``   NOR2      None of bits 0 to 3 set
+``spare_2552_275_nor1``   NOR2      None of bits 4 to 7 set
+``spare_2585_226_oai210`` OAI21     One of bits 0 to 7 set, as a NAND2 with A2 tied low
+``spare_2552_275_inv0``   INV       Stage valid bit of S3, from its register's QN output
+``spare_2552_275_oai210`` OAI21     Complement of the new flag, 0 when a count bit and the valid bit
+                                    are set
+``spare_2552_275_aoi220`` AOI22     D of the flag register, the new flag at the slot start and the flag
+                                    otherwise, from both polarities of one copy of the slot start
+                                    register
+``spare_2552_275_flop0``  SDFHx1    Complement of the flag (QN), on its clock and in its scan chain as
+                                    before
+``spare_4113_427_inv0``   INV       Complement of the output start, from the net of the inverter
+                                    beside its register
+``spare_4113_427_nor0``   NOR2      Flag AND output start, to D of bit 31 of the output register
+========================= ========= ==================================================================
+
+After the change 87 of the 90 groups are complete, and 1,516 of the 1,530 spare cells are unused.
+The spare check of the changed layout gives the reach to the nearest complete group in um:
+
+======================== ========== ============ ==================
+Cells                    Limit      Release 2.1  After the change
+======================== ========== ============ ==================
+Every logic cell         25         23.4         26.6
+Slot timer               10         6.0          6.0
+Merge unit               10         8.5          8.5
+Pair sequencer           10         9.8          9.8
+AHB slave                10         8.2          8.2
+Control core             10         7.4          7.4
+Builder control          10         9.2          9.2
+======================== ========== ============ ==================
+
+The limits are those that release 2.1 was placed for. A group that gave cells is no longer
+complete, so the reach after a change is reported and not held to them. The worst overall reach
+now lies beyond 25 um, while the worst reach in every listed unit is unchanged.
+
 Checks
 ------
 

@@ -278,6 +278,15 @@ Every taken event, and every empty event while the core is running, leaves as on
 ``cluster_valid`` is 1. The output has no back pressure. The word format is given in the
 specification, section "Cluster words".
 
+From release 2.2 on, bit 31 of word 0, the word that leaves with ``cluster_first``, is the
+edges-dropped flag. It is 1 when the merge unit dropped at least one accepted edge of the event, so
+that the event's clusters may be incomplete, and the event's drops are then counted in
+``MERGE_EDGE_DROPS`` as before. Bit 31 of words 1 to 47 and bit 30 of every word are 0, and the
+member count takes bits 29:24. Until release 2.1 the count field was bits 31:24, with bits 31:30
+always 0, so if you read the count as 8 bits you must now mask bit 31 of word 0. The flag register
+has no reset. After a core reset no word leaves until an event taken after the reset reaches its
+output slot, and that word 0 carries the flag of its own event. A fab reset does not touch the flag.
+
 Word 0 of an event is on the pins exactly ``2 x SLOT_LENGTH`` cycles after the cycle in which its
 ``node_sof`` was 1 at the pins. That is 1,692 cycles at the reset value 846 with three or four
 engines (2,538 at 1,269 with two), and 1,600 cycles at 800 in the 1.6 GHz schedule. For an empty

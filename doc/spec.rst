@@ -292,8 +292,22 @@ case the member set is every k < n with ``L[k] == w`` and:
      - Seed eta (node w's)
    * - 23:18
      - Seed phi (node w's)
-   * - 31:24
+   * - 29:24
      - Member count (1 to 48)
+   * - 30
+     - 0
+   * - 31
+     - Edges-dropped flag in word 0, and 0 in words 1 to 47
+
+This is the format from release 2.2 on. Until release 2.1 the member count took bits 31:24, of which
+bits 31:30 were always 0.
+
+Bit 31 of word 0 is 1 when the merge unit dropped at least one accepted edge of the event, that is
+when more than 384 of its accepted edges reached the merge unit and the event added to the merge
+edge drops. Node drops and engine edge drops do not set it. An event needs at least 29 nodes to
+drop an edge, because 28 nodes give at most 378 pairs. A word 0 with the flag set therefore always
+heads a cluster, and the rule above holds for the whole word. Word 0 of an empty event has no node
+and no edge, so it stays 0.
 
 Output and latency
 ~~~~~~~~~~~~~~~~~~
@@ -309,6 +323,31 @@ alternation that is exactly ``2 x SLOT_LENGTH`` cycles (1,692 cycles at the rese
 1,600 cycles at 800 in the 1.6 GHz schedule). A re-phase lengthens one short slot and shortens the
 next, so it changes the latency only of the event whose S1 slot it lengthens, which comes one cycle
 later. An empty event counts from its slot start.
+
+Edges-dropped flag
+~~~~~~~~~~~~~~~~~~
+
+From release 2.2 on, the flag of section "Cluster words" passes from S2 to the output register as
+follows:
+
+#. The merge unit writes the event's drop count (``edge_drops``) in the fourth cycle after the S2
+   slot start, and only when the S2 slot carries an event, that is when its stage valid bit is set.
+   It holds the count until it writes the next event's count.
+#. In the cycle of the S3 slot start (``slot_start``), the flag register of the top level
+   (``edges_dropped``) takes ``edge_drops != 0`` AND the stage valid bit of S3, which was the
+   count's write enable while the event was in S2. In every other cycle it holds its value. This
+   happens before the merge unit writes the next event's count.
+#. In the cycle that reads word 0 from the output buffer (``output_start``, three cycles before the
+   scheduled end of the event's S3 slot), bit 31 of the output register takes ``output_start`` AND
+   ``edges_dropped``. The flag is thus on ``cluster_data[31]`` in the cycle of ``cluster_first``.
+
+A slot whose event wrote no count in S2 gets a flag of 0, so the count of an earlier event never
+reaches a later slot. The capture is made at the S3 slot start of the event itself, so it does not
+depend on whether another event follows it into S2.
+
+The flag register has no reset. ``output_start`` stays 0 until an event has passed S3, and every
+slot start rewrites the flag, so after a core reset the flag is rewritten at the first slot start,
+before any word 0 can leave.
 
 Minimum slot length
 ~~~~~~~~~~~~~~~~~~~
@@ -372,6 +411,11 @@ All counters are 16 bits, saturate at 65,535, and are cleared by the core reset 
      - Not a count of events: the number of issue cycles of the last event that finished S1.
        It is 9 bits wide with three or four engines (at most 376 cycles) and 10 bits with two,
        and its upper bits read 0.
+
+From release 2.2 on, bit 31 of an event's word 0 is 1 exactly when that event adds at least one to
+the merge edge drops (section "Edges-dropped flag"). The counter counts as before. The flag comes
+from the event's own drop count and not from the counter, so it still follows every event after the
+counter has saturated.
 
 Reset and clock domains
 -----------------------
