@@ -243,11 +243,11 @@ SIGNOFF_THREADS ?= 8
 STRICT_CHECKS := route-gate equiv
 LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report scan-sim xprop-sim
 
-# On the changed layout of release 2.2, the checks also compare its base with release 2.1's digest and
-# its abstract's pins with release 2.1's, take the used spares from the list, prove the layout against
-# the patched RTL and run the four-state test on it
+# On the changed layout of release 2.2, the checks also compare its abstract's pins with release
+# 2.1's, take the used spares from the list, prove the layout against the patched RTL and run the
+# four-state test on it. Its base is compared with release 2.1's digest by make metal-final.
 ifeq ($(ROUTED_OUT),$(METAL_OUT))
-STRICT_CHECKS += base-digest-result pins-compare
+STRICT_CHECKS += pins-compare
 OWN_SPARES_USED := eco/spare_cells.txt
 OWN_CHECK_NEEDS := $(METAL_SRC)/ready
 XPROP_RTL := $(METAL_SRC)/rtl
