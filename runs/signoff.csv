@@ -33,17 +33,33 @@ cluster_refiner_1600,timed_endpoints,66884
 cluster_refiner_1600,wire_length_um,480453
 cluster_refiner_eco,bench_event_latency_cycles,1692
 cluster_refiner_eco,bench_pair_cycles,282
-cluster_refiner_eco,cell_area_um2,10010.3
+cluster_refiner_eco,cell_area_um2,10505.3
 cluster_refiner_eco,core_area_um2,34618.8
 cluster_refiner_eco,die_area_um2,36279.7
 cluster_refiner_eco,excepted_endpoints,5668
 cluster_refiner_eco,exceptions,10
-cluster_refiner_eco,hold_slack_ns,0.008256
-cluster_refiner_eco,logic_power_mw,22.3156
+cluster_refiner_eco,hold_slack_ns,0.009812
+cluster_refiner_eco,logic_power_mw,24.085
 cluster_refiner_eco,max_delays_ns,3.566
 cluster_refiner_eco,period_ns,0.709
-cluster_refiner_eco,power_mw,179.225
-cluster_refiner_eco,setup_slack_ns,0.030931
-cluster_refiner_eco,synth_cells,48554
-cluster_refiner_eco,timed_endpoints,63540
-cluster_refiner_eco,wire_length_um,465253
+cluster_refiner_eco,power_mw,180.997
+cluster_refiner_eco,setup_slack_ns,0.104907
+cluster_refiner_eco,synth_cells,49126
+cluster_refiner_eco,timed_endpoints,66888
+cluster_refiner_eco,wire_length_um,480862
+cluster_refiner_eco_1600,bench_event_latency_cycles,1692
+cluster_refiner_eco_1600,bench_pair_cycles,282
+cluster_refiner_eco_1600,cell_area_um2,10505.3
+cluster_refiner_eco_1600,core_area_um2,34618.8
+cluster_refiner_eco_1600,die_area_um2,36279.7
+cluster_refiner_eco_1600,excepted_endpoints,5668
+cluster_refiner_eco_1600,exceptions,10
+cluster_refiner_eco_1600,hold_slack_ns,0.009812
+cluster_refiner_eco_1600,logic_power_mw,27.1266
+cluster_refiner_eco_1600,max_delays_ns,3.482
+cluster_refiner_eco_1600,period_ns,0.625
+cluster_refiner_eco_1600,power_mw,204.805
+cluster_refiner_eco_1600,setup_slack_ns,0.020907
+cluster_refiner_eco_1600,synth_cells,49126
+cluster_refiner_eco_1600,timed_endpoints,66888
+cluster_refiner_eco_1600,wire_length_um,480862
