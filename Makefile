@@ -249,7 +249,7 @@ LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report 
 ifeq ($(ROUTED_OUT),$(METAL_OUT))
 STRICT_CHECKS += pins-compare
 OWN_SPARES_USED := eco/spare_cells.txt
-OWN_CHECK_NEEDS := $(METAL_SRC)/ready
+OWN_CHECK_NEEDS := $(METAL_SRC)/ready $(METAL_NETLIST)
 XPROP_RTL := $(METAL_SRC)/rtl
 EQUIV_DESIGN := eco/design.json
 EQUIV_STAGES := $(METAL_OUT)/synth/stages
@@ -308,7 +308,7 @@ own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb $(OWN_CHECK_NEEDS)
 # time, then the project's own checks. A release run adds --release to the flags.
 SIGNOFF_FLAGS ?= --record
 
-signoff: metal-final views
+signoff: metal-final metal-synth views metal-start-abstract
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \

@@ -78,10 +78,12 @@ include eco/digest.mk
 METAL_FLAG_RENAME := $(shell awk '$$1 == "flag" { print $$2 "=edges_dropped" }' eco/spare_cells.txt)
 
 # Compare the abstract's pin sections with release 2.1's, built from its layout
-.PHONY: pins-compare
+.PHONY: pins-compare metal-start-abstract
 
-pins-compare:
+metal-start-abstract:
 	$(MAKE) --no-print-directory $(ECO_OUT)/views/cluster_refiner.lef ROUTED_OUT=$(ECO_OUT)
+
+pins-compare: metal-start-abstract
 	$(MAKE) --no-print-directory $(METAL_OUT)/views/cluster_refiner.lef ROUTED_OUT=$(METAL_OUT)
 	python3 -B eco/pins_compare.py $(ECO_OUT)/views/cluster_refiner.lef $(METAL_OUT)/views/cluster_refiner.lef
 
