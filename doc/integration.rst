@@ -2,68 +2,67 @@ Cluster refiner integration
 ===========================
 
 The cluster refiner is handed to the ASIC's top level as a hardened ASAP7 block of
-233.28 x 155.52 um, in release 2.0. Its south-east corner holds a 30 x 30 um keep-out for the
+233.28 x 155.52 um, in release 2.2. Its south-east corner holds a 30 x 30 um keep-out for the
 ASIC's PLL and its filter. This guide describes the views of the block and what your top level must
 respect to use them. The function is specified in *Cluster refiner specification*, the ports and
 registers in *Cluster refiner interface* and the layout in *Cluster refiner floorplan*.
 
-Release 2.0 is one layout for two speed grades of ``core_clk``: 1.41 GHz (709 ps), the
-specification's grade, and 1.6 GHz (625 ps). The layout is closed at 625 ps and signed off at both
-periods. It keeps the outline of release 1.2, and all 189 pins of its abstract (187 signal pins,
-VDD and VSS) equal those of release 1.2 in name, order, layer and shape, so a top level that was
-built for release 1.2 takes this release without moving a pin. Each edge engine now has six
-pipeline stages (engine latency 6). The layout comes from the flow and a timing ECO stage after
-routing, whose routed database is the one that every view is built from. The functional ECO of
-release 1.2 is no longer part of the block.
+Release 2.2 is one layout for two speed grades of ``core_clk``: 1.41 GHz (709 ps), the
+specification's grade, and 1.6 GHz (625 ps). It is release 2.1's routed layout with one change made
+by metal alone, the edges-dropped flag on bit 31 of word 0 of each cluster slot (section
+`Release 2.2`_). Every cell, filler and tap of release 2.1 keeps its place and master, and all 189
+pins of the abstract (187 signal pins, VDD and VSS) equal those of release 2.1, 2.0 and 1.2 in name,
+order, layer and shape, so a top level that was built for those releases takes this one without
+moving a pin. Release 2.1 itself came from the flow and a timing ECO stage after routing; release
+2.2's change script wires spare cells on that routed database, and every view is built from the
+changed layout.
 
 ======== ======== =================== ================== =================================
 Grade    Period   Setup slack, SS     Hold slack, FF     Constraints
 ======== ======== =================== ================== =================================
-1.41 GHz 709 ps   +107.2 ps           +12.8 ps           ``cluster_refiner_1410.sdc``
-1.6 GHz  625 ps   +23.2 ps            +12.8 ps           ``cluster_refiner_1600.sdc``
+1.41 GHz 709 ps   +104.9 ps           +9.8 ps            ``cluster_refiner_1410.sdc``
+1.6 GHz  625 ps   +20.9 ps            +9.8 ps            ``cluster_refiner_1600.sdc``
 ======== ======== =================== ================== =================================
 
-The slacks are those of the sign-off timing at each grade (``--only slack,electrical``), with
-extracted parasitics, 5% OCV and the specification's uncertainties, in both modes. The figures in
-this guide come from the working tree at the release commit: the views that ``make views`` built
-from the timing ECO stage's layout with the logs of their checks, the clock report of that layout,
-and sign-off runs of single checks (``--only``) at each grade, as each section says. The release run
-of both configurations on a clean checkout of the release commit gave the same sign-off figures
-(run record *Release 2.0*). Figures that
-rest on the SRAM macros' views are marked as estimates, because those views are typical only.
+The slacks are those of the sign-off timing at each grade, with extracted parasitics, 5% OCV and the
+specification's uncertainties, in both modes, from the working-tree sign-off of release 2.2 (run
+record *Release 2.2*). They equal release 2.1's. Figures that rest on the SRAM macros' views are
+marked as estimates, because those views are typical only. Sections below that name release 2.0 or
+2.1 give figures of those layouts, which release 2.2 keeps unless section `Release 2.2`_ says
+otherwise.
 
 Views
 -----
 
-``make views`` writes every view from the routed layout of the timing ECO stage into
-``build/eco/views/`` and then reads all but the GDS back (see `Checks`_). ``make views-commit``
+``make views`` writes every view from the changed layout of release 2.2 into
+``build/metal/views/`` and then reads all but the GDS back (see `Checks`_). ``make views-commit``
 runs ``make views`` and copies the abstract, both timing models and both constraints files into
 the repository's ``views/`` folder, where they are committed. You can therefore take those five
 files from a checkout without building. The GDS, the netlist and the parasitics stay in
-``build/eco/views/``.
+``build/metal/views/``.
 
 ========================= ============================== ====================== ======== ===================================
 View                      File                           Lands in               Size     Content
 ========================= ============================== ====================== ======== ===================================
-Layout                    ``cluster_refiner.gds``        ``build/eco/views/``   106 MB   GDS of the final stage, with the
+Layout                    ``cluster_refiner.gds``        ``build/metal/views/`` 106 MB   GDS of the final stage, with the
                                                                                          cells' layouts merged. The SRAMs
                                                                                          are empty cells, which your GDS
                                                                                          merge must fill with their own
                                                                                          layouts.
-Abstract                  ``cluster_refiner.lef``        ``build/eco/views/``   34 kB    Outline, signal pins, supply pins
+Abstract                  ``cluster_refiner.lef``        ``build/metal/views/`` 34 kB    Outline, signal pins, supply pins
                                                          and ``views/``                  and obstructions
-Netlist                   ``cluster_refiner.v``          ``build/eco/views/``   12.5 MB  Routed netlist without taps and
+Netlist                   ``cluster_refiner.v``          ``build/metal/views/`` 12.5 MB  Routed netlist without taps and
                                                                                          fillers
-Timing model, SS          ``cluster_refiner_ss.lib``     ``build/eco/views/``   500 kB   One cell at 0.63 V and 100 C
+Timing model, SS          ``cluster_refiner_ss.lib``     ``build/metal/views/`` 500 kB   One cell at 0.63 V and 100 C
                                                          and ``views/``
-Timing model, FF          ``cluster_refiner_ff.lib``     ``build/eco/views/``   505 kB   One cell at 0.77 V and 0 C
+Timing model, FF          ``cluster_refiner_ff.lib``     ``build/metal/views/`` 505 kB   One cell at 0.77 V and 0 C
                                                          and ``views/``
-Parasitics, SS and FF     ``cluster_refiner_*.spef``     ``build/eco/views/``   73 MB    Extraction of the routed wires with
+Parasitics, SS and FF     ``cluster_refiner_*.spef``     ``build/metal/views/`` 73 MB    Extraction of the routed wires with
                                                                                 each     the platform's rules, for flat
                                                                                          timing with the netlist
-Constraints, 1.41 GHz     ``cluster_refiner_1410.sdc``   ``build/eco/views/``   43 kB    Functional mode at 709 ps, with the
+Constraints, 1.41 GHz     ``cluster_refiner_1410.sdc``   ``build/metal/views/`` 43 kB    Functional mode at 709 ps, with the
                                                          and ``views/``                  port budgets given at the pins
-Constraints, 1.6 GHz      ``cluster_refiner_1600.sdc``   ``build/eco/views/``   43 kB    Functional mode at 625 ps, with the
+Constraints, 1.6 GHz      ``cluster_refiner_1600.sdc``   ``build/metal/views/`` 43 kB    Functional mode at 625 ps, with the
                                                          and ``views/``                  port budgets given at the pins
 ========================= ============================== ====================== ======== ===================================
 
@@ -184,7 +183,7 @@ fab_clk    FF     2,857      85.6       97.2       91.9          6.9        85.8
 
 The tree figures come from the models, and the mean and the budget register from the sessions that
 wrote them. The skew comes from the clock report that the timing ECO stage writes for its routed
-layout (``build/eco/reports/route.clocks.txt``), which drives every input with a BUFx2 and so shows
+layout (``build/eco/reports/route.clocks.txt`` of release 2.1), which drives every input with a BUFx2 and so shows
 each latency later (core_clk 256.3 ps and fab_clk 168.8 ps mean at SS). The driver shifts the
 registers of a clock almost alike, so the spread is the block's own. The skew counts the registers
 only. The latest SRAM clock pin lies 4.9 ps (SS) and 6.7 ps (FF) after the latest register, and
@@ -642,7 +641,8 @@ to 47 are 0. If your logic reads the count as bits 31:24, as release 2.1 allowed
 word 0. The specification gives the flag in sections "Cluster words" and "Edges-dropped flag", and
 the interface document in section "Cluster output".
 
-The change adds, removes, moves and resizes no cell, and only wires and vias on M2 to M7 change.
+The change adds, removes, moves and resizes no cell, and only wires and vias on M1 to M7 change
+(on M1 only the 12 landings of new vias on cell pins).
 It wires one spare flop and 13 spare gates of three groups and routes 32 nets again, 13 new ones
 and 19 whose pins changed. The list ``eco/spare_cells.txt`` names the cells with their roles:
 
@@ -719,7 +719,7 @@ A whole sign-off run then compares the committed abstract, timing models and bot
 in ``views/`` with the ones that it has just built. It fails when the abstract or a constraints
 file differs, or when a Liberty figure differs by more than 1% or 0.5 ps. That check was not part
 of the single-check runs behind this guide. The five committed files are byte for byte the files in
-``build/eco/views/``.
+``build/metal/views/``.
 
 The following were not checked on the views. The GDS is copied from the final stage and not read
 back by ``make views``. Its DRC and LVS belong to the sign-off run, as do power and IR drop. The

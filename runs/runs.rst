@@ -26,7 +26,10 @@ joined to logic, the pins at release 1.2's positions, the Vt raise and the relea
 grades. From the first timing ECO on, the rows give the ECO layout. Their placed hold is that of the flow's placement report, and their overflow counts gcell
 edges over the adjusted capacity, all of them with free tracks. The record *Release 2.1* describes
 the spare cells' layout, a later trial that was not kept, and the sign-off and release runs of
-release 2.1 at both grades.
+release 2.1 at both grades. The record *Release 2.2* describes the attempts of the metal-only
+change on release 2.1's layout and the sign-off and release runs of release 2.2. Their ECO rows
+give the flow's timing at 625 ps after the change, with the route stage's extraction. The change's
+global route is incremental and was not judged for overflow.
 
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
@@ -93,5 +96,17 @@ tree
 Release 2.1 at 709 ps, clean        1c7e768           Sign-off   +104.9     0          +9.8       0          0       10,505.3     55,978
 checkout
 Release 2.1 at 625 ps, clean        1c7e768           Sign-off   +20.9      0          +9.8       0          0       10,505.3     55,978
+checkout
+Flag, output gate on the QN of      working tree      ECO        -39.3      -778.8     +10.1      not run    0       10,505.3     55,978
+output start
+Flag, buffer beside output start    working tree      ECO        +11.3      0          +10.1      not run    0       10,505.3     55,978
+Flag, inverter on its INVx3's net,  working tree      ECO        +11.3      0          +10.1      not run    0       10,505.3     55,978
+five groups
+Flag, three groups                  ebda345           ECO        +11.3      0          +10.1      not run    0       10,505.3     55,978
+Release 2.2 at 709 ps, working      22ec9d2           Sign-off   +104.9     0          +9.8       not run    0       10,505.3     55,978
+tree
+Release 2.2 at 625 ps, working      22ec9d2           Sign-off   +20.9      0          +9.8       not run    0       10,505.3     55,978
+tree
+Release 2.2 at 625 ps, clean        b96d80b           Sign-off   +20.9      0          +9.8       not run    0       10,505.3     55,978
 checkout
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
