@@ -8,8 +8,9 @@ release 2.1's base, wires spare cells on it with ``eco/flag.tcl`` and compares t
 digest again. This record gives the change as made, the attempts that shaped it, the checks on the
 changed layout, the sign-off runs and what failed or was not run.
 
-Release 2.2 is signed off at 1.6 GHz by its release run, and at 1.41 GHz by the working-tree run
-of the same files; the release run's 1.41 GHz configuration must be run again (section
+Release 2.2 is signed off: on a clean checkout of b96d80b, the release commit (tag release-2.2),
+the release run gave SIGNOFF PASS at 1.6 GHz with every project check passing, and a second
+``--release`` run of the 1.41 GHz configuration on the same checkout gave SIGNOFF PASS (section
 `Sign-off`_).
 
 The change as made
@@ -250,9 +251,15 @@ The 1.41 GHz run of that release run failed: a sign-off process of an earlier st
 run, which had been stopped by ending its make, was still running and wrote into the same output
 folder, and the run ended with "holds files that signoff did not write". This is a fault of how
 the earlier start was stopped, not of the design. The 1.41 GHz configuration passed whole in the
-working-tree run of the same files (above), and its run on the release checkout was started again
-into a fresh output folder (``signoff run signoff/cluster_refiner_eco.toml --release``); its result
-is not in this record.
+working-tree run of the same files (above). Run again on the release checkout into a fresh
+output folder, with an empty HOME (``signoff run signoff/cluster_refiner_eco.toml --release``),
+it passed in 36 min 45 s:
+
+.. code-block:: text
+
+   PASS  faults       18 of 18 items passed, 285 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cluster_refiner_eco: 32 passed; not applicable: antenna, levels
 
 CI
 --

@@ -109,4 +109,6 @@ Release 2.2 at 625 ps, working      22ec9d2           Sign-off   +20.9      0   
 tree
 Release 2.2 at 625 ps, clean        b96d80b           Sign-off   +20.9      0          +9.8       not run    0       10,505.3     55,978
 checkout
+Release 2.2 at 709 ps, clean        b96d80b           Sign-off   +104.9     0          +9.8       not run    0       10,505.3     55,978
+checkout
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
