@@ -79,7 +79,8 @@
       "+test=core_reset +seed=8",
       "+test=fab_reset +seed=9",
       "+test=fab_race +seed=10",
-      "+test=power_up +seed=11"
+      "+test=power_up +seed=11",
+      "+test=edges_dropped +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,6 +11,7 @@ module cluster_builder
   input  logic [47:0][5:0]  labels,
   input  logic [47:0][21:0] attributes_s3,
   input  logic              output_start,
+  input  logic              edges_dropped,
   output logic              cluster_first,
   output logic              cluster_valid,
   output logic [31:0]       cluster_data
@@ -253,7 +254,7 @@ module cluster_builder
   end
 
   always_ff @(posedge clk) begin
-    cluster_data <= reading ? read_data : 32'd0;
+    cluster_data <= reading ? {output_start && edges_dropped, read_data[30:0]} : 32'd0;
   end
 
   // Check that the previous event's word is read before it is written again

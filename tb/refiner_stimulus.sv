@@ -166,8 +166,8 @@ package refiner_stimulus;
     endfunction
 
     static function string describe_word(logic [31:0] word);
-      return $sformatf("%08h (count %0d, eta %0d, phi %0d, E_T sum %0d)", word, word[31:24], word[17:12],
-                       word[23:18], word[11:0]);
+      return $sformatf("%08h (edges dropped %0d, count %0d, eta %0d, phi %0d, E_T sum %0d)", word, word[31],
+                       word[29:24], word[17:12], word[23:18], word[11:0]);
     endfunction
 
     static function string describe_counters(counter_set_t counts);
@@ -523,6 +523,40 @@ package refiner_stimulus;
       weights[41] = make_weight_word(layer1, layer2, bias);
       for (int k = 0; k < 48; k++) begin
         nodes.push_back(make_node(700 - 12 * k, 41, 3 + k, k % 8, (k / 6) % 8));
+      end
+      return nodes;
+    endfunction
+
+    // 48 nodes with exactly the given number of accepted pairs, from 0 to 1,128. Every phi differs,
+    // so a node in ring 40 accepts no pair of its row and node k in ring 41 accepts all 47 - k. The
+    // rows in ring 41 are drawn at random among the sets whose lengths add up to the count.
+    static function node_list_t counted_edges_event(random_source random, int edges, ref weight_table_t weights);
+      node_list_t nodes;
+      node_list_t held;
+      int energies[$];
+      int remaining;
+      int length;
+      bit whole_row;
+
+      // Set rings 40 and 41 as the merge-overflow and every-pair events do
+      held = merge_overflow_event(weights);
+      held = all_pairs_event(weights);
+
+      for (int k = 0; k < 48; k++) begin
+        energies.push_back(random.range(0, 1023));
+      end
+      energies.rsort();
+      remaining = clip(edges, 0, MAX_PAIRS);
+      for (int k = 0; k < 48; k++) begin
+
+        // Take the row when the shorter rows cannot make up the rest, else at random if it fits
+        length = 47 - k;
+        whole_row = (length > 0) && (length <= remaining) &&
+                    (remaining > length * (length - 1) / 2 || random.chance(60));
+        if (whole_row) begin
+          remaining -= length;
+        end
+        nodes.push_back(make_node(energies[k], whole_row ? 41 : 40, 60 - k, random.range(0, 7), random.range(0, 7)));
       end
       return nodes;
     endfunction
