@@ -1,8 +1,15 @@
 // Cluster refiner top
+
+// Engine count of a build. A design file sets it for the two-engine derivative, since the bench
+// instantiates the top without a parameter override.
+`ifndef CLUSTER_REFINER_ENGINES
+`define CLUSTER_REFINER_ENGINES 4
+`endif
+
 module cluster_refiner
   import refiner_pkg::*;
 #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = `CLUSTER_REFINER_ENGINES
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
