@@ -10,6 +10,7 @@ EQUIV_THREADS ?= 8
 EQUIV_BUDGET_S ?= 1200
 EQUIV_RENAME ?=
 EQUIV_VIA ?=
+EQUIV_REF_DIR ?=
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
@@ -26,10 +27,10 @@ equiv:
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/report.json
 	mkdir -p $(EQUIV_DIR)/in
 
-	@# Write the reference from the RTL, without the scan outputs that stitching connects
-	gatesyn ref --top cluster_refiner -G NUM_ENGINES=$(NUM_ENGINES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	@# Write the reference from the RTL (of EQUIV_REF_DIR if given), without the scan outputs that stitching connects
+	gatesyn ref --top cluster_refiner -D CLUSTER_REFINER_ENGINES=$(NUM_ENGINES) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --ignore-assertions --remove-port scan_out --threads $(EQUIV_THREADS) -o $(EQUIV_DIR)/in/ref.v \
-	  --findings $(EQUIV_DIR)/in/ref.findings $(EQUIV_RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
+	  --findings $(EQUIV_DIR)/in/ref.findings $(addprefix $(EQUIV_REF_DIR),$(EQUIV_RTL)) 2>&1 | tee $(EQUIV_DIR)/ref.log
 	@echo "equiv: reference findings by kind:" $$(cut -d' ' -f1 $(EQUIV_DIR)/in/ref.findings | sort | uniq -c | xargs)
 
 	@# Copy the routed netlist without the scan outputs and with each register clone merged into its original.
@@ -72,3 +73,4 @@ equiv_prove = cd "$$(readlink -f $(1))"; start=$$(date +%s); status=0; \
   seconds=$$(( $$(date +%s) - start )); \
   if [ $$status -ne 0 ]; then echo "equiv: FAIL with exit $$status after $$seconds s$(if $(2), in the $(2))"; exit 1; fi; \
   echo "equiv: PASS in $$seconds s$(if $(2), in the $(2))"
+

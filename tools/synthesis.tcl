@@ -1,9 +1,13 @@
 # Cluster refiner synthesis for gatesyn
 
 # Run from the project root as: gatesyn tools/synthesis.tcl OUT_DIR THREADS [NUM_ENGINES]
+# Without NUM_ENGINES the RTL's own default engine count is built.
 lassign $argv out_dir threads engines
-if {$engines eq ""} {
-  set engines 4
+set engine_define {}
+if {$engines ne ""} {
+  set engine_define [list -define CLUSTER_REFINER_ENGINES=$engines]
+} else {
+  set engines "the default count of"
 }
 file mkdir $out_dir
 set_thread_count $threads
@@ -65,7 +69,7 @@ foreach file [lsort [glob rtl/*.sv]] {
     lappend sources $file
   }
 }
-read_rtl -top cluster_refiner -parameter NUM_ENGINES=$engines -ignore_assertions {*}$sources
+read_rtl -top cluster_refiner {*}$engine_define -ignore_assertions {*}$sources
 link_design
 
 # Keep the clock gates, scan enable pin included
