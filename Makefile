@@ -325,3 +325,29 @@ ci:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory metal-final
 	$(MAKE) --no-print-directory own-checks
+
+# Proofs of the four-engine RTL of a commit against release 2.2's patched RTL, rebuilt from its
+# release commit: make proof-release-2.2 PROOF_COMMIT=COMMIT. The commit's RTL is synthesized at its
+# own default engine count, and the netlist is proved against the reference of release 2.2's RTL.
+RELEASE_2_2_COMMIT := b96d80b
+PROOF_DIR := build/proofs
+PROOF_COMMIT ?= HEAD
+
+.PHONY: proof-release-2.2
+
+proof-release-2.2: NUM_ENGINES :=
+proof-release-2.2:
+	rm -rf $(PROOF_DIR)/release_2_2 $(PROOF_DIR)/candidate
+	mkdir -p $(PROOF_DIR)/release_2_2 $(PROOF_DIR)/candidate
+
+	@# Rebuild release 2.2's RTL from its release commit and patch
+	git archive $(RELEASE_2_2_COMMIT) rtl eco/rtl.patch | tar -x -C $(PROOF_DIR)/release_2_2
+	patch -p1 -d $(PROOF_DIR)/release_2_2 < $(PROOF_DIR)/release_2_2/eco/rtl.patch
+
+	@# Synthesize the commit's RTL at its default engine count
+	git archive $$(git rev-parse $(PROOF_COMMIT)) rtl constraints | tar -x -C $(PROOF_DIR)/candidate
+	@echo "proof: $$(git rev-parse --short $(PROOF_COMMIT)) against release 2.2 ($(RELEASE_2_2_COMMIT))"
+	$(call synthesize_in,$(PROOF_DIR)/candidate,$(PROOF_DIR)/candidate/synth,$(PROOF_DIR)/candidate/synth.log)
+	$(MAKE) --no-print-directory equiv EQUIV_DESIGN=design.json EQUIV_REF_DIR=$(PROOF_DIR)/release_2_2/ \
+	  EQUIV_NETLIST=$(PROOF_DIR)/candidate/synth/cluster_refiner.v EQUIV_STAGES=$(PROOF_DIR)/candidate/synth/stages \
+	  EQUIV_DIR=$(PROOF_DIR)/equiv EQUIV_RENAME= EQUIV_VIA=
