@@ -46,6 +46,7 @@ module slot_timer
   logic [9:0] reload;
   logic       last_cycle;
   logic       slot_due;
+  logic       early_due;
   logic       drain_due;
   logic [5:0] nodes_s2;
   logic       take;
@@ -67,18 +68,20 @@ module slot_timer
 
   assign eligible = odd_length && short_slot;
   assign drained = (stage_valid[3:0] == 4'd0);
-  assign start_on_sof = state[ARMED] || (slot_due && !drain_request);
+  assign start_on_sof = state[ARMED] || ((slot_due || early_due) && !drain_request);
   assign start_anyway = waiting || (slot_due && (drain_request || !eligible)) || drain_due;
   assign slot_end = (start_on_sof && sof_next) || start_anyway;
 
-  // classify the slot start
+  // Classify the slot start. A node_sof in the last cycle of a long slot at an odd length is early
+  // by one cycle and is taken. While the drain is pending it is ignored, as an on-time one is.
   assign take = sof_next && (start_on_sof || waiting);
   assign empty = !sof_next && (waiting || (slot_due && !drain_request && !eligible));
-  assign stray = sof_next && state[RUNNING] && !last_cycle;
+  assign stray = sof_next && state[RUNNING] && !last_cycle && !early_due;
   assign waiting_next = slot_due && !drain_request && eligible && !sof_next;
 
-  // A re-phased slot is short. Otherwise slots alternate, starting with a short one.
-  assign short_next = waiting ? sof_next : (state[ARMED] || !short_slot);
+  // A slot re-phased late is short, and the slot after an early start is long. Otherwise slots
+  // alternate, starting with a short one.
+  assign short_next = waiting ? sof_next : (state[ARMED] || (!short_slot && !early_due));
 
   // Arm only after RUN has stayed at 1 for four cycles after the copy. A fab reset clears the
   // configuration and RUN at one fab_clk edge, and a copy that caught a cleared value sees the
@@ -97,7 +100,7 @@ module slot_timer
   // Start the slot after a wait cycle with one cycle less, so that an empty slot ends where a
   // long one would have ended and a re-phased short slot keeps its length. Every other new slot
   // is short when the ending one is long, and the first slot is short.
-  assign reload = (waiting || state[ARMED] || !short_slot || !odd_length) ? short_cycles - 10'd1 : short_cycles;
+  assign reload = (!early_due && (waiting || state[ARMED] || !short_slot || !odd_length)) ? short_cycles - 10'd1 : short_cycles;
 
   // configuration copy
   assign config_load = state[LOAD] || (state[IDLE] && run);
@@ -125,28 +128,33 @@ module slot_timer
     end
   end
 
-  // Count the cycles left in the slot, with the last cycle flagged a cycle ahead. The wait
-  // cycle keeps the flag but is not due again.
+  // Count the cycles left in the slot, with the last cycle flagged a cycle ahead and the cycle
+  // before the end of a long running slot at an odd length flagged two cycles ahead. The wait
+  // cycle keeps the last-cycle flag but is not due again.
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining <= 10'd0;
       last_cycle <= 1'b1;
       slot_due <= 1'b0;
+      early_due <= 1'b0;
       drain_due <= 1'b0;
       short_slot <= 1'b1;
     end else if (slot_end) begin
       remaining <= reload;
       last_cycle <= 1'b0;
       slot_due <= 1'b0;
+      early_due <= 1'b0;
       drain_due <= 1'b0;
       short_slot <= short_next;
     end else if (!last_cycle) begin
       remaining <= remaining - 10'd1;
       last_cycle <= (remaining == 10'd1);
       slot_due <= state[RUNNING] && (remaining == 10'd1);
+      early_due <= state[RUNNING] && odd_length && !short_slot && (remaining == 10'd2);
       drain_due <= state[DRAINING] && (remaining == 10'd1);
     end else begin
       slot_due <= 1'b0;
+      early_due <= 1'b0;
       drain_due <= 1'b0;
     end
   end
