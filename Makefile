@@ -91,11 +91,9 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 	  -rd picture_path=$(FLOW_OUT)/final/layout.png 2>&1 | tee $(FLOW_OUT)/final/final.log
 
 # Timing ECO on the routed layout: the last setup and hold repairs with extracted parasitics, placed
-# and routed incrementally. Its layout is release 2.1's, on which release 2.2's metal-only change
-# (eco/eco.mk) is made; the checks, views and sign-off read the changed layout.
+# and routed incrementally. Its layout is the release's, which the checks, views and sign-off read.
 ECO_OUT := build/eco
-METAL_OUT := build/metal
-ROUTED_OUT ?= $(METAL_OUT)
+ROUTED_OUT ?= $(ECO_OUT)
 eco_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl flow/units.tcl \
   flow/clock_report.tcl flow/report_timing.tcl flow/route_report.tcl
 eco_settings := CORE_PERIOD=$(CORE_PERIOD)
@@ -116,19 +114,22 @@ $(ECO_OUT)/route/cluster_refiner.odb: $(FLOW_OUT)/stamps/eco.sha256
 $(ECO_OUT)/route/cluster_refiner.def $(ECO_OUT)/route/cluster_refiner.v $(ECO_OUT)/route/cluster_refiner.spef: \
   $(ECO_OUT)/route/cluster_refiner.odb
 
-# GDS merged with the cells' layouts, and the layout picture of release 2.1
+# GDS merged with the cells' layouts, and the layout picture of the release
 $(ECO_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/eco_final.sha256
 	@mkdir -p $(dir $@)
 	klayout -zz -r flow/final.py -rd def_path=$(ECO_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
-	  -rd picture_path=$(ECO_OUT)/final/layout.png 2>&1 | tee $(ECO_OUT)/final/final.log
+	  -rd picture_path=doc/layout.png 2>&1 | tee $(ECO_OUT)/final/final.log
 
-# Sign-off configurations of release 2.2 at both grades, which judge the same changed layout, and the
-# design files of the 1.6 GHz grade, generated with only the core_clk period changed
-SIGNOFF_CONFIGS := signoff/cluster_refiner_eco.toml signoff/cluster_refiner_eco_1600.toml
+# Sign-off configurations of both grades, which judge the same layout, and the two-engine build,
+# which has no layout yet. The 1.6 GHz grade's design file is generated from design.json with the
+# core_clk period of the grade.
+SIGNOFF_CONFIGS := signoff/cluster_refiner.toml signoff/cluster_refiner_1600.toml
+TWO_ENGINE_CONFIG := signoff/cluster_refiner_two_engine.toml
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 OWN_CHECK_DIR := $(ROUTED_OUT)/route
 EQUIV_NETLIST := $(ROUTED_OUT)/route/cluster_refiner.v
 
-design_1600.json eco/design_1600.json: %design_1600.json: %design.json
+design_1600.json: design.json
 	python3 -c 'import json, sys; design = json.load(open("$<")); \
 	  [clock.update(period_ns=0.625, target_ns=0.625) for clock in design["clocks"] if clock["port"] == "core_clk"]; \
 	  json.dump(design, sys.stdout, indent=2); print()' > $@
@@ -236,26 +237,11 @@ FORCE:
 include checks/checks.mk
 include checks/sims.mk
 include checks/ci.mk
-include eco/eco.mk
 
 # Sign-off runs and continuous integration
 SIGNOFF_THREADS ?= 8
-STRICT_CHECKS := route-gate equiv
+STRICT_CHECKS := route-gate equiv pins-compare
 LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report scan-sim xprop-sim
-
-# On the changed layout of release 2.2, the checks also compare its abstract's pins with release
-# 2.1's, take the used spares from the list, prove the layout against the patched RTL and run the
-# four-state test on it. Its base is compared with release 2.1's digest by make metal-final.
-ifeq ($(ROUTED_OUT),$(METAL_OUT))
-STRICT_CHECKS += pins-compare
-OWN_SPARES_USED := eco/spare_cells.txt
-OWN_CHECK_NEEDS := $(METAL_SRC)/ready $(METAL_NETLIST)
-XPROP_RTL := $(METAL_SRC)/rtl
-EQUIV_DESIGN := eco/design.json
-EQUIV_STAGES := $(METAL_OUT)/synth/stages
-EQUIV_RENAME := $(METAL_FLAG_RENAME)
-EQUIV_VIA := $(METAL_NETLIST)
-endif
 
 .PHONY: test early signoff own-checks check-routed-fanout check-routed-scan check-design-grades ci
 
@@ -263,20 +249,20 @@ endif
 listed = $(MAKE) --no-print-directory $(1) || \
   { grep -q "^$(1) " signoff/pending && echo "$(1): failed, listed in signoff/pending"; }
 
-# Bench of the patched design at both grades, with coverage and mutants at 1.6 GHz, whose configuration
-# has every bench
-test: check-design-grades metal-sources
-	signoff run signoff/cluster_refiner_eco_1600.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
+# Bench of both grades, with coverage and mutants at 1.6 GHz, whose configuration has every bench,
+# and the function checks of the two-engine build
+test: check-design-grades
+	signoff run signoff/cluster_refiner_1600.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) \
 	  --out build/signoff/test_1600
-	signoff run signoff/cluster_refiner_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/test
+	signoff run signoff/cluster_refiner.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/test
+	signoff run $(TWO_ENGINE_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/test_two_engine
 
 # Fail when the design file of the 1.6 GHz grade is not the one that design.json gives
 check-design-grades:
-	@$(MAKE) --no-print-directory -B design_1600.json eco/design_1600.json DESIGN_GRADE_CHECK=1 >/dev/null
-	@git diff --quiet -- design_1600.json || { echo "check-design-grades: FAIL: design_1600.json differs from design.json"; \
+	@$(MAKE) --no-print-directory -B design_1600.json >/dev/null
+	@git ls-files --error-unmatch design_1600.json >/dev/null 2>&1 && git diff --quiet -- design_1600.json || \
+	  { echo "check-design-grades: FAIL: design_1600.json is not committed as design.json gives it"; \
 	  git diff --stat -- design_1600.json; exit 1; }
-	@git ls-files --error-unmatch eco/design_1600.json >/dev/null 2>&1 && git diff --quiet -- eco/design_1600.json || \
-	  { echo "check-design-grades: FAIL: eco/design_1600.json is not committed as eco/design.json gives it"; exit 1; }
 	@echo "check-design-grades: PASS"
 
 # Constraints and taps of the placed design, at the grade that the layout closes
@@ -305,15 +291,18 @@ own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb $(OWN_CHECK_NEEDS)
 	echo "own-checks: PASS or listed"
 
 # The whole sign-off of both grades on the one routed and merged layout and its views, one run at a
-# time, then the project's own checks. A release run adds --release to the flags.
+# time, the function checks of the two-engine build, then the project's own checks. A release run adds
+# --release to the flags of the whole runs.
 SIGNOFF_FLAGS ?= --record
 
-signoff: metal-final metal-synth views metal-start-abstract
+signoff: eco-final views $(PINS_REFERENCE)
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$name || failed="$$failed $$name"; \
 	done; \
+	signoff run $(TWO_ENGINE_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) \
+	  --out build/signoff/cluster_refiner_two_engine || failed="$$failed cluster_refiner_two_engine"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi
 
@@ -323,7 +312,6 @@ ci:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory metal-final
 	$(MAKE) --no-print-directory own-checks
 
 # Proofs of the four-engine RTL of a commit against release 2.2's patched RTL, rebuilt from its

@@ -7,8 +7,8 @@ CHECK_LOG := build/checks
 FAULT_DIR := build/checks/faults
 export CHECK_DIR
 
-# Spare cells that a metal-only change uses, one "role cell" a line. Leave it empty for release 2.1's
-# layout, and give eco/spare_cells.txt for the changed one.
+# Spare cells that a metal-only change uses, one "role cell" a line. Leave it empty for a layout
+# that no such change has touched.
 SPARES_USED ?=
 export SPARES_USED
 
@@ -41,14 +41,10 @@ check-balance:
 def_faults := keepout_cell macro_mirror pin_side signal_layer scan_end slvt_cells fanout_loads spare_group \
   spare_output
 
-.PHONY: $(addprefix fault-,$(def_faults) stage_spread scan_hold spare_unlisted)
+.PHONY: $(addprefix fault-,$(def_faults) stage_spread scan_hold pins_compare)
 
 $(addprefix fault-,$(def_faults)): fault-%:
 	python3 -B checks/faults/def_faults.py $* $(CHECK_DIR) $(FAULT_DIR)/$*
-
-# Leave the first cell out of a copy of the change's spare list
-fault-spare_unlisted:
-	python3 -B checks/faults/spare_list.py spare_unlisted eco/spare_cells.txt $(FAULT_DIR)/spare_unlisted
 
 fault-stage_spread:
 	@mkdir -p $(FAULT_DIR)/stage_spread
@@ -59,3 +55,28 @@ fault-scan_hold:
 	@mkdir -p $(FAULT_DIR)/scan_hold
 	FAULT_SOURCE=$(ROUTED_OUT)/route FAULT_TARGET=$(FAULT_DIR)/scan_hold \
 	  $(call layout,checks/faults/scan_hold.tcl,$(FAULT_DIR)/scan_hold/fault.log)
+
+# Every PIN section of the routed layout's abstract against release 2.2's committed abstract, taken
+# from its release commit, so that the block drops into the same place at the top
+PINS_REFERENCE_COMMIT := b96d80b
+PINS_REFERENCE := build/checks/release_2_2/cluster_refiner.lef
+PINS_ABSTRACT := $(ROUTED_OUT)/views/cluster_refiner.lef
+
+.PHONY: pins-compare
+
+$(PINS_REFERENCE):
+	@mkdir -p $(dir $@)
+	git show $(PINS_REFERENCE_COMMIT):views/cluster_refiner.lef > $@.new
+	mv $@.new $@
+
+pins-compare: $(PINS_REFERENCE)
+	$(MAKE) --no-print-directory $(PINS_ABSTRACT)
+	python3 -B checks/pins_compare.py $(PINS_REFERENCE) $(PINS_ABSTRACT)
+
+# Planted fault: a copy of the abstract with one pin shape moved by 10 nm
+fault-pins_compare:
+	@mkdir -p $(FAULT_DIR)/pins_compare
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"(RECT\s+[0-9.]+\s+)([0-9.]+)", lambda match: match.group(1) + f"{float(match.group(2)) + 0.01:.3f}", text, count=1); \
+	  sys.exit("fault-pins_compare: no pin shape") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(PINS_ABSTRACT) $(FAULT_DIR)/pins_compare/cluster_refiner.lef

@@ -66,3 +66,14 @@ fault-scan_sim:
 
 fault-xprop_sim:
 	python3 -B checks/faults/sim_faults.py xprop_sim $(XPROP_RTL) $(SIM_FAULT_DIR)/xprop_sim/rtl
+
+# Planted fault: a copy of the builder whose bit 31 takes the flag without the read gate
+.PHONY: fault-xprop_flag
+
+fault-xprop_flag:
+	@mkdir -p $(SIM_FAULT_DIR)/xprop_flag
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	  old = "reading ? {output_start && edges_dropped, read_data[30:0]} : 32'"'"'d0"; \
+	  new = "{edges_dropped, reading ? read_data[30:0] : 31'"'"'d0}"; \
+	  sys.exit("fault-xprop_flag: no output term") if text.count(old) != 1 else open(sys.argv[2], "w").write(text.replace(old, new))' \
+	  $(XPROP_RTL)/cluster_builder.sv $(SIM_FAULT_DIR)/xprop_flag/cluster_builder.sv

@@ -190,6 +190,19 @@ build = "make fault-xprop_sim && cp build/checks/faults/xprop_sim/rtl/cluster_bu
 command = "make xprop-sim-rtl"
 says = "cluster_valid is unknown"
 
+[[fault]]
+name = "xprop_flag"
+build = "make fault-xprop_flag && cp build/checks/faults/xprop_flag/cluster_builder.sv rtl/cluster_builder.sv"
+command = "make xprop-sim-rtl"
+says = "cluster_data is unknown"
+
+[[fault]]
+name = "pins_compare"
+build = "make fault-pins_compare && cp build/checks/faults/pins_compare/cluster_refiner.lef build/eco/views/cluster_refiner.lef"
+command = "python3 -B checks/pins_compare.py build/checks/release_2_2/cluster_refiner.lef build/eco/views/cluster_refiner.lef"
+says = "pins-compare: FAIL: 1 pin sections differ"
+needs = ["build/checks/release_2_2/cluster_refiner.lef", "build/eco/views/cluster_refiner.lef"]
+
 # Netlist structure
 [[allow]]
 what = "unread_input"

@@ -1,19 +1,0 @@
-# Cluster refiner release 2.2 sign-off at 1.41 GHz, the metal-only change on release 2.1's layout
-include = ["signoff/cluster_refiner.limits.toml", "signoff/cluster_refiner_eco.common.toml"]
-design = "eco/design.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD = "709" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD = "709" }
-
-# Power of the logic without the SRAMs, on the main bench's workload at 1.41 GHz
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 24.5
