@@ -68,15 +68,15 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # Throughput and latency of a full event in core_clk cycles, one pair per engine per cycle with four
-# engines, as in the 1.41 GHz grade
+# engines, in the grade's 400-cycle slots (SLOT_LENGTH 800)
 [[goal]]
 figure = "bench_pair_cycles"
 max = 282
 
 [[goal]]
 figure = "bench_event_latency_cycles"
-min = 1692
-max = 1692
+min = 1600
+max = 1600
 
 # Outline of the 1.41 GHz grade, so that the block drops into the same place
 [[goal]]
