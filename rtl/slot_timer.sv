@@ -52,6 +52,7 @@ module slot_timer
   logic       take;
   logic       empty;
   logic       stray;
+  logic       ignored;
 
   // slot lengths in cycles
   logic [9:0] short_cycles;
@@ -77,6 +78,7 @@ module slot_timer
   assign take = sof_next && (start_on_sof || waiting);
   assign empty = !sof_next && (waiting || (slot_due && !drain_request && !eligible));
   assign stray = sof_next && state[RUNNING] && !last_cycle && !early_due;
+  assign ignored = sof_next && early_due && drain_request;
   assign waiting_next = slot_due && !drain_request && eligible && !sof_next;
 
   // A slot re-phased late is short, and the slot after an early start is long. Otherwise slots
@@ -180,7 +182,8 @@ module slot_timer
     end
   end
 
-  // word window of the S0 event
+  // Close the word window of the S0 event on a stray node_sof, and on an ignored early one, whose
+  // words belong to the next event and would otherwise join the last event before the drain.
   always_ff @(posedge clk) begin
     if (reset) begin
       event_open <= 1'b0;
@@ -188,7 +191,7 @@ module slot_timer
     end else if (slot_end) begin
       event_open <= take;
       sync_drop <= 1'b0;
-    end else if (stray) begin
+    end else if (stray || ignored) begin
       sync_drop <= 1'b1;
     end
   end
