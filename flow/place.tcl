@@ -35,6 +35,13 @@ puts "place: design repaired"
 # Repair setup against the placed wires, then legalize
 repair_timing -setup -setup_margin 5
 detailed_placement
+
+# Add spare groups for the reach of the legal placement, port and repair buffers included, and
+# legalize the cells that they cover again. The clock tree stage chains their flops.
+set spare_pass legal
+source flow/spares.tcl
+write_spare_report $reports/spares_legal.txt
+detailed_placement
 check_placement -verbose
 puts "place: detailed placement done"
 

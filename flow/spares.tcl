@@ -22,6 +22,12 @@ set layouts {
     {maj0 MAJx2 nand0 NAND2x1 nand1 NAND2x1 buf0 BUFx2}
   }
 }
+# The first pass runs on the global placement. The pass after legalization keeps those groups,
+# sees the port and repair buffers that came later and the cells that moved, and adds groups only
+# for reach.
+if {![info exists spare_pass]} {
+  set spare_pass global
+}
 set grid_pitch 25.0
 set reach 23.0
 set listed_reach 9.0
@@ -69,7 +75,7 @@ proc add_obstacle {x_min y_min x_max y_max} {
   }
 }
 foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
     add_obstacle [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
@@ -199,6 +205,35 @@ proc place_group {layout x r clock} {
   return $center
 }
 
+# Keep the groups of the first pass, each at the middle of its cells
+if {$spare_pass eq "legal"} {
+  set kept [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> prefix]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $kept $prefix]} {
+      lassign [dict get $kept $prefix] x_min y_min x_max y_max clock
+      dict set kept $prefix [list [expr {min($x_min, [$box xMin])}] [expr {min($y_min, [$box yMin])}] \
+        [expr {max($x_max, [$box xMax])}] [expr {max($y_max, [$box yMax])}] $clock]
+    } else {
+      dict set kept $prefix [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""]
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set clock [lindex [dict get $kept $prefix] 4]
+      if {$clock eq ""} {
+        dict set kept $prefix [lreplace [dict get $kept $prefix] 4 4 [[lindex [[[$inst findITerm CLK] getNet] getBTerms] 0] getName]]
+      }
+    }
+  }
+  dict for {prefix box} $kept {
+    lassign $box x_min y_min x_max y_max clock
+    set layout [expr {($y_max - $y_min) > 3 * $row_height ? "tall" : "wide"}]
+    lappend groups [list $prefix [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}] $clock $layout]
+  }
+}
+
 # Note every logic cell's center and unit
 set cell_units [assign_units]
 set listed [listed_units]
@@ -244,8 +279,49 @@ foreach cell $cells {
   if {$inside} {
     dict lappend unit_points $unit [list $x $y]
   }
-  lset cells $index 2 [expr {int(($inside && $unit in $listed ? $listed_reach : $reach) * $dbu)}]
+
+  # After legalization, the clock tree's and hold repair's buffers can still give a listed unit a bin
+  # in which it has enough cells and at least half as many as the bin's owner, so such bins get the
+  # short reach too.
+  set short $inside
+  if {!$inside && $spare_pass eq "legal" && $unit ne "" && [dict exists $bin_counts "$square $unit"] &&
+      [dict exists $bin_owner $square]} {
+    set count [dict get $bin_counts "$square $unit"]
+    set short [expr {$count >= $region_cells && 2 * $count >= [lindex [dict get $bin_owner $square] 1]}]
+  }
+  lset cells $index 2 [expr {int(($short && $unit in $listed ? $listed_reach : $reach) * $dbu)}]
   incr index
+}
+
+# After legalization, give each SRAM input pin that a listed unit drives, and its driver, the short
+# reach of that unit. Hold repair puts the unit's buffers between them after the clock tree is
+# built, and they can make the bins there the unit's.
+if {$spare_pass eq "legal"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set unit ""
+      foreach term [$net getITerms] {
+        set name [[$term getInst] getName]
+        if {[$term isOutputSignal] && [dict exists $cell_units $name]} {
+          set unit [dict get $cell_units $name]
+          set driver [$term getInst]
+        }
+      }
+      if {$unit in $listed} {
+        foreach box [list [$iterm getBBox] [$driver getBBox]] {
+          lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [expr {int($listed_reach * $dbu)}] $unit]
+        }
+      }
+    }
+  }
 }
 
 # Keep each cell's distance to its nearest group as groups are placed
@@ -262,6 +338,11 @@ proc note_group {center} {
     incr index
   }
 }
+foreach group $groups {
+  note_group [lrange $group 1 2]
+}
+set kept_groups [llength $groups]
+
 proc place_near {x y clock why} {
   global dbu
   set spot [free_spot $x $y]
@@ -273,58 +354,63 @@ proc place_near {x y clock why} {
   return 1
 }
 
-# Put two groups inside every unit's region, one at the median of each half of its cells along the
-# region's longer side
-dict for {unit points} $unit_points {
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    set middle [expr {[llength $part] / 2}]
-    set x [lindex [lsort -integer [lmap point $part {lindex $point 0}]] $middle]
-    set y [lindex [lsort -integer [lmap point $part {lindex $point 1}]] $middle]
-    place_near $x $y [unit_clock $unit] "unit $unit"
-  }
-}
-set unit_groups [llength $groups]
-
-# Fill a grid over the rows where no group lies within one pitch of a grid point, taking the clock
-# of the nearest cell's unit
-proc nearest_unit {x y} {
-  global cells
-  set best inf
-  set unit ""
-  foreach cell $cells {
-    set distance [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set unit [lindex $cell 3]
+if {$spare_pass eq "global"} {
+  # Put two groups inside every unit's region, one at the median of each half of its cells along the
+  # region's longer side
+  dict for {unit points} $unit_points {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set middle [expr {[llength $part] / 2}]
+      set x [lindex [lsort -integer [lmap point $part {lindex $point 0}]] $middle]
+      set y [lindex [lsort -integer [lmap point $part {lindex $point 1}]] $middle]
+      place_near $x $y [unit_clock $unit] "unit $unit"
     }
   }
-  return $unit
-}
-set pitch [expr {int($grid_pitch * $dbu)}]
-set saved_radius $search_radius
-set search_radius [expr {$grid_pitch / 2}]
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    set covered 0
-    foreach group $groups {
-      lassign $group name group_x group_y
-      if {abs($group_x - $x) + abs($group_y - $y) <= $pitch} {
-        set covered 1
+  set unit_groups [llength $groups]
+
+  # Fill a grid over the rows where no group lies within one pitch of a grid point, taking the clock
+  # of the nearest cell's unit
+  proc nearest_unit {x y} {
+    global cells
+    set best inf
+    set unit ""
+    foreach cell $cells {
+      set distance [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set unit [lindex $cell 3]
       }
     }
-    if {!$covered} {
-      place_near $x $y [unit_clock [nearest_unit $x $y]] "grid"
+    return $unit
+  }
+  set pitch [expr {int($grid_pitch * $dbu)}]
+  set saved_radius $search_radius
+  set search_radius [expr {$grid_pitch / 2}]
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+      set covered 0
+      foreach group $groups {
+        lassign $group name group_x group_y
+        if {abs($group_x - $x) + abs($group_y - $y) <= $pitch} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        place_near $x $y [unit_clock [nearest_unit $x $y]] "grid"
+      }
     }
   }
+  set search_radius $saved_radius
+  set grid_groups [expr {[llength $groups] - $unit_groups}]
+} else {
+  set unit_groups 0
+  set grid_groups 0
 }
-set search_radius $saved_radius
-set grid_groups [expr {[llength $groups] - $unit_groups}]
 
 # Add groups for the cells farthest beyond their reach, such as those in channels between macros,
 # until every cell is in reach or has no free spot near it. Each group goes from the farthest cell
@@ -367,9 +453,63 @@ while {1} {
   if {![place_near $target_x $target_y [unit_clock $unit] "reach of a $unit cell"] ||
       [lindex $nearest $worst_index] > $limit} {
     lappend given_up $worst_index
+    puts [format "spares: a %s cell at %.1f %.1f um stays %.1f um from a group, limit %.1f um" \
+      [expr {$unit eq "" ? "top" : $unit}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {[lindex $nearest $worst_index] / double($dbu)}] [expr {$limit / double($dbu)}]]
   }
 }
-set reach_groups [expr {[llength $groups] - $unit_groups - $grid_groups}]
+set reach_groups [expr {[llength $groups] - $kept_groups - $unit_groups - $grid_groups}]
+
+# Chain the flops of the groups added after legalization, each in front of the nearest chained flop
+# of its clock. The clock tree stage orders every chain again.
+if {$spare_pass eq "legal"} {
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+      lappend chained [list $inst {*}[$inst getLocation] [clock_root [$inst findITerm CLK]]]
+    }
+  }
+  foreach group [lrange $groups $kept_groups end] {
+    foreach kind {flop0 flop1} {
+      set flop [$block findInst [lindex $group 0]_$kind]
+      lassign [$flop getLocation] x y
+      set clock [clock_root [$flop findITerm CLK]]
+      set next ""
+      set best inf
+      foreach entry $chained {
+        lassign $entry inst inst_x inst_y inst_clock
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$inst_clock eq $clock && $distance < $best} {
+          set next $inst
+          set best $distance
+        }
+      }
+      if {$next eq ""} {
+        error "spares: no chained flop on $clock for [$flop getName]"
+      }
+      set link [[$next findITerm SI] getNet]
+      [$next findITerm SI] disconnect
+      [$flop findITerm SI] connect $link
+      [$next findITerm SI] connect [[$flop findITerm QN] getNet]
+
+      # Take the scan enable from the nearest spare flop of the first pass, whose net the port buffer
+      # and repair reach through plain buffers, since the ports are buffered by now
+      set nearest_spare ""
+      set best inf
+      foreach kept_group [lrange $groups 0 [expr {$kept_groups - 1}]] {
+        lassign $kept_group prefix group_x group_y
+        set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+        if {$distance < $best} {
+          set nearest_spare [$block findInst ${prefix}_flop0]
+          set best $distance
+        }
+      }
+      [$flop findITerm SE] disconnect
+      [$flop findITerm SE] connect [[$nearest_spare findITerm SE] getNet]
+      lappend chained [list $flop $x $y $clock]
+    }
+  }
+}
 
 # Report the groups and the worst reach, overall and in each listed unit's region
 set worst_reach [dict create all 0]
@@ -382,12 +522,17 @@ foreach cell $cells distance $nearest {
   }
 }
 proc write_spare_report {path} {
-  global groups unit_groups grid_groups reach_groups given_up worst_reach dbu
+  global groups kept_groups unit_groups grid_groups reach_groups given_up worst_reach dbu spare_pass
   set report [open $path w]
-  puts $report [format "%d groups (%d in units, %d on the grid, %d for reach), %d cells, %d cells beyond reach" \
-    [llength $groups] $unit_groups $grid_groups $reach_groups [expr {17 * [llength $groups]}] [llength $given_up]]
+  if {$spare_pass eq "global"} {
+    puts $report [format "%d groups (%d in units, %d on the grid, %d for reach), %d cells, %d cells beyond reach" \
+      [llength $groups] $unit_groups $grid_groups $reach_groups [expr {17 * [llength $groups]}] [llength $given_up]]
+  } else {
+    puts $report [format "%d groups (%d kept, %d for reach after legalization), %d cells, %d cells beyond reach" \
+      [llength $groups] $kept_groups $reach_groups [expr {17 * [llength $groups]}] [llength $given_up]]
+  }
   dict for {unit distance} $worst_reach {
-    puts $report [format "worst reach at placement %-16s %5.1f um" $unit [expr {$distance / double($dbu)}]]
+    puts $report [format "worst reach at %s placement %-16s %5.1f um" $spare_pass $unit [expr {$distance / double($dbu)}]]
   }
   puts $report [format "%-20s %-6s %8s %8s %s" group layout "x (um)" "y (um)" clock]
   foreach group $groups {
