@@ -39,7 +39,7 @@ check-balance:
 
 # Planted faults, each a damaged copy of the placed design for one check to fail on
 def_faults := keepout_cell macro_mirror pin_side signal_layer scan_end slvt_cells fanout_loads spare_group \
-  spare_output
+  spare_output spare_enable
 
 .PHONY: $(addprefix fault-,$(def_faults) stage_spread scan_hold pins_compare)
 

@@ -14,6 +14,7 @@ CLOCK_PORTS = ("core_clk", "fab_clk")
 SCAN_ENABLE_PORT = "scan_en"
 SCAN_OUT_PORT = re.compile(r"scan_out\[\d+\]$")
 PLAIN_BUFFER = re.compile(r"^(BUF|HB\d)")
+INVERTER = re.compile(r"^INV")
 SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z]\w*?\d)")
 SUPPLY_USES = ("POWER", "GROUND")
 EXAMPLES = 4
@@ -410,19 +411,24 @@ def main():
         outputs = signal_pins(tie, "OUTPUT") if tie else []
         tie_nets[group] = (nets.get((tie, outputs[0])), (tie, outputs[0])) if outputs else (None, None)
 
-    def source_port(net, passes):
+    def source_port(net, passes, inverters=None):
+        """Walk back from a net through single-input cells that pass, to a port. Where inverters are
+        given too, the walk also passes them and names the port only after an even number."""
         seen = set()
+        inversions = 0
         while net and net not in seen:
             seen.add(net)
             if len(drivers.get(net, [])) != 1:
                 return None
             component, pin = drivers[net][0]
             if component == "PIN":
-                return pin
+                return pin if inversions % 2 == 0 else None
             master = master_of(component)
             inputs = signal_pins(component, "INPUT")
-            if not passes.match(master.name) or len(inputs) != 1:
+            inverting = bool(inverters and inverters.match(master.name))
+            if not (passes.match(master.name) or inverting) or len(inputs) != 1:
                 return None
+            inversions += inverting
             net = nets.get((component, inputs[0]))
         return None
 
@@ -698,8 +704,9 @@ def main():
                 per_clock[clock] = per_clock.get(clock, 0) + 1
             else:
                 notes.append("CLK not from a clock port through buffers")
-            if source_port(nets.get((name, "SE")), PLAIN_BUFFER) != SCAN_ENABLE_PORT:
-                notes.append(f"SE not from {SCAN_ENABLE_PORT} through buffers")
+            # Timing repair may split the scan enable's tree with inverter pairs
+            if source_port(nets.get((name, "SE")), PLAIN_BUFFER, INVERTER) != SCAN_ENABLE_PORT:
+                notes.append(f"SE not from {SCAN_ENABLE_PORT} through buffers and inverter pairs")
             ends = scan_ends(nets.get((name, "QN"))) if nets.get((name, "QN")) else []
             links = [end for end in ends if is_scan_link(end)]
             if is_listed:

@@ -157,6 +157,13 @@ says = "FAIL spare outputs driving logic: 1"
 needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
 
 [[fault]]
+name = "spare_enable"
+build = "make fault-spare_enable && cp build/checks/faults/spare_enable/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-spares"
+says = "FAIL spare flops off the tie net, clock, scan enable or chain: 1"
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
+
+[[fault]]
 name = "stage_spread"
 build = "make fault-stage_spread && cp build/checks/faults/stage_spread/cluster_refiner.odb build/flow/place/cluster_refiner.odb"
 command = "make check-balance"

@@ -198,9 +198,43 @@ def spare_output(lines):
     return None
 
 
+def spare_enable(lines):
+    """Move a spare flop's scan enable behind the first inverter of a pair on the scan enable's tree."""
+    start, end = section(lines, "COMPONENTS")
+    masters = {}
+    for index in range(start, end):
+        words = lines[index].split()
+        if len(words) > 2 and words[0] == "-":
+            masters[words[1]] = words[2]
+    nets = {}
+    for first, last in statements(lines, "NETS"):
+        text = " ".join(lines[first:last + 1]).split(" + ")[0]
+        nets[lines[first].split()[1]] = (first, last, re.findall(r"\( (\S+) (\S+) \)", text))
+    outputs = {(component, pin): name for name, (_, _, pins) in nets.items() for component, pin in pins if pin == "Y"}
+    spare_pin = None
+    inverted = None
+    for name, (first, last, pins) in nets.items():
+        if not any(pin == "SE" for _, pin in pins):
+            continue
+        for component, pin in pins:
+            if SPARE_CELL.fullmatch(component) and pin == "SE" and spare_pin is None:
+                spare_pin = (name, component)
+            if pin == "A" and masters.get(component, "").startswith("INV") and inverted is None:
+                inverted = outputs.get((component, "Y"))
+    if spare_pin is None or inverted is None:
+        return None
+    old_net, flop = spare_pin
+    first, last, _ = nets[old_net]
+    for index in range(first, last + 1):
+        lines[index] = lines[index].replace(f"( {flop} SE ) ", "", 1).replace(f"( {flop} SE )", "", 1)
+    first, _, _ = nets[inverted]
+    lines[first] = lines[first].replace(f"- {inverted} ", f"- {inverted} ( {flop} SE ) ", 1)
+    return f"moved {flop} SE from net {old_net} to net {inverted}, which an inverter drives"
+
+
 FAULTS = {function.__name__: function for function in
           (keepout_cell, macro_mirror, pin_side, signal_layer, scan_end, slvt_cells, fanout_loads, spare_group,
-           spare_output)}
+           spare_output, spare_enable)}
 
 
 def main():
