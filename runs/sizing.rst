@@ -106,3 +106,42 @@ SLVT cells                  14.7%                 4.1%
 
 Utilization counts placed cells and macros over the core less the keep-out. Hold is read at the
 slow corner with ideal clocks. The clock tree, routing, the fast corner and sign-off were not run.
+
+Two engines
+-----------
+
+Release 3.0 sets the engine count through the define of the top's parameter, so that the
+two-engine derivative of the next release builds from the same RTL. A trial synthesis with two
+engines (``make synth NUM_ENGINES=2 FLOW_OUT=build/flow_two`` on commit ca1cf4e, with the same
+script, libraries and 625 ps constraints) gave the figures below, beside the four-engine synthesis
+of the same RTL (commit 5130198, whose RTL differs only in the slot timer). Cells, area and flops
+are those of synthesis (``cells_by_module.txt``), before the scan swap, placement and repair. Each
+engine's area includes its five macros (2,820.1 um2).
+
+=================== ========== =============== ========== =============== ======== ========
+Unit                Cells (2)  Area um2 (2)    Cells (4)  Area um2 (4)    Flops (2) Flops (4)
+=================== ========== =============== ========== =============== ======== ========
+Edge engine, each   6,752      3,885.2         6,680      3,882.3         1,755    1,752
+Attribute store     8,922      1,959.9         8,923      1,959.6         5,055    5,055
+Cluster builder     5,417      952.1           5,427      954.9           1,760    1,760
+Merge unit          2,881      418.1           3,229      471.3           693      782
+Control unit        2,440      366.7           2,552      380.5           703      649
+Pair sequencer      975        132.4           1,755      237.1           109      171
+Node loader         536        77.2            513        74.2            160      159
+Top level           28         2.3             27         2.2             1        1
+Total               34,708     11,679.1        49,146     19,608.8        11,991   15,585
+=================== ========== =============== ========== =============== ======== ========
+
+Both builds keep the 354 clock gates that the RTL instantiates (295 in the attribute store, 48 in
+the builder, 10 in the control unit and one in the merge unit); the engines have none. The
+two-engine engine is 72 cells larger, because its edge count and drop counter are wider.
+
+The standard cells of the two-engine build take 11,679.1 - 5,640.2 = 6,038.9 um2 before the scan
+swap, and 6,913 um2 with it (0.0729 um2 a flop). The four-engine block grew by 8.9% from there to
+its routed area without spares in release 2.1 (9,464.6 to 10,305.8 um2). The same growth and
+release 2.1's spare area of about 200 um2 give about 7,730 um2 of routed standard cells, below the
+plan's 8,000 um2. The four-engine cell count grew by 11% from synthesis (49,146 here) to release
+2.1's 54,448 routed cells without spares, which gives the derivative about 38,500 routed cells plus
+the spares, against the plan's 41,000. These are estimates for the derivative's floorplan; the
+outline is fixed at its own RTL freeze. The worst slack of the trial synthesis with ideal clocks
+and fan-out wires is -243.9 ps at 625 ps, against -468.3 ps with four engines.
