@@ -39,6 +39,7 @@ module slot_timer
   logic       waiting_next;
   logic       short_slot;
   logic       short_next;
+  logic       after_wait;
   logic       drain_request;
   logic       event_open;
   logic       sync_drop;
@@ -132,7 +133,9 @@ module slot_timer
 
   // Count the cycles left in the slot, with the last cycle flagged a cycle ahead and the cycle
   // before the end of a long running slot at an odd length flagged two cycles ahead. The wait
-  // cycle keeps the last-cycle flag but is not due again.
+  // cycle keeps the last-cycle flag but is not due again. A long slot that starts after the wait
+  // cycle is one cycle short already, so it is never ended early: that would leave a slot shorter
+  // than the short one, which the issue and merge schedules are not sized for.
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining <= 10'd0;
@@ -141,6 +144,7 @@ module slot_timer
       early_due <= 1'b0;
       drain_due <= 1'b0;
       short_slot <= 1'b1;
+      after_wait <= 1'b0;
     end else if (slot_end) begin
       remaining <= reload;
       last_cycle <= 1'b0;
@@ -148,11 +152,12 @@ module slot_timer
       early_due <= 1'b0;
       drain_due <= 1'b0;
       short_slot <= short_next;
+      after_wait <= waiting;
     end else if (!last_cycle) begin
       remaining <= remaining - 10'd1;
       last_cycle <= (remaining == 10'd1);
       slot_due <= state[RUNNING] && (remaining == 10'd1);
-      early_due <= state[RUNNING] && odd_length && !short_slot && (remaining == 10'd2);
+      early_due <= state[RUNNING] && odd_length && !short_slot && !after_wait && (remaining == 10'd2);
       drain_due <= state[DRAINING] && (remaining == 10'd1);
     end else begin
       slot_due <= 1'b0;
