@@ -122,7 +122,7 @@ $(ECO_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/eco_final.sha256
 
 # Sign-off configurations of both grades, which judge the same layout, and the two-engine build,
 # which has no layout yet. The 1.6 GHz grade's design file is generated from design.json with the
-# core_clk period of the grade.
+# core_clk period of the grade, and every run writes SLOT_LENGTH 800 before RUN for its 400-cycle slots.
 SIGNOFF_CONFIGS := signoff/cluster_refiner.toml signoff/cluster_refiner_1600.toml
 TWO_ENGINE_CONFIG := signoff/cluster_refiner_two_engine.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -132,6 +132,12 @@ EQUIV_NETLIST := $(ROUTED_OUT)/route/cluster_refiner.v
 design_1600.json: design.json
 	python3 -c 'import json, sys; design = json.load(open("$<")); \
 	  [clock.update(period_ns=0.625, target_ns=0.625) for clock in design["clocks"] if clock["port"] == "core_clk"]; \
+	  design["bench"]["plusargs"] = [run + " +slot_length=800" for run in design["bench"]["plusargs"]]; \
+	  json.dump(design, sys.stdout, indent=2); print()' > $@
+
+# The two-engine build's design file: design.json with the engine count's define set to 2
+design_two_engine.json: design.json
+	python3 -c 'import json, sys; design = json.load(open("$<")); design["defines"] = {"CLUSTER_REFINER_ENGINES": "2"}; \
 	  json.dump(design, sys.stdout, indent=2); print()' > $@
 
 # Hold buffers of the routed design by path class and stage, from the databases that the clock
@@ -257,12 +263,14 @@ test: check-design-grades
 	signoff run signoff/cluster_refiner.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/test
 	signoff run $(TWO_ENGINE_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/test_two_engine
 
-# Fail when the design file of the 1.6 GHz grade is not the one that design.json gives
+# Fail when the design file of the 1.6 GHz grade or of the two-engine build is not the one that
+# design.json gives
 check-design-grades:
-	@$(MAKE) --no-print-directory -B design_1600.json >/dev/null
-	@git ls-files --error-unmatch design_1600.json >/dev/null 2>&1 && git diff --quiet -- design_1600.json || \
-	  { echo "check-design-grades: FAIL: design_1600.json is not committed as design.json gives it"; \
-	  git diff --stat -- design_1600.json; exit 1; }
+	@$(MAKE) --no-print-directory -B design_1600.json design_two_engine.json >/dev/null
+	@for file in design_1600.json design_two_engine.json; do \
+	  git ls-files --error-unmatch $$file >/dev/null 2>&1 && git diff --quiet -- $$file || \
+	    { echo "check-design-grades: FAIL: $$file is not committed as design.json gives it"; exit 1; }; \
+	done
 	@echo "check-design-grades: PASS"
 
 # Constraints and taps of the placed design, at the grade that the layout closes

@@ -335,6 +335,8 @@ package refiner_model;
     int events;
     int sync_errors;
     int node_drops;
+    int early_rephases;
+    int late_rephases;
     longint cycle;
     bit core_active;
     track_state_t state;
@@ -345,6 +347,7 @@ package refiner_model;
     protected longint next_start;
     protected int slot_nominal;
     protected bit slot_short;
+    protected bit after_wait;
     protected int drain_slots;
 
     // pending requests and decisions
@@ -392,6 +395,8 @@ package refiner_model;
       events = 0;
       sync_errors = 0;
       node_drops = 0;
+      early_rephases = 0;
+      late_rephases = 0;
       stop_requested = 0;
       start_requested = 0;
       decision_pending = 0;
@@ -481,14 +486,16 @@ package refiner_model;
     endfunction
 
     // Move the events in flight on by one stage and project their output cycles. Word 0 leaves at
-    // the nominal end of S3, so a re-phase that lengthens S3 (or S0 or S2, whose next slot is then
-    // short) keeps the output at the same cycle, and one that lengthens S1 delays it by one.
+    // the nominal end of S3, and a re-phase swaps the lengths of every later slot. A late re-phase
+    // that lengthens S1 therefore delays word 0 by one cycle, an early one that shortens S1 brings
+    // it one cycle forward, and one at the end of S0, S2 or S3 leaves it where it was.
     protected function void begin_slot(longint start_cycle, bit is_short);
       expected_event remaining[$];
       longint projected;
       int length;
       bit projected_short;
       slot_short = is_short;
+      after_wait = 0;
       slot_nominal = is_short ? short_length() : long_length();
       next_start = start_cycle + longint'(slot_nominal);
       dropping = 0;
@@ -552,6 +559,7 @@ package refiner_model;
       if (decision_pending) begin
         decision_pending = 0;
         if (sof) begin
+          late_rephases++;
           take_word(pending_valid, pending_data);
           finish_loading();
           begin_slot(cycle, 1);
@@ -562,6 +570,7 @@ package refiner_model;
           finish_loading();
           begin_slot(cycle - 1, 0);
           open_event(cycle - 1, 0);
+          after_wait = 1;
         end
         return;
       end
@@ -590,6 +599,24 @@ package refiner_model;
           begin_slot(cycle, !slot_short);
           open_event(cycle, 0);
         end
+        return;
+      end
+
+      // Start early on a node_sof in the last cycle of a long slot at an odd length. The slot ends
+      // as a short one and the next is long. While the drain is pending that node_sof is ignored,
+      // as an on-time one is, with no sync error, and its word, the first of the next event, is
+      // dropped. The empty long slot after a wait cycle starts a cycle late inside the block and is
+      // never ended early, so there the node_sof is a sync error.
+      if (sof && cycle == next_start - 1 && slot_length % 2 == 1 && !slot_short && !after_wait) begin
+        if (stop_requested) begin
+          dropping = 1;
+          return;
+        end
+        early_rephases++;
+        finish_loading();
+        begin_slot(cycle, 0);
+        open_event(cycle, 1);
+        take_word(valid, data);
         return;
       end
 

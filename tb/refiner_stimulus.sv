@@ -561,6 +561,57 @@ package refiner_stimulus;
       return nodes;
     endfunction
 
+    // 48 nodes whose accepted pairs put exactly the given count on one engine. Every row starts in
+    // ring 41 and so accepts all its pairs, and rows are moved to ring 40, longest first, while the
+    // engine's count stays at or above the target. An empty list means that no such set was found.
+    static function node_list_t engine_counted_event(random_source random, int num_engines, int engine, int count,
+                                                     ref weight_table_t weights);
+      node_list_t nodes;
+      node_list_t held;
+      int energies[$];
+      bit whole_row[48];
+      int share;
+      int excess;
+      int start;
+
+      // Set rings 40 and 41 as the merge-overflow and every-pair events do
+      held = merge_overflow_event(weights);
+      held = all_pairs_event(weights);
+
+      // Start from every row and drop rows that the excess can take
+      share = 0;
+      for (int p = 0; p < MAX_PAIRS; p++) begin
+        share += (p % num_engines == engine);
+      end
+      excess = share - count;
+      for (int k = 0; k < 48; k++) begin
+        whole_row[k] = 1;
+      end
+      for (int k = 0; k < 47 && excess > 0; k++) begin
+        start = pair_index(48, k, k + 1);
+        share = 0;
+        for (int p = start; p < start + 47 - k; p++) begin
+          share += (p % num_engines == engine);
+        end
+        if (share <= excess) begin
+          whole_row[k] = 0;
+          excess -= share;
+        end
+      end
+      if (excess != 0) begin
+        return nodes;
+      end
+
+      for (int k = 0; k < 48; k++) begin
+        energies.push_back(random.range(0, 1023));
+      end
+      energies.rsort();
+      for (int k = 0; k < 48; k++) begin
+        nodes.push_back(make_node(energies[k], whole_row[k] ? 41 : 40, 60 - k, random.range(0, 7), random.range(0, 7)));
+      end
+      return nodes;
+    endfunction
+
     // Last edge that the merge unit takes, in rounds over the engines, and the number it takes
     static function void last_merged_pair(node_list_t nodes, weight_table_t weights, int shift1, int shift2,
                                           int threshold, int num_engines, output int first, output int second,
@@ -884,6 +935,29 @@ package refiner_stimulus;
           linked += covered[n][e];
         end
       end
+    endfunction
+
+    // Walk event of the given node count whose links all fall on one engine: node i links to node
+    // i + r for the first r of 1 to 4 whose pair that engine takes. An empty list means that fewer
+    // than four links were found.
+    static function node_list_t one_engine_walk(random_source random, int num_engines, int engine, int count);
+      node_list_t none;
+      int offsets[$];
+      int links;
+      links = 0;
+      for (int k = 0; k < count; k++) begin
+        offsets.push_back(0);
+        for (int r = 1; r <= 4 && k + r < count && offsets[k] == 0; r++) begin
+          if (pair_index(count, k, k + r) % num_engines == engine) begin
+            offsets[k] = r;
+            links++;
+          end
+        end
+      end
+      if (links < 4) begin
+        return none;
+      end
+      return walk_event(random, offsets);
     endfunction
 
     // Check that a walk event accepts exactly the links of its rings

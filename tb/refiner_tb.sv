@@ -26,6 +26,10 @@ module refiner_tb;
   real watchdog_us = 60.0;
   random_source random;
 
+  // Slot length that the run writes before its first RUN, 0 for the reset value
+  int slot_length_option = 0;
+  int base_slot_length = 0;
+
   // clocks and resets
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -138,9 +142,11 @@ module refiner_tb;
   int latency_low = 1 << 30;
   int latency_high = 0;
 
-  // Word 0 flag seen and merge drops expected, by node_sof cycle of the output slot
+  // Word 0 flag seen, drops expected and latency seen, by node_sof cycle of the output slot
   bit output_flags[longint];
   int output_drops[longint];
+  int output_engine_drops[longint];
+  int output_latency[longint];
 
   // Counts that the core keeps, as the bench expects them
   counter_set_t carried;
@@ -270,7 +276,9 @@ module refiner_tb;
     output_event_sof = tracker_base + upcoming.sof_cycle;
     output_event_nodes = nodes.size();
     output_drops[output_event_sof] = result.merge_edge_drops;
+    output_engine_drops[output_event_sof] = result.engine_edge_drops;
     latency = int'(core_cycle - output_event_sof);
+    output_latency[output_event_sof] = latency;
     if (latency_first < 0) begin
       latency_first = latency;
     end
@@ -877,6 +885,30 @@ module refiner_tb;
     #(period_ns * 0.3);
   endtask
 
+  // Write the slot length given with +slot_length before the run's first RUN. The reset value has
+  // been checked by then.
+  task automatic set_run_slot_length();
+    base_slot_length = slot_length_reset;
+    if (slot_length_option == 0) begin
+      return;
+    end
+    note($sformatf("SLOT_LENGTH %0d for every slot of the run that does not set its own", slot_length_option));
+    base_slot_length = slot_length_option;
+    write_slot_length(base_slot_length);
+    check_configuration("SLOT_LENGTH of the run");
+    new_tracker(base_slot_length);
+  endtask
+
+  // Write the run's slot length again after a fab reset has returned the register to its reset value
+  task automatic restore_slot_length();
+    if (reg_slot_length != base_slot_length) begin
+      write_slot_length(base_slot_length);
+    end
+    if (tracker.slot_length != reg_slot_length) begin
+      new_tracker(reg_slot_length);
+    end
+  endtask
+
   // Core reset pin low for the given cycles, with every event in flight lost
   task automatic core_reset_low();
     note("core_rst_n low");
@@ -1054,6 +1086,8 @@ module refiner_tb;
     longint stop_cycle;
     int linked;
     int owned;
+    int loads[4];
+    int chain[$];
     int sizes[12] = '{48, 1, -1, 0, 5, 2, 3, 48, 2, -1, 1, 5};
     longint cycle;
     int length;
@@ -1118,6 +1152,40 @@ module refiner_tb;
       fail($sformatf("%0d events left, expected %0d", taken_slots, 10 + walks.size()));
     end
     check_counters("counters after the walk events");
+
+    // Walk events whose links all fall on the first or the last engine, each after a 48-node chain
+    // that leaves the merge unit's round count far past 1, so that the merge unit must read the
+    // second edge word of that engine right after the first edge
+    walks.delete();
+    chain.delete();
+    for (int k = 0; k < 48; k++) begin
+      chain.push_back((k < 47) ? 1 : 0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (k % 2 == 0) begin
+        walks.push_back(stimulus::walk_event(random, chain));
+      end else begin
+        walks.push_back(stimulus::one_engine_walk(random, num_engines, (k == 1) ? 0 : num_engines - 1, 24));
+      end
+      if (walks[k].size() == 0 || !stimulus::walk_links_hold(walks[k], ring_words)) begin
+        fail($sformatf("walk event %0d of the one-engine stream does not link as meant", k));
+      end
+    end
+    foreach (walks[k]) begin
+      stimulus::engine_loads(walks[k], ring_words, 0, 0, 0, num_engines, loads);
+      note($sformatf("one-engine stream, event %0d: links on the engines %0d %0d %0d %0d", k, loads[0], loads[1],
+                     loads[2], loads[3]));
+      if (k % 2 == 1 && loads[(k == 1) ? 0 : num_engines - 1] != loads[0] + loads[1] + loads[2] + loads[3]) begin
+        fail($sformatf("one-engine walk event %0d links pairs of other engines", k));
+      end
+    end
+    arm_core();
+    cycle = core_cycle + 40;
+    stop_cycle = plan_stream(cycle, 0, walks, PLACE_SPREAD);
+    wait_until_cycle(stop_cycle - slot_cycles(reg_slot_length, walks.size() - 1) + 150);
+    stop_core();
+    wait_drained("one-engine walk events");
+    check_counters("counters after the one-engine walk events");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1516,6 +1584,208 @@ module refiner_tb;
     stop_core();
     wait_drained("odd slot length out of phase");
     check_counters("counters after the odd slot length");
+
+    // Re-phases in traffic: early and late in turn, then three in a row in each direction
+    rephase_stream("early and late re-phases in turn", '{0, -1, 0, 1, 0, -1, 0, 1, 0, 0});
+    rephase_stream("three early and three late re-phases in a row", '{0, -1, -1, -1, 0, 1, 1, 1, 0, 0});
+    early_after_short();
+    slips_while_draining();
+  endtask
+
+  // Plan events as an upstream whose node_sof slips against the block: slip -1 sends the next
+  // node_sof in the last cycle of slot k, +1 one cycle after the end of slot k, and 0 on time. The
+  // block follows each slip, so every slot lasts its scheduled length plus the slip, and the slot
+  // after a short one is long and the slot after a long one short.
+  function automatic void plan_slips(longint start, node_list_t events[$], int slips[$], output longint starts[$]);
+    longint cycle;
+    int scheduled;
+    int length;
+    starts.delete();
+    cycle = start;
+    scheduled = slot_cycles(reg_slot_length, 0);
+    foreach (events[k]) begin
+      if (slips[k] < 0 && scheduled != slot_cycles(reg_slot_length, 1) ||
+          slips[k] > 0 && scheduled != slot_cycles(reg_slot_length, 0) || reg_slot_length % 2 == 0 && slips[k] != 0) begin
+        fail($sformatf("bench slips slot %0d of %0d cycles by %0d at SLOT_LENGTH %0d", k, scheduled, slips[k],
+                       reg_slot_length));
+      end
+      length = scheduled + slips[k];
+      starts.push_back(cycle);
+      plan_event(cycle, length, events[k], PLACE_TAIL);
+      cycle += length;
+      scheduled = (length == slot_cycles(reg_slot_length, 0)) ? slot_cycles(reg_slot_length, 1)
+                                                                : slot_cycles(reg_slot_length, 0);
+    end
+  endfunction
+
+  // Check every event's latency: 2 x SLOT_LENGTH cycles, one less for the event whose S1 slot an
+  // early re-phase shortened and one more for the event whose S1 slot a late re-phase lengthened
+  function automatic void check_slip_latency(longint starts[$], int slips[$], string what);
+    string text;
+    int expected;
+    text = "";
+    foreach (starts[k]) begin
+      expected = 2 * reg_slot_length + ((k + 1 < slips.size()) ? slips[k + 1] : 0);
+      if (!output_latency.exists(starts[k])) begin
+        fail($sformatf("%s: event of node_sof cycle %0d never left", what, starts[k]));
+      end
+      if (output_latency[starts[k]] != expected) begin
+        fail($sformatf("%s: event %0d (node_sof cycle %0d) left after %0d cycles, expected %0d", what, k, starts[k],
+                       output_latency[starts[k]], expected));
+      end
+      text = {text, $sformatf(" %0d", output_latency[starts[k]])};
+    end
+    note($sformatf("%s: latencies%s", what, text));
+  endfunction
+
+  // Check that the model followed the slips of a stream as the bench meant them
+  function automatic void check_model_path(int early, int late, int sync_errors, int early_before, int late_before,
+                                           int sync_before, string what);
+    if (tracker.early_rephases - early_before != early || tracker.late_rephases - late_before != late ||
+        tracker.sync_errors - sync_before != sync_errors) begin
+      fail($sformatf("%s: the model saw %0d early and %0d late re-phases and %0d sync errors, the bench meant %0d, %0d and %0d",
+                     what, tracker.early_rephases - early_before, tracker.late_rephases - late_before,
+                     tracker.sync_errors - sync_before, early, late, sync_errors));
+    end
+  endfunction
+
+  // Full events at an odd slot length from an upstream that slips, RUN cleared in the last one
+  task automatic rephase_stream(string what, int slips[$]);
+    node_list_t events[$];
+    longint starts[$];
+    int early;
+    int late;
+    int early_before;
+    int late_before;
+    int sync_before;
+    early = 0;
+    late = 0;
+    foreach (slips[k]) begin
+      events.push_back(stimulus::shower_event(random, 48));
+      early += (slips[k] < 0);
+      late += (slips[k] > 0);
+    end
+    note($sformatf("%s at SLOT_LENGTH %0d: %0d early and %0d late", what, reg_slot_length, early, late));
+    arm_core();
+    early_before = tracker.early_rephases;
+    late_before = tracker.late_rephases;
+    sync_before = tracker.sync_errors;
+    plan_slips(core_cycle + 40, events, slips, starts);
+    wait_until_cycle(starts[starts.size() - 1] + 150);
+    stop_core();
+    wait_drained(what);
+    check_model_path(early, late, 0, early_before, late_before, sync_before, what);
+    check_counters($sformatf("counters after %s", what));
+    check_slip_latency(starts, slips, what);
+  endtask
+
+  // A node_sof in the last cycle of a short slot is a sync error, and the slot start after it an
+  // empty event. That empty slot is long but starts after the wait cycle, so a node_sof in its last
+  // cycle is a sync error too, followed by another empty event. The upstream is on time after that.
+  task automatic early_after_short();
+    node_list_t first;
+    node_list_t middle;
+    node_list_t early_event;
+    node_list_t last;
+    longint starts[$];
+    longint cycle;
+    int early_before;
+    int late_before;
+    int sync_before;
+    string what;
+    what = "early node_sof after a short slot";
+    first = stimulus::shower_event(random, 30);
+    middle = stimulus::shower_event(random, 20);
+    early_event = stimulus::shower_event(random, 48);
+    last = stimulus::shower_event(random, 24);
+    note($sformatf("%s, then an early node_sof at the end of the empty slot after the wait cycle", what));
+    arm_core();
+    early_before = tracker.early_rephases;
+    late_before = tracker.late_rephases;
+    sync_before = tracker.sync_errors;
+
+    // Slot 0, short, and a node_sof with a word in its last cycle
+    cycle = core_cycle + 40;
+    starts.push_back(cycle);
+    plan_event(cycle, slot_cycles(reg_slot_length, 0), first, PLACE_DENSE);
+    cycle += slot_cycles(reg_slot_length, 0);
+    plan_sof(cycle - 1, 1, middle[0]);
+    for (int k = 1; k < middle.size(); k++) begin
+      plan_word(cycle + 2 * k, middle[k]);
+    end
+
+    // Slot 1, long and empty, and a node_sof with a full event from its last cycle
+    cycle += slot_cycles(reg_slot_length, 1);
+    plan_event(cycle - 1, slot_cycles(reg_slot_length, 1), early_event, PLACE_TAIL);
+
+    // Slot 2, short and empty, and an on-time event in slot 3
+    cycle += slot_cycles(reg_slot_length, 0);
+    starts.push_back(cycle);
+    plan_event(cycle, slot_cycles(reg_slot_length, 1), last, PLACE_SPREAD);
+    wait_until_cycle(cycle + 150);
+    stop_core();
+    wait_drained(what);
+    check_model_path(0, 0, 4, early_before, late_before, sync_before, what);
+    check_counters($sformatf("counters after the %s", what));
+    if (output_latency[starts[0]] != 2 * reg_slot_length || output_latency[starts[1]] != 2 * reg_slot_length) begin
+      fail($sformatf("%s: events left after %0d and %0d cycles, expected %0d", what, output_latency[starts[0]],
+                     output_latency[starts[1]], 2 * reg_slot_length));
+    end
+  endtask
+
+  // RUN cleared in a long slot whose last cycle brings an early node_sof, which the core ignores
+  // with its word, then in a short slot followed by a late one
+  task automatic slips_while_draining();
+    node_list_t events[$];
+    node_list_t next;
+    longint cycle;
+    int early_before;
+    int late_before;
+    int sync_before;
+    int slots_before;
+    int taken_before;
+    string what;
+
+    what = "early node_sof while the core drains";
+    note(what);
+    arm_core();
+    early_before = tracker.early_rephases;
+    late_before = tracker.late_rephases;
+    sync_before = tracker.sync_errors;
+    slots_before = output_slots;
+    taken_before = taken_slots;
+    events.push_back(stimulus::shower_event(random, 40));
+    events.push_back(stimulus::shower_event(random, 30));
+    cycle = plan_stream(core_cycle + 40, 0, events, PLACE_DENSE);
+    next = stimulus::shower_event(random, 24);
+    plan_event(cycle - 1, slot_cycles(reg_slot_length, 0), next, PLACE_TAIL);
+    wait_until_cycle(cycle - slot_cycles(reg_slot_length, 1) + 150);
+    stop_core();
+    wait_drained(what);
+    check_model_path(0, 0, 0, early_before, late_before, sync_before, what);
+    check_counters($sformatf("counters after an %s", what));
+    if (output_slots - slots_before != 2 || taken_slots - taken_before != 2) begin
+      fail($sformatf("%s: %0d slots left, %0d of them events, expected the 2 events before the stop", what,
+                     output_slots - slots_before, taken_slots - taken_before));
+    end
+
+    what = "late node_sof while the core drains";
+    note(what);
+    arm_core();
+    early_before = tracker.early_rephases;
+    late_before = tracker.late_rephases;
+    sync_before = tracker.sync_errors;
+    events.delete();
+    for (int k = 0; k < 3; k++) begin
+      events.push_back(stimulus::shower_event(random, 30));
+    end
+    cycle = plan_stream(core_cycle + 40, 0, events, PLACE_SPREAD);
+    plan_event(cycle + 1, slot_cycles(reg_slot_length, 0), stimulus::shower_event(random, 24), PLACE_DENSE);
+    wait_until_cycle(cycle - slot_cycles(reg_slot_length, 2) + 150);
+    stop_core();
+    wait_drained(what);
+    check_model_path(0, 0, 0, early_before, late_before, sync_before, what);
+    check_counters($sformatf("counters after a %s", what));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1683,6 +1953,7 @@ module refiner_tb;
     int engines[$];
     longint cycle;
     logic [31:0] value;
+    logic [31:0] mask;
 
     note("wrong sizes, alignments and addresses");
     write_threshold(12);
@@ -1775,8 +2046,10 @@ module refiner_tb;
     reg_shift2 = 'h5;
     read_after_write(REG_THRESHOLD, 32'h0000_00C3, 32'h0000_00FF);
     reg_threshold = 'h3C;
-    read_after_write(REG_SLOT_LENGTH, 32'(slot_length_min | 1), 32'h0000_07FF);
-    reg_slot_length = 32'(slot_length_min | 1) ^ 32'h7FF;
+    // Keep bit 10 where the complement of every bit would fall below SLOT_LENGTH_MIN (two engines)
+    mask = ((slot_length_min | 1) ^ 'h7FF) >= slot_length_min ? 32'h0000_07FF : 32'h0000_03FF;
+    read_after_write(REG_SLOT_LENGTH, 32'(slot_length_min | 1), mask);
+    reg_slot_length = 32'(slot_length_min | 1) ^ mask;
     for (int k = 0; k < 8; k++) begin
       value = 32'h9E37_79B9 * 32'(k + 1);
       read_after_write(REG_WEIGHT_DATA + 12'(4 * k), value, 32'hFFFF_FFFF);
@@ -1794,7 +2067,7 @@ module refiner_tb;
     write_slot_length(slot_length_min);
     write_slot_length(2047);
     check_configuration("SLOT_LENGTH accepted");
-    write_slot_length(slot_length_reset);
+    write_slot_length(base_slot_length);
 
     // Read-back from an engine that does not exist
     for (int engine = num_engines; engine < 4; engine++) begin
@@ -2242,6 +2515,7 @@ module refiner_tb;
     note("events after the fab resets");
     write_shifts(old_shift1, old_shift2);
     write_threshold(old_threshold);
+    restore_slot_length();
     arm_core();
     cycle = core_cycle + 50;
     stream.delete();
@@ -2725,19 +2999,21 @@ module refiner_tb;
   // ---------------------------------------------------------------------------------------------
   // Run: edges-dropped flag
 
-  // Pin slot starts and lengths of the stream under test, and MERGE_EDGE_DROPS read in each slot
+  // Pin slot starts and lengths of the stream under test, and MERGE_EDGE_DROPS and
+  // ENGINE_EDGE_DROPS read in each slot
   longint flag_starts[$];
   int flag_lengths[$];
   int drop_samples[int];
+  int engine_samples[int];
 
-  // Add slots from a start, short first for an odd SLOT_LENGTH
-  function automatic void add_slots(longint start, int count);
+  // Add slots from a start, short first for an odd SLOT_LENGTH unless long_first is set
+  function automatic void add_slots(longint start, int count, bit long_first = 0);
     longint cycle;
     cycle = start;
     for (int k = 0; k < count; k++) begin
       flag_starts.push_back(cycle);
-      flag_lengths.push_back(slot_cycles(reg_slot_length, k));
-      cycle += slot_cycles(reg_slot_length, k);
+      flag_lengths.push_back(slot_cycles(reg_slot_length, k + int'(long_first)));
+      cycle += slot_cycles(reg_slot_length, k + int'(long_first));
     end
   endfunction
 
@@ -2745,6 +3021,7 @@ module refiner_tb;
     flag_starts.delete();
     flag_lengths.delete();
     drop_samples.delete();
+    engine_samples.delete();
     add_slots(start, count);
   endfunction
 
@@ -2762,25 +3039,52 @@ module refiner_tb;
     plan_event(flag_starts[slot], flag_lengths[slot], nodes, place);
   endfunction
 
-  // Snapshot the counters and read MERGE_EDGE_DROPS
-  task automatic read_merge_drops(output int value, input string what);
+  // Plan an event with exactly the given number of accepted pairs on one engine
+  function automatic void plan_engine_counted(int slot, int engine, int count);
+    node_list_t nodes;
+    weight_word_t ring_words[64];
+    event_result result;
+    int loads[4];
+    ring_words = weight_mirror;
+    nodes = stimulus::engine_counted_event(random, num_engines, engine, count, ring_words);
+    if (nodes.size() == 0 || ring_words[40] !== weight_mirror[40] || ring_words[41] !== weight_mirror[41]) begin
+      fail($sformatf("no input of slot %0d puts %0d accepted pairs on engine %0d", slot, count, engine));
+    end
+    stimulus::engine_loads(nodes, weight_mirror, reg_shift1, reg_shift2, reg_threshold, num_engines, loads);
+    result = stimulus::reference_result(nodes, weight_mirror, reg_shift1, reg_shift2, reg_threshold, num_engines);
+    if (loads[engine] != count) begin
+      fail($sformatf("input of slot %0d puts %0d accepted pairs on engine %0d, expected %0d", slot, loads[engine], engine,
+                     count));
+    end
+    note($sformatf("slot %0d: engine loads %0d %0d %0d %0d, %0d engine and %0d merge drops", slot, loads[0], loads[1],
+                   loads[2], loads[3], result.engine_edge_drops, result.merge_edge_drops));
+    plan_event(flag_starts[slot], flag_lengths[slot], nodes, PLACE_SPREAD);
+  endfunction
+
+  // Snapshot the counters and read MERGE_EDGE_DROPS and ENGINE_EDGE_DROPS
+  task automatic read_merge_drops(output int value, output int engine_value, input string what);
     ahb_transfer transfers[$];
     transfers.push_back(write_transfer(REG_COUNTER_SNAPSHOT, 32'h1));
     transfers.push_back(read_transfer(REG_MERGE_EDGE_DROPS));
+    transfers.push_back(read_transfer(REG_ENGINE_EDGE_DROPS));
     ahb_run(transfers);
     bench_report::expect_response(transfers[0], 0, what);
     bench_report::expect_response(transfers[1], 0, what);
+    bench_report::expect_response(transfers[2], 0, what);
     value = int'(transfers[1].data);
+    engine_value = int'(transfers[2].data);
   endtask
 
   // Read MERGE_EDGE_DROPS 60 cycles into each slot, after the merge unit has counted the drops of
   // the event in S2 and before it counts the next, and clear RUN in the slot given
   task automatic sample_merge_drops(int first, int last, int stop_slot = -1);
     int value;
+    int engine_value;
     for (int slot = first; slot <= last; slot++) begin
       wait_until_cycle(flag_starts[slot] + 60);
-      read_merge_drops(value, $sformatf("MERGE_EDGE_DROPS in slot %0d", slot));
+      read_merge_drops(value, engine_value, $sformatf("MERGE_EDGE_DROPS in slot %0d", slot));
       drop_samples[slot] = value;
+      engine_samples[slot] = engine_value;
       if (slot == stop_slot) begin
         wait_until_cycle(flag_starts[slot] + 200);
         stop_core();
@@ -2789,14 +3093,18 @@ module refiner_tb;
   endtask
 
   // Compare the flag of each event with the rise of MERGE_EDGE_DROPS over its S2 slot, two slots
-  // after its own, and the rise with the drops of the model
+  // after its own, and the rise with the drops of the model. The engines drop in S1, past the
+  // 512th accepted pair of an engine, so ENGINE_EDGE_DROPS rises between the same two readings.
   function automatic void check_flag_steps(int first, int last, string what);
     string flags;
     string steps;
+    string engine_steps;
     longint start;
     int step;
+    int engine_step;
     flags = "";
     steps = "";
+    engine_steps = "";
     for (int slot = first; slot <= last; slot++) begin
       start = flag_starts[slot];
       if (!drop_samples.exists(slot + 1) || !drop_samples.exists(slot + 2) || !output_flags.exists(start)) begin
@@ -2812,10 +3120,16 @@ module refiner_tb;
         fail($sformatf("%s: MERGE_EDGE_DROPS rose by %0d in the S2 slot of the event of node_sof cycle %0d, expected %0d",
                        what, step, start, output_drops[start]));
       end
+      engine_step = engine_samples[slot + 2] - engine_samples[slot + 1];
+      if (engine_step != output_engine_drops[start]) begin
+        fail($sformatf("%s: ENGINE_EDGE_DROPS rose by %0d over the S1 slot of the event of node_sof cycle %0d, expected %0d",
+                       what, engine_step, start, output_engine_drops[start]));
+      end
       flags = {flags, $sformatf(" %0d", output_flags[start])};
       steps = {steps, $sformatf(" %0d", step)};
+      engine_steps = {engine_steps, $sformatf(" %0d", engine_step)};
     end
-    note($sformatf("%s: flags%s for merge drops%s", what, flags, steps));
+    note($sformatf("%s: flags%s for merge drops%s and engine drops%s", what, flags, steps, engine_steps));
   endfunction
 
   task automatic test_edges_dropped();
@@ -2823,11 +3137,14 @@ module refiner_tb;
     node_list_t overflow;
     node_list_t every_pair;
     ahb_transfer transfer;
+    node_list_t full_merge;
     longint release_cycle;
     longint first_edge;
     longint cycle;
     int kept;
     int value;
+    int latency;
+    int sync_before;
 
     // Load rings 40 and 41, with the shifts and threshold at their reset values of 0
     ring_words = weight_mirror;
@@ -2857,6 +3174,11 @@ module refiner_tb;
     plan_counted(8, MERGE_LIMIT + 16);
     plan_sof(flag_starts[9] + 1, 1, make_node(320, 40, 40, 4, 4));
     plan_word(flag_starts[9] + 2, make_node(321, 40, 41, 4, 4));
+    if (reg_slot_length % 2 == 1) begin
+
+      // Follow the late node_sof after the short slot 8, which an odd slot length re-phases
+      flag_starts[9]++;
+    end
     plan_counted(10, MERGE_LIMIT + 32);
     plan_counted(11, MAX_PAIRS, PLACE_DENSE);
     plan_sof(flag_starts[11] + 20);
@@ -2940,28 +3262,94 @@ module refiner_tb;
     check_flag_steps(0, 3, "fab reset");
     check_counters("counters after the fab reset");
 
-    // Re-phase after slot 4 at an odd slot length. The word at the nominal start of slot 5 is
-    // the 49th of slot 4 and a node drop.
+    // Fill one engine with 511, 512 and 513 accepted pairs, and accept every pair of an event,
+    // where an engine can be given more pairs than its edge memory holds
+    if (engine_drops_possible(num_engines)) begin
+      restore_slot_length();
+      note($sformatf("511, 512 and 513 accepted pairs on one engine and every pair of an event at SLOT_LENGTH %0d",
+                     reg_slot_length));
+      arm_core();
+      new_stream(core_cycle + 40, 8);
+      plan_engine_counted(0, 0, ENGINE_EDGE_LIMIT - 1);
+      plan_engine_counted(1, 0, ENGINE_EDGE_LIMIT);
+      plan_engine_counted(2, 0, ENGINE_EDGE_LIMIT + 1);
+      plan_event(flag_starts[3], flag_lengths[3], every_pair, PLACE_SPREAD);
+      plan_engine_counted(4, num_engines - 1, ENGINE_EDGE_LIMIT + 1);
+      plan_counted(5, 200);
+      sample_merge_drops(1, 7, 5);
+      wait_drained("engine fill");
+      check_flag_steps(0, 5, "engine fill");
+      check_counters("counters after the engine fill");
+    end else begin
+      note($sformatf("no engine fill case: an engine takes at most %0d pairs of an event with %0d engines",
+                     engine_pair_share(num_engines), num_engines));
+    end
+
+    // Re-phase late after slot 4 and early at the end of slot 6 at an odd slot length. The word
+    // at the nominal start of slot 5 is the 49th of slot 4 and a node drop, and slot 6 ends with a
+    // word in its last cycle, the one before the early node_sof.
     write_slot_length(slot_length_min | 1);
     new_tracker(reg_slot_length);
-    note($sformatf("re-phase among dropping events at SLOT_LENGTH %0d", reg_slot_length));
+    note($sformatf("late and early re-phase among dropping events at SLOT_LENGTH %0d", reg_slot_length));
     arm_core();
     new_stream(core_cycle + 40, 5);
     cycle = flag_starts[4] + flag_lengths[4];
     plan_word(cycle, make_node(400, 40, 5, 1, 1));
-    add_slots(cycle + 1, 5);
+    add_slots(cycle + 1, 2);
+    flag_lengths[6]--;
+    add_slots(flag_starts[6] + flag_lengths[6], 5, 1);
     plan_counted(0, MERGE_LIMIT + 64);
     plan_counted(1, 200);
     plan_counted(2, MERGE_LIMIT + 256);
     plan_counted(3, MERGE_LIMIT);
     plan_counted(4, MAX_PAIRS);
     plan_counted(5, 300);
-    plan_counted(6, MERGE_LIMIT + 512);
+    plan_counted(6, MERGE_LIMIT + 512, PLACE_TAIL);
     plan_counted(7, 100);
-    sample_merge_drops(1, 9, 7);
+    plan_counted(8, MERGE_LIMIT + 1);
+    plan_counted(9, 150);
+    sample_merge_drops(1, 11, 9);
     wait_drained("re-phase");
-    check_flag_steps(0, 7, "re-phase");
+    check_flag_steps(0, 9, "re-phase");
     check_counters("counters after the re-phase");
+
+    // The late re-phase lengthened the S1 slot of event 3 and the early one shortened that of event 5
+    for (int slot = 0; slot <= 9; slot++) begin
+      latency = 2 * reg_slot_length + ((slot == 3) ? 1 : 0) - ((slot == 5) ? 1 : 0);
+      if (output_latency[flag_starts[slot]] != latency) begin
+        fail($sformatf("re-phase: event of slot %0d left after %0d cycles, expected %0d", slot,
+                       output_latency[flag_starts[slot]], latency));
+      end
+    end
+
+    // An empty event after a short slot, and a node_sof in the last cycle of that empty long slot,
+    // which starts after the wait cycle: a sync error, then another empty event. The event of slot
+    // 1, a full merge whose last edge is the only link of its nodes, is in S2 and the event of
+    // slot 2, whose only accepted pair is the last one issued, is in S1 during the empty long slot.
+    full_merge = stimulus::full_merge_event(num_engines, ring_words);
+    if (full_merge.size() == 0 || ring_words[40] !== weight_mirror[40]) begin
+      fail("no full merge input on the rings of the counted events");
+    end
+    note($sformatf("early node_sof at the end of an empty slot after the wait cycle at SLOT_LENGTH %0d", reg_slot_length));
+    arm_core();
+    sync_before = tracker.sync_errors;
+    new_stream(core_cycle + 40, 3);
+    add_slots(flag_starts[2] + flag_lengths[2], 6, 1);
+    plan_counted(0, 100);
+    plan_event(flag_starts[1], flag_lengths[1], full_merge, PLACE_SPREAD);
+    plan_counted(2, 1, PLACE_TAIL);
+    plan_sof(flag_starts[4] - 1, 1, make_node(410, 41, 7, 2, 2));
+    plan_word(flag_starts[4] + 3, make_node(411, 41, 8, 2, 2));
+    plan_counted(5, MERGE_LIMIT + 1, PLACE_TAIL);
+    plan_counted(6, 100);
+    sample_merge_drops(1, 8, 6);
+    wait_drained("early node_sof after an empty event");
+    check_flag_steps(0, 6, "early node_sof after an empty event");
+    check_counters("counters after the early node_sof after an empty event");
+    if (tracker.sync_errors - sync_before != 3) begin
+      fail($sformatf("early node_sof after an empty event: the model counted %0d sync errors, the bench meant 3",
+                     tracker.sync_errors - sync_before));
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2978,19 +3366,20 @@ module refiner_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("slot_length=%d", slot_length_option));
     case (test_name)
       "workload": watchdog_us = 40.0;
       "small": watchdog_us = 60.0;
       "overflow": watchdog_us = 50.0;
       "arithmetic": watchdog_us = 80.0;
-      "sync": watchdog_us = 60.0;
+      "sync": watchdog_us = 150.0;
       "run_control": watchdog_us = 60.0;
       "registers": watchdog_us = 80.0;
       "core_reset": watchdog_us = 60.0;
       "fab_reset": watchdog_us = 60.0;
       "fab_race": watchdog_us = 250.0;
       "power_up": watchdog_us = 40.0;
-      "edges_dropped": watchdog_us = 50.0;
+      "edges_dropped": watchdog_us = 120.0;
       default: watchdog_us = 1.0;
     endcase
     bench_report::test_name = test_name;
@@ -3005,6 +3394,7 @@ module refiner_tb;
     end else begin
       bring_up();
     end
+    set_run_slot_length();
     ready_to_test = 1;
     if (!(test_name inside {"workload", "small", "overflow", "arithmetic", "sync", "run_control", "registers",
                             "core_reset", "fab_reset", "fab_race", "power_up", "edges_dropped"})) begin
