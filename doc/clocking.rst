@@ -4,8 +4,9 @@ Cluster refiner clocking
 The cluster refiner has two clocks, which are asynchronous to each other. Each has its own tree,
 built by ``flow/cts.tcl`` after placement. ``core_clk`` runs at 709 ps in the 1.41 GHz grade and at
 625 ps in the 1.6 GHz grade, and one layout serves both. The trees are derived again for that
-layout, and the clock pins keep their positions. This document describes the trees of release 1.2
-at 709 ps. The table gives their sinks in the routed design.
+layout, and the clock pins keep their positions. Release 3.0 builds them again with the same scripts
+on its new layout. This document describes the trees of release 1.2 at 709 ps. The table gives their
+sinks in the routed design.
 
 ========== ========= ============= ========== =========== ==============================
 Clock      Period    Pin           Registers  Clock gates SRAM clock pins
@@ -81,8 +82,8 @@ The builder balances the buffer's input with the registers, so the SRAM pins com
 after them. Since release 2.1 the clock tree stage hangs an SRAM's buffer one level up the tree
 where that puts its pins further inside the register range at both corners, and the ECO stage
 sizes each SRAM's buffer on extracted parasitics for the same aim, without letting the pins' slew
-pass 60 ps at the slow corner. The spare flops of release 2.1 are sinks of the ungated tree like
-every other register (run record *Release 2.1*).
+pass 60 ps at the slow corner. From release 2.1 on, the spare flops are sinks of the ungated tree
+like every other register (run record *Release 2.1*).
 
 The builder balances each gated branch against the ungated ones. A clock gate is therefore clocked
 earlier than the registers, by the delay of the branch behind it (up to 200 ps on core_clk, for a

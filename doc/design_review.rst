@@ -324,7 +324,7 @@ and the changed plan.
        is 1,150 with two engines.
      - The ``SLOT_LENGTH_MIN`` check of the interface's write rule, covered by the bench's
        ``SLOT_LENGTH`` write tests in ``+test=registers``, with the four engines of the build.
-       Two engines are not simulated.
+       Two engines were first simulated in release 3.0, under ``cluster_refiner_two_engine``.
    * - DR-31
      - The specification said that the node inputs pass two input registers before the slot logic
        sees them. Counted that way, a ``node_sof`` in the cycle from edge 5 after RUN is caught
@@ -426,7 +426,8 @@ finding was fixed in the plan.
        bench, whose slot is 423 cycles.
      - Minor
      - None. The logic power at 400-cycle slots stays an estimate, restated with the spare flops.
-     - None. The README and the integration notes list it as an estimate.
+     - None in release 2.1, where it was listed as an estimate. From release 3.0 on, sign-off's
+       power check of the 1.6 GHz configuration measures it (DR-N1).
 
 DR-S7 to DR-S14 come from a review of what release 2.1 changed beyond that plan: the exact units
 and regions, a group count of about 90 where the plan estimated 35 to 45, the six-row layout for
@@ -514,7 +515,10 @@ Edges-dropped flag
 
 DR-M1 to DR-M7 come from a review of the plan for the edges-dropped flag of release 2.2, a
 metal-only change on the routed layout of release 2.1. One reviewer, given only the requirements and
-the plan, worked the change through concrete cases. Every finding was fixed in the plan.
+the plan, worked the change through concrete cases. Every finding was fixed in the plan. The change
+stage, patches, base digest and sign-off configurations named below covered these findings in
+release 2.2. They left the tree with release 3.0, which takes the flag from the RTL, and remain in
+the release commit of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -668,3 +672,76 @@ and polarity and reported DR-M12 to DR-M15.
      - The fanout check, the sign-off electrical check and the new paths' report of the change
        script give them.
      - The run record of release 2.2
+
+New base and two-engine derivative
+----------------------------------
+
+DR-N1 to DR-N5 come from a review of the plan for release 3.0, a new base that takes the
+edges-dropped flag from the RTL, and for the two-engine derivative that is laid out from the same
+RTL in release 3.1. One reviewer, given only the requirements and the plan, worked both through
+concrete cases. Every finding was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-N1
+     - Sign-off takes the power activity and the bench figures from the same main bench runs. Run
+       at ``SLOT_LENGTH`` 800 to give the power of the 400-cycle schedule, the first cluster word
+       leaves 2 x 800 = 1,600 cycles after ``node_sof``, against the 1,692 cycles that the
+       1.6 GHz limits required. A power figure computed outside sign-off would repeat its power
+       check (DR-S6).
+     - Serious
+     - The 1.6 GHz configuration runs its main bench with ``SLOT_LENGTH`` 800 written before RUN.
+       Its latency goal is 1,600 cycles (four 400-cycle slots) with 282 issue cycles, and its
+       power workload and the 27.9 mW goal have 400-cycle slots. The 1.41 GHz grade keeps 846,
+       1,692 cycles and 423-cycle slots.
+     - The bench and goals checks of the 1.6 GHz sign-off configuration, and its power check on
+       the 400-cycle workload
+   * - DR-N2
+     - At ``SLOT_LENGTH`` 1,269, the reset value with two engines, the slots start at T,
+       T + 635, T + 1,269 and T + 1,904. An upstream in the other phase sends ``node_sof`` at
+       T + 634 and T + 1,903, one cycle before the end of each long slot. Each is a sync error
+       followed by an empty event, so every second event is lost until RUN is cycled.
+     - Serious
+     - While the core runs and RUN has not been cleared, a ``node_sof`` in the last cycle of a
+       long slot is taken. The long slot ends one cycle early as a short one, the next slot is
+       long, and only the event whose S1 slot is shortened leaves one cycle early. A ``node_sof``
+       in the last cycle of a short slot, or of a long slot that follows an empty event's wait
+       cycle, stays a sync error, so no slot gets shorter than the issue schedule needs.
+     - ``+test=sync`` (re-phases in both directions in mid-traffic and in runs of three, an early
+       ``node_sof`` after a short slot, after a wait cycle and during a drain) and the re-phase
+       stream of ``+test=edges_dropped``, run with four engines and with two under
+       ``cluster_refiner_two_engine``
+   * - DR-N3
+     - The fold was to be proved equal to the patched RTL of release 2.2 once, but the define
+       that sets ``NUM_ENGINES`` and any fix that the two-engine bench calls for change the RTL
+       after that proof.
+     - Minor
+     - The four-engine RTL is proved equal to the patched RTL of release 2.2 after the fold and
+       again after the define (``make proof-release-2.2``). Every later RTL change has a reason
+       and a test.
+     - Both proofs in the run record *Release 3.0*
+   * - DR-N4
+     - An engine's edge count sized for the 282 pairs of four engines would wrap at 512 with two,
+       and the merge unit would then take none of that engine's edges. The listed cases stopped at
+       384 and 385 accepted edges, so none filled an engine's edge memory.
+     - Minor
+     - The two-engine bench puts 511, 512 and 513 accepted pairs on one engine and accepts all
+       1,128 pairs of an event, and checks ``ENGINE_EDGE_DROPS``, ``MERGE_EDGE_DROPS`` and the
+       flag of each event.
+     - Those bench cases under ``cluster_refiner_two_engine``
+   * - DR-N5
+     - A die of 187.94 x 125.29 um has a core 183.62 um wide, which leaves 45.92 um beside the
+       137.70 um of the two bands, less than the 4 x 6.05 + 21.8 = 46.0 um of the channels and the
+       AHB gap that the plan gave.
+     - Minor
+     - The channels and the gap are derived from the frozen core width on the placement grid, for
+       example four channels of 6.048 um and a gap of about 21.7 um.
+     - The floorplan check of the derivative. It has not run yet, because the derivative is laid
+       out in release 3.1.

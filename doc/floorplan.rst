@@ -13,7 +13,9 @@ the output registers sit at the east edge above the keep-out. The scripts ``flow
 One layout serves both speed grades. It is closed at the 1.6 GHz period of 625 ps and signed off
 at 709 ps as well, so that it drops into the place of the 1.41 GHz block. The outline (233.28 x
 155.52 um), the keep-out, and every pin with its edge, layer and order stay as they are in release
-1.2. The macro placement, the power grid and the clock tree are derived again for 625 ps. Every
+1.2. The macro placement, the power grid and the clock tree are derived again for 625 ps. Release
+3.0 lays the block out again from RTL that carries the edges-dropped flag, with the same outline,
+floorplan, pins and scripts, and places its spare groups by the rules of release 2.1. Every
 measured figure below was taken at 709 ps, on release 1.2 or on the earlier run that the text
 names, and the figures at 625 ps are derived from them.
 
@@ -219,8 +221,8 @@ held to the span between the bands that its logic faces. The placed positions ar
 ============ ================================================== =========================== ==============
 Edge         Ports                                              Allowed span (um)           Placed (um)
 ============ ================================================== =========================== ==============
-West         ``node_sof``, ``node_valid``, ``node_data``        y 50.98 to 103.84           64.2 to 77.9
-East         ``cluster_first``, ``cluster_valid``,              y 40 to 151.52              101.1 to 134.6
+West         ``node_sof``, ``node_valid``, ``node_data``        y 50.98 to 103.84           75.2 to 80.8
+East         ``cluster_first``, ``cluster_valid``,              y 40 to 151.52              40.0 to 102.0
              ``cluster_data``
 North        ``fab_clk``, ``fab_rst_n``, AHB-Lite ports         x 86.69 to 103.98           86.7 to 103.2
 South        ``core_clk``, ``core_rst_n``, ``scan_en``,         x 177.41 to 199.28          177.4 to 199.2
@@ -230,11 +232,11 @@ South        ``core_clk``, ``core_rst_n``, ``scan_en``,         x 177.41 to 199.
 Spare cells
 -----------
 
-Release 2.1 places groups of spare cells across the logic, so that a later release can change the
-function by metal alone. Such a change keeps every cell, filler, tap and pin where it is, with the
-same master, and may change only wires and vias on M1 to M7. It cannot resize a cell or change its
-Vt, so every spare is an LVT cell from the start. A group holds 17 cells with 2.216 um2 of cell
-area:
+From release 2.1 on, the layout places groups of spare cells across the logic, so that a later
+release can change the function by metal alone. Such a change keeps every cell, filler, tap and pin
+where it is, with the same master, and may change only wires and vias on M1 to M7. It cannot resize
+a cell or change its Vt, so every spare is an LVT cell from the start. A group holds 17 cells with
+2.216 um2 of cell area:
 
 =================================== ========== ===============================================
 Cell                                Count      Use
@@ -268,12 +270,13 @@ the merge unit holds only the logic outside the label loop.
 A unit's region is made of the 5 um bins, counted from the die origin, in which the unit has more
 cells than any other unit, and at least four. The listed units are those in which a functional
 change is likeliest, and they get a shorter reach and a setup margin, as described below. The
-register counts are those of the place stage's report ``build/flow/reports/place.units.txt``.
+register counts are those of the place stage's report ``build/flow/reports/place.units.txt`` for
+the layout of release 3.0.
 
 ==================== ================================================= ========== =========
 Unit                 Registers                                         Count      Listed
 ==================== ================================================= ========== =========
-``slot_timer``       ``u_loader/u_timer.*``                            73         Yes
+``slot_timer``       ``u_loader/u_timer.*``                            77         Yes
 ``loader``           ``u_loader/*``                                    103
 ``label_table``      ``u_merge/g_label*``                              450
 ``merge``            ``u_merge/*``                                     333        Yes
@@ -313,6 +316,16 @@ otherwise. A free place is clear of fixed cells, of the macros and the halos tha
 and of the keep-out. The groups are then fixed, before scan stitching, the timing repair and
 legalization.
 
+From release 3.0 on, the third step runs once more after legalization, on every logic cell as now
+placed, the port buffers and the repair buffers included, and adds groups for reach only. Besides
+the regions, it gives the 9 um aim to the cells of a listed unit in any bin where that unit has at
+least four cells and half as many as the bin's owner, and to every SRAM input that a listed unit
+drives and its driver. Hold repair after the clock tree puts that unit's buffers there, which can
+make such a bin the unit's. The flops of these groups go into the chain in front of the nearest
+chained flop of their clock and take their scan enable from the nearest group of the first pass,
+and the cells that they cover are legalized again. On release 3.0's RTL the first pass alone left
+port buffers on the south edge and sequencer and builder cells beyond reach on the routed layout.
+
 One ``TIELOx1`` in each group ties 33 pins low, which are every input of the group's gates and the
 D pins of both flops. The gate outputs are left open. The gates, the tie cell and the tie net are
 ``dont_touch``, so that repair neither uses nor removes them. The flops are not, because a
@@ -351,15 +364,14 @@ change uses drives its new load. The placed-design check of the spares (``make c
 holds the placed or routed design to the group mix, two groups in every unit's region, the reach,
 the ties, the open outputs and the connections of the spare flops.
 
-After a change, you give the check the list of used spares in ``SPARES_USED``, and
-``make own-checks`` passes ``eco/spare_cells.txt`` on the changed layout of release 2.2. The check then
+After a change, you give the check the list of used spares in ``SPARES_USED``. The check then
 requires every listed cell to be in use, at most two flops and 20 gates in all, and every other
 spare on its ties with an open output as before. A group that gave cells is no longer complete, so
-the check reports the reach after the change in one table beside that of release 2.1, overall and
-in the listed units, and does not hold it to the limits.
+the check reports the reach after the change in one table beside the reach with every group
+complete, overall and in the listed units, and does not hold it to the limits.
 
-The run record *Release 2.1* gives the groups, cells, area, reach and chain lengths as built, and
-the setup room of each listed unit. The integration notes list the groups.
+The run record *Release 3.0* gives the groups, cells, area, reach and chain lengths of the release
+layout as built, and the setup room of each listed unit. The integration notes list the groups.
 
 Power grid
 ----------
@@ -376,16 +388,17 @@ the macros' full-rate power by the same factor, to 4.54 mW per weight memory and
 other macro. The grid scales its own 23.5 mW of cells by the clock to 26.7 mW, and allows 10% more
 for the added stage and faster cells, or 29.3 mW. The SRAMs then draw 108.9 x 1.135 + 54.5 =
 178.1 mW, and the block 207.4 mW in all, or 296 mA on each rail. The logic power goal of the grade
-(27.9 mW) is scaled in the same way from the 22.32 mW of release 1.2, and it bounds the sign-off
-figure, not the grid's load.
+(27.9 mW) is scaled in the same way from the 22.32 mW of release 1.2. It bounds the sign-off
+figure, not the grid's load, and from release 3.0 on it holds in the grade's 400-cycle slots.
 
 Sign-off takes the power, and the drop at that power, from the main bench's workload, simulated on
-the final netlist at the grade's period. That workload runs at the reset value of ``SLOT_LENGTH``,
-with 423-cycle slots, in both grades. The 1.6 GHz schedule sends an event every 400 cycles, so the
-power that follows the events rises by up to 423 / 400 = 1.0575 there. Applied to all but the
-macros' full-rate figures, the factor gives at most (123.6 + 29.3) x 1.0575 + 54.5 = 216.2 mW, or
-309 mA on each rail. The grid is designed for the sign-off load, and the estimate below checks it
-against this one.
+the final netlist at the grade's period. At 1.41 GHz that workload runs at the reset value of
+``SLOT_LENGTH``, with 423-cycle slots. From release 3.0 on, the 1.6 GHz runs write 800 before RUN,
+so the workload has the grade's 400-cycle slots, and the power that follows the events rises by up
+to 423 / 400 = 1.0575 against the 423-cycle load above. Applied to all but the macros' full-rate
+figures, the factor gives at most (123.6 + 29.3) x 1.0575 + 54.5 = 216.2 mW, or 309 mA on each
+rail. The grid was designed for the 207.4 mW above, and the estimate below checks it against this
+load.
 
 Sign-off feeds each rail over its block pins on M9. Every M9 strap is a pin over its whole length,
 so M9 is an ideal supply, and the drop builds up from M8 down to the cells' rails and the SRAMs'
@@ -460,7 +473,7 @@ Scaled by 1.135 for the SRAMs and by up to 1.25 for the cells, the same grid dro
 1.1% on VSS at 625 ps and the register files about 5.6 mV. In the 400-cycle schedule the drop is at
 most 1.0575 times that, about 1.2% and 5.9 mV. These are estimates from the 709 ps run, within the
 grid's design figure of 1.5% and the limit of 2%. The grid derived for the 625 ps layout is measured
-by the sign-off run of the 1.6 GHz configuration, on the main bench's workload.
+by the sign-off run of the 1.6 GHz configuration, on the main bench's workload in 400-cycle slots.
 
 Scan
 ----

@@ -260,8 +260,20 @@ The block handles departures from this pattern as follows:
    * - No ``node_sof`` at a slot start
      - An empty event is sent (48 zero words) and a sync error is counted.
    * - ``node_sof`` one cycle after a slot start, odd ``SLOT_LENGTH``, after a short slot
-     - The event is taken and the order of short and long slots is swapped. No error is counted.
-   * - ``node_sof`` in any other cycle
+     - The event is taken and the order of short and long slots is swapped (a late re-phase). The
+       short slot becomes long and the next slot is short. No error is counted.
+   * - ``node_sof`` one cycle before a slot start, odd ``SLOT_LENGTH``, in the last cycle of a long
+       slot, while the core runs and RUN = 0 has not been seen
+     - The event is taken and the order of short and long slots is swapped (an early re-phase). The
+       long slot ends one cycle early as a short one and the next slot is long. No error is
+       counted. A long slot that follows the wait cycle of an empty event is not ended early, and
+       such a ``node_sof`` is a sync error.
+   * - The same ``node_sof`` after the core has seen RUN = 0
+     - Ignored as a ``node_sof`` at that slot start would be, and nothing is counted. The long slot
+       keeps its length, and the words from that cycle up to the slot start are dropped without a
+       node drop. The core drains.
+   * - ``node_sof`` in any other cycle, such as the last cycle of a short slot, or of any slot at an
+       even ``SLOT_LENGTH``
      - A sync error is counted. That ``node_sof`` and every word up to the next slot start are
        dropped without a node drop.
    * - Words while the core is idle, before the first ``node_sof`` after RUN = 1, or while the
@@ -290,10 +302,15 @@ output slot, and that word 0 carries the flag of its own event. A fab reset does
 Word 0 of an event is on the pins exactly ``2 x SLOT_LENGTH`` cycles after the cycle in which its
 ``node_sof`` was 1 at the pins. That is 1,692 cycles at the reset value 846 with three or four
 engines (2,538 at 1,269 with two), and 1,600 cycles at 800 in the 1.6 GHz schedule. For an empty
-event the same count runs from the slot start at which ``node_sof`` was missing. A re-phase adds
-one cycle only to the event whose S1 slot it lengthens. In steady
+event the same count runs from the slot start at which ``node_sof`` was missing. In steady
 operation, word 0 of an event therefore leaves in the cycle in which the ``node_sof`` of the event
 four slots later arrives.
+
+A re-phase changes the latency of one event only, the event two slots before the one that the
+re-phased ``node_sof`` starts, whose S1 slot the re-phase changes. A late re-phase adds one cycle
+to its latency, and an early re-phase takes one cycle from it. Every other event keeps the exact
+latency. At ``SLOT_LENGTH`` 1,269, for example, a ``node_sof`` one cycle early cuts a 635-cycle
+slot to 634 cycles, and the event that was in S1 during that slot leaves after 2,537 cycles.
 
 AHB-Lite slave
 --------------
@@ -721,8 +738,9 @@ The table gives the outcome of every case in which two requests meet on one addr
        idle.
    * - RUN = 0 while the core is running
      - The core latches it and takes no new event from the next slot start. It drains, sends every
-       event already taken, and goes idle. A ``node_sof`` at a slot start near the write is either
-       the last event or ignored, so the order is free.
+       event already taken, and goes idle. A ``node_sof`` at a slot start near the write, or one
+       cycle before it at the end of a long slot, is either the last event or ignored, so the order
+       is free.
    * - RUN = 0 and then RUN = 1 before the core is idle
      - The core latches the RUN = 0, drains and goes idle. It then sees RUN = 1, copies the
        configuration, arms four cycles later and starts a new slot count at the first

@@ -37,10 +37,13 @@ as section "Minimum slot length" explains. Everything below holds in both grades
 is given for each.
 
 The number of edge engines is the top-level parameter ``NUM_ENGINES`` (2 to 4, five SRAM macros
-per engine). It is four, the value whose placed cell count came nearest the planned 80,000 at the
-first synthesis (the sizing record in the run records gives the counts). The figures below are
-given for four engines, and where a figure depends on the engine count the formula is given as
-well.
+per engine). Its default is the define ``CLUSTER_REFINER_ENGINES``, which is 4 unless the design
+file sets it, and nothing else in the RTL reads the define. The product is the four-engine block,
+since four is the value whose placed cell count came nearest the planned 80,000 at the first
+synthesis (the sizing record in the run records gives the counts). The two-engine build is
+simulated under a sign-off configuration of its own, ``cluster_refiner_two_engine``, which runs
+the function checks only, and it has no layout yet. The figures below are given for four engines,
+and where a figure depends on the engine count the formula is given as well.
 
 The ports and registers are specified in the interface document (*Cluster refiner interface*).
 The floorplan is derived in *Cluster refiner floorplan*.
@@ -134,22 +137,36 @@ The core state is one of ``LOAD``, ``IDLE``, ``SETTLE``, ``ARMED``, ``RUNNING`` 
     ``node_sof`` is 1 one cycle after the slot start, the slot that has just ended is lengthened
     by one cycle and becomes a long slot, the new slot starts one cycle later and becomes a short
     slot, and the event is taken. This swaps the order of short and long slots, so that an
-    upstream in the other phase is followed. It is a re-phase, and it is not a sync error.
+    upstream in the other phase is followed. It is a late re-phase, and it is not a sync error.
   - Otherwise the slot is an empty event (``n = 0``) and one sync error is counted.
 
+* In ``RUNNING`` with an odd ``SLOT_LENGTH``, while no RUN of 0 is latched, a ``node_sof`` in the
+  last cycle of a long slot, one cycle before the slot start that would end it, is taken as well.
+  The long slot ends one cycle early and becomes a short slot, the new slot starts with that
+  ``node_sof`` and becomes a long slot, and short and long slots alternate from there. This follows
+  an upstream that has slipped into the other phase one cycle early. It is an early re-phase, and
+  it is not a sync error. A long slot that starts after the wait cycle of an empty event is one
+  cycle short of a long slot already, so it is never ended early, and a ``node_sof`` in its last
+  cycle is a sync error. No slot is therefore shorter than a short slot, and the issue schedule of
+  section "Minimum slot length" still fits every slot.
 * A ``node_sof`` in any other cycle is a sync error. It is counted and ignored, and every node
   word from that cycle up to the next slot start is dropped without being counted as a node drop.
-  A ``node_sof`` one cycle after a slot start where no re-phase is allowed (an even length, or
-  after a long slot) therefore counts two sync errors, one for the empty event and one for itself.
-* A node word in the cycle of a slot start that is then re-phased belongs to the lengthened slot,
-  so it is the last word of the previous event (or a node drop if that event already has 48).
+  This includes a ``node_sof`` in the last cycle of a short slot, and in the last cycle of any slot
+  at an even length. A ``node_sof`` one cycle before or after a slot start where no re-phase is
+  allowed therefore counts two sync errors, one for itself and one for the empty event.
+* A node word in the cycle of a slot start that is then re-phased late belongs to the lengthened
+  slot, so it is the last word of the previous event (or a node drop if that event already has
+  48).
 * The core latches every RUN of 0 that it sees while it is in ``RUNNING``, and acts on it from the
   following cycle. At the next slot start it goes to ``DRAINING`` and takes no new event.
-  ``node_sof`` is then ignored without a sync error. The events in flight go on through their
-  stages and are sent. After the output slot of the last event has ended the core goes to
-  ``IDLE``. A RUN of 1 during ``DRAINING`` is not seen until the core is ``IDLE``, where it copies
-  the configuration again. The core therefore never runs on a configuration older than the last
-  time it was idle.
+  ``node_sof`` is then ignored without a sync error. A ``node_sof`` in the last cycle of a long
+  slot before that slot start is ignored in the same way. The long slot keeps its length, and the
+  node words from that cycle up to the slot start are dropped without being counted as node drops,
+  because they belong to an event that is not taken. The events in flight go on
+  through their stages and are sent. After the output slot of the last event has ended the core
+  goes to ``IDLE``. A RUN of 1 during ``DRAINING`` is not seen until the core is ``IDLE``, where
+  it copies the configuration again. The core therefore never runs on a configuration older than
+  the last time it was idle.
 
 Node words
 ~~~~~~~~~~
@@ -188,7 +205,8 @@ taken in the last cycle of S0 is in the node memories and the eta table when pai
 The pairs of an event with ``n`` nodes are numbered ``p = 0 .. n(n-1)/2 - 1`` in row order:
 (0,1), (0,2) .. (0,n-1), (1,2) .. (n-2,n-1). In issue cycle ``c`` (cycle ``D + c`` of S1), engine
 ``k`` receives pair ``NUM_ENGINES x c + k`` if it exists. A full event of 48 nodes has 1,128
-pairs and takes ``ceil(1128 / NUM_ENGINES)`` issue cycles (282 with four engines, 376 with three).
+pairs and takes ``ceil(1128 / NUM_ENGINES)`` issue cycles (282 with four engines, 376 with three
+and 564 with two).
 
 Edge engines
 ~~~~~~~~~~~~
@@ -318,17 +336,26 @@ absorbs the two cycles from the pins to the internal slot start and its output r
 the output buffer three cycles before the scheduled end of the event's S3 slot. Word 0 of an event
 is therefore on ``cluster_data`` at the pins after the lengths of its S0, S1 and S2 slots as they
 ran, plus the length of its S3 slot as scheduled at the S3 slot start, counted from the event's
-``node_sof`` at the pin. In an unbroken
-alternation that is exactly ``2 x SLOT_LENGTH`` cycles (1,692 cycles at the reset value 846, and
-1,600 cycles at 800 in the 1.6 GHz schedule). A re-phase lengthens one short slot and shortens the
-next, so it changes the latency only of the event whose S1 slot it lengthens, which comes one cycle
-later. An empty event counts from its slot start.
+``node_sof`` at the pin. In an unbroken alternation that is exactly ``2 x SLOT_LENGTH`` cycles
+(1,692 cycles at the reset value 846, 1,600 cycles at 800 in the 1.6 GHz schedule, and 2,538 cycles
+at 1,269 with two engines). An empty event counts from its slot start.
+
+A re-phase changes the latency of one event only. A late re-phase lengthens one short slot and
+shortens the next, so the event whose S1 slot it lengthens comes one cycle later. An early
+re-phase shortens one long slot and lengthens the next, so the event whose S1 slot it shortens
+leaves one cycle early. In both directions that is the event two slots before the one that the
+re-phased ``node_sof`` starts. The events whose S0 or S2 slot is re-phased keep their latency,
+because the next slot makes up the cycle, and so does the event in S3, whose S3 slot counts as
+scheduled. At ``SLOT_LENGTH`` 1,269, for example, an early ``node_sof`` cuts a 635-cycle slot to
+634 cycles, the event in S1 during that slot leaves after 2,537 cycles, and every other event after
+2,538.
 
 Edges-dropped flag
 ~~~~~~~~~~~~~~~~~~
 
-From release 2.2 on, the flag of section "Cluster words" passes from S2 to the output register as
-follows:
+The flag is sent from release 2.2 on. Release 2.2 built it by metal alone on the layout of release
+2.1, and release 3.0 takes it from the RTL with the same function. It passes from S2 to the output
+register as follows:
 
 #. The merge unit writes the event's drop count (``edge_drops``) in the fourth cycle after the S2
    slot start, and only when the S2 slot carries an event, that is when its stage valid bit is set.
@@ -399,7 +426,8 @@ All counters are 16 bits, saturate at 65,535, and are cleared by the core reset 
    * - Events
      - Events taken (an empty event is not counted)
    * - Sync errors
-     - node_sof outside a slot start, and slot starts with no node_sof, while RUNNING
+     - node_sof outside a slot start, and slot starts with no node_sof, while RUNNING, other than
+       the re-phases and the node_sof ignored while the core drains
    * - Node drops
      - Node words after the 48th of a taken event
    * - Engine edge drops
