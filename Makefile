@@ -314,13 +314,18 @@ signoff: eco-final views $(PINS_REFERENCE)
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi
 
-# Continuous integration, the README's test command
+# Continuous integration, the README's test command. The function checks run beside the flow, whose
+# steps run in order, and their log follows the flow's.
 ci:
-	$(MAKE) --no-print-directory test
-	$(MAKE) --no-print-directory route
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory own-checks
+	@mkdir -p build
+	@$(MAKE) --no-print-directory test > build/ci_test.log 2>&1 & test_job=$$!; \
+	status=0; \
+	for step in route early eco own-checks; do \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: FAIL: make $$step"; status=1; break; }; \
+	done; \
+	wait $$test_job || { echo "ci: FAIL: make test"; status=1; }; \
+	cat build/ci_test.log; \
+	exit $$status
 
 # Proofs of the four-engine RTL of a commit against release 2.2's patched RTL, rebuilt from its
 # release commit: make proof-release-2.2 PROOF_COMMIT=COMMIT. The commit's RTL is synthesized at its
