@@ -146,7 +146,7 @@ needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refin
 name = "spare_group"
 build = "make fault-spare_group && cp build/checks/faults/spare_group/cluster_refiner.def build/flow/place/cluster_refiner.def"
 command = "make check-spares"
-says = "FAIL merge cells in its region beyond 10 um of a complete group"
+says = "FAIL slot_timer cells in its region beyond 10 um of a complete group"
 needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
 
 [[fault]]

@@ -126,7 +126,7 @@ def fanout_loads(lines):
     return f"moved {len(taken)} loads onto g_engine[0].u_engine/late_weights[0]"
 
 
-# Take out the spare group nearest to the middle of the slot timer's registers, with its pins in NETS
+# Take out the spare groups near the middle of the slot timer's registers, with their pins in NETS
 def spare_group(lines):
     start, end = section(lines, "COMPONENTS")
     timer = []
@@ -153,27 +153,31 @@ def spare_group(lines):
         ys = [y for _, (_, y) in cells]
         return abs((min(xs) + max(xs)) / 2 - middle_x) + abs((min(ys) + max(ys)) / 2 - middle_y)
 
-    group = min(sorted(groups), key=lambda name: distance(groups[name]))
-    removed = {index for index, _ in groups[group]}
+    # Take away every group within 15 um of the slot timer's registers, the nearest one at least, so
+    # that its region keeps no complete group
+    nearest = min(sorted(groups), key=lambda name: distance(groups[name]))
+    taken = [name for name in sorted(groups) if name == nearest or distance(groups[name]) <= 15000]
+    removed = {index for name in taken for index, _ in groups[name]}
+    cells = sum(len(groups[name]) for name in taken)
 
-    # Drop the group's pins from every net, and the nets left with no pin
-    pin = re.compile(r"\( " + group + r"_[a-z]\w* \S+ \) ?")
+    # Drop the groups' pins from every net, and the nets left with no pin
+    pin = re.compile(r"\( (" + "|".join(taken) + r")_[a-z]\w* \S+ \) ?")
     emptied = 0
     for first, last in statements(lines, "NETS"):
-        if not any(group + "_" in lines[index] for index in range(first, last + 1)):
+        if not any(name + "_" in lines[index] for name in taken for index in range(first, last + 1)):
             continue
         for index in range(first, last + 1):
             lines[index] = pin.sub("", lines[index])
         if "( " not in " ".join(lines[first:last + 1]).split(" + ")[0]:
             removed.update(range(first, last + 1))
             emptied += 1
-    for name, count in (("COMPONENTS", len(groups[group])), ("NETS", emptied)):
+    for name, count in (("COMPONENTS", cells), ("NETS", emptied)):
         header = next(index for index, line in enumerate(lines) if line.startswith(name + " "))
         total = int(lines[header].split()[1])
         lines[header] = f"{name} {total - count} ;"
     lines[:] = [line for index, line in enumerate(lines) if index not in removed]
-    return f"removed {group}, {len(groups[group])} cells, and {emptied} nets left without pins, " \
-        f"{distance(groups[group]) / 1000:.1f} um from the middle of {len(timer)} slot timer registers"
+    return f"removed {len(taken)} groups ({', '.join(taken)}), {cells} cells, and {emptied} nets left without " \
+        f"pins, within 15 um of the middle of {len(timer)} slot timer registers"
 
 
 # Let one spare NAND2 drive the net of a register's D input
