@@ -2,20 +2,20 @@ Cluster refiner integration
 ===========================
 
 The cluster refiner is handed to the ASIC's top level as a hardened ASAP7 block of
-233.28 x 155.52 um, in release 2.2. Its south-east corner holds a 30 x 30 um keep-out for the
+233.28 x 155.52 um, in release 3.0. Its south-east corner holds a 30 x 30 um keep-out for the
 ASIC's PLL and its filter. This guide describes the views of the block and what your top level must
 respect to use them. The function is specified in *Cluster refiner specification*, the ports and
 registers in *Cluster refiner interface* and the layout in *Cluster refiner floorplan*.
 
-Release 2.2 is one layout for two speed grades of ``core_clk``: 1.41 GHz (709 ps), the
-specification's grade, and 1.6 GHz (625 ps). It is release 2.1's routed layout with one change made
-by metal alone, the edges-dropped flag on bit 31 of word 0 of each cluster slot (section
-`Release 2.2`_). Every cell, filler and tap of release 2.1 keeps its place and master, and all 189
-pins of the abstract (187 signal pins, VDD and VSS) equal those of release 2.1, 2.0 and 1.2 in name,
-order, layer and shape, so a top level that was built for those releases takes this one without
-moving a pin. Release 2.1 itself came from the flow and a timing ECO stage after routing; release
-2.2's change script wires spare cells on that routed database, and every view is built from the
-changed layout.
+Release 3.0 is one layout for two speed grades of ``core_clk``: 1.41 GHz (709 ps), the
+specification's grade, and 1.6 GHz (625 ps). It is a new base on all layers, laid out again from
+RTL that carries the edges-dropped flag of release 2.2 on bit 31 of word 0 of each cluster slot
+(section `Release 3.0`_). The outline and the floorplan are those of release 2.2, and the 189 pins
+of the abstract (187 signal pins, VDD and VSS) are placed as in releases 2.2, 2.1, 2.0 and 1.2 in
+name, order, layer and shape. The pin comparison (``make pins-compare``) holds every PIN section of
+the abstract to release 2.2's, so a top level that was built for those releases takes this one
+without moving a pin. The layout comes from the flow and a timing ECO stage after routing, and
+every view is built from that routed layout.
 
 ======== ======== =================== ================== =================================
 Grade    Period   Setup slack, SS     Hold slack, FF     Constraints
@@ -25,53 +25,51 @@ Grade    Period   Setup slack, SS     Hold slack, FF     Constraints
 ======== ======== =================== ================== =================================
 
 The slacks are those of the sign-off timing at each grade, with extracted parasitics, 5% OCV and the
-specification's uncertainties, in both modes, from the working-tree sign-off of release 2.2 (run
-record *Release 2.2*). They equal release 2.1's. Figures that rest on the SRAM macros' views are
-marked as estimates, because those views are typical only. Sections below that name release 2.0 or
-2.1 give figures of those layouts, which release 2.2 keeps unless section `Release 2.2`_ says
-otherwise.
+specification's uncertainties, in both modes, from the release run of release 3.0 (run record
+*Release 3.0*). Figures that rest on the SRAM macros' views are marked as estimates,
+because those views are typical only.
 
 Views
 -----
 
-``make views`` writes every view from the changed layout of release 2.2 into
-``build/metal/views/`` and then reads all but the GDS back (see `Checks`_). ``make views-commit``
+``make views`` writes every view from the routed layout of the timing ECO stage into
+``build/eco/views/`` and then reads all but the GDS back (see `Checks`_). ``make views-commit``
 runs ``make views`` and copies the abstract, both timing models and both constraints files into
 the repository's ``views/`` folder, where they are committed. You can therefore take those five
 files from a checkout without building. The GDS, the netlist and the parasitics stay in
-``build/metal/views/``.
+``build/eco/views/``.
 
 ========================= ============================== ====================== ======== ===================================
 View                      File                           Lands in               Size     Content
 ========================= ============================== ====================== ======== ===================================
-Layout                    ``cluster_refiner.gds``        ``build/metal/views/`` 106 MB   GDS of the final stage, with the
+Layout                    ``cluster_refiner.gds``        ``build/eco/views/``   107 MB   GDS of the final stage, with the
                                                                                          cells' layouts merged. The SRAMs
                                                                                          are empty cells, which your GDS
                                                                                          merge must fill with their own
                                                                                          layouts.
-Abstract                  ``cluster_refiner.lef``        ``build/metal/views/`` 34 kB    Outline, signal pins, supply pins
+Abstract                  ``cluster_refiner.lef``        ``build/eco/views/``   34 kB    Outline, signal pins, supply pins
                                                          and ``views/``                  and obstructions
-Netlist                   ``cluster_refiner.v``          ``build/metal/views/`` 12.5 MB  Routed netlist without taps and
+Netlist                   ``cluster_refiner.v``          ``build/eco/views/``   12.7 MB  Routed netlist without taps and
                                                                                          fillers
-Timing model, SS          ``cluster_refiner_ss.lib``     ``build/metal/views/`` 500 kB   One cell at 0.63 V and 100 C
+Timing model, SS          ``cluster_refiner_ss.lib``     ``build/eco/views/``   503 kB   One cell at 0.63 V and 100 C
                                                          and ``views/``
-Timing model, FF          ``cluster_refiner_ff.lib``     ``build/metal/views/`` 505 kB   One cell at 0.77 V and 0 C
+Timing model, FF          ``cluster_refiner_ff.lib``     ``build/eco/views/``   509 kB   One cell at 0.77 V and 0 C
                                                          and ``views/``
-Parasitics, SS and FF     ``cluster_refiner_*.spef``     ``build/metal/views/`` 73 MB    Extraction of the routed wires with
+Parasitics, SS and FF     ``cluster_refiner_*.spef``     ``build/eco/views/``   74 MB    Extraction of the routed wires with
                                                                                 each     the platform's rules, for flat
                                                                                          timing with the netlist
-Constraints, 1.41 GHz     ``cluster_refiner_1410.sdc``   ``build/metal/views/`` 43 kB    Functional mode at 709 ps, with the
+Constraints, 1.41 GHz     ``cluster_refiner_1410.sdc``   ``build/eco/views/``   43 kB    Functional mode at 709 ps, with the
                                                          and ``views/``                  port budgets given at the pins
-Constraints, 1.6 GHz      ``cluster_refiner_1600.sdc``   ``build/metal/views/`` 43 kB    Functional mode at 625 ps, with the
+Constraints, 1.6 GHz      ``cluster_refiner_1600.sdc``   ``build/eco/views/``   43 kB    Functional mode at 625 ps, with the
                                                          and ``views/``                  port budgets given at the pins
 ========================= ============================== ====================== ======== ===================================
 
-The sizes are those of the views built from the release layout, and the committed files are byte
-for byte the same. The abstract is also byte for byte the abstract of release 1.2. The single
-``cluster_refiner.sdc`` of release 1.2 is replaced by the two constraints files. Read the one of
-your grade. They differ only in the period of ``core_clk`` and in the bound on the crossings and on
-``core_rst_n``, which is one ``core_clk`` period in each (see `Port budgets`_). The models and every
-other view serve both grades.
+The sizes are those of the views built from the release layout, and the committed files are byte for
+byte the same. The abstract of release 3.0 is also byte for byte the abstract of releases 2.2 and 1.2. The
+single ``cluster_refiner.sdc`` of release 1.2 is replaced by the two constraints files. Read the one
+of your grade. They differ only in the period of ``core_clk`` and in the bound on the crossings and
+on ``core_rst_n``, which is one ``core_clk`` period in each (see `Port budgets`_). The models and
+every other view serve both grades.
 
 The timing views of each corner come from a session of their own, with only that corner's
 libraries loaded and with a copy of the functional constraints that has no ``set_driving_cell``
@@ -82,7 +80,7 @@ The platform has one set of extraction rules, so both SPEF files hold the same r
 capacitance. They are written at both corners so that each corner's timing reads its own file.
 The models and the constraints cover the functional mode only, in which ``scan_en`` is held at 0.
 The scan inputs keep their setup and hold arcs, but ``scan_en`` and ``htrans[0]``, which the
-design does not use, have no arcs. The area in the models (21,351.8 um2) is that of the standard
+design does not use, have no arcs. The area in the models (21,591.0 um2) is that of the standard
 cells without taps and fillers and of the macros. The LEF gives the outline.
 
 Each committed file begins with a comment line saying that ``make views`` generated it from the
@@ -164,45 +162,47 @@ layer through V9, over the straps themselves. The obstructions leave V9 and the 
 Clocks
 ------
 
-The models give each clock pin its clock tree delay, the shortest and the longest latency from
-the pin to the block's clock sinks. The table gives them for a rising clock with no slew at the
-pin, together with the mean latency of the registers and their skew, which is the spread of the
-register latencies. It also gives the early and late arrival, with the constraints' derates, at
-the register that the port budgets count from (see `Port budgets`_). All are in ps, counted from
-the pin with no driver on it. The tree is the same in both grades, so only the period differs.
+The models give each clock pin its clock tree delay, the shortest and the longest latency from the
+pin to the block's clock sinks. The table gives them for a rising clock with no slew at the pin,
+together with the mean latency of the registers and their skew, which is the spread of the register
+latencies. It also gives the early and late arrival, with the constraints' derates, at the register
+that the port budgets count from (see `Port budgets`_). All are in ps, counted from the pin with no
+driver on it. The tree is the same in both grades, so only the period differs.
 
 ========== ====== ========== ========== ========== ============= ========== =====================
 Clock      Corner Period     Tree, min  Tree, max  Register mean Skew       Budget register,
                                                                             early and late
 ========== ====== ========== ========== ========== ============= ========== =====================
-core_clk   SS     709 or 625 223.8      264.8      240.4         23.3       216.4 and 264.5
-core_clk   FF     709 or 625 131.2      164.3      146.1         18.3       133.8 and 158.4
-fab_clk    SS     2,857      143.1      161.8      153.2         6.6        139.3 and 167.1
-fab_clk    FF     2,857      85.6       97.2       91.9          6.9        85.8 and 98.1
+core_clk   SS     709 or 625 220.6      270.3      244.5         29.5       225.4 and 263.7
+core_clk   FF     709 or 625 130.2      160.5      149.2         21.9       138.0 and 160.3
+fab_clk    SS     2,857      140.7      163.5      150.6         11.0       136.4 and 164.9
+fab_clk    FF     2,857      84.3       95.8       90.2          6.5        82.7 and 97.6
 ========== ====== ========== ========== ========== ============= ========== =====================
 
 The tree figures come from the models, and the mean and the budget register from the sessions that
 wrote them. The skew comes from the clock report that the timing ECO stage writes for its routed
-layout (``build/eco/reports/route.clocks.txt`` of release 2.1), which drives every input with a BUFx2 and so shows
-each latency later (core_clk 256.3 ps and fab_clk 168.8 ps mean at SS). The driver shifts the
-registers of a clock almost alike, so the spread is the block's own. The skew counts the registers
-only. The latest SRAM clock pin lies 4.9 ps (SS) and 6.7 ps (FF) after the latest register, and
-the SRAM latencies are estimates, because the SRAMs' views are typical only.
+layout (``build/eco/reports/route.clocks.txt``), which drives every input with a BUFx2 and so shows
+each latency later (core_clk 265.6 ps and fab_clk 166.3 ps mean at SS). The driver shifts
+the registers of a clock almost alike, so the spread is the block's own. The skew counts the
+registers only. The SRAM clock pins lie from 258.7 to 274.9 ps at SS, inside the registers' 250.7
+to 280.3 ps, and from 155.0 to 166.0 ps at FF, where the latest comes 0.7 ps after the latest
+register (165.3 ps). The SRAM latencies are estimates, because the SRAMs' views are typical only.
 
 The sign-off clock check (``--only clocks`` at each grade), which also drives the pins with a
 BUFx2, measures how far the registers at the ports lie from their clock's mean arrival. Its limit
-is 5% of the period, so it is tighter at 625 ps. The table gives its figures in ps.
+is 5% of the period, so it is tighter at 625 ps. The table gives its figures in ps, from the
+sign-off runs of release 3.0's working tree (run record *Release 3.0*).
 
 ========== ====== ============= ================ ==================== ====================
 Clock      Corner Mean arrival  Port registers   Farthest from mean   Limit, 709 and 625 ps
 ========== ====== ============= ================ ==================== ====================
-core_clk   SS     256.8         94               5.2                  35.45 and 31.25
-core_clk   FF     154.2         94               8.5                  35.45 and 31.25
-fab_clk    SS     167.8         362              3.3                  142.85
-fab_clk    FF     98.9          362              3.4                  142.85
+core_clk   SS     264.6         94               10.2                 35.45 and 31.25
+core_clk   FF     158.1         94               6.5                  35.45 and 31.25
+fab_clk    SS     164.9         363              6.0                  142.85
+fab_clk    FF     96.8          363              2.5                  142.85
 ========== ====== ============= ================ ==================== ====================
 
-The largest clock slew at a register pin in that check is 48.3 ps at the typical corner, against a
+The largest clock slew at a register pin in that check is 43.9 ps at the typical corner, against a
 limit of 60 ps.
 
 The clocks are asynchronous to each other. Balance your tree to each clock pin so that your
@@ -223,16 +223,16 @@ in both grades, and so are the delays at the pins.
 ======================= ========= ========= ============= ============= ================ ================
 Ports                   Clock     Direction Budget -max   Budget -min   At pin, SS -max  At pin, FF -min
 ======================= ========= ========= ============= ============= ================ ================
-``node_*``              core_clk  In        280           0             544.5            133.8
-``cluster_*``           core_clk  Out       320           0             103.6            -158.4
-AHB-Lite inputs         fab_clk   In        1,400         0             1,567.1          85.8
-AHB-Lite outputs        fab_clk   Out       1,400         0             1,260.7          -98.1
-``scan_in[14:0]``       core_clk  In        280           0             544.5            133.8
-``scan_out[14:0]``      core_clk  Out       320           0             103.6            -158.4
-``scan_in[15]``         fab_clk   In        280           0             447.1            85.8
-``scan_out[15]``        fab_clk   Out       320           0             180.7            -98.1
-``core_rst_n``          core_clk  In        0             0             264.5            133.8
-``fab_rst_n``           fab_clk   In        0             0             167.1            85.8
+``node_*``              core_clk  In        280           0             543.7            138.0
+``cluster_*``           core_clk  Out       320           0             94.6             -160.3
+AHB-Lite inputs         fab_clk   In        1,400         0             1,564.9          82.7
+AHB-Lite outputs        fab_clk   Out       1,400         0             1,263.6          -97.6
+``scan_in[14:0]``       core_clk  In        280           0             543.7            138.0
+``scan_out[14:0]``      core_clk  Out       320           0             94.6             -160.3
+``scan_in[15]``         fab_clk   In        280           0             444.9            82.7
+``scan_out[15]``        fab_clk   Out       320           0             183.6            -97.6
+``core_rst_n``          core_clk  In        0             0             263.7            138.0
+``fab_rst_n``           fab_clk   In        0             0             164.9            82.7
 ======================= ========= ========= ============= ============= ================ ================
 
 All figures are in ps. The resets ``core_rst_n`` and ``fab_rst_n`` are asynchronous, and their
@@ -242,21 +242,22 @@ domain and has no hold check. For ``core_rst_n`` that is one ``core_clk`` period
 clocks inside the block, in both directions, are bounded by one ``core_clk`` period of the grade
 (709 ps or 625 ps) and have no hold check.
 
-The sign-off timing runs measured these worst port slacks in functional mode, in ps, as their
-timing reports at SS and FF list them. The ``core_clk`` setup slacks are 84 ps larger at 709 ps, by
-the difference of the periods, and the rest are the same in both grades.
+The sign-off timing runs measured these worst port slacks in functional mode, in ps, as the worst
+slack of the endpoints whose worst path starts or ends at those ports in their timing tables at SS
+and FF. The ``core_clk`` setup slacks are 84 ps larger at 709 ps, by the difference of the periods,
+and the rest are the same in both grades.
 
 =================== =========== ============= =============
 Ports               Check       At 709 ps     At 625 ps
 =================== =========== ============= =============
-Node inputs         Setup, SS   132.8         48.8
-Cluster outputs     Setup, SS   164.5         80.5
-AHB-Lite inputs     Setup, SS   459.3         459.3
-AHB-Lite outputs    Setup, SS   1,144.4       1,144.4
-Node inputs         Hold, FF    24.8          24.8
-Cluster outputs     Hold, FF    57.3          57.3
-AHB-Lite inputs     Hold, FF    22.8          22.8
-AHB-Lite outputs    Hold, FF    78.1          78.1
+Node inputs         Setup, SS   175.9         91.9
+Cluster outputs     Setup, SS   147.8         63.8
+AHB-Lite inputs     Setup, SS   508.5         508.5
+AHB-Lite outputs    Setup, SS   1,179.3       1,179.3
+Node inputs         Hold, FF    17.5          17.5
+Cluster outputs     Hold, FF    54.6          54.6
+AHB-Lite inputs     Hold, FF    22.2          22.2
+AHB-Lite outputs    Hold, FF    67.8          67.8
 =================== =========== ============= =============
 
 Timing through the models
@@ -273,22 +274,22 @@ than its input path. The arcs do not depend on the grade.
 =================== ========================= ========================= ================
 Pin                 SS (ps)                   FF (ps)                   Arc
 =================== ========================= ========================= ================
-``cluster_first``   378.0 to 452.5            210.9 to 247.1            Clock to output
-``cluster_valid``   376.5 to 452.9            210.2 to 246.2            Clock to output
-``cluster_data[0]`` 374.1 to 448.2            209.4 to 245.4            Clock to output
-``hreadyout``       331.8 to 388.1            175.2 to 202.2            Clock to output
-``hrdata[0]``       326.5 to 386.3            173.7 to 201.1            Clock to output
-``scan_out[0]``     399.0 to 473.0            213.3 to 249.3            Clock to output
-``node_sof``        -30.4 setup, 116.2 hold   -46.3 setup, 91.8 hold    Setup and hold
-``node_valid``      -48.3 setup, 138.1 hold   -54.2 setup, 102.5 hold   Setup and hold
-``node_data[0]``    -1.7 setup, 98.2 hold     -38.3 setup, 88.4 hold    Setup and hold
-``hsel``            475.9 setup, 24.9 hold    223.3 setup, 36.0 hold    Setup and hold
-``hwdata[0]``       653.4 setup, 58.8 hold    305.7 setup, 41.6 hold    Setup and hold
-``scan_in[0]``      -33.1 setup, 117.9 hold   -44.5 setup, 93.5 hold    Setup and hold
+``cluster_first``   358.7 to 422.4            204.3 to 236.6            Clock to output
+``cluster_valid``   355.6 to 419.4            203.2 to 235.4            Clock to output
+``cluster_data[0]`` 385.7 to 456.3            213.8 to 248.8            Clock to output
+``hreadyout``       308.3 to 357.6            166.5 to 191.2            Clock to output
+``hrdata[0]``       345.6 to 398.8            183.9 to 211.0            Clock to output
+``scan_out[0]``     384.9 to 459.4            217.2 to 253.1            Clock to output
+``node_sof``        -72.4 setup, 158.4 hold   -60.1 setup, 105.0 hold   Setup and hold
+``node_valid``      -71.6 setup, 161.5 hold   -63.1 setup, 110.3 hold   Setup and hold
+``node_data[0]``    -49.1 setup, 133.6 hold   -56.1 setup, 107.4 hold   Setup and hold
+``hsel``            519.1 setup, -14.6 hold   231.2 setup, 16.7 hold    Setup and hold
+``hwdata[0]``       620.4 setup, 76.9 hold    288.0 setup, 52.2 hold    Setup and hold
+``scan_in[0]``      -48.5 setup, 143.1 hold   -58.5 setup, 109.6 hold   Setup and hold
 =================== ========================= ========================= ================
 
-The models also give ``core_clk`` a minimum period of 616.6 ps at SS and 456.8 ps at FF. Both grades meet
-it, the 1.6 GHz grade with 8.4 ps to spare at SS.
+The models also give ``core_clk`` a minimum period of 615.4 ps at SS and 459.6 ps at FF. Both
+grades meet it, the 1.6 GHz grade with 9.6 ps to spare at SS.
 
 The next table compares the worst port slacks in ps at 625 ps, the period that the checks of
 ``make views`` read. The routed design is timed with the project's constraints less the pin
@@ -299,19 +300,19 @@ inputs and cluster outputs are 84 ps larger, and the others do not change.
 =================== =========== ========= ========= =========
 Ports               Check       Routed    Netlist   Model
 =================== =========== ========= ========= =========
-Node inputs         Setup, SS   53.7      53.7      53.7
-AHB-Lite inputs     Setup, SS   447.1     447.1     447.1
-Cluster outputs     Setup, SS   44.8      37.2      37.1
-AHB-Lite outputs    Setup, SS   1,116.4   1,108.9   1,108.6
-Node inputs         Hold, FF    23.3      23.3      23.3
-AHB-Lite inputs     Hold, FF    22.0      22.1      22.1
-Cluster outputs     Hold, FF    47.5      32.3      32.2
-AHB-Lite outputs    Hold, FF    72.2      67.7      67.6
+Node inputs         Setup, SS   103.6     103.6     103.6
+AHB-Lite inputs     Setup, SS   497.6     497.5     497.5
+Cluster outputs     Setup, SS   30.6      22.2      22.1
+AHB-Lite outputs    Setup, SS   1,151.0   1,144.3   1,144.0
+Node inputs         Hold, FF    17.8      17.7      17.7
+AHB-Lite inputs     Hold, FF    22.0      22.0      22.0
+Cluster outputs     Hold, FF    37.7      32.4      32.3
+AHB-Lite outputs    Hold, FF    58.3      54.3      54.2
 =================== =========== ========= ========= =========
 
-The outputs lose up to 15.2 ps at the pins, because the block credits the clock path that the
-output register shares with the register that its budget counts from, and a budget at the pin
-cannot. The views are thus on the safe side there. These slacks come from the flow's timing of the
+The outputs lose up to 8.5 ps at the pins, because the block credits the clock path that the output
+register shares with the register that its budget counts from, and a budget at the pin cannot. The
+views are thus on the safe side there. These slacks come from the flow's timing of the
 layout. The sign-off figures of `Port budgets`_ differ from them, because sign-off extracts the
 layout itself, drives the inputs and counts the budgets from a register of its own near the mean
 arrival.
@@ -407,37 +408,37 @@ chains of the release layout as the scan chain trace found them in its routed DE
 ====== ========= ======== ===============
 Chain  Clock     Flops    Inverts
 ====== ========= ======== ===============
-0      core_clk  1,011    Yes
-1      core_clk  1,011    Yes
-2      core_clk  1,011    Yes
-3      core_clk  1,011    Yes
-4      core_clk  1,011    Yes
-5      core_clk  1,011    Yes
-6      core_clk  1,011    Yes
-7      core_clk  1,011    Yes
-8      core_clk  1,011    No
-9      core_clk  1,011    Yes
-10     core_clk  1,011    No
-11     core_clk  1,011    Yes
-12     core_clk  1,011    No
-13     core_clk  1,011    Yes
-14     core_clk  1,007    Yes
-15     fab_clk   452      No
+0      core_clk  1,025    Yes
+1      core_clk  1,025    Yes
+2      core_clk  1,025    Yes
+3      core_clk  1,025    Yes
+4      core_clk  1,025    No
+5      core_clk  1,025    Yes
+6      core_clk  1,025    Yes
+7      core_clk  1,025    Yes
+8      core_clk  1,025    Yes
+9      core_clk  1,025    Yes
+10     core_clk  1,025    No
+11     core_clk  1,025    Yes
+12     core_clk  1,025    Yes
+13     core_clk  1,025    Yes
+14     core_clk  1,020    Yes
+15     fab_clk   464      No
 ====== ========= ======== ===============
 
-The 15 core chains hold 15,161 flip-flops and lie within 4 flops (0.4%) of each other. They are
-longer than in release 1.2, where they held 946 to 962 flops, because the added engine stage holds
-199 flops in each engine. The scan flip-flops (SDFH) have only an inverted output, so each flop
-passes the inverse of its scan input on. The trace counts these inversions and any inverter on the
-links. Chains 0 to 14 hold an odd
-number of flops and chain 15 an even number. The links of chains 8, 10 and 12 pass through an odd
-number of inverters, and those of every other chain through an even number. Chains 0 to 7, 9, 11,
-13 and 14 therefore invert the pattern from ``scan_in`` to ``scan_out``, and your patterns must
-allow for that. Chains 8, 10, 12 and 15 do not invert. A full load takes 1,011 shift cycles, the
-length of chains 0 to 13, or 10.11 us at 100 MHz.
+The 15 core chains hold 15,370 flip-flops and lie within 5 flops (0.5%) of each other. They
+are longer than in release 1.2, where they held 946 to 962 flops, because the added engine stage
+holds 199 flops in each engine and the spare groups add two flops each. The scan flip-flops (SDFH)
+have only an inverted output, so each flop passes the inverse of its scan input on. The trace counts
+these inversions and any inverter on the links. Chains 0 to 13 hold an odd number of flops and
+chains 14 and 15 an even number. The links of chains 4, 10 and 14 pass through an odd number of
+inverters, and those of every other chain through an even number. Chains 0 to 3, 5 to 9 and 11 to
+14 therefore invert the pattern from ``scan_in`` to ``scan_out``, and your patterns must allow for
+that. Chains 4, 10 and 15 do not invert. A full load takes 1,025 shift cycles, the length of chains
+0 to 13, or 10.25 us at 100 MHz.
 
 The polarities depend on the layout, so take them from the chains of this release and not of
-release 1.2. Hold repair put 531 buffers on links that only scan shift uses (of 1,288 hold buffers
+release 1.2. Hold repair put 596 buffers on links that only scan shift uses (of 1,119 hold buffers
 in all), as ``make hold-report`` counts them on the release layout.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz) from the tester. Every
@@ -458,105 +459,104 @@ Your top level must do the following:
 Power and IR drop
 -----------------
 
-The sign-off power runs (``--only power`` at 1.41 GHz and ``--only power,ir`` at 1.6 GHz)
-simulate the testbench's workload on the routed netlist at each grade's period and read its
-activity at the typical corner (0.7 V). The workload runs at the reset ``SLOT_LENGTH`` of 846, so
-its slots are 423 cycles long in both grades. The SRAMs' power is their Liberty power plus the
-full-rate power per macro that the specification assumes for IR (4 mW for a weight memory and
-2 mW for the others at 1.41 GHz, scaled by 1.6 / 1.41 at 1.6 GHz). The logic power is the total
-less the SRAMs'. Each figure is the mean over the whole run (7.7 us at 709 ps and 7.2 us at
-625 ps), in which the weights are loaded before ten events are sent back to back. The activity
-comes from a simulation without cell delays, so glitch power is left out.
+The power checks of the whole sign-off runs of both grades simulate
+the testbench's workload on the routed netlist at each grade's period and read its activity at the
+typical corner (0.7 V). At 1.41 GHz the workload runs at the reset ``SLOT_LENGTH`` of 846, in
+423-cycle slots. At 1.6 GHz every bench run writes 800 to ``SLOT_LENGTH`` before RUN, so the
+workload has the 400-cycle slots of that grade's schedule. The SRAMs' power is their Liberty power
+plus the full-rate power per macro that the specification assumes for IR (4 mW for a weight memory
+and 2 mW for the others at 1.41 GHz, scaled by 1.6 / 1.41 at 1.6 GHz). The logic power is the total
+less the SRAMs'. Each figure is the mean over the whole run (7.73 us at 709 ps and 7.05 us at
+625 ps), in which the weights are loaded before the events are sent back to back. The activity comes
+from a simulation without cell delays, so glitch power is left out. The table gives both runs, from
+the sign-off runs of release 3.0's working tree.
 
 ======================== ============= ============= ============= =============
 Grade                    Total (mW)    SRAMs (mW)    Logic (mW)    Clock tree
                                                                    (mW)
 ======================== ============= ============= ============= =============
-1.41 GHz, 423-cycle slot 180.7         156.9         23.77         6.71
-1.6 GHz, 423-cycle slot  204.5         177.7         26.77         7.61
+1.41 GHz, 423-cycle slot 180.8         156.9         23.87         6.40
+1.6 GHz, 400-cycle slot  204.7         177.7         26.97         7.25
 ======================== ============= ============= ============= =============
 
-In the 1.6 GHz schedule the slots are 400 cycles long, so events come 423 / 400 times as often as
-at the reset slot length. The logic power there is estimated at 27.9 mW. For this estimate the
-clock tree (7.61 mW) and the leakage of the logic (0.05 mW) are taken to stay as they are, and the
-rest of the logic power (19.11 mW, the flops and the logic between them) to rise by 423 / 400. The
-flops' own clock pins draw power in every cycle but are counted in the part that rises, so the
-estimate is on the high side. It was not simulated.
+The goal for the logic power, spare flops included, is 24.5 mW at 1.41 GHz in 423-cycle slots and
+27.9 mW at 1.6 GHz in 400-cycle slots.
 
-The specification limits the static IR drop to 2% per rail. The block and the top share that
-limit, because their drops add. The sign-off IR check feeds each rail as an ideal supply over the
-block's M9 pins (42 VDD and 43 VSS straps), so it measures the block's own drop, and the rest of
-the 2% is left for your grid from the bumps to those pins. It was run at 1.6 GHz, the grade that
-draws more, with 204.5 mW in all, which is about 292 mA on each rail. At 1.41 GHz (``--only ir``
-of the 1.41 GHz configuration) the worst drop of the two rails was 0.88% (6.19 mV).
+The specification limits the static IR drop to 2% per rail. The block and the top share that limit,
+because their drops add. The sign-off IR check feeds each rail as an ideal supply over the block's
+M9 pins (42 VDD and 43 VSS straps), so it measures the block's own drop, and the rest of the 2% is
+left for your grid from the bumps to those pins. The table gives the 1.6 GHz run, the grade that draws more,
+with 204.7 mW in all, which is about 292 mA on each rail. At 1.41 GHz, with 180.8 mW, the worst drop
+of the two rails was 0.71% (4.94 mV).
 
 ===== =========== ================= ================================================== ================
 Rail  Limit       Block's drop      Worst point                                        Left for the top
 ===== =========== ================= ================================================== ================
-VDD   2% (14 mV)  0.80% (5.57 mV)   Node memory of engine 2 (x 46.9, y 18.8 um)        1.20% (8.4 mV)
-VSS   2% (14 mV)  1.00% (7.02 mV)   SRAM clock buffer of engine 0 (x 39.8, y 150.1 um) 1.00% (7.0 mV)
+VDD   2% (14 mV)  0.80% (5.59 mV)   Clock leaf buffer (x 120.2, y 74.8 um)             1.20% (8.4 mV)
+VSS   2% (14 mV)  0.80% (5.60 mV)   Node memory of engine 2 (x 46.9, y 19.2 um)        1.20% (8.4 mV)
 ===== =========== ================= ================================================== ================
 
 These figures are estimates, because the SRAMs have typical views only and draw most of the power.
 The 4.54 mW and 2.27 mW per macro that sign-off adds at 1.6 GHz are taken at full rate, so the
-share left for your grid is on the safe side. If every current of the block rose by 423 / 400 in
-the 400-cycle schedule, the drop on VSS would rise to 1.06% (7.4 mV). That figure is scaled from
-the run and was not measured.
+share left for your grid is on the safe side. The 1.6 GHz run takes its activity from the
+400-cycle workload, so its drop is that of the grade's own schedule.
 
 Spare cells
 -----------
 
-Release 2.1 carries 90 groups of spare cells for later changes by metal alone. Each group holds
-two SDFHx1 scan flops, two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one each of AOI21x1,
-OAI21x1, AOI22x1, OAI22x1, XOR2x1 and MAJx2, and one TIELOx1, all LVT. The cells are named
-``spare_<column>_<row>_<kind><n>``, where the column and row are those of the group's lower left
-site. The floorplan document, section *Spare cells*, describes how the groups are placed.
+The layout carries 108 groups of spare cells for later changes by metal alone, placed by the rules
+of release 2.1: 90 after global placement and 18 more after legalization for the cells that had moved
+or come later. Each group holds two SDFHx1 scan flops, two each of INVx2, BUFx2, NAND2x1 and
+NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1 and MAJx2, and one TIELOx1, all LVT.
+The cells are named ``spare_<column>_<row>_<kind><n>``, where the column and row are those of the
+group's lower left site. The floorplan document, section *Spare cells*, describes how the groups are
+placed.
 
 Every gate input and both flops' D pins are on the group's tie net, and the gate outputs are open.
-The flops are clocked by the ungated ``core_clk`` tree (``fab_clk`` for the groups marked so),
-their scan enable is ``scan_en``, and they lie in the scan chains like every other flop, so each
-holds 0 in operation and shifts in scan. A metal-only change may use these cells by rewiring their
-pins on M1 to M7: cut a gate input from the tie net and join it to a signal, join a gate output to
-its new load, or take a flop's D from the tie net and its QN into the logic while it keeps its
-clock and chain. It must not move, add, remove or swap any cell, filler or tap, and must not change
-a pin. The listed units keep at least 65 ps of setup at 625 ps at SS (run record *Release 2.1*), so
-a change of one or two gates fits there at both grades. A change in the label loop or an engine
-datapath is signed off at 1.41 GHz only.
+The flops are clocked by the ungated ``core_clk`` tree (``fab_clk`` for the groups marked so), their
+scan enable is ``scan_en``, and they lie in the scan chains like every other flop, so each holds 0
+in operation and shifts in scan. A metal-only change may use these cells by rewiring their pins on
+M1 to M7: cut a gate input from the tie net and join it to a signal, join a gate output to its new
+load, or take a flop's D from the tie net and its QN into the logic while it keeps its clock and
+chain. It must not move, add, remove or swap any cell, filler or tap, and must not change a pin. The
+listed units keep at least 66 ps of setup at 625 ps at SS (run record *Release 3.0*), so a change of
+one or two gates fits there at both grades. A change in the label loop or an engine datapath
+is signed off at 1.41 GHz only.
 
-The table gives the groups as the place stage's report (``build/flow/reports/spares.txt``) lists
-them, with the middle of each group.
+The table gives the groups as the place stage's report after legalization
+(``build/flow/reports/spares_legal.txt``) lists them, with the middle of each group.
 
 ======================== ====== ======== ======== ========
 Group                    Layout x (um)   y (um)   Clock
 ======================== ====== ======== ======== ========
-spare_545_336            wide      33.13    93.28 core_clk
-spare_980_360            wide      56.62    99.77 core_clk
-spare_1746_368           wide      97.98   101.92 core_clk
-spare_2496_361           wide     138.48   100.03 core_clk
-spare_575_220            wide      34.75    61.97 core_clk
-spare_998_202            wide      57.59    57.10 core_clk
-spare_1597_226           wide      89.94    63.59 core_clk
-spare_2191_214           wide     122.01    60.34 core_clk
-spare_3566_214           wide     196.26    60.34 core_clk
-spare_3390_355           wide     186.76    98.42 core_clk
-spare_3137_240           wide     173.10    67.36 core_clk
-spare_3236_200           wide     178.44    56.56 core_clk
-spare_3867_289           wide     212.52    80.59 core_clk
-spare_3985_363           wide     218.89   100.58 core_clk
-spare_1919_278           wide     107.33    77.62 core_clk
-spare_1615_300           wide      90.91    83.56 core_clk
-spare_1388_314           wide      78.65    87.34 fab_clk
-spare_1329_352           wide      75.47    97.61 fab_clk
-spare_155_279            wide      12.07    77.89 core_clk
-spare_572_276            wide      34.59    77.08 core_clk
-spare_2205_290           wide     122.77    80.86 core_clk
-spare_2246_281           wide     124.98    78.44 core_clk
-spare_2715_197           wide     150.31    55.76 core_clk
-spare_2585_226           wide     143.29    63.59 core_clk
-spare_2993_185           wide     165.32    52.52 core_clk
-spare_2967_224           wide     163.92    63.05 core_clk
-spare_2552_275           wide     141.51    76.81 core_clk
-spare_2627_299           wide     145.56    83.30 core_clk
+spare_794_316            wide      46.58    87.89 core_clk
+spare_827_378            wide      48.36   104.62 core_clk
+spare_1774_369           wide      99.50   102.19 core_clk
+spare_2554_363           wide     141.62   100.58 core_clk
+spare_464_230            wide      28.75    64.67 core_clk
+spare_867_205            wide      50.52    57.91 core_clk
+spare_1569_224           wide      88.42    63.05 core_clk
+spare_2110_221           wide     117.64    62.23 core_clk
+spare_3554_207           wide     195.62    58.45 core_clk
+spare_3417_359           wide     188.22    99.50 core_clk
+spare_3085_241           wide     170.29    67.64 core_clk
+spare_3133_213           wide     172.88    60.08 core_clk
+spare_3809_276           wide     209.38    77.08 core_clk
+spare_3979_354           wide     218.56    98.14 core_clk
+spare_1327_331           wide      75.36    91.94 fab_clk
+spare_1526_335           wide      86.10    93.02 fab_clk
+spare_1791_271           wide     100.41    75.73 core_clk
+spare_1666_308           wide      93.66    85.72 core_clk
+spare_2312_285           wide     128.55    79.52 core_clk
+spare_2312_296           wide     128.55    82.48 core_clk
+spare_150_279            wide      11.80    77.89 core_clk
+spare_179_287            wide      13.37    80.06 core_clk
+spare_2662_206           wide     147.45    58.19 core_clk
+spare_2472_243           wide     137.19    68.17 core_clk
+spare_2897_189           wide     160.14    53.59 core_clk
+spare_2887_228           wide     159.60    64.12 core_clk
+spare_2549_286           wide     141.34    79.78 core_clk
+spare_2803_298           wide     155.06    83.03 core_clk
 spare_655_45             wide      39.07    14.71 core_clk
 spare_1144_43            tall      64.64    14.58 core_clk
 spare_1607_43            tall      89.64    14.58 core_clk
@@ -566,128 +566,116 @@ spare_3444_45            wide     189.68    14.71 core_clk
 spare_3696_43            tall     202.45    14.58 core_clk
 spare_203_181            wide      14.66    51.44 core_clk
 spare_666_137            wide      39.66    39.55 core_clk
+spare_1119_137           wide      64.12    39.55 core_clk
 spare_2055_181           wide     114.67    51.44 core_clk
 spare_2518_137           wide     139.67    39.55 core_clk
 spare_3907_137           wide     214.68    39.55 core_clk
-spare_2981_323           wide     164.67    89.78 core_clk
 spare_203_373            wide      14.66   103.28 core_clk
-spare_666_415            wide      39.66   114.61 core_clk
+spare_1119_415           wide      64.12   114.61 core_clk
 spare_2055_373           wide     114.67   103.28 core_clk
+spare_2911_415           wide     160.89   114.61 core_clk
 spare_655_508            wide      39.07   139.72 core_clk
 spare_1144_506           tall      64.64   139.59 core_clk
 spare_1592_508           wide      89.67   139.72 core_clk
 spare_2738_506           tall     150.71   139.59 core_clk
 spare_3490_508           wide     192.16   139.72 core_clk
-spare_1807_553           wide     101.28   151.88 core_clk
-spare_1614_113           tall      90.02    33.48 core_clk
-spare_1320_231           wide      74.98    64.94 core_clk
-spare_2848_356           wide     157.49    98.69 core_clk
-spare_1713_475           wide      96.20   130.81 core_clk
-spare_4181_335           wide     229.47    93.02 core_clk
-spare_3490_433           wide     192.16   119.47 core_clk
-spare_2559_421           wide     141.88   116.23 core_clk
-spare_2911_421           wide     160.89   116.23 core_clk
-spare_1248_374           wide      71.09   103.55 core_clk
-spare_4046_225           wide     222.18    63.31 core_clk
-spare_2979_102           tall     163.73    30.51 core_clk
-spare_1214_328           wide      69.25    91.12 fab_clk
-spare_3202_498           tall     175.77   137.43 core_clk
-spare_1585_348           wide      89.29    96.53 fab_clk
-spare_2784_292           wide     154.03    81.41 core_clk
-spare_2916_171           wide     161.16    48.73 core_clk
-spare_3122_163           wide     172.29    46.58 core_clk
-spare_2439_294           wide     135.41    81.94 core_clk
-spare_3003_257           wide     165.86    71.95 core_clk
-spare_4113_427           wide     225.80   117.86 core_clk
-spare_1374_387           wide      77.89   107.06 core_clk
-spare_1766_302           wide      99.06    84.11 core_clk
-spare_2774_316           wide     153.50    87.89 core_clk
-spare_2684_237           wide     148.63    66.56 core_clk
-spare_2539_207           wide     140.81    58.45 core_clk
-spare_2966_163           wide     163.86    46.58 core_clk
-spare_3476_157           wide     191.40    44.95 core_clk
-spare_1276_299           wide      72.60    83.30 fab_clk
-spare_2843_209           wide     157.22    58.99 core_clk
-spare_2509_254           wide     139.19    71.14 core_clk
-spare_2108_278           wide     117.53    77.62 core_clk
-spare_1306_163           wide      74.22    46.58 core_clk
-spare_1527_327           wide      86.16    90.86 fab_clk
-spare_3443_278           wide     189.62    77.62 core_clk
-spare_2655_271           wide     147.07    75.73 core_clk
-spare_1215_355           wide      69.31    98.42 fab_clk
-spare_2608_154           wide     144.53    44.15 core_clk
-spare_2381_271           wide     132.27    75.73 core_clk
-spare_3260_169           wide     179.74    48.20 core_clk
-spare_1459_360           wide      82.48    99.77 fab_clk
+spare_1807_463           wide     101.28   127.58 core_clk
+spare_1289_266           wide      73.31    74.39 core_clk
+spare_1583_163           wide      89.18    46.58 core_clk
+spare_4181_304           wide     229.47    84.64 core_clk
+spare_1388_373           wide      78.65   103.28 core_clk
+spare_3709_430           wide     203.99   118.67 core_clk
+spare_3363_174           wide     185.30    49.55 core_clk
+spare_1613_115           tall      89.96    34.02 core_clk
+spare_3202_500           tall     175.77   137.97 core_clk
+spare_1260_163           wide      71.74    46.58 core_clk
+spare_4035_217           wide     221.59    61.16 core_clk
+spare_1415_289           wide      80.11    80.59 core_clk
+spare_2797_165           wide     154.74    47.12 core_clk
+spare_1865_304           wide     104.41    84.64 core_clk
+spare_3091_175           wide     170.61    49.81 core_clk
+spare_2670_302           wide     147.88    84.11 core_clk
+spare_1455_257           wide      82.27    71.95 core_clk
+spare_1658_536           wide      93.23   147.28 core_clk
+spare_1256_318           wide      71.52    88.42 fab_clk
+spare_2618_248           wide     145.07    69.53 core_clk
+spare_2936_306           wide     162.24    85.19 core_clk
+spare_4162_408           wide     228.45   112.72 core_clk
+spare_1259_370           wide      71.69   102.47 core_clk
+spare_2502_212           wide     138.81    59.80 core_clk
+spare_2978_77            tall     163.67    23.76 core_clk
+spare_3347_280           wide     184.44    78.17 core_clk
+spare_2221_269           wide     123.63    75.19 core_clk
+spare_2557_320           wide     141.78    88.97 core_clk
+spare_1566_364           wide      88.26   100.84 fab_clk
+spare_2747_539           tall     151.20   148.50 core_clk
+spare_2610_155           wide     144.64    44.41 core_clk
+spare_2715_274           wide     150.31    76.55 core_clk
+spare_4181_275           wide     229.47    76.81 core_clk
+spare_2886_280           wide     159.54    78.17 core_clk
+spare_464_339            wide      28.75    94.09 core_clk
+spare_3550_121           wide     195.40    35.23 core_clk
+spare_1482_388           wide      83.73   107.33 core_clk
+spare_2341_251           wide     130.11    70.33 core_clk
+spare_1454_316           wide      82.22    87.89 fab_clk
+spare_655_425            wide      39.07   117.31 core_clk
+spare_2736_421           wide     151.44   116.23 core_clk
+spare_655_79             wide      39.07    23.89 core_clk
+spare_655_466            wide      39.07   128.38 core_clk
+spare_1312_225           wide      74.55    63.31 core_clk
+spare_1807_492           wide     101.28   135.41 core_clk
+spare_1614_0             tall      90.02     2.97 core_clk
+spare_1614_76            tall      90.02    23.49 core_clk
+spare_1119_421           wide      64.12   116.23 core_clk
+spare_617_352            wide      37.02    97.61 core_clk
+spare_4181_338           wide     229.47    93.83 core_clk
+spare_3166_259           wide     174.66    72.50 core_clk
+spare_2713_418           wide     150.20   115.42 core_clk
+spare_1586_404           wide      89.34   111.64 fab_clk
+spare_2995_263           wide     165.43    73.58 core_clk
+spare_2713_415           wide     150.20   114.61 core_clk
+spare_3266_0             wide     180.06     2.56 core_clk
+spare_655_99             wide      39.07    29.30 core_clk
+spare_2774_218           wide     153.50    61.42 core_clk
 ======================== ====== ======== ======== ========
 
-The spare flops draw 0.30 mW of the logic power at 1.41 GHz in sign-off's power run on the main
-bench's workload. In the 1.6 GHz schedule of 400-cycle slots, the logic power was estimated at
-27.87 mW for release 2.0. The spare flops add about 0.34 mW there, since their clock pins draw
-power in every cycle at any slot length, which gives about 28.2 mW, above the 27.9 mW that the goal
-sets for the main bench's workload. This is an estimate and was not simulated. On the main bench's
-workload, the 1.6 GHz sign-off of release 2.1's layout measured 27.13 mW, 0.36 mW above release
-2.0's 26.77 mW.
+The 216 spare flops draw about 0.36 mW of the logic power at 1.41 GHz, an estimate scaled from the
+0.30 mW that release 2.1's 180 spare flops drew in its sign-off power run. Every group of this layout is complete, because no change has used a spare
+cell yet.
 
-Release 2.2
+Release 3.0
 -----------
 
-Release 2.2 adds the edges-dropped flag to the cluster stream, by metal alone on the routed layout
-of release 2.1, in both grades. The ports are those of release 2.1. Bit 31 of word 0 of each output
-slot, on ``cluster_data[31]`` in the cycle in which ``cluster_first`` is 1, is 1 when the merge unit
-dropped at least one accepted edge of that event (more than 384), so that its clusters may be
-incomplete. The member count now takes bits 29:24, and bit 30 of every word and bit 31 of words 1
-to 47 are 0. If your logic reads the count as bits 31:24, as release 2.1 allowed, mask bit 31 of
-word 0. The specification gives the flag in sections "Cluster words" and "Edges-dropped flag", and
-the interface document in section "Cluster output".
+Release 2.2 added the edges-dropped flag to the cluster stream by metal alone, on the routed layout
+of release 2.1. Release 3.0 takes the flag from the RTL and lays the four-engine block out again on
+all layers, with the outline, floorplan and pins of release 2.2, the two rows of engine bands, and
+spare groups placed by the rules of release 2.1. Its GDS therefore differs from release 2.2's on
+every layer, while the pins of its abstract do not. Release 2.2's change stage, patches, base digest
+and sign-off configurations are not in this tree. That release and the ones before it are rebuilt
+from their release commits, and the run record *Release 2.2* gives its change as made.
 
-The change adds, removes, moves and resizes no cell, and only wires and vias on M1 to M7 change
-(on M1 only the 12 landings of new vias on cell pins).
-It wires one spare flop and 13 spare gates of three groups and routes 32 nets again, 13 new ones
-and 19 whose pins changed. The list ``eco/spare_cells.txt`` names the cells with their roles:
+The flag works as in release 2.2. Bit 31 of word 0 of each output slot, on ``cluster_data[31]`` in
+the cycle in which ``cluster_first`` is 1, is 1 when the merge unit dropped at least one accepted
+edge of that event (more than 384), so that its clusters may be incomplete. The member count takes
+bits 29:24, and bit 30 of every word and bit 31 of words 1 to 47 are 0. If your logic reads the
+count as bits 31:24, as release 2.1 allowed, mask bit 31 of word 0. The specification gives the
+flag in sections "Cluster words" and "Edges-dropped flag", and the interface document in section
+"Cluster output".
 
-========================= ========= ==================================================================
-Cell                      Kind      Output
-========================= ========= ==================================================================
-``spare_2552_275_nand0``  NAND2     Bit 0 or 1 of the drop count set, from the registers' QN outputs
-``spare_2552_275_nand1``  NAND2     Bit 2 or 3 set
-``spare_2585_226_nand0``  NAND2     Bit 4 or 5 set
-``spare_2585_226_nand1``  NAND2     Bit 6 or 7 set
-``spare_2585_226_aoi210`` AOI21     Bit 8 or 9 set, as a NAND2 with B tied low
-``spare_2552_275_nor0``   NOR2      None of bits 0 to 3 set
-``spare_2552_275_nor1``   NOR2      None of bits 4 to 7 set
-``spare_2585_226_oai210`` OAI21     One of bits 0 to 7 set, as a NAND2 with A2 tied low
-``spare_2552_275_inv0``   INV       Stage valid bit of S3, from its register's QN output
-``spare_2552_275_oai210`` OAI21     Complement of the new flag, 0 when a count bit and the valid bit
-                                    are set
-``spare_2552_275_aoi220`` AOI22     D of the flag register, the new flag at the slot start and the flag
-                                    otherwise, from both polarities of one copy of the slot start
-                                    register
-``spare_2552_275_flop0``  SDFHx1    Complement of the flag (QN), on its clock and in its scan chain as
-                                    before
-``spare_4113_427_inv0``   INV       Complement of the output start, from the net of the inverter
-                                    beside its register
-``spare_4113_427_nor0``   NOR2      Flag AND output start, to D of bit 31 of the output register
-========================= ========= ==================================================================
+One change can be seen at the ports. At an odd ``SLOT_LENGTH``, a ``node_sof`` in the last cycle of
+a long slot, one cycle early, is now taken as an early re-phase, where release 2.2 counted two sync
+errors and sent an empty event in the next slot. The event two slots before the one that this
+``node_sof`` starts then leaves one cycle early, and every other event keeps its latency. Both
+schedules of the four-engine block use an even ``SLOT_LENGTH``, so this matters only if you write an
+odd one. The specification gives the rule in section "Start, slot starts and sync errors".
 
-After the change 87 of the 90 groups are complete, and 1,516 of the 1,530 spare cells are unused.
-The spare check of the changed layout gives the reach to the nearest complete group in um:
+The sign-off of the 1.6 GHz grade now runs the testbench in that grade's schedule, with
+``SLOT_LENGTH`` 800 written before RUN. Its event latency is therefore checked at 1,600 cycles, its
+issue cycles at 282, and its power is taken in 400-cycle slots (section `Power and IR drop`_).
 
-======================== ========== ============ ==================
-Cells                    Limit      Release 2.1  After the change
-======================== ========== ============ ==================
-Every logic cell         25         23.4         26.6
-Slot timer               10         6.0          6.0
-Merge unit               10         8.5          8.5
-Pair sequencer           10         9.8          9.8
-AHB slave                10         8.2          8.2
-Control core             10         7.4          7.4
-Builder control          10         9.2          9.2
-======================== ========== ============ ==================
-
-The limits are those that release 2.1 was placed for. A group that gave cells is no longer
-complete, so the reach after a change is reported and not held to them. The worst overall reach
-now lies beyond 25 um, while the worst reach in every listed unit is unchanged.
+The same RTL with two engines is simulated under a sign-off configuration of its own,
+``cluster_refiner_two_engine``, at ``SLOT_LENGTH`` 1,269 from reset, with 564 issue cycles an event
+and a latency of 2,538 cycles. It has no layout and no views in this release.
 
 Checks
 ------
@@ -717,9 +705,9 @@ SS model read as the FF one.
 
 A whole sign-off run then compares the committed abstract, timing models and both constraints files
 in ``views/`` with the ones that it has just built. It fails when the abstract or a constraints
-file differs, or when a Liberty figure differs by more than 1% or 0.5 ps. That check was not part
-of the single-check runs behind this guide. The five committed files are byte for byte the files in
-``build/metal/views/``.
+file differs, or when a Liberty figure differs by more than 1% or 0.5 ps. It passed in the sign-off
+runs of release 3.0, and the five committed files are byte for byte the files in
+``build/eco/views/``.
 
 The following were not checked on the views. The GDS is copied from the final stage and not read
 back by ``make views``. Its DRC and LVS belong to the sign-off run, as do power and IR drop. The
@@ -729,4 +717,4 @@ was run. The views describe the functional mode only. The abstract has no antenn
 the platform's LEF states no antenna rules. The scan shift simulation (``make scan-sim``) shifted
 every chain of this layout with its traced length and polarity, read every flop in its traced place
 in 17 passes (random bits, each bit of the flop's index, all zeros) and passed, in the project's own
-checks that followed the Vt passes.
+checks of the sign-off run.

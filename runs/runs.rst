@@ -29,7 +29,9 @@ the spare cells' layout, a later trial that was not kept, and the sign-off and r
 release 2.1 at both grades. The record *Release 2.2* describes the attempts of the metal-only
 change on release 2.1's layout and the sign-off and release runs of release 2.2. Their ECO rows
 give the flow's timing at 625 ps after the change, with the route stage's extraction. The change's
-global route is incremental and was not judged for overflow.
+global route is incremental and was not judged for overflow. The record *Release 3.0* describes the
+layout of the folded RTL, the spare stage's pass after legalization and the sign-off runs of
+release 3.0; its rows give the timing ECO's layout, with the flow's timing at 625 ps.
 
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
@@ -111,4 +113,19 @@ Release 2.2 at 625 ps, clean        b96d80b           Sign-off   +20.9      0   
 checkout
 Release 2.2 at 709 ps, clean        b96d80b           Sign-off   +104.9     0          +9.8       not run    0       10,505.3     55,978
 checkout
+Release 3.0, folded RTL             5130198           ECO        +19.2      0          +10.1      3          0       10,512.3     55,987
+Early re-phase, one spare pass      ca1cf4e           ECO        +15.3      0          +9.8       0          0       10,532.0     56,210
+Spare pass after legalization       3f72177, working  ECO        +17.4      0          +10.0      0          0       10,560.2     56,438
+                                    tree
+Legal pass, bins of four cells      3f72177, working  ECO        +15.5      0          +9.8       1          0       10,646.7     57,059
+                                    tree
+Legal pass, half the owner's cells  3f72177, working  ECO        +18.1      0          +10.1      1          0       10,571.3     56,346
+                                    tree
+Legal pass, SRAM inputs             3f72177, working  ECO        +18.6      0          +10.0      1          0       10,594.9     56,792
+                                    tree
+Legal pass, SRAM inputs and drivers 3f72177, working  ECO        +18.6      0          +9.9       7          0       10,596.5     56,841
+                                    tree
+Release 3.0 layout                  9c69efa           ECO        +16.1      0          +9.9       1          0       10,568.0     56,295
+Release 3.0 at 709 ps, working tree 135f9f5           Sign-off   +107.2     0          +9.8       1          0       10,568.0     56,295
+Release 3.0 at 625 ps, working tree 135f9f5           Sign-off   +23.2      0          +9.8       1          0       10,568.0     56,295
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========

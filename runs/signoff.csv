@@ -1,36 +1,36 @@
 name,figure,value
 cluster_refiner,bench_event_latency_cycles,1692
 cluster_refiner,bench_pair_cycles,282
-cluster_refiner,cell_area_um2,10505.3
+cluster_refiner,cell_area_um2,10568
 cluster_refiner,core_area_um2,34618.8
 cluster_refiner,die_area_um2,36279.7
 cluster_refiner,excepted_endpoints,5668
 cluster_refiner,exceptions,10
-cluster_refiner,hold_slack_ns,0.009812
-cluster_refiner,logic_power_mw,24.0846
+cluster_refiner,hold_slack_ns,0.009824
+cluster_refiner,logic_power_mw,23.8705
 cluster_refiner,max_delays_ns,3.566
 cluster_refiner,period_ns,0.709
-cluster_refiner,power_mw,180.996
-cluster_refiner,setup_slack_ns,0.104919
-cluster_refiner,synth_cells,49144
-cluster_refiner,timed_endpoints,66884
-cluster_refiner,wire_length_um,480453
-cluster_refiner_1600,bench_event_latency_cycles,1692
+cluster_refiner,power_mw,180.787
+cluster_refiner,setup_slack_ns,0.107211
+cluster_refiner,synth_cells,49196
+cluster_refiner,timed_endpoints,66978
+cluster_refiner,wire_length_um,482581
+cluster_refiner_1600,bench_event_latency_cycles,1600
 cluster_refiner_1600,bench_pair_cycles,282
-cluster_refiner_1600,cell_area_um2,10505.3
+cluster_refiner_1600,cell_area_um2,10568
 cluster_refiner_1600,core_area_um2,34618.8
 cluster_refiner_1600,die_area_um2,36279.7
 cluster_refiner_1600,excepted_endpoints,5668
 cluster_refiner_1600,exceptions,10
-cluster_refiner_1600,hold_slack_ns,0.009812
-cluster_refiner_1600,logic_power_mw,27.1261
+cluster_refiner_1600,hold_slack_ns,0.009824
+cluster_refiner_1600,logic_power_mw,26.9721
 cluster_refiner_1600,max_delays_ns,3.482
 cluster_refiner_1600,period_ns,0.625
-cluster_refiner_1600,power_mw,204.804
-cluster_refiner_1600,setup_slack_ns,0.020919
-cluster_refiner_1600,synth_cells,49144
-cluster_refiner_1600,timed_endpoints,66884
-cluster_refiner_1600,wire_length_um,480453
+cluster_refiner_1600,power_mw,204.656
+cluster_refiner_1600,setup_slack_ns,0.023211
+cluster_refiner_1600,synth_cells,49196
+cluster_refiner_1600,timed_endpoints,66978
+cluster_refiner_1600,wire_length_um,482581
 cluster_refiner_eco,bench_event_latency_cycles,1692
 cluster_refiner_eco,bench_pair_cycles,282
 cluster_refiner_eco,cell_area_um2,10505.3
