@@ -10,9 +10,9 @@ cycle early as well as one cycle late, and judges the 1.6 GHz grade on its own 4
 record gives the fold and its proofs, the RTL changes and the bench, the two-engine findings, the
 layout and closure runs, release 2.2 against 3.0 at both grades, and what failed or was not run.
 
-The working tree of the release gave SIGNOFF PASS at 1.6 GHz, and at 1.41 GHz every check but one
-planted fault, which was then fixed (section `Sign-off`_). The release run on a clean checkout of
-the release commit is given in section `Release run`_.
+Release 3.0 is signed off: on a clean checkout of c8df0ff, the release commit (tag release-3.0), the
+release run gave SIGNOFF PASS on both configurations, every project check passed and the two-engine
+build's function checks passed (section `Release run`_).
 
 The fold and its proofs
 -----------------------
@@ -298,4 +298,44 @@ buffer (VDD) and engine 2's node memory (VSS).
 Release run
 -----------
 
-Not run yet at the release commit; this section is written after it.
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone checked out at c8df0ff, the release
+commit (tag release-3.0), beside the locked files, with an empty build folder and home folder and no
+other run on the machine, in 52 min 18 s. It built the layout from synthesis through the timing ECO,
+its GDS and the views, ran the whole sign-off of both configurations with ``--release`` one after
+the other, the function checks of the two-engine build, and the project's own checks. It printed::
+
+  SIGNOFF PASS cluster_refiner: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS cluster_refiner_1600: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PARTIAL cluster_refiner_two_engine (not signed off): 5 passed; not run: gatesim, ...
+  route-gate: PASS
+  equiv: PASS in 12 s
+  pins-compare: PASS
+  check-placed: PASS
+  hold-report: PASS: 596 scan-only hold buffers, limit 1500
+  scan_tb: PASS: 16 chains shift with their traced lengths and polarities, every flop in its
+           traced place in 17 passes
+  xprop-sim: PASS
+  own-checks: PASS or listed
+  exit 0
+
+In both configurations the lock check passed (the three limits files equal the locked ones), the
+views equalled the committed ones, all 17 planted faults were caught, and the record check passed
+18 of 18 figures against ``runs/signoff.csv``. The two-engine configuration passed lock, design,
+bench (564 issue cycles, 2,538-cycle latency), coverage (99.14% of lines, 98.94% of branches) and
+mutants (29 of 30, 19 of 20); it has no layout, so its other checks were not run. The build's routed
+DEF and its five committed views were byte-identical to those of the working tree. The figures of
+the release run equal the working tree's given above (setup +107.2 and +23.2 ps, hold +9.8 ps, logic
+power 23.87 and 26.97 mW, IR drop 0.71% and 0.80%).
+
+Before the release run, every earlier start had ended and no sign-off process was left on the
+machine. CI (``.ci/run`` on a clean clone of the same commit with an empty home folder) ran after
+it: it passed in 9 min 50 s, with the function checks of the three configurations beside the
+flow, the early sign-off of the placed design, the timing ECO and the project's own checks.
+
+Not run
+-------
+
+No earlier release was run again, so the lock check of release 2.2's 1.6 GHz configuration against
+today's limits was not seen. The power report was read by group, not by unit. Flat timing of the
+block inside the ASIC and the derivative's floorplan (design review DR-N5) were not run. The
+two-engine build had no gate-level, layout or timing check.

@@ -128,4 +128,8 @@ Legal pass, SRAM inputs and drivers 3f72177, working  ECO        +18.6      0   
 Release 3.0 layout                  9c69efa           ECO        +16.1      0          +9.9       1          0       10,568.0     56,295
 Release 3.0 at 709 ps, working tree 135f9f5           Sign-off   +107.2     0          +9.8       1          0       10,568.0     56,295
 Release 3.0 at 625 ps, working tree 135f9f5           Sign-off   +23.2      0          +9.8       1          0       10,568.0     56,295
+Release 3.0 at 709 ps, clean        c8df0ff           Sign-off   +107.2     0          +9.8       1          0       10,568.0     56,295
+checkout
+Release 3.0 at 625 ps, clean        c8df0ff           Sign-off   +23.2      0          +9.8       1          0       10,568.0     56,295
+checkout
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
