@@ -76,3 +76,11 @@ max = 564
 figure = "bench_event_latency_cycles"
 min = 2538
 max = 2538
+
+# Outline of the two-engine build, frozen with release 3.0's RTL: the 3:2 die on the 2.16 um grid
+# nearest 64% utilization of its synthesized cells (scan flops included) and macros, 178.20 x 118.80 um
+# or 181.44 x 120.96 um for the 6,450 to 7,300 um2 of cells that its trial synthesis gives
+[[goal]]
+figure = "die_area_um2"
+min = 21170.0
+max = 21947.5
