@@ -1,8 +1,8 @@
 # Equivalence of the routed netlist and the RTL, proved by eqcheck
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real
-# folder behind build/equiv with every input in in/ below it.
-EQUIV_DIR ?= build/equiv
+# folder behind the build's equiv folder with every input in in/ below it.
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
 EQUIV_NETLIST ?= $(FLOW_OUT)/route/cluster_refiner.v
 EQUIV_STAGES ?= $(FLOW_OUT)/synth/stages
 EQUIV_DESIGN ?= design.json
