@@ -7,12 +7,31 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_THREADS ?= 8
-NUM_ENGINES ?= 4
 
-# The layout is closed at the 1.6 GHz grade's core_clk period, in ps, and signed off at both grades
+# Two builds share the flow. The four-engine block is closed at the 1.6 GHz grade's core_clk period,
+# in ps, and signed off at both grades. The two-engine derivative (make BUILD=two_engine) is closed and
+# signed off at 709 ps, and keeps its build in a folder of its own.
+BUILD ?= four_engine
+ifeq ($(BUILD),two_engine)
+NUM_ENGINES := 2
+CORE_PERIOD := 709
+BUILD_DIR := build/two_engine
+GRADES := 1410
+LAYOUT_PICTURE := doc/layout_two_engine.png
+VIEWS_COMMIT_DIR := views/two_engine
+else ifeq ($(BUILD),four_engine)
+NUM_ENGINES ?= 4
 CORE_PERIOD ?= 625
-export CORE_PERIOD
-FLOW_OUT := build/flow
+BUILD_DIR := build
+GRADES := 1410 1600
+LAYOUT_PICTURE := doc/layout.png
+VIEWS_COMMIT_DIR := views
+else
+$(error BUILD is four_engine or two_engine, not $(BUILD))
+endif
+FLOW_SETTINGS := flow/settings/$(BUILD).tcl
+export CORE_PERIOD FLOW_SETTINGS
+FLOW_OUT := $(BUILD_DIR)/flow
 FLOW_NETLIST := $(FLOW_OUT)/synth/cluster_refiner.v
 export FLOW_THREADS FLOW_OUT FLOW_NETLIST
 
@@ -36,7 +55,7 @@ floorplan_settings := CORE_PERIOD=$(CORE_PERIOD)
 place_settings := CORE_PERIOD=$(CORE_PERIOD)
 cts_settings := CORE_PERIOD=$(CORE_PERIOD)
 route_settings := CORE_PERIOD=$(CORE_PERIOD)
-floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl \
+floorplan_inputs := $(FLOW_NETLIST) $(FLOW_COMMON) $(FLOW_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
 place_inputs := $(FLOW_OUT)/floorplan/cluster_refiner.odb $(FLOW_COMMON) flow/place.tcl flow/units.tcl \
   flow/spares.tcl flow/scan_stitch.tcl flow/clone_registers.tcl flow/report_timing.tcl
@@ -48,7 +67,7 @@ final_inputs := $(FLOW_OUT)/route/cluster_refiner.def flow/final.py
 
 # Stamp each stage by the content of its inputs, so that it is redone only when one of them changes.
 # The stamp keeps its date while the content stays the same.
-$(FLOW_OUT)/stamps/%.sha256 build/eco/stamps/%.sha256: FORCE
+$(FLOW_OUT)/stamps/%.sha256 $(BUILD_DIR)/eco/stamps/%.sha256: FORCE
 	@mkdir -p $(dir $@)
 	@{ sha256sum $($*_inputs); echo "$($*_settings) $(tool_versions)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
@@ -92,7 +111,7 @@ $(FLOW_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/final.sha256
 
 # Timing ECO on the routed layout: the last setup and hold repairs with extracted parasitics, placed
 # and routed incrementally. Its layout is the release's, which the checks, views and sign-off read.
-ECO_OUT := build/eco
+ECO_OUT := $(BUILD_DIR)/eco
 ROUTED_OUT ?= $(ECO_OUT)
 eco_inputs := $(FLOW_OUT)/route/cluster_refiner.odb $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl flow/units.tcl \
   flow/clock_report.tcl flow/report_timing.tcl flow/route_report.tcl
@@ -118,7 +137,7 @@ $(ECO_OUT)/route/cluster_refiner.def $(ECO_OUT)/route/cluster_refiner.v $(ECO_OU
 $(ECO_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/eco_final.sha256
 	@mkdir -p $(dir $@)
 	klayout -zz -r flow/final.py -rd def_path=$(ECO_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
-	  -rd picture_path=doc/layout.png 2>&1 | tee $(ECO_OUT)/final/final.log
+	  -rd picture_path=$(LAYOUT_PICTURE) 2>&1 | tee $(ECO_OUT)/final/final.log
 
 # Sign-off configurations of both grades, which judge the same layout, and the two-engine build,
 # which has no layout yet. The 1.6 GHz grade's design file is generated from design.json with the
@@ -162,7 +181,8 @@ hold-report:
 # back in a fresh session
 VIEWS_OUT := $(ROUTED_OUT)/views
 VIEWS_WORK := $(ROUTED_OUT)/views_work
-VIEWS := $(addprefix $(VIEWS_OUT)/cluster_refiner,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _1410.sdc _1600.sdc)
+VIEWS := $(addprefix $(VIEWS_OUT)/cluster_refiner,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef $(GRADES:%=_%.sdc))
+VIEWS_CHECK_SDC := $(VIEWS_OUT)/cluster_refiner_$(lastword $(GRADES)).sdc
 VIEWS_CHECKS := $(addprefix $(VIEWS_WORK)/check_,lef.pass spef_ss.pass spef_ff.pass model_ss.pass model_ff.pass)
 views_abstract_inputs := $(ROUTED_OUT)/route/cluster_refiner.odb flow/libraries.tcl flow/views_abstract.tcl \
   flow/views_title.tcl
@@ -179,14 +199,14 @@ views_sdc_inputs := $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_WORK)/figures_ss.tcl 
 views: $(VIEWS) $(VIEWS_CHECKS)
 	@ls -l $(VIEWS)
 
-# Copy the abstract, the models and the constraints into views/ for the commit. The sign-off run
-# compares them with the views just built. GDS, netlist and SPEF stay in the build only.
-VIEWS_COMMITTED := $(addprefix cluster_refiner,.lef _ss.lib _ff.lib _1410.sdc _1600.sdc)
+# Copy the abstract, the models and the constraints into the build's views folder for the commit. The
+# sign-off run compares them with the views just built. GDS, netlist and SPEF stay in the build only.
+VIEWS_COMMITTED := $(addprefix cluster_refiner,.lef _ss.lib _ff.lib $(GRADES:%=_%.sdc))
 
 views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_OUT)/,$(VIEWS_COMMITTED)) views/
-	@echo "views-commit: $(VIEWS_COMMITTED) copied into views/"
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(addprefix $(VIEWS_OUT)/,$(VIEWS_COMMITTED)) $(VIEWS_COMMIT_DIR)/
+	@echo "views-commit: $(VIEWS_COMMITTED) copied into $(VIEWS_COMMIT_DIR)/"
 
 $(ROUTED_OUT)/stamps/views_abstract.sha256 $(ROUTED_OUT)/stamps/views_ss.sha256 \
   $(ROUTED_OUT)/stamps/views_ff.sha256: $(ROUTED_OUT)/route/cluster_refiner.odb
@@ -226,17 +246,17 @@ $(VIEWS_WORK)/check_lef.pass: $(VIEWS_OUT)/cluster_refiner.lef $(VIEWS_OUT)/clus
 
 # Read the netlist, parasitics and constraints of one corner back, then its model
 $(VIEWS_WORK)/check_spef_%.pass: $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_OUT)/cluster_refiner_%.spef \
-  $(VIEWS_OUT)/cluster_refiner_1600.sdc $(VIEWS_WORK)/figures_%.tcl flow/views_corner.tcl flow/views_checks.tcl \
+  $(VIEWS_CHECK_SDC) $(VIEWS_WORK)/figures_%.tcl flow/views_corner.tcl flow/views_checks.tcl \
   flow/views_check_spef.tcl
 	rm -f $@
-	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* $(call layout,flow/views_check_spef.tcl,$(VIEWS_WORK)/check_spef_$*.log)
+	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* VIEWS_CHECK_GRADE=$(lastword $(GRADES)) $(call layout,flow/views_check_spef.tcl,$(VIEWS_WORK)/check_spef_$*.log)
 	touch $@
 
 $(VIEWS_WORK)/check_model_%.pass: $(VIEWS_OUT)/cluster_refiner_%.lib $(VIEWS_OUT)/cluster_refiner.lef \
-  $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_OUT)/cluster_refiner_1600.sdc $(VIEWS_WORK)/check_spef_%.pass \
+  $(VIEWS_OUT)/cluster_refiner.v $(VIEWS_CHECK_SDC) $(VIEWS_WORK)/check_spef_%.pass \
   flow/views_corner.tcl flow/views_checks.tcl flow/views_check_model.tcl
 	rm -f $@
-	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* $(call layout,flow/views_check_model.tcl,$(VIEWS_WORK)/check_model_$*.log)
+	FLOW_OUT=$(ROUTED_OUT) VIEWS_CORNER=$* VIEWS_CHECK_GRADE=$(lastword $(GRADES)) $(call layout,flow/views_check_model.tcl,$(VIEWS_WORK)/check_model_$*.log)
 	touch $@
 
 FORCE:

@@ -3,8 +3,8 @@
 # The checks read what the flow has built and build nothing themselves.
 CHECK_DIR ?= $(FLOW_OUT)/place
 CHECK_THREADS ?= 4
-CHECK_LOG := build/checks
-FAULT_DIR := build/checks/faults
+CHECK_LOG := $(BUILD_DIR)/checks
+FAULT_DIR := $(BUILD_DIR)/checks/faults
 export CHECK_DIR
 
 # Spare cells that a metal-only change uses, one "role cell" a line. Leave it empty for a layout

@@ -5,14 +5,14 @@ include tools/sims.mk
 CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
   AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 MACRO_MODELS := $(sort $(wildcard model/macros/*.sv))
-SIM_FAULT_DIR := build/checks/faults
+SIM_FAULT_DIR := $(BUILD_DIR)/checks/faults
 
 SCAN_NETLIST ?= $(ROUTED_OUT)/route/cluster_refiner.v
 SCAN_DEF ?= $(ROUTED_OUT)/route/cluster_refiner.def
-SCAN_OUT ?= build/scan
+SCAN_OUT ?= $(BUILD_DIR)/scan
 XPROP_NETLIST ?= $(ROUTED_OUT)/route/cluster_refiner.v
 XPROP_RTL ?= rtl
-XPROP_OUT ?= build/xprop
+XPROP_OUT ?= $(BUILD_DIR)/xprop
 
 # The kit models RVT cells only, so every cell is renamed to its RVT twin of the same function
 rvt_netlist = sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $(1) > $(2)

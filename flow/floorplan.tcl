@@ -7,9 +7,10 @@ link_design cluster_refiner
 read_sdc constraints/func.sdc
 set_wire_values
 
+# Read the outline, bands and pins of this build
+source $::env(FLOW_SETTINGS)
+
 # Outline: a 3:2 die with a 2.16 um margin to the core on every side
-set die_width 233.28
-set die_height 155.52
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,10 +1,9 @@
 # Macro placement in engine bands
 
-# Band sizes as derived in the floorplan document
+# Band sizes as derived in the floorplan document. The channel and the AHB gap come with the
+# build's settings.
 set macro_halo 2.0
 set back_gap 1.08
-set channel 7.344
-set ahb_gap 19.44
 
 # Convert database units to microns
 proc microns {dbu} {
@@ -14,6 +13,7 @@ set core_box [$block getCoreArea]
 set core_left [microns [$core_box xMin]]
 set core_bottom [microns [$core_box yMin]]
 set core_top [microns [$core_box yMax]]
+set core_right [microns [$core_box xMax]]
 
 # Snap to the sites and the M5 tracks across, to the rows and the M4 tracks up
 proc snap_x {microns} {
@@ -39,8 +39,9 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $named]] {
   }
   dict lappend engine_macros $engine $inst
 }
-if {[lsort -integer [dict keys $engine_macros]] ne {0 1 2 3}} {
-  error "macros: the bands are drawn for engines 0 to 3, and the netlist has [lsort -integer [dict keys $engine_macros]]"
+set engines [lsort -integer [dict keys $engine_macros]]
+if {$engines ni {{0 1} {0 1 2 3}}} {
+  error "macros: the bands are drawn for engines 0 and 1, or 0 to 3, and the netlist has $engines"
 }
 set band_masters {fakeram7_64x256 fakeregfile_128x64 fakeregfile_128x64 fakeram7_256x32 fakeram7_256x32}
 dict for {engine macros} $engine_macros {
@@ -102,6 +103,11 @@ proc place_band {macros left side facing} {
   }
 }
 
+# Give two engines the core width that their bands leave for the AHB gap, down to the placement grid
+if {![info exists ahb_gap]} {
+  set ahb_gap [expr {floor(($core_right - $core_left - 2 * $band_width) / 0.432 + 1e-6) * 0.432}]
+}
+
 # Put engines 0 and 1 along the north edge, their weights facing each other across the AHB gap,
 # and engines 2 and 3 along the south edge west of the keep-out, their weights facing each other
 # across one channel
@@ -110,7 +116,7 @@ set bands [dict create \
   1 [list [expr {$core_left + $band_width + $ahb_gap}] north west] \
   2 [list $core_left south east] \
   3 [list [expr {$core_left + $band_width + $channel}] south west]]
-foreach engine [lsort -integer [dict keys $engine_macros]] {
+foreach engine $engines {
   place_band [dict get $engine_macros $engine] {*}[dict get $bands $engine]
 }
 
@@ -131,10 +137,21 @@ proc band_box {engines} {
 set ahb_left [lindex [band_box 0] 2]
 set ahb_right [lindex [band_box 1] 0]
 set middle_top [lindex [band_box {0 1}] 1]
-set middle_bottom [lindex [band_box {2 3}] 3]
-set south_end [lindex [band_box {2 3}] 2]
-if {$south_end > $keepout_left - $channel} {
-  error "macros: the south bands end at $south_end um, too near the keep-out at $keepout_left um"
+set north_end [lindex [band_box {0 1}] 2]
+if {$north_end > $core_right} {
+  error "macros: the north bands end at $north_end um, beyond the core at $core_right um"
+}
+
+# Without south bands, the logic reaches down to the core's south edge
+if {[llength $engines] == 4} {
+  set middle_bottom [lindex [band_box {2 3}] 3]
+  set south_end [lindex [band_box {2 3}] 2]
+  if {$south_end > $keepout_left - $channel} {
+    error "macros: the south bands end at $south_end um, too near the keep-out at $keepout_left um"
+  }
+} else {
+  set middle_bottom $core_bottom
+  set south_end $core_left
 }
 puts [format "macros: %d bands of %.3f um with channels of %.3f um, AHB gap %.2f to %.2f um, middle %.2f to %.2f um" \
   [dict size $engine_macros] $band_width $channel $ahb_left $ahb_right $middle_bottom $middle_top]

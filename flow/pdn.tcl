@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
 set row_inset [expr {$macro_halo + 0.4}]
 set channel_places {}
 dict for {band spans} $band_spans {
+  if {![llength $spans]} {
+    continue
+  }
   set left_end ""
   foreach span [lsort -real -index 0 $spans] {
     lassign $span span_left span_right

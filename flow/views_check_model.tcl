@@ -26,7 +26,7 @@ link_design model_top
 
 # Read the hand-off constraints. Their 5% cell derate acts on the model's clock-to-output arcs,
 # which carry none of their own. The setup and hold arcs already hold the block's derates.
-read_sdc $views/cluster_refiner_1600.sdc
+read_sdc $views/cluster_refiner_$::env(VIEWS_CHECK_GRADE).sdc
 
 # Report a few arcs of the model, in ps at the pins with a 10 fF load
 set report [open $work/model_arcs_$corner.txt w]

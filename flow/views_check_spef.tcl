@@ -4,11 +4,12 @@ source flow/views_corner.tcl
 source flow/views_checks.tcl
 source $work/figures_$corner.tcl
 
-# Read the netlist, the hand-off constraints and the corner's parasitics into a fresh session
+# Read the netlist, the hand-off constraints of the fastest grade and the corner's parasitics into a
+# fresh session
 read_physical_views
 read_verilog $views/cluster_refiner.v
 link_design cluster_refiner
-read_sdc $views/cluster_refiner_1600.sdc
+read_sdc $views/cluster_refiner_$::env(VIEWS_CHECK_GRADE).sdc
 read_spef $views/cluster_refiner_$corner.spef
 
 # Check that every driver with a load has its parasitics. A driver whose net has no load has no
