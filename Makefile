@@ -19,6 +19,10 @@ BUILD_DIR := build/two_engine
 GRADES := 1410
 LAYOUT_PICTURE := doc/layout_two_engine.png
 VIEWS_COMMIT_DIR := views/two_engine
+SIGNOFF_LAYOUT_CONFIG := signoff/cluster_refiner_two_engine.toml
+EARLY_OUT := build/signoff/early_two_engine
+CI_STEPS := route early eco route-gate equiv
+HOLD_SCAN_LIMIT ?= 1000
 else ifeq ($(BUILD),four_engine)
 NUM_ENGINES ?= 4
 CORE_PERIOD ?= 625
@@ -26,6 +30,10 @@ BUILD_DIR := build
 GRADES := 1410 1600
 LAYOUT_PICTURE := doc/layout.png
 VIEWS_COMMIT_DIR := views
+SIGNOFF_LAYOUT_CONFIG := signoff/cluster_refiner_1600.toml
+EARLY_OUT := build/signoff/early
+CI_STEPS := route early eco own-checks
+HOLD_SCAN_LIMIT ?= 1500
 else
 $(error BUILD is four_engine or two_engine, not $(BUILD))
 endif
@@ -139,10 +147,10 @@ $(ECO_OUT)/final/cluster_refiner.gds: $(FLOW_OUT)/stamps/eco_final.sha256
 	klayout -zz -r flow/final.py -rd def_path=$(ECO_OUT)/route/cluster_refiner.def -rd gds_path=$@ \
 	  -rd picture_path=$(LAYOUT_PICTURE) 2>&1 | tee $(ECO_OUT)/final/final.log
 
-# Sign-off configurations of both grades, which judge the same layout, and the two-engine build,
-# which has no layout yet. The 1.6 GHz grade's design file is generated from design.json with the
-# core_clk period of the grade, and every run writes SLOT_LENGTH 800 before RUN for its 400-cycle slots.
-SIGNOFF_CONFIGS := signoff/cluster_refiner.toml signoff/cluster_refiner_1600.toml
+# Sign-off configurations of both grades, which judge the same four-engine layout, and of the
+# two-engine build on its own layout. The 1.6 GHz grade's design file is generated from design.json with
+# the core_clk period of the grade, and every run writes SLOT_LENGTH 800 before RUN for its 400-cycle slots.
+SIGNOFF_CONFIGS := signoff/cluster_refiner.toml signoff/cluster_refiner_1600.toml signoff/cluster_refiner_two_engine.toml
 TWO_ENGINE_CONFIG := signoff/cluster_refiner_two_engine.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 OWN_CHECK_DIR := $(ROUTED_OUT)/route
@@ -164,7 +172,6 @@ design_two_engine.json: design.json
 HOLD_CTS_DB ?= $(FLOW_OUT)/cts/cluster_refiner.odb
 HOLD_ROUTE_DB ?= $(ROUTED_OUT)/route/cluster_refiner.odb
 HOLD_REPORT ?= $(ROUTED_OUT)/reports/hold_buffers.txt
-HOLD_SCAN_LIMIT ?= 1500
 
 .PHONY: hold-report
 
@@ -266,10 +273,10 @@ include checks/ci.mk
 
 # Sign-off runs and continuous integration
 SIGNOFF_THREADS ?= 8
-STRICT_CHECKS := route-gate equiv pins-compare
+STRICT_CHECKS := route-gate equiv $(if $(filter four_engine,$(BUILD)),pins-compare)
 LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report scan-sim xprop-sim
 
-.PHONY: test early signoff own-checks check-routed-fanout check-routed-scan check-design-grades ci
+.PHONY: test early signoff own-checks check-routed-fanout check-routed-scan check-design-grades ci ci-flow
 
 # Run a project check; its failure passes only while signoff/pending lists the check's key
 listed = $(MAKE) --no-print-directory $(1) || \
@@ -295,8 +302,8 @@ check-design-grades:
 
 # Constraints and taps of the placed design, at the grade that the layout closes
 early: place
-	signoff run signoff/cluster_refiner_1600.toml -j $(SIGNOFF_THREADS) --early $(FLOW_OUT)/place/cluster_refiner.def \
-	  --out build/signoff/early
+	signoff run $(SIGNOFF_LAYOUT_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_OUT)/place/cluster_refiner.def \
+	  --out $(EARLY_OUT)
 
 # Fanout again after the clock tree and routing, whose repairs may add loads to the copies
 check-routed-fanout:
@@ -318,34 +325,41 @@ own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb $(OWN_CHECK_NEEDS)
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS or listed"
 
-# The whole sign-off of both grades on the one routed and merged layout and its views, one run at a
-# time, the function checks of the two-engine build, then the project's own checks. A release run adds
-# --release to the flags of the whole runs.
+# The whole sign-off of both grades on the four-engine layout and of the two-engine build on its own,
+# each routed and merged with its views, one run at a time, then the project's own checks of both
+# layouts. A release run adds --release to the flags of the whole runs.
 SIGNOFF_FLAGS ?= --record
 
 signoff: eco-final views $(PINS_REFERENCE)
+	$(MAKE) --no-print-directory BUILD=two_engine eco-final views
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$name || failed="$$failed $$name"; \
 	done; \
-	signoff run $(TWO_ENGINE_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) \
-	  --out build/signoff/cluster_refiner_two_engine || failed="$$failed cluster_refiner_two_engine"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory BUILD=two_engine own-checks || failed="$$failed own-checks-two-engine"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi
 
-# Continuous integration, the README's test command. The function checks run beside the flow, whose
-# steps run in order, and their log follows the flow's.
+# Continuous integration, the README's test command. The function checks and the two-engine flow run
+# beside the four-engine flow, each flow's steps in order, and their logs follow the flow's.
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory test > build/ci_test.log 2>&1 & test_job=$$!; \
+	$(MAKE) --no-print-directory BUILD=two_engine ci-flow > build/ci_two_engine.log 2>&1 & two_engine_job=$$!; \
 	status=0; \
-	for step in route early eco own-checks; do \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: FAIL: make $$step"; status=1; break; }; \
-	done; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	wait $$two_engine_job || { echo "ci: FAIL: make BUILD=two_engine ci-flow"; status=1; }; \
 	wait $$test_job || { echo "ci: FAIL: make test"; status=1; }; \
-	cat build/ci_test.log; \
+	cat build/ci_two_engine.log build/ci_test.log; \
 	exit $$status
+
+# Flow steps of one build in continuous integration: the four-engine layout with every own check, the
+# two-engine layout through detailed routing with its timing ECO, route gate and equivalence proof
+ci-flow:
+	@for step in $(CI_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: FAIL: make BUILD=$(BUILD) $$step"; exit 1; }; \
+	done
 
 # Proofs of the four-engine RTL of a commit against release 2.2's patched RTL, rebuilt from its
 # release commit: make proof-release-2.2 PROOF_COMMIT=COMMIT. The commit's RTL is synthesized at its

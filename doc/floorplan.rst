@@ -484,3 +484,90 @@ its polarity. After global placement the flops are stitched by location into 16 
 five-stage netlist at the freeze, chains 0 to 14 share the 14,414 core_clk flops equally (961 flops,
 the last 960) and chain 15 takes the 469 fab_clk flops. The 796 flops of the added engine stage
 lengthen the core chains by about 53 flops each. No chain ends on the first stage of a synchronizer.
+Two engines
+-----------
+
+The two-engine derivative is laid out from the same RTL, built with the define
+``CLUSTER_REFINER_ENGINES`` at 2, and from the same scripts. Its own settings lie in
+``flow/settings/two_engine.tcl``, and ``make BUILD=two_engine`` builds it in a folder of its own.
+It has two engine bands and ten macros, the same pins, clocks, modes and budgets, and it is closed
+and signed off at 709 ps only.
+
+Its outline is derived as the four-engine outline was, from the synthesized netlist at 709 ps of
+the frozen RTL (release 3.0). The synthesis gives 34,228 cells, of which 10 are macros, and
+6,123.8 um2 of standard cells by their Liberty areas.
+
+=================== ======== ============ ======= ===========
+Unit                Cells    Area (um2)   Flops   Clock gates
+=================== ======== ============ ======= ===========
+Edge engines (2)    13,242   2,236.3      3,510   0
+Attribute store     8,923    1,958.7      5,055   295
+Cluster builder     5,258    936.7        1,760   48
+Merge unit          2,842    415.0        693     1
+Control             2,429    366.2        703     10
+Pair sequencer      961      131.4        109     0
+Node loader         535      77.3         161     0
+Top level           28       2.3          1       0
+Total               34,218   6,123.8      11,992  354
+=================== ======== ============ ======= ===========
+
+The scan swap adds 0.0729 um2 to each of the 11,992 flops, or 874.2 um2, so the standard cells take
+6,998.0 um2 before placement. The ten macros take 5,640.3 um2 by their LEF outlines (two weight
+memories of 1,556.1 um2, four node memories of 280.9 um2 and four edge memories of 351.1 um2). At
+64% of the core less the keep-out, the core needs (6,998.0 + 5,640.3) / 0.64 + 900 = 20,647 um2.
+With the same 2.16 um margins and a die height on the 2.16 um grid, the heights around that give:
+
+=================== ===================== ================ =============
+Die height (um)     Die (um)              Core (um2)       Utilization
+=================== ===================== ================ =============
+118.80              178.20 x 118.80       19,905.8         66.5%
+120.96              181.44 x 120.96       20,659.3         64.0%
+123.12              184.68 x 123.12       21,426.8         61.6%
+=================== ===================== ================ =============
+
+The die of 56 x 2.16 um comes nearest 64%, so the derivative's die is 181.44 x 120.96 um
+(21,947.0 um2) with a core of 177.12 x 116.64 um. The keep-out is the same 30 x 30 um at the
+south-east corner, from x = 151.44 um and up to y = 30 um.
+
+Both bands lie along the north edge, flush with the top of the core, engine 0 at the west. Each is
+the four-engine band with channels of 6.048 um (14 steps of 0.432 um) in place of 7.344 um, so it is
+33.25 + 4 x 8.36 + 2 x 1.08 + 2 x 6.048 = 80.946 um wide. Two bands leave 177.12 - 161.892 =
+15.228 um of the core width, and the AHB gap takes that width down to the placement grid, 35 steps
+or 15.12 um. Engine 1's band then ends 0.108 um inside the core's east edge. With each macro
+snapped to the nearest step, the gap between the placed macros runs from x = 83.10 um to 98.06 um
+(14.97 um, against 19.29 um in the four-engine block). The channels keep 2.048 um of rows each
+beside the 2 um cuts at the macro edges.
+
+============= ============= ========== ============================== ==========================
+Row           Band          Facing     x (um)                         Orientation
+============= ============= ========== ============================== ==========================
+North         Engine 0      East       2.16 to 83.10                  MY R0 MY MX R180
+North         AHB gap                  83.10 to 98.06
+North         Engine 1      West       98.06 to 179.00                R0 MY R0 R180 MX
+============= ============= ========== ============================== ==========================
+
+The bands reach down to y = 71.28 um (the weight memories) and 75.62 um (the edge memories), so
+the logic has the whole width of the core south of them, about 69 um tall. No macro lies in the
+south, and the keep-out crowds only the cluster builder. Placement puts each engine's datapath under
+its weight memory, engine 0 in the west and engine 1 under the AHB gap and the west end of its band,
+the control unit between engine 0's node memories and the gap, the merge unit and cluster builder
+in the east, and the attribute store across the south, between the sequencer and the builder. The
+floorplan gives no region to any unit.
+
+The pins keep their names, sides and layers, and are placed by side in the spans that the bands
+leave free, since the four-engine positions lie outside this die.
+
+============ ================================================== =========================== ==============
+Edge         Ports                                              Allowed span (um)           Placed (um)
+============ ================================================== =========================== ==============
+West         ``node_sof``, ``node_valid``, ``node_data``        y 4.16 to 69.28             40.0 to 68.8
+East         ``cluster_first``, ``cluster_valid``,              y 40 to 69.28               40.0 to 69.1
+             ``cluster_data``
+North        ``fab_clk``, ``fab_rst_n``, AHB-Lite ports         x 84.10 to 97.06            84.1 to 96.9
+South        ``core_clk``, ``core_rst_n``, ``scan_en``,         x 3.16 to 147.44            4.0 to 147.4
+             ``scan_in``, ``scan_out``
+============ ================================================== =========================== ==============
+
+The power grid, clock tree, 16 scan chains, spare groups and timing ECO are those of the four-engine
+block, found by query on the two-engine netlist. The grid adds its straps beside the north bands'
+channels only.

@@ -1,5 +1,5 @@
 # Cluster refiner sign-off at 1.41 GHz, the specification's grade
-include = ["signoff/cluster_refiner.limits.toml", "signoff/cluster_refiner.common.toml"]
+include = ["signoff/cluster_refiner.limits.toml", "signoff/cluster_refiner.common.toml", "signoff/cluster_refiner.four_engine.toml"]
 design = "design.json"
 
 [[mode]]

@@ -1,5 +1,6 @@
 # Cluster refiner sign-off at 1.6 GHz, the same layout at 625 ps
-include = ["signoff/cluster_refiner_1600.limits.toml", "signoff/cluster_refiner.common.toml"]
+include = ["signoff/cluster_refiner_1600.limits.toml", "signoff/cluster_refiner.common.toml",
+  "signoff/cluster_refiner.four_engine.toml"]
 design = "design_1600.json"
 
 [[mode]]

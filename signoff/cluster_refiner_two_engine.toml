@@ -1,21 +1,48 @@
-# Cluster refiner sign-off with two engines, the derivative's function checks
-include = ["signoff/cluster_refiner_two_engine.limits.toml"]
+# Cluster refiner sign-off with two engines, the derivative's layout at 709 ps
+include = ["signoff/cluster_refiner_two_engine.limits.toml", "signoff/cluster_refiner.common.toml",
+  "signoff/cluster_refiner_two_engine.faults.toml"]
 design = "design_two_engine.json"
 
-[[macro]]
-name = "fakeram7_64x256"
-model = ["model/macros/fakeram7_64x256.sv"]
+[files]
+synth = "build/two_engine/flow/synth/cluster_refiner.v"
+def = "build/two_engine/eco/route/cluster_refiner.def"
+gds = "build/two_engine/eco/final/cluster_refiner.gds"
 
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["model/macros/fakeregfile_128x64.sv"]
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "709" }
 
-[[macro]]
-name = "fakeram7_256x32"
-model = ["model/macros/fakeram7_256x32.sv"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "709" }
 
-# The guard bench counts for coverage and mutants, as in the four-engine configurations. The
-# 400-cycle bench is left out, because two engines need a SLOT_LENGTH of at least 1,150.
-[[extra_bench]]
-top = "guard_tb"
-files = ["tests/guard/guard_tb.sv"]
+# Hand-off views, committed by make BUILD=two_engine views-commit
+[[rebuilt]]
+committed = "views/two_engine/cluster_refiner.lef"
+built = "build/two_engine/eco/views/cluster_refiner.lef"
+
+[[rebuilt]]
+committed = "views/two_engine/cluster_refiner_ss.lib"
+built = "build/two_engine/eco/views/cluster_refiner_ss.lib"
+
+[[rebuilt]]
+committed = "views/two_engine/cluster_refiner_ff.lib"
+built = "build/two_engine/eco/views/cluster_refiner_ff.lib"
+
+[[rebuilt]]
+committed = "views/two_engine/cluster_refiner_1410.sdc"
+built = "build/two_engine/eco/views/cluster_refiner_1410.sdc"
+
+# Standard cell area, spares included
+[[goal]]
+figure = "cell_area_um2"
+max = 8000
+
+# Power of the logic without the SRAMs, on the main bench's workload in 634.5-cycle slots: the first
+# routed layout's 14.30 mW (run record Release 3.1) with 3% added, below the plan's ceiling of 20 mW
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.72

@@ -1,0 +1,1 @@
+# Planted faults of the project's own checks on the two-engine layout
