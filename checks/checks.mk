@@ -23,12 +23,13 @@ check-placed:
 	if [ -n "$$failed" ]; then echo "check-placed: FAIL:$$failed"; exit 1; fi; \
 	echo "check-placed: PASS"
 
+# The floorplan and spare checks take the build's engine count with them
 check-floorplan check-slvt check-fanout check-spares: check-%:
-	python3 -B checks/$*.py $(CHECK_DIR)
+	CHECK_ENGINES=$(NUM_ENGINES) python3 -B checks/$*.py $(CHECK_DIR)
 
-# Balance at the period of each grade, 709 and 625 ps. Say FAIL also when the timing script stops on an
+# Balance at the period of each grade of the build. Say FAIL also when the timing script stops on an
 # error before its verdict.
-BALANCE_PERIODS := 709 625
+BALANCE_PERIODS := $(foreach grade,$(GRADES),$(grade_period_$(grade)))
 
 check-balance:
 	@mkdir -p $(CHECK_LOG)
@@ -38,8 +39,8 @@ check-balance:
 	done
 
 # Planted faults, each a damaged copy of the placed design for one check to fail on
-def_faults := keepout_cell macro_mirror pin_side signal_layer scan_end slvt_cells fanout_loads spare_group \
-  spare_output spare_enable
+def_faults := keepout_cell macro_mirror pin_side ahb_pin die_outline signal_layer scan_end slvt_cells fanout_loads \
+  spare_group spare_output spare_enable
 
 .PHONY: $(addprefix fault-,$(def_faults) stage_spread scan_hold pins_compare)
 
@@ -53,7 +54,7 @@ fault-stage_spread:
 
 fault-scan_hold:
 	@mkdir -p $(FAULT_DIR)/scan_hold
-	FAULT_SOURCE=$(ROUTED_OUT)/route FAULT_TARGET=$(FAULT_DIR)/scan_hold \
+	FAULT_SOURCE=$(ROUTED_OUT)/route FAULT_TARGET=$(FAULT_DIR)/scan_hold HOLD_SCAN_LIMIT=$(HOLD_SCAN_LIMIT) \
 	  $(call layout,checks/faults/scan_hold.tcl,$(FAULT_DIR)/scan_hold/fault.log)
 
 # Every PIN section of the routed layout's abstract against release 2.2's committed abstract, taken

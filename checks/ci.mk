@@ -9,7 +9,7 @@ GATE_SDC_DIR ?= constraints
 # Say FAIL also when the gate stops on an error before its verdict
 route-gate:
 	@mkdir -p $(CHECK_LOG)
-	ROUTE_DIR=$(ROUTE_DIR) ROUTE_REPORT_DIR=$(ROUTED_OUT)/reports GATE_SDC_DIR=$(GATE_SDC_DIR) \
+	ROUTE_DIR=$(ROUTE_DIR) ROUTE_REPORT_DIR=$(ROUTED_OUT)/reports GATE_SDC_DIR=$(GATE_SDC_DIR) GATE_LOG_DIR=$(CHECK_LOG) \
 	  FLOW_THREADS=$(CHECK_THREADS) $(call layout,checks/route_gate.tcl,$(CHECK_LOG)/route_gate.log) || \
 	  { grep -qx "route-gate: FAIL" $(CHECK_LOG)/route_gate.log || echo "route-gate: FAIL: stopped on an error"; exit 1; }
 	@tail -n 1 $(CHECK_LOG)/route_gate.log | grep -qx "route-gate: PASS" || \

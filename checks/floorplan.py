@@ -6,7 +6,8 @@ import re
 import sys
 
 from layout_text import (BUFFER_MASTER, CLOCK_GATE_MASTER, REGISTER_MASTER, Design, connectivity, fail,
-                         layer_level, overlaps, pin_boxes, pin_nets, placed_box, read_libraries, run, touches)
+                         layer_level, overlaps, pin_boxes, pin_nets, placed_box, read_libraries, read_text, run,
+                         touches)
 
 TOP_SIGNAL_LAYER = "M7"
 UTILIZATION_TARGET = 64.0
@@ -20,6 +21,20 @@ ORIENTATION_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270"
 MACRO_ORIENTATIONS = ("R0", "MY", "MX", "R180")
 MACRO_FACING_DEPTH = 4.0
 MACRO_FACING_COVER = 0.5
+
+# Band rules of the floorplan. Engines 0 and 1 lie along the north edge and engines 2 and 3 along the
+# south edge, the even ones facing east. A band holds these macros from west to east, each in the
+# orientation of its row and facing, and lies within one row step of the core's edge.
+BAND_MACROS = ["u_weights.u_macro", "u_nodes_i.u_macro", "u_nodes_j.u_macro", "g_edges[0].u_edges.u_macro",
+               "g_edges[1].u_edges.u_macro"]
+BAND_ORIENTATIONS = {
+    ("north", "east"): ["MY", "R0", "MY", "MX", "R180"],
+    ("north", "west"): ["R0", "MY", "R0", "R180", "MX"],
+    ("south", "east"): ["R180", "MX", "R180", "R0", "MY"],
+    ("south", "west"): ["MX", "R180", "MX", "MY", "R0"],
+}
+BAND_FLUSH = 2.16
+AHB_SIDE = "north"
 
 # Expected die edge of each port, first match wins
 PIN_SIDES = [
@@ -38,11 +53,26 @@ def judge(passed, line):
         failures.append(line)
 
 
-def flow_layer_settings():
-    """Collect the routing layers named by the flow scripts."""
+def build_settings():
+    """Read the numbers that the build's settings file sets, and the build's engine count."""
+    path = os.environ.get("FLOW_SETTINGS", "")
+    engines = os.environ.get("CHECK_ENGINES", "")
+    if not path or not engines.isdigit():
+        fail("FLOW_SETTINGS or CHECK_ENGINES is not set, so the build is unknown (run it through make)")
+    numbers = {name: float(value) for name, value in
+               re.findall(r"^set (\w+)\s+(-?\d+(?:\.\d+)?)\s*$", read_text(path), re.M)}
+    for name in ("die_width", "die_height"):
+        if name not in numbers:
+            fail(f"no numeric setting {name} in {path}")
+    print(f"build settings {path}: die {numbers['die_width']:g} x {numbers['die_height']:g} um, {engines} engines")
+    return path, numbers, int(engines)
+
+
+def flow_layer_settings(settings_path):
+    """Collect the routing layers named by the flow scripts and the build's settings."""
     print("flow settings: routing layers")
     found_signal = False
-    for path in sorted(glob.glob("flow/*.tcl")):
+    for path in sorted(glob.glob("flow/*.tcl")) + [settings_path]:
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 if line.lstrip().startswith("#"):
@@ -60,22 +90,30 @@ def flow_layer_settings():
     judge(found_signal, "the flow sets the signal routing layers (set_routing_layers -signal)")
 
 
-def check_outline(design, masters, units):
+def core_box(design, masters, units):
+    """Take the core as the bounding box of the rows."""
+    if not design.rows:
+        fail("the DEF has no rows")
+    row_height = masters["site asap7sc7p5t"].height * units
+    return [min(row["x"] for row in design.rows), min(row["y"] for row in design.rows),
+            max(row["x"] + row["count"] * row["step"] for row in design.rows),
+            max(row["y"] for row in design.rows) + round(row_height)]
+
+
+def check_outline(design, masters, units, settings):
     print("outline and utilization")
     x1, y1, x2, y2 = design.die
     width = (x2 - x1) / units
     height = (y2 - y1) / units
     ratio = width / height
+    judge(x1 == 0 and y1 == 0 and x2 == round(settings["die_width"] * units) and
+          y2 == round(settings["die_height"] * units),
+          f"die from ({x1 / units:g}, {y1 / units:g}) to ({x2 / units:g}, {y2 / units:g}) um, the build's settings "
+          f"give (0, 0) to ({settings['die_width']:g}, {settings['die_height']:g}) um")
     judge(width > height and abs(ratio - ASPECT) <= 0.005 * ASPECT,
           f"die {width:.2f} x {height:.2f} um, width to height {ratio:.4f} (3:2 wider than tall is {ASPECT})")
 
-    if not design.rows:
-        fail("the DEF has no rows")
-    # Take the core from the rows
-    row_height = masters["site asap7sc7p5t"].height * units
-    core = [min(row["x"] for row in design.rows), min(row["y"] for row in design.rows),
-            max(row["x"] + row["count"] * row["step"] for row in design.rows),
-            max(row["y"] for row in design.rows) + round(row_height)]
+    core = core_box(design, masters, units)
     core_width = (core[2] - core[0]) / units
     core_height = (core[3] - core[1]) / units
     core_area = core_width * core_height
@@ -172,10 +210,11 @@ def pin_side(shape, die):
     return "inside"
 
 
-def check_pins(design, keepout):
+def check_pins(design, keepout, ahb_gap):
     print("pin sides")
     sides = {}
     wrong = []
+    outside_gap = []
     for name, pin in sorted(design.pins.items()):
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -192,12 +231,18 @@ def check_pins(design, keepout):
             wrong.append(f"{name} on the {side} edge, wanted {expected}")
         elif expected == "south" and boxes[0][1][2] > keepout[0]:
             wrong.append(f"{name} on the south edge east of the keep-out's west edge")
+        elif expected == AHB_SIDE and ahb_gap and not ahb_gap[0] <= boxes[0][1][0] <= boxes[0][1][2] <= ahb_gap[1]:
+            outside_gap.append(name)
         sides.setdefault(expected, []).append(name)
     if not sides:
         fail("no signal pins in the DEF")
     for side in ("west", "east", "north", "south"):
         print(f"  {side}: {len(sides.get(side, []))} pins")
     judge(not wrong, f"pins off their side: {len(wrong)} {wrong[:4]}")
+    if ahb_gap:
+        units = design.units
+        judge(not outside_gap, f"{AHB_SIDE} pins outside the AHB gap from {ahb_gap[0] / units:.2f} to "
+              f"{ahb_gap[1] / units:.2f} um: {len(outside_gap)} of {len(sides.get(AHB_SIDE, []))} {outside_gap[:4]}")
 
 
 def check_layers(design):
@@ -284,6 +329,54 @@ def check_macros(design, masters, units):
         if cover < MACRO_FACING_COVER:
             wrong.append(f"{name}: pin edge faces {facing} with rows along {100 * cover:.0f}% of it")
     judge(not wrong, f"macros wrongly oriented or facing no logic: {len(wrong)} of {len(macros)} {wrong[:3]}")
+
+
+def check_bands(design, masters, units, engines):
+    """Hold each engine's macros to its band, and return the AHB gap between the bands of engines 0 and 1."""
+    print("engine bands")
+    core = core_box(design, masters, units)
+    flush = round(BAND_FLUSH * units)
+    macros = {name: component for name, component in design.components.items()
+              if masters[component["master"]].kind == "BLOCK"}
+    expected = {f"g_engine[{engine}].u_engine/{macro}" for engine in range(engines) for macro in BAND_MACROS}
+    judge(set(macros) == expected, f"macros: {len(macros)}, the build's {engines} engines have {len(expected)}, "
+          f"missing {sorted(expected - set(macros))[:2]}, not of the build {sorted(set(macros) - expected)[:2]}")
+
+    wrong = []
+    extents = {}
+    for engine in range(engines):
+        row = "north" if engine < 2 else "south"
+        facing = "east" if engine % 2 == 0 else "west"
+        boxes = []
+        orientations = []
+        for macro in BAND_MACROS:
+            component = macros.get(f"g_engine[{engine}].u_engine/{macro}")
+            if component is None or not component["status"]:
+                wrong.append(f"engine {engine}: {macro} missing or not placed")
+                continue
+            boxes.append(placed_box(component, masters[component["master"]], units))
+            orientations.append(ORIENTATION_NAMES[component["orient"]])
+        if len(boxes) != len(BAND_MACROS):
+            continue
+        extents[engine] = [min(box[0] for box in boxes), max(box[2] for box in boxes)]
+        want = BAND_ORIENTATIONS[(row, facing)]
+        print(f"  engine {engine}: {row} band facing {facing}, x {extents[engine][0] / units:.2f} to "
+              f"{extents[engine][1] / units:.2f} um, {' '.join(orientations)} (rule {' '.join(want)})")
+        if orientations != want:
+            wrong.append(f"engine {engine}: orientations {' '.join(orientations)}, the {row} band facing {facing} "
+                         f"takes {' '.join(want)}")
+        if any(left[2] > right[0] for left, right in zip(boxes, boxes[1:])):
+            wrong.append(f"engine {engine}: macros not in band order from west to east")
+        if row == "north":
+            off = [box for box in boxes if box[3] > core[3] or core[3] - box[3] > flush]
+        else:
+            off = [box for box in boxes if box[1] < core[1] or box[1] - core[1] > flush]
+        if off:
+            wrong.append(f"engine {engine}: {len(off)} macros off the core's {row} edge by more than {BAND_FLUSH} um")
+    judge(not wrong, f"macros off their band, order or orientation: {len(wrong)} {wrong[:3]}")
+    if 0 in extents and 1 in extents:
+        return extents[0][1], extents[1][0]
+    return None
 
 
 def check_scan(design, masters):
@@ -392,7 +485,8 @@ def main():
     path = os.path.join(place_dir, "cluster_refiner.def")
     print(f"{'scan' if scan_only else 'floorplan'} check of {path}")
     if not scan_only:
-        flow_layer_settings()
+        settings_path, settings, engines = build_settings()
+        flow_layer_settings(settings_path)
 
     # Read the placed design and the kit's views
     design = Design(path)
@@ -405,9 +499,10 @@ def main():
 
     # Check each target, or the chains alone in a routed design, whose fillers fill the rows
     if not scan_only:
-        check_outline(design, masters, units)
+        check_outline(design, masters, units, settings)
         keepout = check_keepout(design, masters, units)
-        check_pins(design, keepout)
+        ahb_gap = check_bands(design, masters, units, engines)
+        check_pins(design, keepout, ahb_gap)
         check_layers(design)
         check_macros(design, masters, units)
     check_scan(design, masters)

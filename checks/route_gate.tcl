@@ -7,6 +7,7 @@ set route_dir [setting ROUTE_DIR build/flow/route]
 set report_dir [setting ROUTE_REPORT_DIR build/flow/reports]
 set sdc_dir [setting GATE_SDC_DIR constraints]
 set pending_file [setting PENDING_FILE signoff/pending]
+set log_dir [setting GATE_LOG_DIR build/checks]
 set modes {func shift}
 set corners {slow fast}
 set failed {}
@@ -194,7 +195,7 @@ category "constraint gaps" {
 
 # Check the placement: legal cells, macros placed inside the core, no overlap with a macro
 category placement {
-  set placement_report build/checks/route_gate.placement.json
+  set placement_report $log_dir/route_gate.placement.json
   file mkdir [file dirname $placement_report]
   file delete $placement_report
   set illegal 0

@@ -48,14 +48,17 @@ xprop-sim-netlist:
 	$(call simulate,xprop_tb,$(XPROP_OUT)/netlist/files.f,$(XPROP_OUT)/netlist,$(XPROP_OUT)/netlist/xprop_sim.log)
 	@$(call passed,xprop_tb,$(XPROP_OUT)/netlist/xprop_sim.log)
 
-# The RTL instantiates the kit's clock gate, so it takes the cell models too
+# The RTL instantiates the kit's clock gate, so it takes the cell models too. It is built with the
+# build's engine count, which the testbench prints and the log must show.
 xprop-sim-rtl:
 	@mkdir -p $(XPROP_OUT)/rtl
 	test -f $(XPROP_RTL)/refiner_pkg.sv
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(XPROP_RTL)/refiner_pkg.sv \
 	  $(filter-out %/refiner_pkg.sv,$(sort $(wildcard $(XPROP_RTL)/*.sv))) tests/xprop/xprop_tb.sv \
 	  > $(XPROP_OUT)/rtl/files.f
-	$(call simulate,xprop_tb,$(XPROP_OUT)/rtl/files.f,$(XPROP_OUT)/rtl,$(XPROP_OUT)/rtl/xprop_sim.log)
+	$(call simulate,xprop_tb,$(XPROP_OUT)/rtl/files.f,$(XPROP_OUT)/rtl,$(XPROP_OUT)/rtl/xprop_sim.log,CLUSTER_REFINER_ENGINES=$(NUM_ENGINES))
+	@grep -qx "xprop_tb: RTL of $(NUM_ENGINES) engines" $(XPROP_OUT)/rtl/xprop_sim.log || \
+	  { echo "xprop_tb: FAIL: the RTL was not built with $(NUM_ENGINES) engines"; exit 1; }
 	@$(call passed,xprop_tb,$(XPROP_OUT)/rtl/xprop_sim.log)
 
 # Planted faults: a netlist with two flops swapped in chain 3 and chain 9 cut, and an RTL whose

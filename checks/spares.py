@@ -19,6 +19,8 @@ SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z]\w*?\d)")
 SUPPLY_USES = ("POWER", "GROUND")
 EXAMPLES = 4
 USED_LIST_VARIABLE = "SPARES_USED"
+ENGINES_VARIABLE = "CHECK_ENGINES"
+ENGINE_UNIT = re.compile(r"engine_(\d+)")
 MAX_USED_FLOPS = 2
 MAX_USED_GATES = 20
 
@@ -160,11 +162,22 @@ def read_unit_settings():
     elements = tcl_list(braced_setting(text, "unit_table", path))
     if not elements or len(elements) % 3:
         fail(f"unparsed unit_table in {path}")
+    engines = os.environ.get(ENGINES_VARIABLE, "")
+    if not engines.isdigit():
+        fail(f"{ENGINES_VARIABLE} is not set, so the build's engine count is unknown (run it through make)")
+
+    # Set the units of the engines that the build lacks apart
     table = []
+    absent = []
     for unit, patterns, listed in zip(elements[0::3], elements[1::3], elements[2::3]):
         if listed not in ("listed", ""):
             fail(f"unit {unit} in {path} is marked '{listed}'")
-        table.append((unit, [tcl_glob(pattern) for pattern in tcl_list(patterns)], listed == "listed"))
+        entry = (unit, [tcl_glob(pattern) for pattern in tcl_list(patterns)], listed == "listed")
+        engine = ENGINE_UNIT.fullmatch(unit)
+        if engine and int(engine.group(1)) >= int(engines):
+            absent.append(entry)
+        else:
+            table.append(entry)
 
     # Take the sequential masters, the cell types that are no logic and the pins where a fan-in stops
     sequential = re.search(r"proc is_sequential .*?regexp \{([^}]+)\}", text, re.S)
@@ -172,8 +185,9 @@ def read_unit_settings():
     stops = re.search(r"getMTerm\] getName\] in \{([^}]+)\}", text)
     if not (sequential and physical and stops):
         fail(f"no register pattern, logic cell types or fan-in stop pins in {path}")
-    print(f"  {len(table)} units, {sum(listed for _, _, listed in table)} listed ({path})")
-    return {"table": table, "sequential": re.compile(sequential.group(1)),
+    print(f"  {len(table)} units, {sum(listed for _, _, listed in table)} listed ({path}), "
+          f"{engines} engines" + (f", without {' '.join(unit for unit, _, _ in absent)}" if absent else ""))
+    return {"table": table, "absent": absent, "sequential": re.compile(sequential.group(1)),
             "physical": set(physical.group(1).split()), "stops": set(stops.group(1).split())}
 
 
@@ -392,6 +406,9 @@ def main():
     judge(f"groups without exactly the {len(plan)} planned cells", wrong_mix)
     judge("components named spare_ outside the naming rule", sorted(misnamed))
     judge("logic and spare cells without a placement", unplaced)
+    strays = sorted(name for name in logic for _, patterns, _ in units["absent"]
+                    if any(pattern.fullmatch(name) for pattern in patterns))
+    judge("logic cells of engines that the build lacks", strays)
     if not complete:
         fail("no complete spare group")
 

@@ -412,6 +412,54 @@ if {$spare_pass eq "global"} {
   set grid_groups 0
 }
 
+# Give each unit two groups inside its region of the legal placement, nearest the middle of its
+# cells there, since legalization can gather a unit's cells into bins that hold fewer of the first
+# pass's groups
+if {$spare_pass eq "legal"} {
+  set saved_radius $search_radius
+  set search_radius [expr {$region_bin / 2}]
+  dict for {unit points} $unit_points {
+    set squares [lsort -unique [lmap point $points {
+      format "%d,%d" [expr {[lindex $point 0] / $bin}] [expr {[lindex $point 1] / $bin}]
+    }]]
+    set inside 0
+    foreach group $groups {
+      if {[format "%d,%d" [expr {[lindex $group 1] / $bin}] [expr {[lindex $group 2] / $bin}]] in $squares} {
+        incr inside
+      }
+    }
+    if {$inside >= 2} {
+      continue
+    }
+
+    # Try the unit's cells from the middle of its region outward
+    set middle_x [lindex [lsort -integer [lmap point $points {lindex $point 0}]] [expr {[llength $points] / 2}]]
+    set middle_y [lindex [lsort -integer [lmap point $points {lindex $point 1}]] [expr {[llength $points] / 2}]]
+    set tries [lsort -integer -index 0 [lmap point $points {
+      list [expr {abs([lindex $point 0] - $middle_x) + abs([lindex $point 1] - $middle_y)}] {*}$point
+    }]]
+    foreach try $tries {
+      if {$inside >= 2} {
+        break
+      }
+      set spot [free_spot [lindex $try 1] [lindex $try 2]]
+      if {$spot eq ""} {
+        continue
+      }
+      lassign $spot layout x r
+      set center_x [expr {$x + [dict get $layout_width $layout] / 2}]
+      set center_y [expr {[lindex $row_ys $r] + [llength [dict get $layouts $layout]] * $row_height / 2}]
+      if {[format "%d,%d" [expr {$center_x / $bin}] [expr {$center_y / $bin}]] in $squares} {
+        note_group [place_group {*}$spot [unit_clock $unit]]
+        incr inside
+        incr unit_groups
+      }
+    }
+    puts "spares: $unit has $inside groups in its region of [llength $squares] bins at legal placement"
+  }
+  set search_radius $saved_radius
+}
+
 # Add groups for the cells farthest beyond their reach, such as those in channels between macros,
 # until every cell is in reach or has no free spot near it. Each group goes from the farthest cell
 # toward the middle of the cells near it that are out of reach too, by at most two thirds of the

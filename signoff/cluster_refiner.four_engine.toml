@@ -61,6 +61,20 @@ says = "FAIL pins off their side: 1"
 needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
 
 [[fault]]
+name = "ahb_pin"
+build = "make fault-ahb_pin && cp build/checks/faults/ahb_pin/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-floorplan"
+says = "FAIL north pins outside the AHB gap from"
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
+
+[[fault]]
+name = "die_outline"
+build = "make fault-die_outline && cp build/checks/faults/die_outline/cluster_refiner.def build/flow/place/cluster_refiner.def"
+command = "make check-floorplan"
+says = "FAIL die from (0, 0) to (235.44, 155.52) um, the build's settings give (0, 0) to (233.28, 155.52) um"
+needs = ["build/flow/place/cluster_refiner.def", "build/flow/place/cluster_refiner.odb"]
+
+[[fault]]
 name = "signal_layer"
 build = "make fault-signal_layer && cp build/checks/faults/signal_layer/cluster_refiner.def build/flow/place/cluster_refiner.def"
 command = "make check-floorplan"

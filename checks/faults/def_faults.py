@@ -67,6 +67,26 @@ def pin_side(lines):
             return "moved node_data[0] to the east edge"
 
 
+# Move an AHB-Lite output pin along the north edge, east of the AHB gap
+def ahb_pin(lines):
+    width, _ = die(lines)
+    for index, line in enumerate(lines):
+        if line.strip().startswith("- hrdata[0] "):
+            position = next(offset for offset in range(index, index + 8) if PIN_PLACED.search(lines[offset]))
+            lines[position] = PIN_PLACED.sub(
+                lambda match: f"+ {match.group(1)} ( {width - 40000} {match.group(3)} ) N", lines[position])
+            return f"moved hrdata[0] along the north edge to x = {(width - 40000) / 1000:g} um"
+
+
+# Widen the die by one row step, away from the build's settings
+def die_outline(lines):
+    width, height = die(lines)
+    for index, line in enumerate(lines):
+        if line.startswith("DIEAREA"):
+            lines[index] = f"DIEAREA ( 0 0 ) ( {width + 2160} {height} ) ;"
+            return f"widened the die from {width / 1000:g} to {(width + 2160) / 1000:g} um"
+
+
 # Route a piece of a signal net on M8
 def signal_layer(lines):
     for first, last in statements(lines, "NETS"):
@@ -148,15 +168,25 @@ def spare_group(lines):
     middle_x = sum(x for x, _ in timer) / len(timer)
     middle_y = sum(y for _, y in timer) / len(timer)
 
-    def distance(cells):
+    def center(cells):
         xs = [x for _, (x, _) in cells]
         ys = [y for _, (_, y) in cells]
-        return abs((min(xs) + max(xs)) / 2 - middle_x) + abs((min(ys) + max(ys)) / 2 - middle_y)
+        return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
 
-    # Take away every group within 15 um of the slot timer's registers, the nearest one at least, so
-    # that its region keeps no complete group
+    def distance(cells):
+        x, y = center(cells)
+        return abs(x - middle_x) + abs(y - middle_y)
+
+    def reach(cells):
+        x, y = center(cells)
+        return min(abs(x - timer_x) + abs(y - timer_y) for timer_x, timer_y in timer)
+
+    # Take away every group within 15 um of the middle of the slot timer's registers, the nearest one at
+    # least, and every group within 12 um of one of them, so that its region keeps no complete group in
+    # the check's reach of 10 um. A small region, such as one bin, may lie far from the middle.
     nearest = min(sorted(groups), key=lambda name: distance(groups[name]))
-    taken = [name for name in sorted(groups) if name == nearest or distance(groups[name]) <= 15000]
+    taken = [name for name in sorted(groups)
+             if name == nearest or distance(groups[name]) <= 15000 or reach(groups[name]) <= 12000]
     removed = {index for name in taken for index, _ in groups[name]}
     cells = sum(len(groups[name]) for name in taken)
 
@@ -177,7 +207,7 @@ def spare_group(lines):
         lines[header] = f"{name} {total - count} ;"
     lines[:] = [line for index, line in enumerate(lines) if index not in removed]
     return f"removed {len(taken)} groups ({', '.join(taken)}), {cells} cells, and {emptied} nets left without " \
-        f"pins, within 15 um of the middle of {len(timer)} slot timer registers"
+        f"pins, within 15 um of the middle of {len(timer)} slot timer registers or 12 um of one of them"
 
 
 # Let one spare NAND2 drive the net of a register's D input
@@ -237,7 +267,7 @@ def spare_enable(lines):
 
 
 FAULTS = {function.__name__: function for function in
-          (keepout_cell, macro_mirror, pin_side, signal_layer, scan_end, slvt_cells, fanout_loads, spare_group,
+          (keepout_cell, macro_mirror, pin_side, ahb_pin, die_outline, signal_layer, scan_end, slvt_cells, fanout_loads, spare_group,
            spare_output, spare_enable)}
 
 

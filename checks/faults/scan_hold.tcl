@@ -1,13 +1,14 @@
-# Planted fault: hold buffers on 1,501 more scan links
+# Planted fault: hold buffers on more scan links than the limit
 
-# Put a buffer named as hold repair names its own in front of the scan input of 1,501 flops, so
-# that the scan-only hold buffers exceed the limit of 1,500 whatever the routed design held.
+# Put a buffer named as hold repair names its own in front of the scan input of one flop more than the
+# build's limit of scan-only hold buffers, so that the limit is exceeded whatever the routed design held.
+set needed [expr {$::env(HOLD_SCAN_LIMIT) + 1}]
 read_db $::env(FAULT_SOURCE)/cluster_refiner.odb
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set planted 0
 foreach inst [$block getInsts] {
-  if {$planted == 1501} {
+  if {$planted == $needed} {
     break
   }
   set scan_input [$inst findITerm SI]
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
   $scan_input connect $net
   incr planted
 }
-if {$planted < 1501} {
+if {$planted < $needed} {
   puts "fault scan_hold: only $planted scan inputs found"
   exit 1
 }

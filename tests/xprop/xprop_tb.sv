@@ -167,6 +167,9 @@ module xprop_tb;
 
     $display("xprop_tb: all state unknown at start, scan_en 0, both resets low for %0d fab_clk cycles",
              RESET_FAB_CYCLES);
+`ifdef CLUSTER_REFINER_ENGINES
+    $display("xprop_tb: RTL of %0d engines", `CLUSTER_REFINER_ENGINES);
+`endif
 
     // Hold both resets, then release them together
     repeat (RESET_FAB_CYCLES) @(negedge fab_clk);
