@@ -677,6 +677,91 @@ The same RTL with two engines is simulated under a sign-off configuration of its
 ``cluster_refiner_two_engine``, at ``SLOT_LENGTH`` 1,269 from reset, with 564 issue cycles an event
 and a latency of 2,538 cycles. It has no layout and no views in this release.
 
+Two engines
+-----------
+
+Release 3.1 also hands over a two-engine derivative for a system that spreads its events over 18
+ASICs. It is the same RTL built with two edge engines and ten SRAM macros, laid out in its own
+outline from the same scripts (``make BUILD=two_engine``), and signed off at 1.41 GHz (709 ps) only.
+Its ports, port names, clocks, modes, budgets and layers are those of the four-engine block, so
+everything above holds for it except the figures in this section. Its views are built into
+``build/two_engine/eco/views/`` and committed in ``views/two_engine/`` by
+``make BUILD=two_engine views-commit``, with the 1.41 GHz constraints file only.
+
+The die is 181.44 x 120.96 um, with the same 30 x 30 um keep-out at the south-east corner (from
+x = 151.44 um, up to y = 30 um). Both engine bands lie along the north edge, and the pins are placed
+by side in the spans that the bands leave free. The abstract has the same 187 signal pins, VDD and
+VSS, on the same edges and layers.
+
+============ ================================================== ============== =======
+Edge         Ports                                              Placed (um)    Layer
+============ ================================================== ============== =======
+West         ``node_sof``, ``node_valid``, ``node_data``        y 40.0 to 68.8 M4
+East         ``cluster_first``, ``cluster_valid``,              y 40.0 to 69.1 M4
+             ``cluster_data``
+North        ``fab_clk``, ``fab_rst_n``, AHB-Lite ports         x 84.1 to 96.9 M5
+South        ``core_clk``, ``core_rst_n``, ``scan_en``,         x 4.0 to 147.4 M5
+             ``scan_in``, ``scan_out``
+============ ================================================== ============== =======
+
+The block runs the two-engine schedule. ``SLOT_LENGTH`` resets to 1,269, so slots alternate between
+634 and 635 cycles (one event every 18 bunch crossings), an event takes 564 issue cycles, and its
+first cluster word leaves 2,538 cycles after its first node word. The re-phase rule of section
+`Release 3.0`_ applies at this odd length from reset. An engine may be given more than 512 accepted
+pairs, and the pairs past its 512th are dropped and counted in ``ENGINE_EDGE_DROPS``. Such an event
+always has more than 384 accepted edges, so the edges-dropped flag is set for it too.
+
+The budgets are the specification's, counted from the same kind of register as in the four-engine
+block, and its tree is shorter, so the delays at the pins differ. The table gives them, in ps, from
+``cluster_refiner_1410.sdc`` of ``views/two_engine/``, beside the worst slacks of each port group at
+709 ps, from the timing ECO stage's report at SS with extracted parasitics
+(``build/two_engine/eco/reports/eco_units.summary.txt``).
+
+======================= ========= ========= ================ ================ ==============
+Ports                   Clock     Direction At pin, SS -max  At pin, FF -min  Setup slack, SS
+======================= ========= ========= ================ ================ ==============
+``node_*``              core_clk  In        504.8            112.2            198.0
+``cluster_*``           core_clk  Out       136.6            -130.5           119.8
+AHB-Lite inputs         fab_clk   In        1,579.6          91.8             360.3
+AHB-Lite outputs        fab_clk   Out       1,247.8          -104.9           1,102.1
+``core_rst_n``          core_clk  In        224.8            112.2
+``fab_rst_n``           fab_clk   In        179.6            91.8
+======================= ========= ========= ================ ================ ==============
+
+The clock tree is the four-engine block's, built on the two-engine netlist. The table gives the
+insertion delays of the routed layout's clock report (``build/two_engine/eco/reports/route.clocks.txt``,
+with a BUFx2 on each clock pin), in ps.
+
+========== ====== ========== ========== ========== ========== ====================
+Clock      Corner Registers  Min        Mean       Max        SRAM clock pins
+========== ====== ========== ========== ========== ========== ====================
+core_clk   SS     11,706     220.0      231.7      246.2      228.1 to 247.1
+core_clk   FF     11,706     124.2      132.9      143.5      135.1 to 145.8
+fab_clk    SS     487        174.6      180.5      186.1
+fab_clk    FF     487        100.6      105.1      110.9
+========== ====== ========== ========== ========== ========== ====================
+
+The sign-off clock check put the port registers of ``core_clk`` at most 8.5 ps from the mean
+arrival (limit 35.45 ps) and those of ``fab_clk`` at most 5.7 ps (limit 142.85 ps), and the largest
+clock slew at a register at 43.5 ps at the typical corner.
+
+The power check of the whole sign-off run simulates the main bench's workload on the routed netlist
+at 709 ps, in the 634.5-cycle slots of ``SLOT_LENGTH`` 1,269, and reads its activity at the typical
+corner. The SRAMs' power is their Liberty power plus the 24 mW that the specification assumes at
+full rate for IR (4 mW for each weight memory and 2 mW for each of the others). The IR check feeds
+each rail over the block's M9 pins, as for the four-engine block, so the rest of the 2% is left for
+your grid. These figures are estimates, because the SRAMs have typical views only.
+
+=================== ============= ============= ============= ===================== =====================
+Run                 Total (mW)    SRAMs (mW)    Logic (mW)    VDD drop              VSS drop
+=================== ============= ============= ============= ===================== =====================
+First routed layout (32caae6)             92.75         78.45         14.30         0.78% (5.47 mV)       0.70% (4.87 mV)
+=================== ============= ============= ============= ===================== =====================
+
+The spare groups follow the four-engine block's rules, with the pass after legalization. The layout of
+commit 1e482d9 has 89 groups of 17 cells (1,513 cells, 197.2 um2), a worst reach of 22.8 um over every
+logic cell and 3.6 to 8.5 um in the listed units (``make BUILD=two_engine check-spares``).
+
 Checks
 ------
 

@@ -20,6 +20,16 @@ model = ["model/macros/fakeram7_256x32.sv"]
 top = "guard_tb"
 files = ["tests/guard/guard_tb.sv"]
 
+# A fourth bench: the main bench with white-box checks bound into the design, since two mutants
+# change no port. Every rise of an output buffer word's gated clock must come with core_clk high,
+# and the merge schedule must have ended at every slot start. It counts for coverage and mutants.
+[[extra_bench]]
+top = "whitebox_tb"
+files = ["model/refiner_model.sv", "tb/refiner_stimulus.sv", "tb/refiner_tb.sv", "tests/whitebox/whitebox_counts.sv",
+  "tests/whitebox/buffer_clock_check.sv", "tests/whitebox/merge_schedule_check.sv", "tests/whitebox/slot_record.sv",
+  "tests/whitebox/whitebox_tb.sv"]
+plusargs = ["+test=small +seed=2", "+test=edges_dropped +seed=12", "+test=sync +seed=5"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
