@@ -743,5 +743,6 @@ concrete cases. Every finding was fixed in the plan.
      - Minor
      - The channels and the gap are derived from the frozen core width on the placement grid, for
        example four channels of 6.048 um and a gap of about 21.7 um.
-     - The floorplan check of the derivative. It has not run yet, because the derivative is laid
-       out in release 3.1.
+     - The floorplan check of the derivative (``make BUILD=two_engine check-floorplan``), which passed
+       on the two-engine layout of commit 1e482d9: four channels of 6.048 um and a gap of 14.97 um
+       between the placed macros in a core 177.12 um wide (run record *Release 3.1*).
