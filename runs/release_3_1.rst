@@ -6,7 +6,8 @@ Release 3.1 lays out the two-engine derivative from release 3.0's RTL, built wit
 meets the two mutants that have survived since release 2.0 with white-box checks. This record gives
 the outline, the floorplan and its first runs, the mutant checks, the two-engine figures against
 the four-engine ones, and what failed or was not run. The release run has not been made yet, so
-release 3.1 is not signed off and not tagged.
+release 3.1 is not signed off and not tagged, although the two-engine configuration gave SIGNOFF
+PASS on the working tree.
 
 Outline and floorplan
 ---------------------
@@ -96,14 +97,26 @@ Wire length               293,779 um              482,581 um
 IR drop, worst rail       0.78%                   0.71%
 ========================= ======================= ======================= ===========================
 
+Two-engine sign-off of the working tree
+---------------------------------------
+
+``signoff run signoff/cluster_refiner_two_engine.toml --record`` on the tree of 715d5bd (the layout
+after the spare fix) gave **SIGNOFF PASS**: 30 checks passed, with frozen, antenna and levels not
+applicable and the record written to ``runs/signoff.csv``. All 18 planted faults were caught.
+Figures: setup +24.9 ps at SS, hold +9.4 ps at FF, 34,218 synthesized cells, 7,644.4 um2 of
+standard cells, wire 291,460 um, logic power 14.22 mW (goal 14.72 mW), IR drop 0.73% on VDD and
+0.70% on VSS. Its mutant run, with the white-box extra bench, caught 30 of 30 and 19 of 20: the
+clock gate mutant is caught, and the only survivor is mutant 99. The 1.6 GHz configuration's
+``--only lock,design,coverage,mutants`` run on the same tree also caught 30 of 30 and 19 of 20,
+with mutant 15 caught and mutant 99 the survivor. At a release, where the main bench alone binds,
+mutant 15 is not caught.
+
 Not run
 -------
 
 The release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout) was not run, and
-release 3.1 is not tagged. The two-engine ``--record`` run, the whole sign-off of both four-engine
-configurations on this tree, the mutant run with the extra bench, and CI on a clean clone with the
-two-engine flow beside the four-engine flow were started or planned and have no result in this
-record. The two-engine layout after the spare fix passed every own check (``make BUILD=two_engine
+release 3.1 is not tagged. The whole sign-off of both four-engine configurations on this tree and CI on a clean clone with
+the two-engine flow beside the four-engine flow were not run. The two-engine layout after the spare fix passed every own check (``make BUILD=two_engine
 own-checks``: route gate, equivalence in 10 s, floorplan, SLVT 2.5%, fanout 21 sinks, spares,
 stage spread 38.2 ps, 574 scan-only hold buffers, scan shift of 16 chains, four-state) but has no
 whole sign-off run of its own yet.

@@ -63,3 +63,19 @@ cluster_refiner_eco_1600,setup_slack_ns,0.020907
 cluster_refiner_eco_1600,synth_cells,49126
 cluster_refiner_eco_1600,timed_endpoints,66888
 cluster_refiner_eco_1600,wire_length_um,480862
+cluster_refiner_two_engine,bench_event_latency_cycles,2538
+cluster_refiner_two_engine,bench_pair_cycles,564
+cluster_refiner_two_engine,cell_area_um2,7644.37
+cluster_refiner_two_engine,core_area_um2,20659.3
+cluster_refiner_two_engine,die_area_um2,21947
+cluster_refiner_two_engine,excepted_endpoints,3640
+cluster_refiner_two_engine,exceptions,10
+cluster_refiner_two_engine,hold_slack_ns,0.009363
+cluster_refiner_two_engine,logic_power_mw,14.2152
+cluster_refiner_two_engine,max_delays_ns,3.566
+cluster_refiner_two_engine,period_ns,0.709
+cluster_refiner_two_engine,power_mw,92.6672
+cluster_refiner_two_engine,setup_slack_ns,0.024938
+cluster_refiner_two_engine,synth_cells,34218
+cluster_refiner_two_engine,timed_endpoints,50896
+cluster_refiner_two_engine,wire_length_um,291455
