@@ -752,11 +752,12 @@ full rate for IR (4 mW for each weight memory and 2 mW for each of the others). 
 each rail over the block's M9 pins, as for the four-engine block, so the rest of the 2% is left for
 your grid. These figures are estimates, because the SRAMs have typical views only.
 
-=================== ============= ============= ============= ===================== =====================
-Run                 Total (mW)    SRAMs (mW)    Logic (mW)    VDD drop              VSS drop
-=================== ============= ============= ============= ===================== =====================
-First routed layout (32caae6)             92.75         78.45         14.30         0.78% (5.47 mV)       0.70% (4.87 mV)
-=================== ============= ============= ============= ===================== =====================
+=========================================== ========== ========== ========== ================ ================
+Run                                         Total (mW) SRAMs (mW) Logic (mW) VDD drop         VSS drop
+=========================================== ========== ========== ========== ================ ================
+First routed layout (tree of bd0a64a)       92.75      78.45      14.30      0.78% (5.47 mV)  0.70% (4.87 mV)
+Spare fix layout (record run on 715d5bd)     92.67      78.45      14.22      0.73% (5.09 mV)  0.70% (4.87 mV)
+=========================================== ========== ========== ========== ================ ================
 
 The spare groups follow the four-engine block's rules, with the pass after legalization. The layout of
 commit 1e482d9 has 89 groups of 17 cells (1,513 cells, 197.2 um2), a worst reach of 22.8 um over every

@@ -67,7 +67,9 @@ Mutant 15 (the clock of output buffer word 27's gate inverted) was applied by ha
 RTL. All 12 main-bench runs at 1.6 GHz then failed on the clock check, for example ``output buffer
 word 27 is written with core_clk at 0, not on its rising edge``. In the sign-off mutant run with the
 checks in the main bench, mutant 15 was caught (30 of 30 and 19 of 20 at 1.6 GHz and with two
-engines). The mutant run with the extra bench had not finished when this record was written.
+engines), but those runs failed sign-off's design check for the binding, as described above. With
+the checks in the extra bench, mutant 15 was caught again in the two-engine ``--record`` run and in
+the 1.6 GHz mutant run below.
 
 Mutant 99 (the merge schedule's restart held on at the slot start) survives. It is equivalent under
 every legal ``SLOT_LENGTH``. It changes ``schedule_valid`` only in a cycle in which a slot starts
@@ -81,21 +83,32 @@ there without the mutant too.
 Two engines against four
 ------------------------
 
-========================= ======================= ======================= ===========================
-Figure                    Two engines, 709 ps     Four engines, 709 ps    Cause
-                          (first layout)          (release 3.0)
-========================= ======================= ======================= ===========================
-Setup, SS                 +23.4 ps                +107.2 ps               Four engines are closed at
-                                                                          625 ps
-Hold, FF                  +5.8 ps                 +9.8 ps
-Logic power               14.30 mW                23.87 mW                Half the engines (7.46
-                                                                          against 14.04 mW), tree
-                                                                          3.86 against 6.37 mW
-Standard cells            39,406                  56,295
-Cell area                 7,633.4 um2             10,568.0 um2
-Wire length               293,779 um              482,581 um
-IR drop, worst rail       0.78%                   0.71%
-========================= ======================= ======================= ===========================
+The two-engine figures are those of the ``--record`` sign-off run on the tree of 715d5bd (the layout
+after the spare fix); the first layout's are in brackets. The four-engine figures are release 3.0's
+1.41 GHz release run.
+
+========================= ========================= ================= ===============================
+Figure                    Two engines, 709 ps       Four engines,     Cause
+                                                    709 ps (3.0)
+========================= ========================= ================= ===============================
+Setup, SS                 +24.9 ps (+23.4)          +107.2 ps         The four-engine layout is
+                                                                      closed at 625 ps for its
+                                                                      1.6 GHz grade; the derivative
+                                                                      only at 709 ps
+Hold, FF                  +9.4 ps (+5.8)            +9.8 ps           Small difference, not read
+                                                                      further
+Logic power               14.22 mW (14.30)          23.87 mW          Half the engines: in the first
+                                                                      layout's power report by unit
+                                                                      7.46 against 14.04 mW, the
+                                                                      tree 3.86 against 6.37 mW
+Standard cells            39,498 (39,406)           56,295            Two engines fewer (about
+                                                                      8,000 placed cells each)
+Cell area                 7,644.4 um2 (7,633.4)     10,568.0 um2      As the cells
+Wire length               291,455 um (293,779)      482,581 um        Two engines fewer and a die
+                                                                      of 0.60 times the area
+IR drop, worst rail       0.73% (0.78%)             0.71%             Small difference, not read
+                                                                      further
+========================= ========================= ================= ===============================
 
 Two-engine sign-off of the working tree
 ---------------------------------------

@@ -32,6 +32,9 @@ give the flow's timing at 625 ps after the change, with the route stage's extrac
 global route is incremental and was not judged for overflow. The record *Release 3.0* describes the
 layout of the folded RTL, the spare stage's pass after legalization and the sign-off runs of
 release 3.0; its rows give the timing ECO's layout, with the flow's timing at 625 ps.
+The record *Release 3.1* describes the two-engine layout, whose rows give the flow's timing at
+709 ps, the only period of that build; its placed row leaves out area and cells, which were not
+taken at placement.
 
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
 Run                                 Commit            Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Cells
@@ -132,4 +135,10 @@ Release 3.0 at 709 ps, clean        c8df0ff           Sign-off   +107.2     0   
 checkout
 Release 3.0 at 625 ps, clean        c8df0ff           Sign-off   +23.2      0          +9.8       1          0       10,568.0     56,295
 checkout
+Two engines, first layout           32caae6           Placement  +22.5      0          +19.5      not run    not run
+Two engines, first layout           32caae6           Routed     +26.9      0          +9.9       9          0       7,632.3      39,375
+Two engines, first layout           32caae6           ECO        +19.9      0          +10.2      9          0       7,633.4      39,406
+Two engines, first layout           bd0a64a           Sign-off   +23.4      0          +5.8       9          0       7,633.4      39,406
+Two engines, spare fix              1e482d9           ECO        +19.9      0          +9.7       6          0       7,644.4      39,498
+Two engines, spare fix, record      715d5bd           Sign-off   +24.9      0          +9.4       6          0       7,644.4      39,498
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========

@@ -118,19 +118,19 @@ of the same RTL (commit 5130198, whose RTL differs only in the slot timer). Cell
 are those of synthesis (``cells_by_module.txt``), before the scan swap, placement and repair. Each
 engine's area includes its five macros (2,820.1 um2).
 
-=================== ========== =============== ========== =============== ======== ========
+=================== ========== =============== ========== =============== ========= =========
 Unit                Cells (2)  Area um2 (2)    Cells (4)  Area um2 (4)    Flops (2) Flops (4)
-=================== ========== =============== ========== =============== ======== ========
-Edge engine, each   6,752      3,885.2         6,680      3,882.3         1,755    1,752
-Attribute store     8,922      1,959.9         8,923      1,959.6         5,055    5,055
-Cluster builder     5,417      952.1           5,427      954.9           1,760    1,760
-Merge unit          2,881      418.1           3,229      471.3           693      782
-Control unit        2,440      366.7           2,552      380.5           703      649
-Pair sequencer      975        132.4           1,755      237.1           109      171
-Node loader         536        77.2            513        74.2            160      159
-Top level           28         2.3             27         2.2             1        1
-Total               34,708     11,679.1        49,146     19,608.8        11,991   15,585
-=================== ========== =============== ========== =============== ======== ========
+=================== ========== =============== ========== =============== ========= =========
+Edge engine, each   6,752      3,885.2         6,680      3,882.3         1,755     1,752
+Attribute store     8,922      1,959.9         8,923      1,959.6         5,055     5,055
+Cluster builder     5,417      952.1           5,427      954.9           1,760     1,760
+Merge unit          2,881      418.1           3,229      471.3           693       782
+Control unit        2,440      366.7           2,552      380.5           703       649
+Pair sequencer      975        132.4           1,755      237.1           109       171
+Node loader         536        77.2            513        74.2            160       159
+Top level           28         2.3             27         2.2             1         1
+Total               34,708     11,679.1        49,146     19,608.8        11,991    15,585
+=================== ========== =============== ========== =============== ========= =========
 
 Both builds keep the 354 clock gates that the RTL instantiates (295 in the attribute store, 48 in
 the builder, 10 in the control unit and one in the merge unit); the engines have none. The
@@ -145,3 +145,32 @@ plan's 8,000 um2. The four-engine cell count grew by 11% from synthesis (49,146 
 the spares, against the plan's 41,000. These are estimates for the derivative's floorplan; the
 outline is fixed at its own RTL freeze. The worst slack of the trial synthesis with ideal clocks
 and fan-out wires is -243.9 ps at 625 ps, against -468.3 ps with four engines.
+
+Two engines at 709 ps (release 3.1)
+-----------------------------------
+
+Release 3.1 synthesizes the frozen RTL with the define ``CLUSTER_REFINER_ENGINES`` at 2 at 709 ps,
+with the 1.41 GHz constraints (``make BUILD=two_engine synth``). The table gives its synthesis
+figures by unit from ``build/two_engine/flow/synth/cells_by_module.txt``, before the scan swap,
+placement and repair. Cells and area are standard cells only: the ten macros (5,511.5 um2 in their
+Liberty views) are left out. Clock gates are the ICGx1 cells that the RTL instantiates.
+
+=================== ========== ============= ======== ============
+Unit                Cells      Area um2      Flops    Clock gates
+=================== ========== ============= ======== ============
+Edge engines (2)    13,242     2,236.3       3,510    0
+Attribute store     8,923      1,958.7       5,055    295
+Cluster builder     5,258      936.7         1,760    48
+Merge unit          2,842      415.0         693      1
+Control unit        2,429      366.2         703      10
+Pair sequencer      961        131.4         109      0
+Node loader         535        77.3          161      0
+Top level           28         2.3           1        0
+Total               34,218     6,123.8       11,992   354
+=================== ========== ============= ======== ============
+
+The scan swap adds 874.2 um2 (0.0729 um2 a flop), which gives the 6,998.0 um2 from which the floorplan
+document's section *Two engines* derives the outline. Placement, the clock tree, repair, the spare
+stage and the timing ECO took this to 39,498 routed standard cells and 7,644.4 um2 (run record
+*Release 3.1*), 9.2% more area than synthesis with scan, the 197.2 um2 of spares included; the
+trial synthesis above at 625 ps predicted about 7,730 um2.
