@@ -124,12 +124,40 @@ clock gate mutant is caught, and the only survivor is mutant 99. The 1.6 GHz con
 with mutant 15 caught and mutant 99 the survivor. At a release, where the main bench alone binds,
 mutant 15 is not caught.
 
-Not run
--------
+Four-engine sign-off of the working tree
+----------------------------------------
 
-The release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout) was not run, and
-release 3.1 is not tagged. The whole sign-off of both four-engine configurations on this tree and CI on a clean clone with
-the two-engine flow beside the four-engine flow were not run. The two-engine layout after the spare fix passed every own check (``make BUILD=two_engine
-own-checks``: route gate, equivalence in 10 s, floorplan, SLVT 2.5%, fanout 21 sinks, spares,
-stage spread 38.2 ps, 574 scan-only hold buffers, scan shift of 16 chains, four-state) but has no
-whole sign-off run of its own yet.
+Both four-engine configurations were signed off whole on the tree of 03276bc, whose sign-off
+inputs the later document commits did not change (this release's configurations split into a
+shared part and the four-engine layout's part, the white-box extra bench, the two new floorplan
+faults), each in a run of its own with an empty home folder:
+
+* ``signoff/cluster_refiner.toml``: **SIGNOFF PASS**, 31 passed (frozen, antenna and levels not
+  applicable), faults 19 of 19, record 18 of 18; setup +107.2 ps, hold +9.8 ps, logic power
+  23.87 mW of 180.79 mW, IR 0.71%, 56,295 cells, 10,568.0 um2, wire 482,581 um; mutants 30 of 30
+  and 19 of 20 with the extra bench (29 of 30 and 19 of 20 by the main bench alone); 22 min.
+* ``signoff/cluster_refiner_1600.toml``: **SIGNOFF PASS**, 31 passed, faults 19 of 19, record 18 of
+  18; setup +23.2 ps, hold +9.8 ps, logic power 26.97 mW of 204.66 mW; mutants as above; 23 min.
+
+The figures equal release 3.0's, as the layout is byte-identical to its rebuild.
+
+Continuous integration
+----------------------
+
+CI (``.ci/run`` on a clean checkout of 03276bc, empty home folder, ``make ci`` with the two-engine
+flow through detailed routing, its timing ECO, route gate, equivalence proof and early sign-off
+beside the four-engine flow and the function checks) passed in 837 s, inside the 30 minutes.
+
+Missed and not run
+------------------
+
+* The two-engine layout went to detailed routing with 6 gcell edges of global-route overflow, each
+  one track over the adjusted capacity with no edge short of tracks (``route.congestion.rpt`` of
+  the route stage). This breaks the flow's own rule to route in detail only without overflow. The
+  detailed router ended with no violation. The edges lie at x = 75.8 to 81.5 um, four of them over
+  engine 0's edge memory 1, where the horizontal capacity is 1 to 4 tracks, and two just below its
+  band, where it is 19 to 21. Their nets are the control unit's and the top's nets to the weight
+  memories. Turning the macros beside the gap or spreading the AHB-Lite pins over layers does not
+  lower that horizontal demand, and neither was tried.
+* At a release the main bench alone binds, and it does not catch mutant 15; the mutants bars are
+  met without it (29 of 30 and 19 of 20).
