@@ -154,6 +154,7 @@ SIGNOFF_CONFIGS := signoff/cluster_refiner.toml signoff/cluster_refiner_1600.tom
 TWO_ENGINE_CONFIG := signoff/cluster_refiner_two_engine.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 OWN_CHECK_DIR := $(ROUTED_OUT)/route
+OWN_CHECK_VARS := CHECK_DIR=$(OWN_CHECK_DIR) SPARES_USED=$(OWN_SPARES_USED)
 EQUIV_NETLIST := $(ROUTED_OUT)/route/cluster_refiner.v
 
 design_1600.json: design.json
@@ -279,7 +280,7 @@ LISTED_CHECKS := check-placed check-routed-fanout check-routed-scan hold-report 
 .PHONY: test early signoff own-checks check-routed-fanout check-routed-scan check-design-grades ci ci-flow
 
 # Run a project check; its failure passes only while signoff/pending lists the check's key
-listed = $(MAKE) --no-print-directory $(1) || \
+listed = $(MAKE) --no-print-directory $(1) $(2) || \
   { grep -q "^$(1) " signoff/pending && echo "$(1): failed, listed in signoff/pending"; }
 
 # Bench of both grades, with coverage and mutants at 1.6 GHz, whose configuration has every bench,
@@ -315,12 +316,12 @@ check-routed-scan:
 
 # The project's own checks: the gate and the equivalence proof must pass, the target checks pass or are listed
 own-checks: $(ROUTED_OUT)/route/cluster_refiner.odb $(OWN_CHECK_NEEDS)
-	@export CHECK_DIR=$(OWN_CHECK_DIR) SPARES_USED=$(OWN_SPARES_USED); failed=""; \
+	@failed=""; \
 	for check in $(STRICT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || failed="$$failed $$check"; \
 	done; \
 	for check in $(LISTED_CHECKS); do \
-	  $(call listed,$$check) || failed="$$failed $$check"; \
+	  $(call listed,$$check,$(OWN_CHECK_VARS)) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS or listed"

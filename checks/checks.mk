@@ -1,15 +1,22 @@
 # Checks of the placed design
 
 # The checks read what the flow has built and build nothing themselves.
-CHECK_DIR ?= $(FLOW_OUT)/place
+# They read the build's placed design unless make's command line names another folder. A value from
+# the environment is not taken: a make of one build exports its own folder to everything that it
+# starts, sign-off runs included, and a check of the other build started from there would read it.
+ifneq ($(origin CHECK_DIR),command line)
+CHECK_DIR := $(FLOW_OUT)/place
+endif
 CHECK_THREADS ?= 4
 CHECK_LOG := $(BUILD_DIR)/checks
 FAULT_DIR := $(BUILD_DIR)/checks/faults
 export CHECK_DIR
 
 # Spare cells that a metal-only change uses, one "role cell" a line. Leave it empty for a layout
-# that no such change has touched.
-SPARES_USED ?=
+# that no such change has touched. Like the folder, it is taken only from make's command line.
+ifneq ($(origin SPARES_USED),command line)
+SPARES_USED :=
+endif
 export SPARES_USED
 
 .PHONY: check-placed check-floorplan check-slvt check-fanout check-spares check-balance

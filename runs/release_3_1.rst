@@ -148,6 +148,27 @@ CI (``.ci/run`` on a clean checkout of 03276bc, empty home folder, ``make ci`` w
 flow through detailed routing, its timing ECO, route gate, equivalence proof and early sign-off
 beside the four-engine flow and the function checks) passed in 837 s, inside the 30 minutes.
 
+First release run
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of f81e477 with an empty build folder
+and home folder (69 min) gave SIGNOFF PASS on both four-engine configurations (31 passed each) and
+passed the own checks of both layouts, but **SIGNOFF FAIL** on the two-engine configuration: 30
+checks passed and the faults check failed, 5 of 18. Its four-engine routed DEF was byte-identical to
+release 3.0's rebuild (sha256 9a2ee3c7...), and the two-engine routed DEF equal to the working
+tree's (sha256 7243f1f9...).
+
+The fault logs show the cause. The clean copy's ``make BUILD=two_engine check-floorplan`` read the
+four-engine placed design (``checks/floorplan.py build/flow/place``, 233.28 x 155.52 um against the
+two-engine settings), so the command failed without the fault, and the SLVT, balance and fanout
+checks passed with it. The make that ran sign-off exported the four-engine value of ``CHECK_DIR``
+to everything that it started, and the checks' makefile took a folder from the environment before
+its own default. In the working tree, where sign-off was started from the shell, that did not
+happen. The checks now take the folder and the used-spares list only from make's command line, and
+the own checks pass them there. With ``CHECK_DIR`` set to the four-engine folder in the
+environment, the two-engine faults run (``--only faults``) then caught 18 of 18, and the own checks
+of both layouts passed, reading the routed designs as before.
+
 Missed and not run
 ------------------
 
