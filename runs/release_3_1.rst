@@ -5,9 +5,8 @@ Release 3.1 lays out the two-engine derivative from release 3.0's RTL, built wit
 ``CLUSTER_REFINER_ENGINES`` at 2, in its own frozen outline beside the four-engine release, and
 meets the two mutants that have survived since release 2.0 with white-box checks. This record gives
 the outline, the floorplan and its first runs, the mutant checks, the two-engine figures against
-the four-engine ones, and what failed or was not run. The release run has not been made yet, so
-release 3.1 is not signed off and not tagged, although the two-engine configuration gave SIGNOFF
-PASS on the working tree.
+the four-engine ones, the release runs, and what failed or was not run. Release 3.1 is signed off:
+the release run on 7d4bb21 gave SIGNOFF PASS on all three configurations.
 
 Outline and floorplan
 ---------------------
@@ -168,6 +167,38 @@ happen. The checks now take the folder and the used-spares list only from make's
 the own checks pass them there. With ``CHECK_DIR`` set to the four-engine folder in the
 environment, the two-engine faults run (``--only faults``) then caught 18 of 18, and the own checks
 of both layouts passed, reading the routed designs as before.
+
+Release run
+-----------
+
+After the fix, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of **7d4bb21** (tag
+release-3.1) with an empty build folder and home folder, and no other run on the machine, took
+74 min (4,437 s) and gave, in one run:
+
+* ``signoff/cluster_refiner.toml``: **SIGNOFF PASS**, 31 passed, faults 19 of 19, record 18 of 18;
+  setup +107.2 ps, hold +9.8 ps, logic power 23.87 mW of 180.79 mW, IR 0.71%.
+* ``signoff/cluster_refiner_1600.toml``: **SIGNOFF PASS**, 31 passed, faults 19 of 19, record 18 of
+  18; setup +23.2 ps, hold +9.8 ps, logic power 26.97 mW of 204.66 mW, IR 0.80%.
+* ``signoff/cluster_refiner_two_engine.toml``: **SIGNOFF PASS**, 31 passed, faults 18 of 18, record
+  18 of 18; setup +24.9 ps, hold +9.4 ps, logic power 14.22 mW of 92.67 mW, IR 0.73%, 39,498
+  cells, 7,644.4 um2, wire 291,455 um; coverage 99.1% of lines and 98.9% of branches.
+* Own checks of both layouts: PASS. Four engines: route gate, equivalence in 15 s, pins-compare
+  (release 2.2's PIN sections), floorplan, SLVT 6.3%, fanout, spares, balance at 709 and 625 ps,
+  596 scan-only hold buffers (limit 1,500), scan shift, four-state. Two engines: route gate,
+  equivalence in 10 s, floorplan, SLVT 2.5% (979 of 39,498), fanout, 89 spare groups with a worst
+  reach of 22.8 um, stage spread 38.2 ps (limit 106.35 ps), 574 scan-only hold buffers (limit
+  1,000), scan shift, four-state.
+
+In every configuration frozen, antenna and levels were not applicable. At the release the main
+bench alone binds for mutants: 29 of 30 and 19 of 20 in each configuration, with mutant 15 (the
+output buffer word's clock gate inverted) and mutant 99 surviving.
+
+The four-engine routed DEF of the release build is byte-identical to release 3.0's rebuild (sha256
+9a2ee3c7edd6f7bb82cca6717d9988933853550591d49f8c35c632465545b9db), as the RTL and the four-engine
+scripts' results did not change. The two-engine routed DEF equals the working tree's (sha256
+7243f1f99a6bd5f152ce70dd77c0237908da1b80f1aaff8f53d5a35d90df6de8), and every committed view in
+``views/`` and ``views/two_engine/`` is byte for byte the release build's. The checkout stayed
+clean.
 
 Missed and not run
 ------------------

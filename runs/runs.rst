@@ -141,4 +141,10 @@ Two engines, first layout           32caae6           ECO        +19.9      0   
 Two engines, first layout           bd0a64a           Sign-off   +23.4      0          +5.8       9          0       7,633.4      39,406
 Two engines, spare fix              1e482d9           ECO        +19.9      0          +9.7       6          0       7,644.4      39,498
 Two engines, spare fix, record      715d5bd           Sign-off   +24.9      0          +9.4       6          0       7,644.4      39,498
+Release 3.1 at 709 ps, clean        7d4bb21           Sign-off   +107.2     0          +9.8       1          0       10,568.0     56,295
+checkout
+Release 3.1 at 625 ps, clean        7d4bb21           Sign-off   +23.2      0          +9.8       1          0       10,568.0     56,295
+checkout
+Release 3.1 two engines, clean      7d4bb21           Sign-off   +24.9      0          +9.4       6          0       7,644.4      39,498
+checkout
 =================================== ================= ========== ========== ========== ========== ========== ======= ============ ========
