@@ -145,7 +145,8 @@ Continuous integration
 
 CI (``.ci/run`` on a clean checkout of 03276bc, empty home folder, ``make ci`` with the two-engine
 flow through detailed routing, its timing ECO, route gate, equivalence proof and early sign-off
-beside the four-engine flow and the function checks) passed in 837 s, inside the 30 minutes.
+beside the four-engine flow and the function checks) passed in 837 s, inside the 30 minutes. After the release, ``.ci/run`` on a clean clone of e3baec6 with an empty home folder
+passed in 789 s.
 
 First release run
 -----------------
