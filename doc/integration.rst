@@ -340,10 +340,10 @@ Core alone      ``cluster_valid`` and ``cluster_first`` fall to 0 within four ``
                 configuration and goes idle, and if RUN is 1 it arms four cycles later and starts
                 again at the first ``node_sof`` after that.
 Fab alone       Every register returns to its reset value, so RUN is 0, the staging word is 0 and
-                ``SLOT_LENGTH`` is 846. A transfer under way is abandoned, and while the slave is
-                in reset ``hreadyout`` is 1, ``hresp`` is 0 and no transfer is taken, so your
-                master must drive IDLE. The core sees RUN = 0, sends the events in flight and goes
-                idle. The weight memories keep their contents.
+                ``SLOT_LENGTH`` is 846. A transfer under way is abandoned. While ``fab_rst_n`` is
+                low your master must drive IDLE, as AHB-Lite requires, and once the slave is in
+                reset ``hreadyout`` is 1 and ``hresp`` 0. The core sees RUN = 0, sends the events
+                in flight and goes idle. The weight memories keep their contents.
 =============== ===================================================================================
 
 At power-up, assert both resets with both clocks running. Release ``fab_rst_n`` first and
@@ -366,19 +366,20 @@ configuration again, ``SLOT_LENGTH`` included, before you write RUN = 1.
 The interface document's section "Where requests meet" gives the outcome of an access in the first
 cycle after each reset:
 
-=============================================== ===================================================
-Access                                          Outcome
-=============================================== ===================================================
-Transfer whose address phase comes in the first Taken, held in wait states until the slave leaves
-cycle after ``fab_rst_n`` rises                 reset, and completed against the reset values. It
-                                                gets ERROR if it needs the core, because ``STATUS``
-                                                still reads 0.
-Transfer in the first cycle after               Completes as usual if it does not need the core,
-``core_rst_n`` rises                            and gets ERROR if it does, because ``READY`` still
-                                                reads 0.
-``node_sof`` in the first cycle after           Ignored with its words, and nothing is counted.
-``core_rst_n`` rises
-=============================================== ===================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - Transfer whose address phase is sampled at the second ``fab_clk`` edge after ``fab_rst_n``
+       rises, the first that a master released by the same reset can drive
+     - Taken, held in wait states until the slave leaves reset, and completed against the reset
+       values. It gets ERROR if it needs the core, because ``STATUS`` still reads 0.
+   * - Transfer in the first cycle after ``core_rst_n`` rises
+     - Completes as usual if it does not need the core, and gets ERROR if it does, because
+       ``READY`` still reads 0.
+   * - ``node_sof`` in the first cycle after ``core_rst_n`` rises
+     - Ignored with its words, and nothing is counted.
 
 Registers
 ---------

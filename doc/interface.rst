@@ -269,7 +269,8 @@ The block handles departures from this pattern as follows:
        counted. A long slot that follows the wait cycle of an empty event is not ended early, and
        such a ``node_sof`` is a sync error.
    * - The same ``node_sof`` after the core has seen RUN = 0
-     - Ignored as a ``node_sof`` at that slot start would be, and nothing is counted. The long slot
+     - Ignored as a ``node_sof`` at that slot start would be, and nothing is counted, unless the
+       long slot follows the wait cycle of an empty event, where it is a sync error. The long slot
        keeps its length, and the words from that cycle up to the slot start are dropped without a
        node drop. The core drains.
    * - ``node_sof`` in any other cycle, such as the last cycle of a short slot, or of any slot at an
@@ -339,8 +340,10 @@ cycle is taken as usual, so the master may but need not cancel it.
 Most transfers complete with OKAY and no wait state. Wait states (``hreadyout`` 0, ``hresp`` 0)
 come only from a request to the core, from an access to the weight staging registers while a
 request is outstanding, from the end of a fab reset, and from a write to ``SLOT_LENGTH``. That
-write takes one wait state, because its check against ``SLOT_LENGTH_MIN`` needs the write data. ``hrdata`` is valid in the last cycle of
-an OKAY read. A read that follows a write to the same register returns the written value.
+write takes one wait state, because its check against ``SLOT_LENGTH_MIN`` needs the write data.
+A write to ``WEIGHT_COMMIT``, ``WEIGHT_READ`` or ``COUNTER_SNAPSHOT`` also takes one wait state
+before it is refused. ``hrdata`` is valid in the last cycle of an OKAY read. A read that follows a
+write to the same register returns the written value.
 
 Registers
 ---------
@@ -541,7 +544,8 @@ guarded. The guard is open only while all of these hold:
 
 * ``RUN`` reads 0.
 * ``STATUS`` shows ``READY`` 1 and ``IDLE`` 1.
-* The core has seen every RUN = 1 that you have written.
+* The core has seen every RUN = 1 that you have written, which its RUN synchronizer does in every
+  core state, four ``fab_clk`` cycles after the write.
 
 A guarded write while the guard is closed gets ERROR and changes nothing, so you can repeat it.
 Reads of ``SHIFTS``, ``THRESHOLD`` and ``SLOT_LENGTH`` are always allowed. The core copies
@@ -574,9 +578,10 @@ one write transfer:
 1. The write that issues the request is held in wait states while the core does the work.
 2. When the fab side sees the acknowledge, the transfer completes with OKAY. A read-back or
    snapshot has then copied its data into the fab registers.
-3. ``BUSY`` stays 1 until the core has dropped its acknowledge. Until then, every access to
-   ``WEIGHT_DATA``, ``WEIGHT_COMMIT``, ``WEIGHT_READ`` or ``COUNTER_SNAPSHOT`` is held in wait
-   states, and then goes on as usual.
+3. ``BUSY`` stays 1 until the core has dropped its acknowledge, and falls at most three ``fab_clk``
+   cycles after the request transfer completes (one if no synchronizer goes metastable). Until
+   then, every access to ``WEIGHT_DATA``, ``WEIGHT_COMMIT``, ``WEIGHT_READ`` or
+   ``COUNTER_SNAPSHOT`` is held in wait states, and then goes on as usual.
 
 If the fab side sees ``READY`` at 0 while a request transfer waits, the transfer ends with ERROR.
 The number of wait states depends on the phase of the two clocks. At 1.41 GHz a commit takes 7 or
@@ -649,8 +654,8 @@ Fab reset
 A fab reset alone does the following:
 
 * Every register returns to its reset value, so RUN is 0 and the staging word is 0.
-* A transfer under way is abandoned. While the slave is in reset, ``hreadyout`` is 1 and ``hresp``
-  is 0, and it takes no transfer. AHB-Lite requires the master to drive IDLE in this time.
+* A transfer under way is abandoned. While ``fab_rst_n`` is low your master must drive IDLE, as
+  AHB-Lite requires, and once the slave is in reset ``hreadyout`` is then 1 and ``hresp`` 0.
 * The core sees RUN = 0. If it was running, it drains with the configuration that it copied, sends
   the events in flight and goes idle. If it was settling or armed, it goes idle.
 * The weight memories keep their contents, and the node and cluster ports go on as above.
@@ -699,8 +704,8 @@ The table gives the outcome of every case in which two requests meet on one addr
      - Completes as usual. ``CONTROL`` can be written, and RUN is then seen by the core when it
        leaves reset.
    * - Weight commit caught by a core reset
-     - The commit transfer itself gets ERROR. The ring holds its old word or the staged word in
-       every engine, so you must commit it again.
+     - The commit transfer itself gets ERROR. The ring holds its old word or the staged word, the
+       same in every engine, so you must commit it again.
    * - Weight read-back caught by a core reset
      - ERROR. The staging word is unchanged.
    * - Counter snapshot caught by a core reset
@@ -708,7 +713,8 @@ The table gives the outcome of every case in which two requests meet on one addr
    * - Commit, read-back or snapshot caught by a fab reset
      - The transfer is abandoned. A committed ring holds its old word or the staged word, and no
        other ring changes.
-   * - Transfer whose address phase comes in the first cycle after ``fab_rst_n`` rises
+   * - Transfer whose address phase is sampled at the second ``fab_clk`` edge after ``fab_rst_n``
+       rises, the first that a master released by the same reset can drive
      - Taken, held in wait states until the slave leaves reset, and then completed as a transfer
        that sees every register at its reset value. It completes normally if it does not need the
        core, and gets ERROR if it does, because ``STATUS`` still reads 0.
@@ -736,11 +742,17 @@ The table gives the outcome of every case in which two requests meet on one addr
      - The core goes idle without taking an event, unless ``node_sof`` comes in the cycle in which
        the core sees RUN = 0. That event is taken and sent, and the core then drains and goes
        idle.
+   * - RUN = 0 written one to three ``fab_clk`` cycles after a RUN = 1 write
+     - The slave holds RUN at 1 toward the core until four ``fab_clk`` cycles after the RUN = 1
+       write, so the core sees RUN = 0 only then. Until then it may copy, settle, arm and take an
+       event, as after RUN = 1 alone, and it then drains and goes idle. This holds at an idle core,
+       at the end of a drain and at the end of a core reset.
    * - RUN = 0 while the core is running
      - The core latches it and takes no new event from the next slot start. It drains, sends every
-       event already taken, and goes idle. A ``node_sof`` at a slot start near the write, or one
-       cycle before it at the end of a long slot, is either the last event or ignored, so the order
-       is free.
+       event already taken, and goes idle. A ``node_sof`` at a slot start near the write, one cycle
+       before it at the end of a long slot or one cycle after it following a short slot, is either
+       the last event or ignored, and a missing ``node_sof`` there gives either an empty event with
+       a sync error or nothing, so the order is free.
    * - RUN = 0 and then RUN = 1 before the core is idle
      - The core latches the RUN = 0, drains and goes idle. It then sees RUN = 1, copies the
        configuration, arms four cycles later and starts a new slot count at the first

@@ -119,6 +119,10 @@ The core state is one of ``LOAD``, ``IDLE``, ``SETTLE``, ``ARMED``, ``RUNNING`` 
   (``SHIFTS``, ``THRESHOLD``, ``SLOT_LENGTH``) and goes to ``IDLE``.
 * In ``IDLE``, a RUN of 1 makes the core copy the configuration and go to ``SETTLE``. The state
   logic reads RUN from the second flip-flop of its synchronizer, with no further register.
+  After a RUN = 1 write the slave holds RUN at 1 toward the core until the fourth ``fab_clk``
+  edge after the edge that ends the write's data phase, and until the synchronized RUN of the
+  core has come back as 1, which at the specified clocks it has by then even if a synchronizer
+  goes metastable.
 * The core stays in ``SETTLE`` for four cycles and goes to ``ARMED`` at the end of the fourth if
   RUN read 1 in all four, the read at the edge that arms included. A RUN of 0 in any of them
   returns the core to ``IDLE``. ``node_sof`` is ignored in ``SETTLE``. ``STATUS`` shows
@@ -160,13 +164,14 @@ The core state is one of ``LOAD``, ``IDLE``, ``SETTLE``, ``ARMED``, ``RUNNING`` 
 * The core latches every RUN of 0 that it sees while it is in ``RUNNING``, and acts on it from the
   following cycle. At the next slot start it goes to ``DRAINING`` and takes no new event.
   ``node_sof`` is then ignored without a sync error. A ``node_sof`` in the last cycle of a long
-  slot before that slot start is ignored in the same way. The long slot keeps its length, and the
+  slot before that slot start is ignored in the same way, unless the long slot followed the wait
+  cycle of an empty event, where it is a sync error. The long slot keeps its length, and the
   node words from that cycle up to the slot start are dropped without being counted as node drops,
-  because they belong to an event that is not taken. The events in flight go on
-  through their stages and are sent. After the output slot of the last event has ended the core
-  goes to ``IDLE``. A RUN of 1 during ``DRAINING`` is not seen until the core is ``IDLE``, where
-  it copies the configuration again. The core therefore never runs on a configuration older than
-  the last time it was idle.
+  because they belong to an event that is not taken. The events in flight go on through their
+  stages and are sent. At the first slot start after the output slot of the last event, the
+  fourth after the drain began, the core goes to ``IDLE``. A RUN of 1 during ``DRAINING`` is not
+  seen until the core is ``IDLE``, where it copies the configuration again. The core therefore
+  never runs on a configuration older than the last time it was idle.
 
 Node words
 ~~~~~~~~~~
